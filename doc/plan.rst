@@ -1,0 +1,592 @@
+Bangka-SCE plan
+===============
+
+Bangka-SCE is a sparse INT8 convolution engine for the smart-camera SoC. It
+receives run-length coded weights and activations on a 128-bit input stream and
+multiplies each nonzero activation of an input channel with each nonzero
+weight of that channel. The 32-bit partial sums of a stripe of 4 output rows by
+up to 64 columns are kept in SRAM, and at the end of the stripe they are
+requantized to INT8 and sent on a 128-bit output stream.
+
+The engine is built in ASAP7 at two levels. The tile ``sce_tile`` holds four
+output channels and is hardened once and placed four times. The top ``sce_top``
+holds the stream logic, the input memories and the four tiles. Ports, packets,
+tile operation and the outcome of colliding requests are specified in the
+Bangka-SCE interface and are not repeated here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Core clock ``core_clk``
+     - 1.0 GHz at SS (0.63 V, 100 C)
+   * - NoC clock ``noc_clk``
+     - 800 MHz, asynchronous to ``core_clk``
+   * - Tiles
+     - 4, from ``u_tile0`` at the west end to ``u_tile3``
+   * - Output channels
+     - ``CHANNELS`` = 4 per tile (2 to 4 accepted), 16 in all
+   * - Peak rate
+     - 32 products per cycle (4 tiles, 2 lanes, 4 channels)
+   * - Macros
+     - 32 fakeregfile_64x64 (8 per tile), 6 fakeram_256x64 in the top
+   * - Cells (estimate)
+     - about 24,000 per tile and 16,000 in the top, 112,000 in all
+   * - Outline (estimate)
+     - tile about 100 um square, die about 560 x 112 um (5:1)
+
+Dataflow
+--------
+
+We follow the dataflow of "Efficient data loading and output buffering strategy
+for sparse convolution", a journal article in Chinese, section 2. It has three
+parts: all-to-all products within an input channel, input-stationary loading of
+activations, and a row-rotated output buffer in which the weight's column
+coordinate steers each product to its buffer bank. Our version has 2 activation
+lanes and 4 weight channels in each tile.
+
+A layer is computed in stripes of 4 output rows by W columns (W up to 64), with
+stride 1, a K x K kernel (K = 1, 3, 5 or 7) and zero padding P = (K - 1) / 2.
+For each input channel the host sends the K + 3 input rows of the stripe and the
+kernels of all 16 output channels. An end packet after the last input channel
+makes the engine drain, requantize and send the stripe.
+
+- Activations arrive as two lists per input channel. Lane 0 holds the even input
+  columns and lane 1 the odd ones. This is the paper's distribution of
+  activations by column (section 2.2.1), done by the producer of the stream.
+- Weights arrive per tile as windows. A window holds the k-th nonzero weight of
+  each of the tile's four channels, with a null entry where a channel has fewer.
+- The activation reader in the top forms groups of up to eight beats and
+  broadcasts each group to all four tiles. A tile holds three groups per lane,
+  one in use and two loading.
+- In each cycle of a group each lane presents its next activation to all four
+  channels, and each channel holds the weight of the current window for the
+  whole group (the paper's input-stationary loading, section 2.2.2). A
+  window is applied once per group.
+- The product of an activation at (y, x) and a weight at (r, s) belongs to
+  output row y - r and column x - s + P. The tile drops products that fall
+  outside the stripe.
+
+Layer and requantization settings from a configuration packet are written to a
+pending copy. ``sce_ctrl`` makes them active at the start of the next stripe,
+once the previous stripe's results are all in the output FIFO (Bangka-SCE
+interface, section Settings). A configuration sent right behind an end packet
+therefore cannot change a stripe that is still computing. The first channel of
+the next stripe may load into free buffers meanwhile.
+
+Packets and coding
+------------------
+
+Every activation and weight is a 16-bit entry with a signed value byte and the
+count of zero positions before it. A zero run longer than 255 continues in an
+entry of value 0. The input stream carries configuration, channel and end
+packets. A channel packet holds the windows of tiles 0 to 3 and then both
+activation lists of one input channel. The output stream carries 4 W result
+beats of 16 channels each, followed by a trailer with the stripe's active cycles
+and channel count. The formats are in the Bangka-SCE interface, sections Input
+packets and Output stream, and requantization is in its section Products and
+sums.
+
+Cost model and throughput
+-------------------------
+
+A group costs its length times the number of windows, because each window is
+applied once per group. Since the tiles advance group by group together, an
+input channel costs MaxI x MaxW cycles. MaxI is the larger of the two lane
+counts and MaxW the largest window count of the four tiles. This is the paper's
+cycle count for one input channel, from its analysis of data loading
+efficiency. The exact rule, including empty lists, is in the Bangka-SCE
+interface, section Cost model.
+
+``throughput_pct`` is 100 times the sum of MaxI x MaxW over the sum of the
+stripes' active cycles, both as the interface defines them. The goal is at
+least 90. The testbench prints it as ``FIGURE throughput_pct`` in each run that
+receives a trailer.
+
+Two features keep the array busy at the short end of the model:
+
+- Three group slots per lane. A freed slot is refilled in about 11 cycles
+  (credit out, credit in, eight beats, input register). At K = 1 with MaxW = 1 a
+  group lasts 8 cycles, and two slots would leave the array idle 3 cycles in 11.
+- One whole window per beat on the weight link, with eight windows of buffering
+  in the tile. The last group of a channel can be a single beat, and each window
+  then lasts one cycle.
+
+Flow control between the top and the tiles uses credits, and no ready signal
+crosses the strip combinationally. The broadcast of a group waits until every
+tile holds a group credit. The weight reader of each tile runs on that tile's
+weight credits alone.
+
+Accumulators
+------------
+
+Each channel owns two fakeregfile_64x64 macros, one for even and one for odd
+output columns. A 64-bit word holds two sums of the channel, for columns 4j + p
+(half 0) and 4j + p + 2 (half 1) of row o, at address {o[1:0], q[5:2]}. Column q
+is therefore kept in macro q[0] at half q[1], which spreads the four column
+phases over two macros and two halves.
+
+The two lanes of a cycle carry activations of opposite column parity and meet
+the same weight of a channel. Their products therefore land in different
+macros of that channel. Lane 0's product goes to the macro of parity s[0] XOR
+P[0] and lane 1's to the other one. This swap is our form of the paper's
+row-rotated buffer, with the column modulo 4 selecting macro and half. The
+padding term matters for K = 3 and 7, where P is odd. Each macro takes at most
+one update per cycle, and the array does not stall on bank conflicts.
+
+After the last product of a stripe the tile reads its sums in output order and
+sends them one per beat. A word is cleared when its last in-range half has been
+read. A width that is not a multiple of 4 then leaves no sum behind for the
+next stripe. After reset the tile writes zero to all 64 words of each macro
+before it reports idle.
+
+Word packing
+~~~~~~~~~~~~
+
+The requirements describe accumulator words that hold two channels. We do not
+pack two channels in a word, because the channels of a word carry independent
+weights and their products can hit one macro at two addresses in one cycle.
+
+With K = 3, take channel 0's weight at (0, 0), channel 1's weight at (1, 0) and
+a lane 0 activation at (2, 2). Both products fall in column 3, at rows 2 and 1.
+With two channels per word both go to the macro that holds column 3, at two
+different words in the same cycle, and a 1R1W macro cannot serve that. The
+macro count, macro size, word width, 32-bit sums and the 4 x 64 tile remain as
+required.
+
+Read-modify-write pipeline
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - E0
+     - operand registers for the lane's activation (value, y, x) and the
+       channel's weight (value, r, s)
+   * - E1
+     - partial products of the multiplier, output row and column, range check
+   * - E2
+     - 16-bit product, macro select by column parity, read address and read
+       enable to the macro
+   * - E3
+     - macro read (about 330 ps at SS), read word registered
+   * - E4
+     - 6-bit address match against the three updates ahead in the macro,
+       select, 32-bit add on the addressed half, write register
+   * - E5
+     - write register on the macro's write port, word written at the end of E5
+
+From the operand register to the accumulator write takes 5 cycles, within the
+limit of 7. Because an update reads at the end of E2 and writes at the end of
+E5, it misses the writes of the three updates ahead of it in the same macro. A
+write on the same edge as the read counts as missed.
+
+E4 forwards the whole 64-bit word from the write register (distance 1) or from
+one of two history registers (distances 2 and 3), taking the youngest match.
+An update at distance 4 or more reads the macro. A same-edge read and write
+gives the forwarded word whatever the macro returns, and the pipeline is
+correct for either read-during-write behaviour. The outcomes are listed in the
+Bangka-SCE interface, section Where requests meet.
+
+E4 also holds the only one-cycle loop of the datapath (add, match and
+select).
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Function
+   * - tile
+     - ``tile_act_buffer``
+     - three group slots per lane, steps through the current group
+   * - tile
+     - ``tile_wgt_buffer``
+     - queue of eight windows, one applied at a time
+   * - tile
+     - ``tile_mul_array``, ``mul8x8``
+     - 2 x 4 signed 8x8 multipliers in two stages
+   * - tile
+     - ``tile_coord``
+     - output row and column and range check, one per product
+   * - tile
+     - ``tile_bank_swap``
+     - lane-to-macro swap by s[0] XOR P[0]
+   * - tile
+     - ``tile_accum``
+     - one per macro, read-modify-write with forwarding, clear, drain read
+   * - tile
+     - ``tile_drain``
+     - reads sums in output order, clears each word after its last in-range
+       half, sends on ``drn_*``
+   * - tile
+     - ``tile_ctrl``
+     - group and window sequencing, credits, clear after reset, drain command
+   * - top
+     - ``noc_rx``, ``noc_tx``
+     - stream registers on ``noc_clk``
+   * - top
+     - ``async_fifo``
+     - input and output crossings, Gray pointers through ``sync_2ff``
+   * - top
+     - ``pkt_decoder``
+     - packet headers, pending settings, SRAM writes
+   * - top
+     - ``act_store``, ``act_reader``
+     - ping-pong activation SRAMs, two lane cursors that decode (y, x), form
+       groups and broadcast them
+   * - top
+     - ``wgt_store``, ``wgt_reader``
+     - one per tile, replays the current channel's windows once per group and
+       decodes (r, s)
+   * - top
+     - ``requant``
+     - one lane per tile with bias, multiply, round, shift, zero point and clamp
+   * - top
+     - ``out_pack``
+     - 16 channels of one output position per beat, then the trailer
+   * - top
+     - ``sce_ctrl``
+     - stripe sequencing, tile commands, drain, activation of pending settings,
+       reset handling
+   * - both
+     - ``sram_64x64_1r1w``, ``sram_256x64_1p``, ``clock_gate``, ``sync_2ff``,
+       ``reset_sync``
+     - wrappers of the macros, ICGx1 gates, synchronizers and reset
+       synchronizers
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Size (um)
+     - Words
+     - Count
+     - Use
+   * - fakeregfile_64x64, 1R1W
+     - 8.36 x 28.0
+     - 64 x 64 bits
+     - 8 per tile
+     - sums of one channel, even or odd output columns
+   * - fakeram_256x64, single port
+     - 16.72 x 42.0
+     - 256 x 64 bits
+     - 4 in the top
+     - windows of one tile, two halves of 128 windows, ping-pong by input
+       channel
+   * - fakeram_256x64, single port
+     - 16.72 x 42.0
+     - 256 x 64 bits
+     - 2 in the top
+     - activations, ping-pong by input channel, lane 0 in words 0 to 127 and
+       lane 1 in words 128 to 255
+
+A weight half of 128 windows holds a full 7 x 7 kernel. A lane region of 128
+words holds 512 entries, enough for K + 3 = 10 rows of 32 columns. Both ports of
+the register file run on ``core_clk``, and its 64 mask pins share one net held
+at 1, because every write stores the whole word.
+
+Both macros come with a typical Liberty view only (0.7 V, 25 C). Timing and
+power figures that rest on them are estimates. Sign-off asks for a derate of at
+least 10% on such views. We derate by the kit's corner ratios instead, as
+measured on the clock-to-Q of SDFHx1 (1.5 times the typical value at SS and
+0.72 times at FF). The macros get a late derate of 1.5 at SS and an early derate
+of 0.7 at FF. The register file's 218 ps read then becomes about 327 ps at SS
+and its 50 ps setup about 75 ps. The derates are part of the constraints of both
+levels.
+
+All macro pins are on the west edge on M4, and M1 to M4 are blocked over the
+macros. The kit's simulation models do not match the views (the register file's
+model has a single port, and the RAM's model ORs a write into the old word), so
+we simulate with models of both macros written for this project.
+
+Clocks
+------
+
+``core_clk`` runs at 1.0 GHz and ``noc_clk`` at 800 MHz, and the two are
+asynchronous. Timing uses 30 ps setup uncertainty on ``core_clk``, 40 ps on
+``noc_clk``, 8 ps hold uncertainty on both and 5% OCV. Setup is checked at SS
+and hold also at FF.
+
+Signals cross between the domains only in these places:
+
+- the input FIFO (NoC to core) and the output FIFO (core to NoC), each
+  ``async_fifo`` with Gray pointers through ``sync_2ff``,
+- the four reset synchronizers,
+- the ready flag from ``sce_ctrl`` to the NoC side, through ``sync_2ff``, which
+  holds ``in_ready`` low until all tiles have cleared after reset.
+
+Each crossing is bounded with ``set_max_delay -ignore_clock_latency`` and has
+its hold check removed, with the reason written in the constraints. There is no
+clock group and no blanket false path.
+
+Resets
+------
+
+Each of ``core_rst_n`` and ``noc_rst_n`` reaches both domains through a separate
+``reset_sync``, built from two DFFASRHQNx1 cells that assert asynchronously and
+release on the domain's clock. A reset pulse of any length, even shorter than a
+cycle of either clock, is therefore seen by both domains and holds both FIFOs in
+reset together. These four synchronizers are the only registers with an
+asynchronous reset. All other registers reset synchronously, because no ASAP7
+scan flop has an asynchronous reset. The tiles get their ``rst_n`` from a
+register in the top.
+
+- A core reset returns every register to its reset value, including the active
+  and pending settings, and the current stripe is lost.
+- A NoC reset alone aborts the current stripe. Its buffered input and output are
+  lost, and the active and pending settings are kept.
+- While either reset is asserted, ``in_ready`` and ``out_valid`` are 0. They are
+  gated directly by the NoC domain's copies of both resets. They fall as soon as
+  a reset is asserted, and no port accepts or offers a transfer while the
+  logic behind it is in reset.
+- After both resets are released, ``in_ready`` stays 0 until the tiles have
+  cleared their accumulators (64 core cycles). A beat offered in the first cycle
+  with ``in_ready`` at 1 is accepted.
+
+The full list of outcomes is in the Bangka-SCE interface, section Resets.
+
+Modes and scan
+--------------
+
+The design has two modes. In ``func``, ``scan_en`` and ``test_mode`` are 0. In
+``shift``, both are 1 and both clocks run at 100 MHz. ``test_mode`` bypasses
+the reset synchronizers, and the raw resets control the design during test.
+
+All registers except the four reset synchronizers are scan flops. A chain stays
+in one clock domain and does not end on the first stage of a synchronizer.
+Each tile has two chains, which pass through the top straight to top-level
+ports, and the top adds two chains on ``core_clk`` and one on ``noc_clk`` (11 in
+all). Scan flops are swapped in and the chains stitched by location after
+synthesis. The RTL therefore ties the scan outputs low.
+
+Clock gating
+------------
+
+Clock gates are ICGx1 cells behind ``clock_gate``, with SE on ``scan_en``. The
+synchronized reset is ORed into each gate's enable. Without it, a gate closed
+at the start of reset would keep the registers behind it from ever seeing the
+synchronous reset.
+
+- In each tile, one gate covers the datapath (E0 to E5 and both buffers) and one
+  covers the drain. The pin registers and ``tile_ctrl`` stay on the free clock.
+- In the top, gates cover the packet decoder, the activation reader, each weight
+  reader and the requantizers.
+
+Floorplan
+---------
+
+Tile
+~~~~
+
+- The tile is about 100 um square (estimate). Its outline is derived again
+  from the first synthesis, as shown under Budgets.
+- The eight macros stand in two rows of four along the north and south edges of
+  the east half, pins facing west.
+- West of each macro is a pin channel about 6 um wide. Each ``tile_accum``
+  sits in the middle band at the mouth of its macro's channel, with its
+  multipliers and coordinate units beside it. The buffers and all signal pins
+  (M4) are at the west edge.
+- Routing uses M1 to M5. The power grid has M1 and M2 rails and M5 straps, and
+  the straps are also the supply pins.
+
+The pin channel width follows from its nets. Each macro has 145 signal nets (64
+read data, 64 write data, 12 address, 2 enables, 2 clocks and the mask net).
+They leave the channel at its mouth on the vertical layers M3 and M5 only. A 6
+um mouth offers about 166 M3 tracks (36 nm pitch) and 125 M5 tracks (48 nm
+pitch). With half of them counted as free in global routing, that is 145 tracks
+for 145 nets before any M5 strap crosses. The 6 um width is therefore a minimum
+and is confirmed by the tile's global route. A 4 um channel does not hold a
+``tile_accum`` either, since its 325 or more flops need about 117 um2 and the
+channel has 112 um2.
+
+Top
+~~~
+
+- The die is about 560 x 112 um (estimate), a 5:1 strip whose height is set by
+  the tile.
+- From the west, a logic block about 40 um wide stands against the stream pins
+  and holds the FIFOs, the decoder, the readers and the requantizers.
+- Next come the six RAMs in three columns of two (42 + 12 + 42 um tall), pins
+  facing the logic block, and then the four tiles in a row with ``u_tile0``
+  nearest the west.
+- The channels between RAM columns, tiles and the die edge are at most 12 um
+  wide.
+- Top nets run over the tiles on M6, with repeaters in the channels, and drop to
+  M4 at each tile's west edge.
+- Routing uses M1 to M7. The power mesh on M8 and M9 is joined to the tiles' M5
+  straps and to the RAMs' M4 pins. The supply is fed at points on the M9 straps
+  50 um apart, standing for the SoC grid above.
+
+Both streams are on the west short edge at the NoC stop. Even with the clocks,
+resets and scan ports added, the edge holds about 290 pins on 112 um, one per
+0.39 um or about eight M4 tracks each.
+
+Budgets
+-------
+
+Tile outline
+~~~~~~~~~~~~
+
+Utilization is 52%, counted as standard cells and macros over the core area on
+the final database. The cell figures below are the plan's estimates, and the
+outline is derived again from the first synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Count (estimate)
+     - Area each (um2)
+     - Area (um2)
+   * - scan flops
+     - 4,700
+     - 0.36
+     - 1,692
+   * - other cells
+     - 19,000
+     - 0.08
+     - 1,520
+   * - macros
+     - 8
+     - 234.1
+     - 1,873
+   * - total
+     -
+     -
+     - 5,085
+
+At 52% this needs about 9,800 um2 of core, a square of about 99 um, which we
+round to 100 um until the first synthesis. We count the flops apart from the
+other cells because they take about half of the standard-cell area.
+
+Die and channels
+~~~~~~~~~~~~~~~~
+
+- Height. A 100 um tile with 6 um above and below gives 112 um. The RAM columns
+  (96 um tall) then leave 8 um above and below.
+- Width. At 5:1 the die is 560 um. The logic block (40 um), the three RAM
+  columns (3 x 16.72 um) and the four tiles (400 um) take 490 um, and the
+  remaining 70 um is split among seven channels, 10 um each.
+- Margin. With 6 um above and below the tiles, all channels stay within 12 um
+  for a tile of up to about 108 um, where the RAM columns reach 12 um above and
+  below. A larger tile needs a new floorplan.
+
+Port timing
+~~~~~~~~~~~
+
+- Each path between the top and a tile runs flop to flop. Of the 1,000 ps
+  cycle the tile gets 350 ps at each of its boundaries and the top 650 ps.
+- The top's 650 ps covers 30 ps uncertainty, 100 ps skew between the levels and
+  up to 450 um of repeated M6. The west edge of ``u_tile3`` is about 450 um from
+  the die's west edge.
+- The stream ports have 500 ps outside on ``noc_clk`` (1,250 ps), and each meets
+  a flop at the west edge.
+- Inside the tile, E3 holds the macro read (about 330 ps at SS with the derate)
+  and E2 must meet the 75 ps address setup.
+
+Clock skew and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+- Core clock skew is held to 100 ps across both levels, measured flat.
+- The static IR drop limit of 3% per rail is split between the levels because
+  their drops add. The tile gets 1.0% and the top 2.0%.
+- The analysis uses 2.5 mW per fakeregfile_64x64 and 3 mW per fakeram_256x64.
+
+Flow
+----
+
+- Synthesis runs in OpenROAD-flow-scripts (asap7, slow corner). The tile is
+  synthesized alone with its macros as black boxes, and the top uses the
+  hardened tile through its abstract.
+- After synthesis our Tcl stages run in OpenROAD: floorplan, power grid,
+  placement with scan, clock tree, global and detailed routing, ECO, GDS and
+  views. Each stage saves a database, and make restarts from the stage whose
+  inputs changed.
+- The technology set-up is generated at build time from the installed kit and
+  only restricts it: don't-use, clock-tree and hold-cell lists, the SLVT cap of
+  28% of cells (LVT open) and the layer limits. The kit's LEF, Liberty and decks
+  are not edited or copied.
+- A table of per-layer R and C for M2 to M7 is used before routing. It must be
+  within 5% of OpenRCX on this design.
+- Placement, clock tree and global route each carry a stated setup margin. The
+  margins are set so that no endpoint that met its margin after global route
+  fails after extraction, and they are recorded with the runs that set them.
+- Constraints are kept per level and mode (func and shift).
+- The hand-off views are GDS, LEF, Liberty, netlist, SPEF and SDC for both
+  levels.
+
+Verification and sign-off
+-------------------------
+
+The reference model (``model/sce_model.py``) computes the output stream
+bit-exactly from the input stream, together with the cost model. It writes the
+stimulus and expected output of each testbench run to ``tests/cases/`` with
+fixed seeds. It also gives a tile's update schedule per macro, which is used to
+show that the hazards run hits one word at distances 1 to 4 on both halves.
+
+The self-checking testbench ``sce_tb`` drives ``sce_top`` and is written from
+the two documents, not from the RTL. It checks each result beat and trailer in
+order, the stream handshakes, the port behaviour during and after reset and
+the throughput goal. The tile has no separate bench. Its sign-off
+configuration checks it where it stands in the top's bench (``dut.u_tile0``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Covers
+   * - workload
+     - K = 3, W = 64, about half the values zero, throughput goal, activity
+       for power
+   * - hazards
+     - one word hit at distances 1 to 4, on the same and the other half
+   * - reset_core
+     - core reset in mid-traffic, short pulses, default settings afterwards
+   * - reset_noc
+     - NoC reset in mid-traffic, short pulses, settings kept afterwards
+   * - widths
+     - two stripes each at W = 1, 5, 6, 7 and 61
+   * - reconfig
+     - a new K, W and requantization right behind an end packet
+   * - k1
+     - K = 1, throughput goal
+   * - parity
+     - K = 3 and 7, sums checked at every column parity
+   * - short_groups
+     - last groups of one and two beats with several windows, throughput goal
+   * - backpressure
+     - a long output stall during a drain
+   * - random1, random2
+     - random shapes, sparsity, requantization and stream gaps
+
+Sign-off is the installed command ``signoff``, configured in ``signoff/`` for
+``sce_tile`` and ``sce_top``. It checks the testbench on RTL and netlists,
+coverage and mutants, equivalence, clock-domain crossings, timing in both modes
+at SS and FF with extracted parasitics, port budgets, skew, electrical rules,
+the layout, the power grid, IR drop, DRC and LVS. CI runs its lock, design and
+bench checks, the tile's flow through global placement, the floorplan check
+below and an early check of each level on its placed database (or its
+synthesized netlist where it has not been placed).
+
+Project scripts cover what the command does not measure:
+
+- a scan shift simulation through all chains,
+- a short four-state Icarus run in which no control output is unknown after
+  reset,
+- flat timing and clock skew across the two levels,
+- the floorplan check ``scripts/check_floorplan.py`` (utilization, keep-outs,
+  channel widths, pin sides, macro orientation, chains and routing layers),
+- the SLVT share, the RC correlation and the stage margins.
+
+Results are recorded in ``runs/`` and in the sign-off reports, not in this
+plan.
