@@ -26,7 +26,7 @@ module tile_act_buffer (
 
   logic [BEAT_BITS-1:0]   entry_q [SLOTS*BEATS];   // beat b of slot s at index 8s+b
   logic [SLOTS-1:0]       complete_q;
-  logic [SLOTS*3-1:0]     last_beat_q;
+  logic [2:0]             last_beat_q [SLOTS];
   logic [1:0]             write_slot;
   logic [2:0]             write_beat;
   logic [1:0]             read_slot;
@@ -73,11 +73,11 @@ module tile_act_buffer (
   always_ff @(posedge clk) begin
     if (reset) begin
       complete_q <= '0;
-      last_beat_q <= '0;
+      last_beat_q <= '{default: '0};
     end else begin
       complete_q <= (complete_q & ~free_mask) | fill_mask;
       if (write_valid & write_last) begin
-        last_beat_q[3*write_slot +: 3] <= write_beat;
+        last_beat_q[write_slot] <= write_beat;
       end
     end
   end
@@ -92,7 +92,7 @@ module tile_act_buffer (
   end
 
   assign group_ready = complete_q[read_slot];
-  assign group_last_beat = last_beat_q[3*read_slot +: 3];
+  assign group_last_beat = last_beat_q[read_slot];
   assign read_entry = entry_q[{read_slot, beat}];
 
   // LANE OPERAND REGISTERS

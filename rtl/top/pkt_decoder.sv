@@ -1,0 +1,406 @@
+// Input packet decoder: headers, pending settings, memory writes and the channel queue.
+module pkt_decoder (
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                full_rst_n,
+  input  logic                scan_en,
+
+  // Input FIFO
+  output logic                fifo_read_en,
+  input  logic [127:0]        fifo_read_data,
+  input  logic                fifo_empty,
+
+  // Pending settings
+  output logic                pending_valid,
+  output logic [2:0]          pending_kernel,
+  output logic [6:0]          pending_width,
+  output logic [15:0][31:0]   pending_bias,
+  output logic [15:0][15:0]   pending_multiplier,
+  output logic [15:0][4:0]    pending_shift,
+  output logic [15:0][7:0]    pending_zero_point,
+  input  logic                settings_taken,
+  input  logic                stripe_started,
+
+  // Descriptor queue
+  output logic                desc_valid,
+  output logic                desc_end,
+  output logic                desc_half,
+  output logic [8:0]          desc_act_count0,
+  output logic [8:0]          desc_act_count1,
+  output logic [3:0][6:0]     desc_wgt_count,
+  input  logic                desc_pop,
+
+  // Buffer halves
+  input  logic                half_release,
+  input  logic                half_release_index,
+
+  // Memory writes
+  output logic                act_write_en,
+  output logic                act_write_bank,
+  output logic [3:0]          wgt_write_en,
+  output logic [7:0]          write_addr,
+  output logic [63:0]         write_data
+);
+
+  localparam logic [3:0] TYPE_CONFIG = 4'd1;
+  localparam logic [3:0] TYPE_CHANNEL = 4'd2;
+  localparam logic [3:0] TYPE_END = 4'd3;
+
+  localparam logic [1:0] STATE_HEADER = 2'd0;
+  localparam logic [1:0] STATE_CONFIG = 2'd1;
+  localparam logic [1:0] STATE_PAYLOAD = 2'd2;
+
+  localparam int QUEUE_DEPTH = 2;
+
+  logic         gated_clk;
+  logic         clock_enable;
+
+  logic         beat_valid;
+  logic [127:0] beat;
+  logic         beat_phase;
+  logic [1:0]   state;
+  logic [2:0]   config_index;
+  logic [2:0]   part;
+  logic [5:0]   part_nonempty;
+  logic [5:0][5:0] part_last_beat;
+  logic [5:0]   beat_index;
+
+  logic [8:0]   act_count0;
+  logic [8:0]   act_count1;
+  logic [3:0][6:0] wgt_count;
+  logic         write_half;
+  logic [1:0]   half_busy;
+  logic         stripe_open;
+  logic [2:0]   unstarted;
+
+  logic [3:0]   beat_type;
+  logic         consume;
+  logic         pop;
+  logic         accept_config;
+  logic         accept_channel;
+  logic         accept_end;
+  logic         config_done;
+  logic         payload_write;
+  logic         part_done;
+  logic [5:0]   later_parts;
+  logic         more_parts;
+  logic [2:0]   next_part;
+  logic         channel_done;
+  logic         desc_push;
+  logic         desc_push_end;
+
+  logic [8:0]   header_act_count0;
+  logic [8:0]   header_act_count1;
+  logic [3:0][6:0] header_wgt_count;
+  logic [5:0][6:0] header_beats;
+  logic [5:0]   header_nonempty;
+
+  logic [QUEUE_DEPTH-1:0]       queue_end;
+  logic [QUEUE_DEPTH-1:0]       queue_half;
+  logic [QUEUE_DEPTH-1:0][8:0]  queue_act_count0;
+  logic [QUEUE_DEPTH-1:0][8:0]  queue_act_count1;
+  logic [QUEUE_DEPTH-1:0][27:0] queue_wgt_count;
+  logic         queue_head;
+  logic         queue_tail;
+  logic [1:0]   queue_count;
+  logic         queue_full;
+
+  // CLOCK GATE
+  assign clock_enable = !rst_n || !fifo_empty || beat_valid || act_write_en || (|wgt_write_en)
+                     || desc_pop || half_release || settings_taken || stripe_started;
+
+  clock_gate u_clock_gate (
+    .clk      (clk),
+    .enable   (clock_enable),
+    .test_en  (scan_en),
+    .gated_clk(gated_clk)
+  );
+
+  // HEADER FIELDS
+  assign beat_type = beat[127:124];
+  assign header_act_count0 = beat[8:0];
+  assign header_act_count1 = beat[24:16];
+  assign queue_full = queue_count == 2'(QUEUE_DEPTH);
+
+  always_comb begin
+    for (int t = 0; t < 4; t++) begin
+      header_wgt_count[t] = beat[32 + 8 * t +: 7];
+      header_beats[t] = 7'((8'(header_wgt_count[t]) + 8'd1) >> 1);
+    end
+    header_beats[4] = 7'((10'(header_act_count0) + 10'd7) >> 3);
+    header_beats[5] = 7'((10'(header_act_count1) + 10'd7) >> 3);
+    for (int p = 0; p < 6; p++) begin
+      header_nonempty[p] = header_beats[p] != 7'd0;
+    end
+  end
+
+  // BEAT CONSUMPTION
+  // A configuration waits until the previous one is active and every queued stripe has
+  // started, so that it can only apply to a stripe whose packets have not been decoded yet.
+  assign accept_config = state == STATE_HEADER && beat_valid && beat_type == TYPE_CONFIG
+                      && !pending_valid && unstarted == 3'd0;
+  assign accept_channel = state == STATE_HEADER && beat_valid && beat_type == TYPE_CHANNEL
+                       && !half_busy[write_half] && !queue_full;
+  assign accept_end = state == STATE_HEADER && beat_valid && beat_type == TYPE_END && !queue_full;
+  assign config_done = state == STATE_CONFIG && beat_valid && config_index == 3'd7;
+  assign payload_write = state == STATE_PAYLOAD && beat_valid;
+  assign part_done = payload_write && beat_phase && beat_index == part_last_beat[part];
+
+  always_comb begin
+    for (int p = 0; p < 6; p++) begin
+      later_parts[p] = part_nonempty[p] && 3'(p) > part;
+    end
+    more_parts = |later_parts;
+    next_part = 3'd0;
+    for (int p = 5; p >= 0; p--) begin
+      if (later_parts[p]) begin
+        next_part = 3'(p);
+      end
+    end
+  end
+
+  assign channel_done = (accept_channel && header_nonempty == 6'd0) || (part_done && !more_parts);
+
+  always_comb begin
+    consume = 1'b0;
+    if (beat_valid) begin
+      case (state)
+        STATE_HEADER: begin
+          if (beat_type == TYPE_CONFIG) begin
+            consume = accept_config;
+          end else if (beat_type == TYPE_CHANNEL) begin
+            consume = accept_channel;
+          end else if (beat_type == TYPE_END) begin
+            consume = accept_end;
+          end else begin
+            consume = 1'b1;
+          end
+        end
+        STATE_CONFIG: begin
+          consume = 1'b1;
+        end
+        default: begin
+          consume = beat_phase;
+        end
+      endcase
+    end
+  end
+
+  assign pop = !fifo_empty && (!beat_valid || consume);
+  assign fifo_read_en = pop;
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      beat_valid <= 1'b0;
+      beat <= '0;
+    end else if (pop) begin
+      beat_valid <= 1'b1;
+      beat <= fifo_read_data;
+    end else if (consume) begin
+      beat_valid <= 1'b0;
+    end
+  end
+
+  // PACKET SEQUENCING
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      state <= STATE_HEADER;
+      config_index <= 3'd0;
+      part <= 3'd0;
+      part_nonempty <= '0;
+      part_last_beat <= '0;
+      beat_index <= 6'd0;
+      beat_phase <= 1'b0;
+      act_count0 <= '0;
+      act_count1 <= '0;
+      wgt_count <= '0;
+    end else begin
+      case (state)
+        STATE_HEADER: begin
+          if (accept_config) begin
+            state <= STATE_CONFIG;
+            config_index <= 3'd0;
+          end
+          if (accept_channel) begin
+            act_count0 <= header_act_count0;
+            act_count1 <= header_act_count1;
+            wgt_count <= header_wgt_count;
+            part_nonempty <= header_nonempty;
+            for (int p = 0; p < 6; p++) begin
+              part_last_beat[p] <= 6'(header_beats[p] - 7'd1);
+            end
+            beat_index <= 6'd0;
+            beat_phase <= 1'b0;
+            part <= 3'd0;
+            for (int p = 5; p >= 0; p--) begin
+              if (header_nonempty[p]) begin
+                part <= 3'(p);
+              end
+            end
+            if (header_nonempty != 6'd0) begin
+              state <= STATE_PAYLOAD;
+            end
+          end
+        end
+        STATE_CONFIG: begin
+          if (beat_valid) begin
+            config_index <= config_index + 3'd1;
+            if (config_done) begin
+              state <= STATE_HEADER;
+            end
+          end
+        end
+        default: begin
+          if (payload_write) begin
+            beat_phase <= !beat_phase;
+            if (beat_phase) begin
+              if (part_done) begin
+                beat_index <= 6'd0;
+                part <= next_part;
+                if (!more_parts) begin
+                  state <= STATE_HEADER;
+                end
+              end else begin
+                beat_index <= beat_index + 6'd1;
+              end
+            end
+          end
+        end
+      endcase
+    end
+  end
+
+  // MEMORY WRITES
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      act_write_en <= 1'b0;
+      act_write_bank <= 1'b0;
+      wgt_write_en <= '0;
+      write_addr <= '0;
+      write_data <= '0;
+    end else begin
+      act_write_en <= payload_write && part[2];
+      act_write_bank <= write_half;
+      for (int t = 0; t < 4; t++) begin
+        wgt_write_en[t] <= payload_write && part == 3'(t);
+      end
+      if (part[2]) begin
+        write_addr <= {part[0], beat_index, beat_phase};
+      end else begin
+        write_addr <= {write_half, beat_index, beat_phase};
+      end
+      write_data <= beat_phase ? beat[127:64] : beat[63:0];
+    end
+  end
+
+  // HALVES AND STRIPES
+  assign desc_push_end = accept_end;
+  assign desc_push = channel_done || accept_end;
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      write_half <= 1'b0;
+      half_busy <= '0;
+      stripe_open <= 1'b0;
+      unstarted <= 3'd0;
+    end else begin
+      for (int h = 0; h < 2; h++) begin
+        if (accept_channel && write_half == 1'(h)) begin
+          half_busy[h] <= 1'b1;
+        end else if (half_release && half_release_index == 1'(h)) begin
+          half_busy[h] <= 1'b0;
+        end
+      end
+      if (channel_done) begin
+        write_half <= !write_half;
+      end
+      if (desc_push) begin
+        stripe_open <= !desc_push_end;
+      end
+      if (desc_push && !stripe_open && !stripe_started) begin
+        unstarted <= unstarted + 3'd1;
+      end else if (stripe_started && !(desc_push && !stripe_open)) begin
+        unstarted <= unstarted - 3'd1;
+      end
+    end
+  end
+
+  // DESCRIPTOR QUEUE
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      queue_end <= '0;
+      queue_half <= '0;
+      queue_act_count0 <= '0;
+      queue_act_count1 <= '0;
+      queue_wgt_count <= '0;
+      queue_head <= 1'b0;
+      queue_tail <= 1'b0;
+      queue_count <= 2'd0;
+    end else begin
+      if (desc_push) begin
+        queue_end[queue_tail] <= desc_push_end;
+        queue_half[queue_tail] <= write_half;
+        if (accept_channel) begin
+          queue_act_count0[queue_tail] <= header_act_count0;
+          queue_act_count1[queue_tail] <= header_act_count1;
+          queue_wgt_count[queue_tail] <= header_wgt_count;
+        end else begin
+          queue_act_count0[queue_tail] <= act_count0;
+          queue_act_count1[queue_tail] <= act_count1;
+          queue_wgt_count[queue_tail] <= wgt_count;
+        end
+        queue_tail <= !queue_tail;
+      end
+      if (desc_pop) begin
+        queue_head <= !queue_head;
+      end
+      if (desc_push && !desc_pop) begin
+        queue_count <= queue_count + 2'd1;
+      end else if (desc_pop && !desc_push) begin
+        queue_count <= queue_count - 2'd1;
+      end
+    end
+  end
+
+  assign desc_valid = queue_count != 2'd0;
+  assign desc_end = queue_end[queue_head];
+  assign desc_half = queue_half[queue_head];
+  assign desc_act_count0 = queue_act_count0[queue_head];
+  assign desc_act_count1 = queue_act_count1[queue_head];
+  assign desc_wgt_count = queue_wgt_count[queue_head];
+
+  // PENDING SETTINGS
+  // Kept through a NoC reset, so only the core reset clears them.
+  always_ff @(posedge gated_clk) begin
+    if (!full_rst_n) begin
+      pending_valid <= 1'b0;
+      pending_kernel <= 3'd1;
+      pending_width <= 7'd64;
+      pending_bias <= '0;
+      pending_shift <= '0;
+      pending_zero_point <= '0;
+      for (int n = 0; n < 16; n++) begin
+        pending_multiplier[n] <= 16'd1;
+      end
+    end else begin
+      if (accept_config) begin
+        pending_kernel <= beat[10:8];
+        pending_width <= beat[6:0];
+      end
+      if (state == STATE_CONFIG && beat_valid) begin
+        for (int half = 0; half < 2; half++) begin
+          pending_bias[2 * config_index + 4'(half)] <= beat[64 * half +: 32];
+          pending_multiplier[2 * config_index + 4'(half)] <= beat[64 * half + 32 +: 16];
+          pending_shift[2 * config_index + 4'(half)] <= beat[64 * half + 48 +: 5];
+          pending_zero_point[2 * config_index + 4'(half)] <= beat[64 * half + 56 +: 8];
+        end
+      end
+      if (config_done) begin
+        pending_valid <= 1'b1;
+      end else if (settings_taken) begin
+        pending_valid <= 1'b0;
+      end
+    end
+  end
+
+endmodule

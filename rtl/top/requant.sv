@@ -1,0 +1,210 @@
+// Requantization lane for the drained sums of one tile.
+module requant (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              scan_en,
+
+  // Settings of the tile's four channels
+  input  logic [3:0][31:0]  bias,
+  input  logic [3:0][15:0]  multiplier,
+  input  logic [3:0][4:0]   shift,
+  input  logic [3:0][7:0]   zero_point,
+
+  // Tile drain
+  input  logic              drain_valid,
+  input  logic [31:0]       drain_data,
+  output logic              drn_credit,
+
+  // Output position words
+  output logic              result_valid,
+  output logic [31:0]       result_word,
+  input  logic              result_pop
+);
+
+  localparam int BUFFER_DEPTH = 8;
+  localparam int WORD_DEPTH = 2;
+  localparam logic [3:0] BYTE_LIMIT = 4'd11;  // room for two words and three assembled bytes
+
+  logic        gated_clk;
+  logic        clock_enable;
+
+  // Drain buffer
+  logic [31:0] buffer_data [BUFFER_DEPTH];
+  logic [31:0] buffer_head;
+  logic [31:0] bias_selected;
+  logic [15:0] multiplier_selected;
+  logic [2:0]  buffer_write;
+  logic [2:0]  buffer_read;
+  logic [3:0]  buffer_count;
+  logic        take;
+  logic [3:0]  reserved;
+  logic [1:0]  channel;
+
+  // Pipeline
+  logic               biased_valid;
+  logic [1:0]         biased_channel;
+  logic signed [32:0] biased;
+  logic               product_valid;
+  logic [1:0]         product_channel;
+  logic signed [40:0] product_low;
+  logic signed [40:0] product_high;
+  logic               shifted_valid;
+  logic [1:0]         shifted_channel;
+  logic signed [10:0] shifted;
+  logic               shifted_fits;
+  logic               shifted_negative;
+
+  logic signed [48:0] scaled;
+  logic signed [49:0] shifted_wide;
+  logic signed [11:0] rounded;
+  logic signed [11:0] offset;
+  logic [7:0]         clamped;
+
+  // Assembly and words
+  logic [2:0][7:0]   assembly;
+  logic [WORD_DEPTH-1:0][31:0] word_data;
+  logic              word_write;
+  logic              word_read;
+  logic [1:0]        word_count;
+  logic              word_push;
+
+  // CLOCK GATE
+  assign clock_enable = !rst_n || drain_valid || buffer_count != 4'd0 || reserved != 4'd0 || drn_credit;
+
+  clock_gate u_clock_gate (
+    .clk      (clk),
+    .enable   (clock_enable),
+    .test_en  (scan_en),
+    .gated_clk(gated_clk)
+  );
+
+  // DRAIN BUFFER
+  // A sum is taken only when its result byte is sure to find room, and every take returns a credit.
+  assign take = buffer_count != 4'd0 && reserved != BYTE_LIMIT;
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      for (int i = 0; i < BUFFER_DEPTH; i++) begin
+        buffer_data[i] <= '0;
+      end
+      buffer_write <= 3'd0;
+      buffer_read <= 3'd0;
+      buffer_count <= 4'd0;
+      reserved <= 4'd0;
+      channel <= 2'd0;
+      drn_credit <= 1'b0;
+    end else begin
+      if (drain_valid) begin
+        buffer_data[buffer_write] <= drain_data;
+        buffer_write <= buffer_write + 3'd1;
+      end
+      if (take) begin
+        buffer_read <= buffer_read + 3'd1;
+        channel <= channel + 2'd1;
+      end
+      buffer_count <= buffer_count + {3'b000, drain_valid} - {3'b000, take};
+      reserved <= reserved + {3'b000, take} - (result_pop ? 4'd4 : 4'd0);
+      drn_credit <= take;
+    end
+  end
+
+  // BIAS
+  assign buffer_head = buffer_data[buffer_read];
+  assign bias_selected = bias[channel];
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      biased_valid <= 1'b0;
+      biased_channel <= 2'd0;
+      biased <= '0;
+    end else begin
+      biased_valid <= take;
+      biased_channel <= channel;
+      biased <= $signed({buffer_head[31], buffer_head}) + $signed({bias_selected[31], bias_selected});
+    end
+  end
+
+  // MULTIPLY
+  // The unsigned multiplier is split into two bytes, and the two products are summed in the next stage.
+  assign multiplier_selected = multiplier[biased_channel];
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      product_valid <= 1'b0;
+      product_channel <= 2'd0;
+      product_low <= '0;
+      product_high <= '0;
+    end else begin
+      product_valid <= biased_valid;
+      product_channel <= biased_channel;
+      product_low <= biased * $signed({1'b0, multiplier_selected[7:0]});
+      product_high <= biased * $signed({1'b0, multiplier_selected[15:8]});
+    end
+  end
+
+  // SCALE AND SHIFT
+  // Shifting twice the product by the shift leaves one fraction bit, so the rounding
+  // becomes an increment and a final one-bit shift in the next stage.
+  assign scaled = 49'(product_low) + (49'(product_high) <<< 8);
+  assign shifted_wide = $signed({scaled, 1'b0}) >>> shift[product_channel];
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      shifted_valid <= 1'b0;
+      shifted_channel <= 2'd0;
+      shifted <= '0;
+      shifted_fits <= 1'b0;
+      shifted_negative <= 1'b0;
+    end else begin
+      shifted_valid <= product_valid;
+      shifted_channel <= product_channel;
+      shifted <= shifted_wide[10:0];
+      shifted_fits <= (&shifted_wide[49:10]) || !(|shifted_wide[49:10]);
+      shifted_negative <= shifted_wide[49];
+    end
+  end
+
+  // ROUND, ZERO POINT AND CLAMP
+  always_comb begin
+    rounded = (12'(shifted) + 12'sd1) >>> 1;
+    offset = rounded + 12'($signed(zero_point[shifted_channel]));
+    if (!shifted_fits) begin
+      clamped = shifted_negative ? 8'h80 : 8'h7f;
+    end else if (offset > 12'sd127) begin
+      clamped = 8'h7f;
+    end else if (offset < -12'sd128) begin
+      clamped = 8'h80;
+    end else begin
+      clamped = offset[7:0];
+    end
+  end
+
+  // POSITION WORDS
+  assign word_push = shifted_valid && shifted_channel == 2'd3;
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      assembly <= '0;
+      word_data <= '0;
+      word_write <= 1'b0;
+      word_read <= 1'b0;
+      word_count <= 2'd0;
+    end else begin
+      if (shifted_valid && shifted_channel != 2'd3) begin
+        assembly[shifted_channel] <= clamped;
+      end
+      if (word_push) begin
+        word_data[word_write] <= {clamped, assembly[2], assembly[1], assembly[0]};
+        word_write <= !word_write;
+      end
+      if (result_pop) begin
+        word_read <= !word_read;
+      end
+      word_count <= word_count + {1'b0, word_push} - {1'b0, result_pop};
+    end
+  end
+
+  assign result_valid = word_count != 2'd0;
+  assign result_word = word_data[word_read];
+
+endmodule

@@ -1,0 +1,305 @@
+// Weight reader of one tile: replays the channel's windows once per group.
+module wgt_reader (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic [2:0]   cfg_kernel,
+
+  // Jobs
+  input  logic         job_valid,
+  input  logic         job_half,
+  input  logic [6:0]   job_wgt_count,
+  input  logic [5:0]   job_last_group,
+  output logic         job_ready,
+  output logic         done,
+  output logic         done_half,
+  output logic         idle,
+  output logic         credits_home,
+
+  // Weight memory
+  output logic         read_en,
+  output logic [7:0]   read_addr,
+  input  logic         read_granted,
+  input  logic [63:0]  read_data,
+
+  // Tile
+  input  logic         credit_return,
+  output logic         wgt_valid,
+  output logic         wgt_last,
+  output logic [3:0]   wgt_live,
+  output logic [31:0]  wgt_value,
+  output logic [11:0]  wgt_row,
+  output logic [11:0]  wgt_col
+);
+
+  localparam int DEPTH = 3;
+
+  logic        gated_clk;
+  logic        clock_enable;
+  logic        advance;
+  logic        stall;
+
+  // Job queue
+  logic [1:0]      job_store_half;
+  logic [1:0][6:0] job_store_count;
+  logic [1:0][5:0] job_store_last_group;
+  logic            job_head;
+  logic [1:0]      job_count;
+  logic            job_pop;
+
+  // Read requests
+  logic [6:0]  window;
+  logic [5:0]  group;
+  logic        next_null;
+  logic        next_last;
+  logic        load;
+  logic        granted;
+  logic [1:0]  reserved;
+  logic        req_valid;
+  logic        req_null;
+  logic        req_first;
+  logic        req_last;
+  logic        req_job_last;
+  logic        req_half;
+  logic        rdv_valid;
+  logic        rdv_null;
+  logic        rdv_first;
+  logic        rdv_last;
+
+  // Window buffer
+  logic [63:0] buffer_data [DEPTH];
+  logic [63:0] buffer_head;
+  logic [DEPTH-1:0]       buffer_first;
+  logic [DEPTH-1:0]       buffer_last;
+  logic [1:0]  buffer_write;
+  logic [1:0]  buffer_read;
+  logic [1:0]  buffer_count;
+  logic        buffer_pop;
+
+  // Decode stages
+  logic        position_valid;
+  logic        position_last;
+  logic [7:0]  multiple [7];
+  logic [3:0][7:0] position_value;
+  logic [3:0]  position_live;
+  logic [3:0][2:0] row_next;
+  logic [3:0][2:0] column_next;
+
+  // Credits
+  logic [3:0]  credit_count;
+
+  // CLOCK GATE
+  assign clock_enable = !rst_n || job_valid || !idle || credit_return;
+
+  clock_gate u_clock_gate (
+    .clk      (clk),
+    .enable   (clock_enable),
+    .test_en  (scan_en),
+    .gated_clk(gated_clk)
+  );
+
+  assign idle = job_count == 2'd0 && !req_valid && !rdv_valid && buffer_count == 2'd0
+             && !position_valid && !wgt_valid;
+
+  // JOB QUEUE
+  assign job_ready = job_count != 2'd2;
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      job_store_half <= '0;
+      job_store_count <= '0;
+      job_store_last_group <= '0;
+      job_head <= 1'b0;
+      job_count <= 2'd0;
+    end else begin
+      if (job_valid) begin
+        job_store_half[job_head ^ job_count[0]] <= job_half;
+        job_store_count[job_head ^ job_count[0]] <= job_wgt_count;
+        job_store_last_group[job_head ^ job_count[0]] <= job_last_group;
+      end
+      if (job_pop) begin
+        job_head <= !job_head;
+      end
+      job_count <= job_count + {1'b0, job_valid} - {1'b0, job_pop};
+    end
+  end
+
+  // READ REQUESTS
+  // A tile with no windows still gets one null window per group.
+  assign next_null = job_store_count[job_head] == 7'd0;
+  assign next_last = next_null || window == job_store_count[job_head] - 7'd1;
+  assign granted = req_valid && (req_null || read_granted);
+  assign load = job_count != 2'd0 && (!req_valid || granted) && (reserved != 2'(DEPTH) || buffer_pop);
+  assign job_pop = load && next_last && group == job_store_last_group[job_head];
+  assign read_en = req_valid && !req_null;
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      window <= '0;
+      group <= '0;
+      reserved <= 2'd0;
+      req_valid <= 1'b0;
+      read_addr <= '0;
+      req_null <= 1'b0;
+      req_first <= 1'b0;
+      req_last <= 1'b0;
+      req_job_last <= 1'b0;
+      req_half <= 1'b0;
+      rdv_valid <= 1'b0;
+      rdv_null <= 1'b0;
+      rdv_first <= 1'b0;
+      rdv_last <= 1'b0;
+      done <= 1'b0;
+      done_half <= 1'b0;
+    end else begin
+      if (load) begin
+        req_valid <= 1'b1;
+        read_addr <= {job_store_half[job_head], window};
+        req_null <= next_null;
+        req_first <= window == 7'd0;
+        req_last <= next_last;
+        req_job_last <= job_pop;
+        req_half <= job_store_half[job_head];
+        if (next_last) begin
+          window <= '0;
+          group <= job_pop ? 6'd0 : group + 6'd1;
+        end else begin
+          window <= window + 7'd1;
+        end
+      end else if (granted) begin
+        req_valid <= 1'b0;
+      end
+      reserved <= reserved + {1'b0, load} - {1'b0, buffer_pop};
+      rdv_valid <= granted;
+      rdv_null <= req_null;
+      rdv_first <= req_first;
+      rdv_last <= req_last;
+      done <= granted && req_job_last;
+      done_half <= req_half;
+    end
+  end
+
+  // WINDOW BUFFER
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      for (int i = 0; i < DEPTH; i++) begin
+        buffer_data[i] <= '0;
+      end
+      buffer_first <= '0;
+      buffer_last <= '0;
+      buffer_write <= 2'd0;
+      buffer_read <= 2'd0;
+      buffer_count <= 2'd0;
+    end else begin
+      if (rdv_valid) begin
+        buffer_data[buffer_write] <= rdv_null ? 64'd0 : read_data;
+        buffer_first[buffer_write] <= rdv_first;
+        buffer_last[buffer_write] <= rdv_last;
+        buffer_write <= (buffer_write == 2'(DEPTH - 1)) ? 2'd0 : buffer_write + 2'd1;
+      end
+      if (buffer_pop) begin
+        buffer_read <= (buffer_read == 2'(DEPTH - 1)) ? 2'd0 : buffer_read + 2'd1;
+      end
+      buffer_count <= buffer_count + {1'b0, rdv_valid} - {1'b0, buffer_pop};
+    end
+  end
+
+  // RUN-LENGTH POSITION
+  // Positions restart at -1 for every group, since the windows are replayed per group.
+  assign buffer_pop = advance && buffer_count != 2'd0;
+  assign buffer_head = buffer_data[buffer_read];
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      position_valid <= 1'b0;
+      position_last <= 1'b0;
+      position_value <= '0;
+    end else if (advance) begin
+      position_valid <= buffer_pop;
+      if (buffer_pop) begin
+        position_last <= buffer_last[buffer_read];
+        for (int c = 0; c < 4; c++) begin
+          position_value[c] <= buffer_head[16 * c +: 8];
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 7; k++) begin
+      multiple[k] = 8'(k) * {5'b00000, cfg_kernel};
+    end
+  end
+
+  for (genvar c = 0; c < 4; c++) begin : g_channel
+    logic [7:0] position;
+    logic [7:0] zero_count;
+    logic [2:0] base;
+
+    assign zero_count = buffer_head[16 * c + 8 +: 8];
+
+    always_ff @(posedge gated_clk) begin
+      if (!rst_n) begin
+        position <= '0;
+      end else if (buffer_pop) begin
+        if (buffer_first[buffer_read]) begin
+          position <= zero_count;
+        end else begin
+          position <= position + zero_count + 8'd1;
+        end
+      end
+    end
+
+    assign position_live[c] = position_value[c] != 8'd0;
+
+    // KERNEL ROW AND COLUMN
+    // Only the low three bits of the column are kept, since the column is below K.
+    always_comb begin
+      row_next[c] = 3'd0;
+      for (int k = 1; k < 7; k++) begin
+        if (position >= multiple[k]) begin
+          row_next[c] = 3'(k);
+        end
+      end
+    end
+
+    assign base = 3'(multiple[row_next[c]]);
+    assign column_next[c] = position[2:0] - base;
+  end
+
+  // CREDITS AND OUTPUT
+  assign stall = position_valid && credit_count == 4'd0;
+  assign advance = !stall;
+  assign credits_home = credit_count == 4'd8;
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      credit_count <= 4'd8;
+    end else begin
+      credit_count <= credit_count - {3'b000, position_valid && advance} + {3'b000, credit_return};
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      wgt_valid <= 1'b0;
+      wgt_last <= 1'b0;
+      wgt_live <= '0;
+      wgt_value <= '0;
+      wgt_row <= '0;
+      wgt_col <= '0;
+    end else begin
+      wgt_valid <= position_valid && advance;
+      if (position_valid && advance) begin
+        wgt_last <= position_last;
+        wgt_live <= position_live;
+        for (int c = 0; c < 4; c++) begin
+          wgt_value[8 * c +: 8] <= position_value[c];
+          wgt_row[3 * c +: 3] <= row_next[c];
+          wgt_col[3 * c +: 3] <= column_next[c];
+        end
+      end
+    end
+  end
+
+endmodule
