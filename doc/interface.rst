@@ -322,6 +322,12 @@ every tile, both included. ``throughput_pct`` is 100 times the sum of MaxI x
 MaxW over all channels of a run, divided by the sum of active cycles of its
 stripes.
 
+The cost model is not a lower bound on the active cycles. A tile holds three
+groups, so a tile with fewer windows can run up to two groups ahead of the
+slowest one and start the next channel early, and ``throughput_pct`` can exceed
+100. A stripe with no channel packet has no activation beat and reports 0
+active cycles.
+
 Settings
 --------
 

@@ -213,8 +213,8 @@ class Case:
         assert self.engine.active.kernel == kernel and self.engine.active.width == width
         assert self.engine.last_sums == dense_sums(channels, kernel, width), "sparse and dense sums differ"
 
-    def barrier(self):
-        self.stim.append(line(STIM_BARRIER, self.entries))
+    def barrier(self, count=None):
+        self.stim.append(line(STIM_BARRIER, self.entries if count is None else count))
 
     def reset(self, noc, wait, picoseconds):
         self.stim.append(line(STIM_NOC_RESET if noc else STIM_CORE_RESET, wait | (picoseconds << 16)))
@@ -359,15 +359,8 @@ def long_stripe(rng, kernel, width):
             return channels
 
 
-def drain_wait(channels, kernel, width, fraction):
-    """Noc cycles from the last accepted beat to a point part way into the drain."""
-    decoded = decoded_channels(channels, kernel, width)
-    backlog = sum(channel.cost() for channel in decoded[-2:])
-    return round((backlog + 30 + fraction * 16 * width) / NOC_PERIOD)
-
-
 def reset_sequence(case, noc, pulses, settings, stripes):
-    """Two short pulses that cut stripes still computing, then a long reset in a drain.
+    """Two short pulses that cut stripes still computing, then a long reset in a stalled drain.
     With noc, no configuration follows the first one, so the settings must survive."""
     rng = case.rng
     kernel, width = settings.kernel, settings.width
@@ -385,9 +378,16 @@ def reset_sequence(case, noc, pulses, settings, stripes):
     if not noc:
         case.config(settings)
     drained = small_stripe(rng, kernel, width, 3)
+
+    # Stall the output from the fourth result of the drain and hold the reset until that result, so
+    # the next result sits in the output register when the reset falls and out_valid is 1.
+    fourth = case.entries + 4
+    case.comment("output stall of 400 noc cycles from the fourth result of the drain")
+    case.stall(fourth, 400)
     case.stripe(kernel, width, drained)
-    case.comment("%s reset in the drain of the stripe" % ("noc" if noc else "core"))
-    case.reset(noc, drain_wait(drained, kernel, width, 0.4), 5000)
+    case.barrier(fourth)
+    case.comment("%s reset in the stalled drain of the stripe" % ("noc" if noc else "core"))
+    case.reset(noc, 40, 5000)
     case.stripe(kernel if noc else 1, width if noc else 64, next(stripes))
 
 
