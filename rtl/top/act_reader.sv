@@ -63,8 +63,8 @@ module act_reader (
   logic        rdv_lane;
 
   // Pair buffer
-  logic [63:0] pair_low [PAIRS];
-  logic [63:0] pair_high [PAIRS];
+  logic [PAIRS-1:0][63:0] pair_low;
+  logic [PAIRS-1:0][63:0] pair_high;
   logic [1:0]  pair_write;
   logic [1:0]  pair_read;
   logic [1:0]  pair_count;
@@ -193,10 +193,8 @@ module act_reader (
   // PAIR BUFFER
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
-      for (int i = 0; i < PAIRS; i++) begin
-        pair_low[i] <= '0;
-        pair_high[i] <= '0;
-      end
+      pair_low <= '0;
+      pair_high <= '0;
       pair_write <= 2'd0;
       pair_read <= 2'd0;
       pair_count <= 2'd0;
@@ -279,7 +277,7 @@ module act_reader (
   assign lane_width[1] = 7'(cfg_width >> 1);
 
   for (genvar l = 0; l < 2; l++) begin : g_lane
-    logic [9:0] multiple [10];
+    logic [9:0][9:0] multiple;
     logic [9:0] position;
     logic [7:0] position_value;
     logic       position_live;
@@ -312,10 +310,10 @@ module act_reader (
 
     // ROW BOUNDARIES
     always_ff @(posedge gated_clk) begin
-      for (int k = 0; k < 10; k++) begin
-        if (!rst_n) begin
-          multiple[k] <= '0;
-        end else begin
+      if (!rst_n) begin
+        multiple <= '0;
+      end else begin
+        for (int k = 0; k < 10; k++) begin
           multiple[k] <= 10'(k) * {3'b000, lane_width[l]};
         end
       end

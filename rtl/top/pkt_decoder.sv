@@ -388,12 +388,14 @@ module pkt_decoder (
         pending_width <= beat[6:0];
       end
       if (state == STATE_CONFIG && beat_valid) begin
-        for (int half = 0; half < 2; half++) begin
-          pending_bias[2 * config_index + 4'(half)] <= beat[64 * half +: 32];
-          pending_multiplier[2 * config_index + 4'(half)] <= beat[64 * half + 32 +: 16];
-          pending_shift[2 * config_index + 4'(half)] <= beat[64 * half + 48 +: 5];
-          pending_zero_point[2 * config_index + 4'(half)] <= beat[64 * half + 56 +: 8];
-        end
+        pending_bias[{config_index, 1'b0}] <= beat[31:0];
+        pending_multiplier[{config_index, 1'b0}] <= beat[47:32];
+        pending_shift[{config_index, 1'b0}] <= beat[52:48];
+        pending_zero_point[{config_index, 1'b0}] <= beat[63:56];
+        pending_bias[{config_index, 1'b1}] <= beat[95:64];
+        pending_multiplier[{config_index, 1'b1}] <= beat[111:96];
+        pending_shift[{config_index, 1'b1}] <= beat[116:112];
+        pending_zero_point[{config_index, 1'b1}] <= beat[127:120];
       end
       if (config_done) begin
         pending_valid <= 1'b1;

@@ -23,7 +23,7 @@ module requant (
 
   localparam int BUFFER_DEPTH = 8;
   localparam int WORD_DEPTH = 2;
-  localparam logic [3:0] BYTE_LIMIT = 4'd11;  // room for two words and three assembled bytes
+  localparam logic [3:0] BYTE_LIMIT = 4'd11;  // two words and three assembled bytes
 
   logic        gated_clk;
   logic        clock_enable;
@@ -32,7 +32,6 @@ module requant (
   logic [31:0] buffer_data [BUFFER_DEPTH];
   logic [31:0] buffer_head;
   logic [31:0] bias_selected;
-  logic [15:0] multiplier_selected;
   logic [2:0]  buffer_write;
   logic [2:0]  buffer_read;
   logic [3:0]  buffer_count;
@@ -44,29 +43,32 @@ module requant (
   logic               biased_valid;
   logic [1:0]         biased_channel;
   logic signed [32:0] biased;
+  logic [15:0]        biased_multiplier;
   logic               product_valid;
   logic [1:0]         product_channel;
   logic signed [40:0] product_low;
   logic signed [40:0] product_high;
+  logic               scaled_valid;
+  logic [1:0]         scaled_channel;
+  logic signed [48:0] scaled;
   logic               shifted_valid;
   logic [1:0]         shifted_channel;
   logic signed [10:0] shifted;
   logic               shifted_fits;
   logic               shifted_negative;
 
-  logic signed [48:0] scaled;
   logic signed [49:0] shifted_wide;
   logic signed [11:0] rounded;
   logic signed [11:0] offset;
   logic [7:0]         clamped;
 
   // Assembly and words
-  logic [2:0][7:0]   assembly;
+  logic [2:0][7:0]             assembly;
   logic [WORD_DEPTH-1:0][31:0] word_data;
-  logic              word_write;
-  logic              word_read;
-  logic [1:0]        word_count;
-  logic              word_push;
+  logic                        word_write;
+  logic                        word_read;
+  logic [1:0]                  word_count;
+  logic                        word_push;
 
   // CLOCK GATE
   assign clock_enable = !rst_n || drain_valid || buffer_count != 4'd0 || reserved != 4'd0 || drn_credit;
@@ -117,17 +119,17 @@ module requant (
       biased_valid <= 1'b0;
       biased_channel <= 2'd0;
       biased <= '0;
+      biased_multiplier <= '0;
     end else begin
       biased_valid <= take;
       biased_channel <= channel;
       biased <= $signed({buffer_head[31], buffer_head}) + $signed({bias_selected[31], bias_selected});
+      biased_multiplier <= multiplier[channel];
     end
   end
 
   // MULTIPLY
   // The unsigned multiplier is split into two bytes, and the two products are summed in the next stage.
-  assign multiplier_selected = multiplier[biased_channel];
-
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       product_valid <= 1'b0;
@@ -137,16 +139,27 @@ module requant (
     end else begin
       product_valid <= biased_valid;
       product_channel <= biased_channel;
-      product_low <= biased * $signed({1'b0, multiplier_selected[7:0]});
-      product_high <= biased * $signed({1'b0, multiplier_selected[15:8]});
+      product_low <= biased * $signed({1'b0, biased_multiplier[7:0]});
+      product_high <= biased * $signed({1'b0, biased_multiplier[15:8]});
     end
   end
 
-  // SCALE AND SHIFT
-  // Shifting twice the product by the shift leaves one fraction bit, so the rounding
-  // becomes an increment and a final one-bit shift in the next stage.
-  assign scaled = 49'(product_low) + (49'(product_high) <<< 8);
-  assign shifted_wide = $signed({scaled, 1'b0}) >>> shift[product_channel];
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      scaled_valid <= 1'b0;
+      scaled_channel <= 2'd0;
+      scaled <= '0;
+    end else begin
+      scaled_valid <= product_valid;
+      scaled_channel <= product_channel;
+      scaled <= 49'(product_low) + (49'(product_high) <<< 8);
+    end
+  end
+
+  // SHIFT
+  // Twice the product is shifted, which keeps one fraction bit, so the rounding becomes an
+  // increment and a one-bit shift in the next stage.
+  assign shifted_wide = $signed({scaled, 1'b0}) >>> shift[scaled_channel];
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
@@ -156,8 +169,8 @@ module requant (
       shifted_fits <= 1'b0;
       shifted_negative <= 1'b0;
     end else begin
-      shifted_valid <= product_valid;
-      shifted_channel <= product_channel;
+      shifted_valid <= scaled_valid;
+      shifted_channel <= scaled_channel;
       shifted <= shifted_wide[10:0];
       shifted_fits <= (&shifted_wide[49:10]) || !(|shifted_wide[49:10]);
       shifted_negative <= shifted_wide[49];

@@ -91,6 +91,13 @@ module sce_ctrl (
   logic            issue;
   logic            skip;
   logic [1:0][4:0] done_mask;
+  logic              settings_load;
+  logic [2:0]        settings_next_kernel;
+  logic [6:0]        settings_next_width;
+  logic [15:0][31:0] settings_next_bias;
+  logic [15:0][15:0] settings_next_multiplier;
+  logic [15:0][4:0]  settings_next_shift;
+  logic [15:0][7:0]  settings_next_zero_point;
 
   assign all_tiles_idle = &tile_idle;
   assign readers_idle = act_idle && (&wgt_idle) && !job_valid;
@@ -258,24 +265,38 @@ module sce_ctrl (
   end
 
   // SETTINGS
-  // Kept through a NoC reset, so only the core reset clears them.
-  always_ff @(posedge clk) begin
+  // Kept through a NoC reset, so only the core reset clears them. The reset goes through the
+  // load path, which keeps each flop to a single multiplexer.
+  assign settings_load = !full_rst_n || (start_stripe && pending_valid);
+
+  always_comb begin
     if (!full_rst_n) begin
-      cfg_kernel <= 3'd1;
-      cfg_width <= 7'd64;
-      active_bias <= '0;
-      active_shift <= '0;
-      active_zero_point <= '0;
+      settings_next_kernel = 3'd1;
+      settings_next_width = 7'd64;
+      settings_next_bias = '0;
+      settings_next_shift = '0;
+      settings_next_zero_point = '0;
       for (int n = 0; n < 16; n++) begin
-        active_multiplier[n] <= 16'd1;
+        settings_next_multiplier[n] = 16'd1;
       end
-    end else if (start_stripe && pending_valid) begin
-      cfg_kernel <= pending_kernel;
-      cfg_width <= pending_width;
-      active_bias <= pending_bias;
-      active_multiplier <= pending_multiplier;
-      active_shift <= pending_shift;
-      active_zero_point <= pending_zero_point;
+    end else begin
+      settings_next_kernel = pending_kernel;
+      settings_next_width = pending_width;
+      settings_next_bias = pending_bias;
+      settings_next_multiplier = pending_multiplier;
+      settings_next_shift = pending_shift;
+      settings_next_zero_point = pending_zero_point;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (settings_load) begin
+      cfg_kernel <= settings_next_kernel;
+      cfg_width <= settings_next_width;
+      active_bias <= settings_next_bias;
+      active_multiplier <= settings_next_multiplier;
+      active_shift <= settings_next_shift;
+      active_zero_point <= settings_next_zero_point;
     end
   end
 

@@ -67,7 +67,7 @@ module wgt_reader (
   logic        rdv_last;
 
   // Window buffer
-  logic [63:0] buffer_data [DEPTH];
+  logic [DEPTH-1:0][63:0] buffer_data;
   logic [63:0] buffer_head;
   logic [DEPTH-1:0]       buffer_first;
   logic [DEPTH-1:0]       buffer_last;
@@ -79,7 +79,7 @@ module wgt_reader (
   // Decode stages
   logic        position_valid;
   logic        position_last;
-  logic [7:0]  multiple [7];
+  logic [6:0][7:0] multiple;
   logic [3:0][7:0] position_value;
   logic [3:0]  position_live;
   logic [3:0][2:0] row_next;
@@ -182,9 +182,7 @@ module wgt_reader (
   // WINDOW BUFFER
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
-      for (int i = 0; i < DEPTH; i++) begin
-        buffer_data[i] <= '0;
-      end
+      buffer_data <= '0;
       buffer_first <= '0;
       buffer_last <= '0;
       buffer_write <= 2'd0;
