@@ -113,8 +113,11 @@ clock domains through its own reset synchronizer, so there are four of them.
    * - Event
      - Outcome
    * - ``core_rst_n`` low
-     - Every register returns to its reset value, including the active and
-       pending layer and requantization settings. The current stripe is lost.
+     - Every control register (valid bits, pointers, counters, credits, states)
+       returns to its reset value, and so do the active and pending layer and
+       requantization settings. The current stripe is lost. Data storage
+       (FIFO words, buffer entries, pipeline data) is not reset; a valid bit or
+       pointer guards every read of it.
    * - ``noc_rst_n`` low, ``core_rst_n`` high
      - Both FIFOs, the stream registers, the packet decoder, the readers, the
        requantizers, the stripe sequencing and the tiles are reset, so the

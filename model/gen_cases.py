@@ -453,6 +453,8 @@ def case_reconfig():
     case.comment("next layer right behind the end packet")
     case.config(layer_settings(rng, 1, 20, [second]))
     case.stripe(1, 20, second)
+    case.comment("a configuration right behind another one replaces it")
+    case.config(Settings(kernel=5, width=11, requant=tuple(reversed(layer_settings(rng, 1, 20, [second]).requant))))
     case.config(layer_settings(rng, 7, 9, [third, fourth]))
     case.stripe(7, 9, third)
     case.stripe(7, 9, fourth)

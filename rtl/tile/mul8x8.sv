@@ -1,7 +1,6 @@
 // Signed 8x8 multiplier split into two registered partial products and a final add.
 module mul8x8 (
   input  logic        clk,
-  input  logic        reset,
   input  logic [7:0]  multiplicand,
   input  logic [7:0]  multiplier,
   output logic [15:0] product
@@ -29,13 +28,8 @@ module mul8x8 (
   assign partial_high = high_rows[11:0] + high_rows[23:12] + high_rows[35:24] - high_rows[47:36];
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      partial_low_q <= '0;
-      partial_high_q <= '0;
-    end else begin
-      partial_low_q <= partial_low;
-      partial_high_q <= partial_high;
-    end
+    partial_low_q <= partial_low;
+    partial_high_q <= partial_high;
   end
 
   // FINAL ADD

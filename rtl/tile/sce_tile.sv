@@ -123,36 +123,30 @@ module sce_tile #(
       width_q <= '0;
       drain_command_q <= 1'b0;
       act_valid_q <= 1'b0;
-      act_last_q <= 1'b0;
-      act_live_q <= '0;
-      act_value_q <= '0;
-      act_row_q <= '0;
-      act_col_q <= '0;
       wgt_valid_q <= 1'b0;
-      wgt_last_q <= 1'b0;
-      wgt_live_q <= '0;
-      wgt_value_q <= '0;
-      wgt_row_q <= '0;
-      wgt_col_q <= '0;
       drain_credit_q <= 1'b0;
     end else begin
       pad_q <= cfg_kernel[2:1];
       width_q <= cfg_width;
       drain_command_q <= cmd_drain;
       act_valid_q <= act_valid;
-      act_last_q <= act_last;
-      act_live_q <= act_live;
-      act_value_q <= act_value;
-      act_row_q <= act_row;
-      act_col_q <= act_col;
       wgt_valid_q <= wgt_valid;
-      wgt_last_q <= wgt_last;
-      wgt_live_q <= wgt_live;
-      wgt_value_q <= wgt_value;
-      wgt_row_q <= wgt_row;
-      wgt_col_q <= wgt_col;
       drain_credit_q <= drn_credit;
     end
+  end
+
+  // Beat and window fields are used only with their valid bit
+  always_ff @(posedge core_clk) begin
+    act_last_q <= act_last;
+    act_live_q <= act_live;
+    act_value_q <= act_value;
+    act_row_q <= act_row;
+    act_col_q <= act_col;
+    wgt_last_q <= wgt_last;
+    wgt_live_q <= wgt_live;
+    wgt_value_q <= wgt_value;
+    wgt_row_q <= wgt_row;
+    wgt_col_q <= wgt_col;
   end
 
   // OUTPUT PIN REGISTERS
@@ -162,14 +156,16 @@ module sce_tile #(
       act_credit_q <= 1'b0;
       wgt_credit_q <= 1'b0;
       drain_valid_q <= 1'b0;
-      drain_data_q <= '0;
     end else begin
       idle_q <= idle;
       act_credit_q <= pop_group;
       wgt_credit_q <= pop_window;
       drain_valid_q <= drain_valid;
-      drain_data_q <= drain_data;
     end
+  end
+
+  always_ff @(posedge core_clk) begin
+    drain_data_q <= drain_data;
   end
 
   assign sts_idle = idle_q;
@@ -224,6 +220,7 @@ module sce_tile #(
   tile_act_buffer u_act_buffer (
     .clk             (datapath_clk),
     .reset           (reset),
+    .scan_en         (scan_en),
     .write_valid     (act_valid_q),
     .write_last      (act_last_q),
     .write_live      (act_live_q),
@@ -246,6 +243,7 @@ module sce_tile #(
   ) u_wgt_buffer (
     .clk          (datapath_clk),
     .reset        (reset),
+    .scan_en      (scan_en),
     .write_valid  (wgt_valid_q),
     .write_last   (wgt_last_q),
     .write_live   (wgt_live_q),
@@ -266,7 +264,6 @@ module sce_tile #(
     .CHANNELS (CHANNELS)
   ) u_mul_array (
     .clk          (datapath_clk),
-    .reset        (reset),
     .lane_value   (lane_value),
     .weight_value (weight_value),
     .product      (product)

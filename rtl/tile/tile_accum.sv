@@ -35,6 +35,7 @@ module tile_accum (
   logic        forward_write;    // distance 1
   logic        forward_history1; // distance 2
   logic        forward_history2; // distance 3
+  logic        forward_none;
 
   logic        write_valid;
   logic [5:0]  write_address;
@@ -52,6 +53,8 @@ module tile_accum (
   logic [15:0] high_minus_one;
   logic [15:0] sum_high;
   logic [31:0] sum;
+  logic        add_low;
+  logic        add_high;
   logic [63:0] result_word;
 
   // E2 READ PORT
@@ -62,14 +65,15 @@ module tile_accum (
     if (reset) begin
       e3_valid <= 1'b0;
       e3_address <= '0;
-      e3_half <= 1'b0;
-      e3_product <= '0;
     end else begin
       e3_valid <= update_valid;
       e3_address <= update_address;
-      e3_half <= update_half;
-      e3_product <= update_product;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    e3_half <= update_half;
+    e3_product <= update_product;
   end
 
   // E3 FORWARD MATCH
@@ -87,38 +91,34 @@ module tile_accum (
     if (reset) begin
       e4_valid <= 1'b0;
       e4_address <= '0;
-      e4_half <= 1'b0;
-      e4_product <= '0;
-      e4_word <= '0;
       forward_write <= 1'b0;
       forward_history1 <= 1'b0;
       forward_history2 <= 1'b0;
     end else begin
       e4_valid <= e3_valid;
       e4_address <= e3_address;
-      e4_half <= e3_half;
-      e4_product <= e3_product;
-      e4_word <= read_data;
       forward_write <= match_distance1;
       forward_history1 <= ~match_distance1 & match_distance2;
       forward_history2 <= ~match_distance1 & ~match_distance2 & match_distance3;
     end
   end
 
+  always_ff @(posedge clk) begin
+    e4_half <= e3_half;
+    e4_product <= e3_product;
+    e4_word <= read_data;
+  end
+
   assign read_word = e4_word;
 
   // E4 SELECT AND ADD
-  always_comb begin
-    if (forward_write) begin
-      base_word = write_word;
-    end else if (forward_history1) begin
-      base_word = history1_word;
-    end else if (forward_history2) begin
-      base_word = history2_word;
-    end else begin
-      base_word = e4_word;
-    end
-  end
+  // The forward flags are exclusive by construction, so the select is an AND-OR.
+  assign forward_none = ~(forward_write | forward_history1 | forward_history2);
+
+  assign base_word = ({64{forward_write}} & write_word) |
+                     ({64{forward_history1}} & history1_word) |
+                     ({64{forward_history2}} & history2_word) |
+                     ({64{forward_none}} & e4_word);
 
   assign addend = e4_half ? base_word[63:32] : base_word[31:0];
 
@@ -134,37 +134,45 @@ module tile_accum (
                     addend_high;
 
   assign sum = {sum_high, sum_low[15:0]};
-  assign result_word = e4_half ? {sum, base_word[31:0]} : {base_word[63:32], sum};
+
+  // A clear drops both selects, which writes zero without a separate gate per bit
+  assign add_low = ~clear_write & ~e4_half;
+  assign add_high = ~clear_write & e4_half;
+  assign result_word[31:0] = ({32{add_low}} & sum) | ({32{add_high}} & base_word[31:0]);
+  assign result_word[63:32] = ({32{add_high}} & sum) | ({32{add_low}} & base_word[63:32]);
 
   // E5 WRITE REGISTER AND HISTORY
   always_ff @(posedge clk) begin
     if (reset) begin
       write_valid <= 1'b0;
       write_address <= '0;
-      write_word <= '0;
     end else if (clear_write) begin
       write_valid <= 1'b1;
       write_address <= clear_address;
-      write_word <= '0;
     end else begin
       write_valid <= e4_valid;
       write_address <= e4_address;
-      write_word <= result_word;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    write_word <= result_word;
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       history1_valid <= 1'b0;
       history1_address <= '0;
-      history1_word <= '0;
-      history2_word <= '0;
     end else begin
       history1_valid <= write_valid;
       history1_address <= write_address;
-      history1_word <= write_word;
-      history2_word <= history1_word;
     end
+  end
+
+  // Words are read only through the valid bits beside them
+  always_ff @(posedge clk) begin
+    history1_word <= write_word;
+    history2_word <= history1_word;
   end
 
   // MACRO

@@ -29,13 +29,14 @@ module tile_coord (
   always_ff @(posedge clk) begin
     if (reset) begin
       valid <= 1'b0;
-      row <= '0;
-      column <= '0;
     end else begin
       valid <= act_live & wgt_live & row_in_range & col_in_range;
-      row <= out_row[1:0];
-      column <= out_col[5:0];
     end
+  end
+
+  always_ff @(posedge clk) begin
+    row <= out_row[1:0];
+    column <= out_col[5:0];
   end
 
 endmodule

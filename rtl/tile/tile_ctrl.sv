@@ -25,7 +25,7 @@ module tile_ctrl (
   logic       clearing;
   logic [5:0] clear_count;
   logic [2:0] beat_count;
-  logic [TAIL-1:0] busy_history;
+  logic [3:0] busy_count;           // cycles of the tail still to run
   logic       work_ready;
   logic       last_beat;
   logic       activity;
@@ -70,19 +70,21 @@ module tile_ctrl (
   assign drain_start = drain_command & ~drain_busy & ~clearing;
 
   // ACTIVITY AND IDLE
-  // The history keeps the datapath clock running until the last update has
+  // The tail count keeps the datapath clock running until the last update has
   // been written and has left both forwarding history registers.
   assign activity = issue | clearing | drain_busy | drain_command;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      busy_history <= '0;
-    end else begin
-      busy_history <= {busy_history[TAIL-2:0], activity};
+      busy_count <= '0;
+    end else if (activity) begin
+      busy_count <= 4'(TAIL);
+    end else if (busy_count != 4'd0) begin
+      busy_count <= busy_count - 4'd1;
     end
   end
 
-  assign datapath_enable = reset | activity | buffer_write | (|busy_history);
-  assign idle = ~(reset | activity | work_ready | (|busy_history));
+  assign datapath_enable = reset | activity | buffer_write | (busy_count != 4'd0);
+  assign idle = ~(reset | activity | work_ready | (busy_count != 4'd0));
 
 endmodule

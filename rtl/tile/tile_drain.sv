@@ -37,7 +37,7 @@ module tile_drain #(
   logic [STAGES-1:0]                       select_valid;
   logic [STAGES-1:0][MACRO_BITS-1:0]       select_macro;
   logic [STAGES-1:0]                       select_half;
-  logic [63:0]                             selected_word;
+  logic [2*MACROS-1:0]                     half_select;
 
   // POSITION COUNTERS
   assign step = active & (credits != 4'd0);
@@ -96,31 +96,44 @@ module tile_drain #(
     if (reset) begin
       read_enable <= '0;
       clear_enable <= '0;
-      read_address <= '0;
     end else begin
       for (int m = 0; m < MACROS; m++) begin
         read_enable[m] <= step & (macro == MACRO_BITS'(m));
         clear_enable[m] <= step & last_half & (macro == MACRO_BITS'(m));
       end
-      read_address <= {row, column[5:2]};
     end
+  end
+
+  always_ff @(posedge clk) begin
+    read_address <= {row, column[5:2]};
   end
 
   // WORD SELECT PIPELINE
   always_ff @(posedge clk) begin
     if (reset) begin
       select_valid <= '0;
-      select_macro <= '0;
-      select_half <= '0;
     end else begin
       select_valid <= {select_valid[STAGES-2:0], step};
-      select_macro <= {select_macro[STAGES-2:0], macro};
-      select_half <= {select_half[STAGES-2:0], column[1]};
     end
   end
 
-  assign selected_word = read_word[64*select_macro[STAGES-1] +: 64];
-  assign data = select_half[STAGES-1] ? selected_word[63:32] : selected_word[31:0];
+  always_ff @(posedge clk) begin
+    select_macro <= {select_macro[STAGES-2:0], macro};
+    select_half <= {select_half[STAGES-2:0], column[1]};
+  end
+
+  // The select is decoded to one bit per macro half and the halves are
+  // AND-ORed, which maps to about half the cells of a binary mux tree.
+  for (genvar h = 0; h < 2 * MACROS; h++) begin : g_half
+    assign half_select[h] = {select_macro[STAGES-1], select_half[STAGES-1]} == (MACRO_BITS + 1)'(h);
+  end
+
+  always_comb begin
+    data = '0;
+    for (int h = 0; h < 2 * MACROS; h++) begin
+      data = data | ({32{half_select[h]}} & read_word[32*h +: 32]);
+    end
+  end
   assign data_valid = select_valid[STAGES-1];
   assign busy = active | (|select_valid);
 

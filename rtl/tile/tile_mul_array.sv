@@ -3,7 +3,6 @@ module tile_mul_array #(
   parameter int CHANNELS = 4
 ) (
   input  logic                                clk,
-  input  logic                                reset,
   input  logic [1:0][7:0]                     lane_value,
   input  logic [CHANNELS-1:0][7:0]            weight_value,
   output logic [1:0][CHANNELS-1:0][15:0]      product
@@ -13,7 +12,6 @@ module tile_mul_array #(
     for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
       mul8x8 u_mul (
         .clk          (clk),
-        .reset        (reset),
         .multiplicand (lane_value[l]),
         .multiplier   (weight_value[c]),
         .product      (product[l][c])

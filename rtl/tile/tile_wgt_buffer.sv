@@ -4,6 +4,7 @@ module tile_wgt_buffer #(
 ) (
   input  logic                     clk,
   input  logic                     reset,
+  input  logic                     scan_en,
   input  logic                     write_valid,
   input  logic                     write_last,
   input  logic [CHANNELS-1:0]      write_live,
@@ -30,22 +31,36 @@ module tile_wgt_buffer #(
   logic [3:0]               count;
   logic [WINDOW-1:0]        write_window;
   logic [WINDOW-1:0]        head_window;
+  logic [DEPTH-1:0]         window_load;
+  logic [DEPTH-1:0]         window_select;
 
   // WRITE SIDE
   for (genvar c = 0; c < CHANNELS; c++) begin : g_write_channel
     assign write_window[WEIGHT*c +: WEIGHT] = {write_live[c], write_col[c], write_row[c], write_value[c]};
   end
 
+  // Windows have no reset because count guards every read
   for (genvar i = 0; i < DEPTH; i++) begin : g_window
-    always_ff @(posedge clk) begin
-      if (reset) begin
-        window_q[i] <= '0;
-        last_q[i] <= 1'b0;
-      end else if (write_valid && write_pointer == 3'(i)) begin
-        window_q[i] <= write_window;
-        last_q[i] <= write_last;
-      end
+    logic              window_clk;
+    logic [WINDOW-1:0] window;
+    logic              last;
+
+    assign window_load[i] = write_valid && write_pointer == 3'(i);
+
+    clock_gate u_window_gate (
+      .clk       (clk),
+      .enable    (window_load[i]),
+      .test_en   (scan_en),
+      .gated_clk (window_clk)
+    );
+
+    always_ff @(posedge window_clk) begin
+      window <= write_window;
+      last <= write_last;
     end
+
+    assign window_q[i] = window;
+    assign last_q[i] = last;
   end
 
   // POINTERS
@@ -71,7 +86,18 @@ module tile_wgt_buffer #(
 
   assign window_ready = count != 4'd0;
   assign window_last = last_q[read_pointer];
-  assign head_window = window_q[read_pointer];
+
+  // One-hot AND-OR read, smaller than the binary mux tree
+  for (genvar i = 0; i < DEPTH; i++) begin : g_select
+    assign window_select[i] = read_pointer == 3'(i);
+  end
+
+  always_comb begin
+    head_window = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      head_window = head_window | ({WINDOW{window_select[i]}} & window_q[i]);
+    end
+  end
 
   // CHANNEL OPERAND REGISTERS
   for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
@@ -81,15 +107,15 @@ module tile_wgt_buffer #(
     always_ff @(posedge clk) begin
       if (reset) begin
         weight_live[c] <= 1'b0;
-        weight_col[c] <= '0;
-        weight_row[c] <= '0;
-        weight_value[c] <= '0;
       end else begin
         weight_live[c] <= weight[14];
-        weight_col[c] <= weight[13:11];
-        weight_row[c] <= weight[10:8];
-        weight_value[c] <= weight[7:0];
       end
+    end
+
+    always_ff @(posedge clk) begin
+      weight_col[c] <= weight[13:11];
+      weight_row[c] <= weight[10:8];
+      weight_value[c] <= weight[7:0];
     end
   end
 

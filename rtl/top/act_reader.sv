@@ -37,6 +37,7 @@ module act_reader (
 
   logic        gated_clk;
   logic        clock_enable;
+  logic        beat_clk;
   logic        advance;
   logic        stall;
 
@@ -128,22 +129,22 @@ module act_reader (
   assign fetch_index = job_head ^ jobs_fetched[0];
   assign fetch_active = jobs_fetched != job_count;
 
+  // Entries carry no reset, since job_count guards them
+  always_ff @(posedge gated_clk) begin
+    if (job_valid) begin
+      job_store_half[job_head ^ job_count[0]] <= job_half;
+      job_store_count0[job_head ^ job_count[0]] <= job_act_count0;
+      job_store_count1[job_head ^ job_count[0]] <= job_act_count1;
+      job_store_last[job_head ^ job_count[0]] <= job_last_beat;
+    end
+  end
+
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
-      job_store_half <= '0;
-      job_store_count0 <= '0;
-      job_store_count1 <= '0;
-      job_store_last <= '0;
       job_head <= 1'b0;
       job_count <= 2'd0;
       jobs_fetched <= 2'd0;
     end else begin
-      if (job_valid) begin
-        job_store_half[job_head ^ job_count[0]] <= job_half;
-        job_store_count0[job_head ^ job_count[0]] <= job_act_count0;
-        job_store_count1[job_head ^ job_count[0]] <= job_act_count1;
-        job_store_last[job_head ^ job_count[0]] <= job_last_beat;
-      end
       if (job_pop) begin
         job_head <= !job_head;
       end
@@ -165,20 +166,12 @@ module act_reader (
       fetch_lane <= 1'b0;
       reserved <= 2'd0;
       read_en <= 1'b0;
-      read_bank <= 1'b0;
-      read_addr <= '0;
       rdv_valid <= 1'b0;
-      rdv_lane <= 1'b0;
       done <= 1'b0;
-      done_half <= 1'b0;
     end else begin
       read_en <= issue_first || issue_second;
-      read_bank <= job_store_half[fetch_index];
-      read_addr <= {fetch_lane, fetch_pair};
       rdv_valid <= read_en;
-      rdv_lane <= read_addr[7];
       done <= job_fetched;
-      done_half <= job_store_half[fetch_index];
       if (issue_first) begin
         fetch_lane <= 1'b1;
       end
@@ -190,28 +183,62 @@ module act_reader (
     end
   end
 
+  // Address, lane and half carry no reset, since read_en, rdv_valid and done guard them
+  always_ff @(posedge gated_clk) begin
+    read_bank <= job_store_half[fetch_index];
+    read_addr <= {fetch_lane, fetch_pair};
+    rdv_lane <= read_addr[7];
+    done_half <= job_store_half[fetch_index];
+  end
+
   // PAIR BUFFER
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
-      pair_low <= '0;
-      pair_high <= '0;
       pair_write <= 2'd0;
       pair_read <= 2'd0;
       pair_count <= 2'd0;
     end else begin
-      if (rdv_valid) begin
-        if (rdv_lane) begin
-          pair_high[pair_write] <= read_data;
-          pair_write <= (pair_write == 2'(PAIRS - 1)) ? 2'd0 : pair_write + 2'd1;
-        end else begin
-          pair_low[pair_write] <= read_data;
-        end
+      if (rdv_valid && rdv_lane) begin
+        pair_write <= (pair_write == 2'(PAIRS - 1)) ? 2'd0 : pair_write + 2'd1;
       end
       if (pair_pop) begin
         pair_read <= (pair_read == 2'(PAIRS - 1)) ? 2'd0 : pair_read + 2'd1;
       end
       pair_count <= pair_count + {1'b0, rdv_valid && rdv_lane} - {1'b0, pair_pop};
     end
+  end
+
+  // Words carry no reset, since pair_count guards them, and each word has its own clock gate
+  for (genvar i = 0; i < PAIRS; i++) begin : g_pair
+    logic        low_clk;
+    logic        high_clk;
+    logic [63:0] low_word;
+    logic [63:0] high_word;
+
+    clock_gate u_low_clock_gate (
+      .clk      (clk),
+      .enable   (rdv_valid && !rdv_lane && pair_write == 2'(i)),
+      .test_en  (scan_en),
+      .gated_clk(low_clk)
+    );
+
+    clock_gate u_high_clock_gate (
+      .clk      (clk),
+      .enable   (rdv_valid && rdv_lane && pair_write == 2'(i)),
+      .test_en  (scan_en),
+      .gated_clk(high_clk)
+    );
+
+    always_ff @(posedge low_clk) begin
+      low_word <= read_data;
+    end
+
+    always_ff @(posedge high_clk) begin
+      high_word <= read_data;
+    end
+
+    assign pair_low[i] = low_word;
+    assign pair_high[i] = high_word;
   end
 
   // UNPACK
@@ -227,8 +254,6 @@ module act_reader (
     if (!rst_n) begin
       beat_index <= '0;
       unpack_valid <= 1'b0;
-      unpack_entry[0] <= '0;
-      unpack_entry[1] <= '0;
       unpack_has <= '0;
       unpack_first_job <= 1'b0;
       unpack_first_group <= 1'b0;
@@ -237,14 +262,20 @@ module act_reader (
       unpack_valid <= produce;
       if (produce) begin
         beat_index <= last_of_job ? 9'd0 : beat_index + 9'd1;
-        unpack_entry[0] <= head_low[16 * slot +: 16];
-        unpack_entry[1] <= head_high[16 * slot +: 16];
         unpack_has[0] <= beat_index < job_store_count0[job_head];
         unpack_has[1] <= beat_index < job_store_count1[job_head];
         unpack_first_job <= beat_index == 9'd0;
         unpack_first_group <= beat_index[2:0] == 3'd0;
         unpack_last_group <= beat_index[2:0] == 3'd7 || last_of_job;
       end
+    end
+  end
+
+  // Entries carry no reset, since unpack_valid guards them
+  always_ff @(posedge gated_clk) begin
+    if (produce) begin
+      unpack_entry[0] <= head_low[16 * slot +: 16];
+      unpack_entry[1] <= head_high[16 * slot +: 16];
     end
   end
 
@@ -293,7 +324,6 @@ module act_reader (
     always_ff @(posedge gated_clk) begin
       if (!rst_n) begin
         position <= '0;
-        position_value <= '0;
         position_live <= 1'b0;
       end else if (advance) begin
         if (unpack_valid && unpack_has[l]) begin
@@ -303,33 +333,38 @@ module act_reader (
             position <= position + {2'b00, unpack_entry[l][15:8]} + 10'd1;
           end
         end
-        position_value <= unpack_has[l] ? unpack_entry[l][7:0] : 8'd0;
         position_live <= unpack_has[l] && unpack_entry[l][7:0] != 8'd0;
       end
     end
 
-    // ROW BOUNDARIES
+    // Values carry no reset, since the stage valid bits guard them
     always_ff @(posedge gated_clk) begin
-      if (!rst_n) begin
-        multiple <= '0;
-      end else begin
-        for (int k = 0; k < 10; k++) begin
-          multiple[k] <= 10'(k) * {3'b000, lane_width[l]};
-        end
+      if (advance) begin
+        position_value <= unpack_has[l] ? unpack_entry[l][7:0] : 8'd0;
+      end
+    end
+
+    // ROW BOUNDARIES
+    // No reset, since the width is set at least two cycles before the first beat that uses it
+    always_ff @(posedge gated_clk) begin
+      for (int k = 0; k < 10; k++) begin
+        multiple[k] <= 10'(k) * {3'b000, lane_width[l]};
       end
     end
 
     // ROW COMPARE
     always_ff @(posedge gated_clk) begin
       if (!rst_n) begin
-        compare_position <= '0;
-        compare_above <= '0;
-        compare_value <= '0;
         compare_live <= 1'b0;
       end else if (advance) begin
+        compare_live <= position_live;
+      end
+    end
+
+    always_ff @(posedge gated_clk) begin
+      if (advance) begin
         compare_position <= position;
         compare_value <= position_value;
-        compare_live <= position_live;
         for (int k = 1; k < 10; k++) begin
           compare_above[k] <= position >= multiple[k];
         end
@@ -349,15 +384,17 @@ module act_reader (
 
     always_ff @(posedge gated_clk) begin
       if (!rst_n) begin
-        coord_row[l] <= '0;
-        coord_col[l] <= '0;
-        coord_value[l] <= '0;
         coord_live[l] <= 1'b0;
       end else if (advance) begin
+        coord_live[l] <= compare_live;
+      end
+    end
+
+    always_ff @(posedge gated_clk) begin
+      if (advance) begin
         coord_row[l] <= row_next;
         coord_col[l] <= {column_next, 1'(l)};
         coord_value[l] <= compare_value;
-        coord_live[l] <= compare_live;
       end
     end
   end
@@ -394,19 +431,27 @@ module act_reader (
       act_valid <= 1'b0;
       act_last <= 1'b0;
       act_live <= '0;
-      act_value <= '0;
-      act_row <= '0;
-      act_col <= '0;
     end else begin
       act_valid <= coord_valid && advance;
       if (coord_valid && advance) begin
         act_last <= coord_last_group;
         act_live <= coord_live;
-        act_value <= {coord_value[1], coord_value[0]};
-        act_row <= {coord_row[1], coord_row[0]};
-        act_col <= {coord_col[1], coord_col[0]};
       end
     end
+  end
+
+  // Beat data carries no reset, since act_valid guards it at the tiles
+  clock_gate u_beat_clock_gate (
+    .clk      (clk),
+    .enable   (coord_valid && advance),
+    .test_en  (scan_en),
+    .gated_clk(beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    act_value <= {coord_value[1], coord_value[0]};
+    act_row <= {coord_row[1], coord_row[0]};
+    act_col <= {coord_col[1], coord_col[0]};
   end
 
 endmodule

@@ -5,6 +5,7 @@ module async_fifo #(
 ) (
   input  logic             write_clk,
   input  logic             write_rst_n,
+  input  logic             scan_en,
   input  logic             write_en,
   input  logic [WIDTH-1:0] write_data,
   output logic             write_full,
@@ -51,14 +52,23 @@ module async_fifo #(
     end
   end
 
-  always_ff @(posedge write_clk) begin
-    for (int i = 0; i < DEPTH; i++) begin
-      if (!write_rst_n) begin
-        storage[i] <= '0;
-      end else if (write_accept && write_bin[ABITS-1:0] == ABITS'(i)) begin
-        storage[i] <= write_data;
-      end
+  // Words carry no reset, since the pointers guard every read, and each row has its own clock gate
+  for (genvar i = 0; i < DEPTH; i++) begin : g_row
+    logic             row_clk;
+    logic [WIDTH-1:0] word;
+
+    clock_gate u_clock_gate (
+      .clk      (write_clk),
+      .enable   (write_accept && write_bin[ABITS-1:0] == ABITS'(i)),
+      .test_en  (scan_en),
+      .gated_clk(row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
+      word <= write_data;
     end
+
+    assign storage[i] = word;
   end
 
   // Crossing: read pointer into the write domain

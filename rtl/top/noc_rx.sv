@@ -5,6 +5,7 @@ module noc_rx (
   input  logic         core_reset_n,  // NoC copy of core_rst_n, asserted asynchronously
   input  logic         noc_reset_n,   // NoC copy of noc_rst_n, asserted asynchronously
   input  logic         link_ready,    // tiles cleared, from the core domain
+  input  logic         scan_en,
 
   input  logic         in_valid,
   input  logic [127:0] in_data,
@@ -23,6 +24,10 @@ module noc_rx (
   logic         accept;
   logic         push;
   logic         skid_valid_next;
+  logic         main_load;
+  logic         main_clk;
+  logic         skid_load;
+  logic         skid_clk;
 
   // in_ready falls as soon as either reset is asserted, without waiting for a clock
   assign in_ready = ready_q && core_reset_n && noc_reset_n;
@@ -35,28 +40,45 @@ module noc_rx (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       main_valid <= 1'b0;
-      main_data <= '0;
       skid_valid <= 1'b0;
-      skid_data <= '0;
       ready_q <= 1'b0;
     end else begin
       ready_q <= link_ready && !skid_valid_next;
       skid_valid <= skid_valid_next;
-      if (skid_valid) begin
-        if (push) begin
-          main_data <= skid_data;
-        end
-      end else if (accept) begin
-        if (main_valid && !push) begin
-          skid_data <= in_data;
-        end else begin
-          main_valid <= 1'b1;
-          main_data <= in_data;
-        end
-      end else if (push) begin
+      if (!skid_valid && accept && !(main_valid && !push)) begin
+        main_valid <= 1'b1;
+      end else if (!skid_valid && !accept && push) begin
         main_valid <= 1'b0;
       end
     end
+  end
+
+  // STREAM DATA
+  // Data registers carry no reset, since main_valid and skid_valid guard them
+  assign main_load = skid_valid ? push : (accept && !(main_valid && !push));
+
+  clock_gate u_main_clock_gate (
+    .clk      (clk),
+    .enable   (main_load),
+    .test_en  (scan_en),
+    .gated_clk(main_clk)
+  );
+
+  always_ff @(posedge main_clk) begin
+    main_data <= skid_valid ? skid_data : in_data;
+  end
+
+  assign skid_load = !skid_valid && accept && main_valid && !push;
+
+  clock_gate u_skid_clock_gate (
+    .clk      (clk),
+    .enable   (skid_load),
+    .test_en  (scan_en),
+    .gated_clk(skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= in_data;
   end
 
   assign fifo_write_en = main_valid;

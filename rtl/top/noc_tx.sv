@@ -4,6 +4,7 @@ module noc_tx (
   input  logic         rst_n,
   input  logic         core_reset_n,  // NoC copy of core_rst_n, asserted asynchronously
   input  logic         noc_reset_n,   // NoC copy of noc_rst_n, asserted asynchronously
+  input  logic         scan_en,
 
   output logic         fifo_read_en,
   input  logic [127:0] fifo_read_data,
@@ -19,6 +20,10 @@ module noc_tx (
   logic [127:0] skid_data;
   logic         fetch;
   logic         take;
+  logic         main_load;
+  logic         main_clk;
+  logic         skid_load;
+  logic         skid_clk;
 
   // out_valid falls as soon as either reset is asserted, without waiting for a clock
   assign out_valid = main_valid && core_reset_n && noc_reset_n;
@@ -30,25 +35,48 @@ module noc_tx (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       main_valid <= 1'b0;
-      out_data <= '0;
       skid_valid <= 1'b0;
-      skid_data <= '0;
     end else if (skid_valid) begin
       if (take) begin
-        out_data <= skid_data;
         skid_valid <= 1'b0;
       end
     end else if (fetch) begin
       if (!main_valid || take) begin
         main_valid <= 1'b1;
-        out_data <= fifo_read_data;
       end else begin
         skid_valid <= 1'b1;
-        skid_data <= fifo_read_data;
       end
     end else if (take) begin
       main_valid <= 1'b0;
     end
+  end
+
+  // STREAM DATA
+  // Data registers carry no reset, since main_valid and skid_valid guard them
+  assign main_load = skid_valid ? take : (fetch && (!main_valid || take));
+
+  clock_gate u_main_clock_gate (
+    .clk      (clk),
+    .enable   (main_load),
+    .test_en  (scan_en),
+    .gated_clk(main_clk)
+  );
+
+  always_ff @(posedge main_clk) begin
+    out_data <= skid_valid ? skid_data : fifo_read_data;
+  end
+
+  assign skid_load = fetch && main_valid && !take;
+
+  clock_gate u_skid_clock_gate (
+    .clk      (clk),
+    .enable   (skid_load),
+    .test_en  (scan_en),
+    .gated_clk(skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= fifo_read_data;
   end
 
 endmodule

@@ -86,9 +86,6 @@ module requant (
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
-      for (int i = 0; i < BUFFER_DEPTH; i++) begin
-        buffer_data[i] <= '0;
-      end
       buffer_write <= 3'd0;
       buffer_read <= 3'd0;
       buffer_count <= 4'd0;
@@ -97,7 +94,6 @@ module requant (
       drn_credit <= 1'b0;
     end else begin
       if (drain_valid) begin
-        buffer_data[buffer_write] <= drain_data;
         buffer_write <= buffer_write + 3'd1;
       end
       if (take) begin
@@ -110,6 +106,25 @@ module requant (
     end
   end
 
+  // Entries carry no reset, since buffer_count guards them, and each entry has its own clock gate
+  for (genvar i = 0; i < BUFFER_DEPTH; i++) begin : g_entry
+    logic        entry_clk;
+    logic [31:0] entry;
+
+    clock_gate u_clock_gate (
+      .clk      (clk),
+      .enable   (drain_valid && buffer_write == 3'(i)),
+      .test_en  (scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= drain_data;
+    end
+
+    assign buffer_data[i] = entry;
+  end
+
   // BIAS
   assign buffer_head = buffer_data[buffer_read];
   assign bias_selected = bias[channel];
@@ -118,14 +133,16 @@ module requant (
     if (!rst_n) begin
       biased_valid <= 1'b0;
       biased_channel <= 2'd0;
-      biased <= '0;
-      biased_multiplier <= '0;
     end else begin
       biased_valid <= take;
       biased_channel <= channel;
-      biased <= $signed({buffer_head[31], buffer_head}) + $signed({bias_selected[31], bias_selected});
-      biased_multiplier <= multiplier[channel];
     end
+  end
+
+  // Pipeline data carries no reset, since the stage valid bits guard it
+  always_ff @(posedge gated_clk) begin
+    biased <= $signed({buffer_head[31], buffer_head}) + $signed({bias_selected[31], bias_selected});
+    biased_multiplier <= multiplier[channel];
   end
 
   // MULTIPLY
@@ -134,26 +151,29 @@ module requant (
     if (!rst_n) begin
       product_valid <= 1'b0;
       product_channel <= 2'd0;
-      product_low <= '0;
-      product_high <= '0;
     end else begin
       product_valid <= biased_valid;
       product_channel <= biased_channel;
-      product_low <= biased * $signed({1'b0, biased_multiplier[7:0]});
-      product_high <= biased * $signed({1'b0, biased_multiplier[15:8]});
     end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    product_low <= biased * $signed({1'b0, biased_multiplier[7:0]});
+    product_high <= biased * $signed({1'b0, biased_multiplier[15:8]});
   end
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       scaled_valid <= 1'b0;
       scaled_channel <= 2'd0;
-      scaled <= '0;
     end else begin
       scaled_valid <= product_valid;
       scaled_channel <= product_channel;
-      scaled <= 49'(product_low) + (49'(product_high) <<< 8);
     end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    scaled <= 49'(product_low) + (49'(product_high) <<< 8);
   end
 
   // SHIFT
@@ -165,16 +185,16 @@ module requant (
     if (!rst_n) begin
       shifted_valid <= 1'b0;
       shifted_channel <= 2'd0;
-      shifted <= '0;
-      shifted_fits <= 1'b0;
-      shifted_negative <= 1'b0;
     end else begin
       shifted_valid <= scaled_valid;
       shifted_channel <= scaled_channel;
-      shifted <= shifted_wide[10:0];
-      shifted_fits <= (&shifted_wide[49:10]) || !(|shifted_wide[49:10]);
-      shifted_negative <= shifted_wide[49];
     end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    shifted <= shifted_wide[10:0];
+    shifted_fits <= (&shifted_wide[49:10]) || !(|shifted_wide[49:10]);
+    shifted_negative <= shifted_wide[49];
   end
 
   // ROUND, ZERO POINT AND CLAMP
@@ -197,17 +217,11 @@ module requant (
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
-      assembly <= '0;
-      word_data <= '0;
       word_write <= 1'b0;
       word_read <= 1'b0;
       word_count <= 2'd0;
     end else begin
-      if (shifted_valid && shifted_channel != 2'd3) begin
-        assembly[shifted_channel] <= clamped;
-      end
       if (word_push) begin
-        word_data[word_write] <= {clamped, assembly[2], assembly[1], assembly[0]};
         word_write <= !word_write;
       end
       if (result_pop) begin
@@ -215,6 +229,31 @@ module requant (
       end
       word_count <= word_count + {1'b0, word_push} - {1'b0, result_pop};
     end
+  end
+
+  // Bytes and words carry no reset, since the valid bits and word_count guard them
+  always_ff @(posedge gated_clk) begin
+    if (shifted_valid && shifted_channel != 2'd3) begin
+      assembly[shifted_channel] <= clamped;
+    end
+  end
+
+  for (genvar i = 0; i < WORD_DEPTH; i++) begin : g_word
+    logic        word_clk;
+    logic [31:0] word;
+
+    clock_gate u_clock_gate (
+      .clk      (clk),
+      .enable   (word_push && word_write == 1'(i)),
+      .test_en  (scan_en),
+      .gated_clk(word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      word <= {clamped, assembly[2], assembly[1], assembly[0]};
+    end
+
+    assign word_data[i] = word;
   end
 
   assign result_valid = word_count != 2'd0;

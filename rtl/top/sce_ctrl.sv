@@ -3,6 +3,7 @@ module sce_ctrl (
   input  logic                clk,
   input  logic                rst_n,
   input  logic                full_rst_n,
+  input  logic                scan_en,
 
   // Pending settings
   input  logic                pending_valid,
@@ -92,6 +93,7 @@ module sce_ctrl (
   logic            skip;
   logic [1:0][4:0] done_mask;
   logic              settings_load;
+  logic              settings_clk;
   logic [2:0]        settings_next_kernel;
   logic [6:0]        settings_next_width;
   logic [15:0][31:0] settings_next_bias;
@@ -210,20 +212,19 @@ module sce_ctrl (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       job_valid <= 1'b0;
-      job_half <= 1'b0;
-      job_act_count0 <= '0;
-      job_act_count1 <= '0;
-      job_last_beat <= '0;
-      job_wgt_count <= '0;
     end else begin
       job_valid <= issue;
-      if (issue) begin
-        job_half <= desc_half;
-        job_act_count0 <= desc_act_count0;
-        job_act_count1 <= desc_act_count1;
-        job_last_beat <= max_count - 9'd1;
-        job_wgt_count <= desc_wgt_count;
-      end
+    end
+  end
+
+  // Job fields carry no reset, since the readers take them only with job_valid
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      job_half <= desc_half;
+      job_act_count0 <= desc_act_count0;
+      job_act_count1 <= desc_act_count1;
+      job_last_beat <= max_count - 9'd1;
+      job_wgt_count <= desc_wgt_count;
     end
   end
 
@@ -265,9 +266,16 @@ module sce_ctrl (
   end
 
   // SETTINGS
-  // Kept through a NoC reset, so only the core reset clears them. The reset goes through the
-  // load path, which keeps each flop to a single multiplexer.
+  // Kept through a NoC reset, so only the core reset clears them. The registers sit behind a
+  // clock gate whose enable includes the reset, and the reset values come in through the data path.
   assign settings_load = !full_rst_n || (start_stripe && pending_valid);
+
+  clock_gate u_settings_clock_gate (
+    .clk      (clk),
+    .enable   (settings_load),
+    .test_en  (scan_en),
+    .gated_clk(settings_clk)
+  );
 
   always_comb begin
     if (!full_rst_n) begin
@@ -289,15 +297,13 @@ module sce_ctrl (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (settings_load) begin
-      cfg_kernel <= settings_next_kernel;
-      cfg_width <= settings_next_width;
-      active_bias <= settings_next_bias;
-      active_multiplier <= settings_next_multiplier;
-      active_shift <= settings_next_shift;
-      active_zero_point <= settings_next_zero_point;
-    end
+  always_ff @(posedge settings_clk) begin
+    cfg_kernel <= settings_next_kernel;
+    cfg_width <= settings_next_width;
+    active_bias <= settings_next_bias;
+    active_multiplier <= settings_next_multiplier;
+    active_shift <= settings_next_shift;
+    active_zero_point <= settings_next_zero_point;
   end
 
   // TILE RESET

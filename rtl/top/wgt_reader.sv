@@ -36,6 +36,8 @@ module wgt_reader (
 
   logic        gated_clk;
   logic        clock_enable;
+  logic        position_clk;
+  logic        window_clk;
   logic        advance;
   logic        stall;
 
@@ -104,19 +106,20 @@ module wgt_reader (
   // JOB QUEUE
   assign job_ready = job_count != 2'd2;
 
+  // Entries carry no reset, since job_count guards them
+  always_ff @(posedge gated_clk) begin
+    if (job_valid) begin
+      job_store_half[job_head ^ job_count[0]] <= job_half;
+      job_store_count[job_head ^ job_count[0]] <= job_wgt_count;
+      job_store_last_group[job_head ^ job_count[0]] <= job_last_group;
+    end
+  end
+
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
-      job_store_half <= '0;
-      job_store_count <= '0;
-      job_store_last_group <= '0;
       job_head <= 1'b0;
       job_count <= 2'd0;
     end else begin
-      if (job_valid) begin
-        job_store_half[job_head ^ job_count[0]] <= job_half;
-        job_store_count[job_head ^ job_count[0]] <= job_wgt_count;
-        job_store_last_group[job_head ^ job_count[0]] <= job_last_group;
-      end
       if (job_pop) begin
         job_head <= !job_head;
       end
@@ -139,27 +142,15 @@ module wgt_reader (
       group <= '0;
       reserved <= 2'd0;
       req_valid <= 1'b0;
-      read_addr <= '0;
       req_null <= 1'b0;
-      req_first <= 1'b0;
-      req_last <= 1'b0;
       req_job_last <= 1'b0;
-      req_half <= 1'b0;
       rdv_valid <= 1'b0;
-      rdv_null <= 1'b0;
-      rdv_first <= 1'b0;
-      rdv_last <= 1'b0;
       done <= 1'b0;
-      done_half <= 1'b0;
     end else begin
       if (load) begin
         req_valid <= 1'b1;
-        read_addr <= {job_store_half[job_head], window};
         req_null <= next_null;
-        req_first <= window == 7'd0;
-        req_last <= next_last;
         req_job_last <= job_pop;
-        req_half <= job_store_half[job_head];
         if (next_last) begin
           window <= '0;
           group <= job_pop ? 6'd0 : group + 6'd1;
@@ -171,28 +162,32 @@ module wgt_reader (
       end
       reserved <= reserved + {1'b0, load} - {1'b0, buffer_pop};
       rdv_valid <= granted;
-      rdv_null <= req_null;
-      rdv_first <= req_first;
-      rdv_last <= req_last;
       done <= granted && req_job_last;
-      done_half <= req_half;
     end
+  end
+
+  // Request fields carry no reset, since req_valid, rdv_valid and done guard them
+  always_ff @(posedge gated_clk) begin
+    if (load) begin
+      read_addr <= {job_store_half[job_head], window};
+      req_first <= window == 7'd0;
+      req_last <= next_last;
+      req_half <= job_store_half[job_head];
+    end
+    rdv_null <= req_null;
+    rdv_first <= req_first;
+    rdv_last <= req_last;
+    done_half <= req_half;
   end
 
   // WINDOW BUFFER
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
-      buffer_data <= '0;
-      buffer_first <= '0;
-      buffer_last <= '0;
       buffer_write <= 2'd0;
       buffer_read <= 2'd0;
       buffer_count <= 2'd0;
     end else begin
       if (rdv_valid) begin
-        buffer_data[buffer_write] <= rdv_null ? 64'd0 : read_data;
-        buffer_first[buffer_write] <= rdv_first;
-        buffer_last[buffer_write] <= rdv_last;
         buffer_write <= (buffer_write == 2'(DEPTH - 1)) ? 2'd0 : buffer_write + 2'd1;
       end
       if (buffer_pop) begin
@@ -200,6 +195,31 @@ module wgt_reader (
       end
       buffer_count <= buffer_count + {1'b0, rdv_valid} - {1'b0, buffer_pop};
     end
+  end
+
+  // Entries carry no reset, since buffer_count guards them, and each entry has its own clock gate
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic        entry_clk;
+    logic [63:0] entry_data;
+    logic        entry_first;
+    logic        entry_last;
+
+    clock_gate u_clock_gate (
+      .clk      (clk),
+      .enable   (rdv_valid && buffer_write == 2'(i)),
+      .test_en  (scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_data <= rdv_null ? 64'd0 : read_data;
+      entry_first <= rdv_first;
+      entry_last <= rdv_last;
+    end
+
+    assign buffer_data[i] = entry_data;
+    assign buffer_first[i] = entry_first;
+    assign buffer_last[i] = entry_last;
   end
 
   // RUN-LENGTH POSITION
@@ -210,16 +230,24 @@ module wgt_reader (
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       position_valid <= 1'b0;
-      position_last <= 1'b0;
-      position_value <= '0;
     end else if (advance) begin
       position_valid <= buffer_pop;
-      if (buffer_pop) begin
-        position_last <= buffer_last[buffer_read];
-        for (int c = 0; c < 4; c++) begin
-          position_value[c] <= buffer_head[16 * c +: 8];
-        end
-      end
+    end
+  end
+
+  // Window fields carry no reset, since position_valid guards them. The enable is buffer_pop
+  // written out, because lint reports a net that feeds both a clock gate and a flop.
+  clock_gate u_position_clock_gate (
+    .clk      (clk),
+    .enable   (!(stall || buffer_count == 2'd0)),
+    .test_en  (scan_en),
+    .gated_clk(position_clk)
+  );
+
+  always_ff @(posedge position_clk) begin
+    position_last <= buffer_last[buffer_read];
+    for (int c = 0; c < 4; c++) begin
+      position_value[c] <= buffer_head[16 * c +: 8];
     end
   end
 
@@ -283,20 +311,28 @@ module wgt_reader (
       wgt_valid <= 1'b0;
       wgt_last <= 1'b0;
       wgt_live <= '0;
-      wgt_value <= '0;
-      wgt_row <= '0;
-      wgt_col <= '0;
     end else begin
       wgt_valid <= position_valid && advance;
       if (position_valid && advance) begin
         wgt_last <= position_last;
         wgt_live <= position_live;
-        for (int c = 0; c < 4; c++) begin
-          wgt_value[8 * c +: 8] <= position_value[c];
-          wgt_row[3 * c +: 3] <= row_next[c];
-          wgt_col[3 * c +: 3] <= column_next[c];
-        end
       end
+    end
+  end
+
+  // Window data carries no reset, since wgt_valid guards it at the tile
+  clock_gate u_window_clock_gate (
+    .clk      (clk),
+    .enable   (position_valid && advance),
+    .test_en  (scan_en),
+    .gated_clk(window_clk)
+  );
+
+  always_ff @(posedge window_clk) begin
+    for (int c = 0; c < 4; c++) begin
+      wgt_value[8 * c +: 8] <= position_value[c];
+      wgt_row[3 * c +: 3] <= row_next[c];
+      wgt_col[3 * c +: 3] <= column_next[c];
     end
   end
 
