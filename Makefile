@@ -1,0 +1,162 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+export FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
+PYTHON_EXE ?= $(PYTHON)
+NUM_CORES := 4
+OPENROAD := openroad -exit -no_init -threads $(NUM_CORES)
+STAGE := flow/run_stage.sh
+
+export TECH_DIR := build/tech
+export TILE_DIR := build/tile
+
+.PHONY: all tech tile-synth tile-floorplan tile-global-place tile-place tile tile-image tile-route-probe tile-views \
+        check-tile-floorplan check-floorplan-broken check-tile-vt check-vt-broken ci-flow ci clean-tile \
+        do-tile-synth do-tile-floorplan do-tile-global-place do-tile-place
+
+all: tile
+
+# TECHNOLOGY
+TECH_INPUTS := flow/tech/make_tech.py \
+               $(FLOW_HOME)/platforms/asap7/config.mk \
+               $(FLOW_HOME)/platforms/asap7/setRC.tcl
+TECH_FILES := $(TECH_DIR)/dont_use.txt $(TECH_DIR)/vt.tcl $(TECH_DIR)/layers_tile.tcl \
+              $(TECH_DIR)/wire_rc_tile.tcl $(TECH_DIR)/layer_rc.tcl
+
+tech:
+	@$(STAGE) $(TECH_DIR)/tech.stamp "$(TECH_INPUTS)" "" \
+	  $(PYTHON) flow/tech/make_tech.py --out $(TECH_DIR)
+
+# TILE SETTINGS
+export TILE_UTILIZATION ?= 0.52
+export TILE_GROWTH ?= 1.10
+export TILE_ASPECT ?= 1.0
+export TILE_MARGIN ?= 0.54
+export TILE_PIN_CHANNEL ?= 6.0
+export TILE_PIN_PITCH ?= 0.48
+export TILE_HALO ?= 1.0
+export TILE_PLACE_DENSITY ?= 0.62
+export TILE_SETUP_MARGIN ?= 50
+
+TILE_RTL := $(sort $(wildcard rtl/tile/*.sv)) rtl/lib/clock_gate.sv rtl/lib/sram_64x64_1r1w.sv
+TILE_ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+             DESIGN_CONFIG=$(CURDIR)/flow/tile/config.mk WORK_HOME=$(CURDIR)/$(TILE_DIR)/orfs \
+             NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$$(cat $(CURDIR)/$(TECH_DIR)/dont_use.txt)"
+TILE_ORFS_RESULTS := $(TILE_DIR)/orfs/results/asap7/sce_tile/base
+TILE_ORFS_REPORTS := $(TILE_DIR)/orfs/reports/asap7/sce_tile/base
+TILE_LOAD := flow/tile/load.tcl $(TECH_FILES)
+TILE_FLOORPLAN_SETTINGS := $(TILE_UTILIZATION) $(TILE_GROWTH) $(TILE_ASPECT) $(TILE_MARGIN) \
+                           $(TILE_PIN_CHANNEL) $(TILE_PIN_PITCH) $(TILE_HALO)
+TILE_CHECK := $(PYTHON) scripts/check_floorplan.py --level tile --utilization $(TILE_UTILIZATION) \
+              --pin-channel $(TILE_PIN_CHANNEL) --halo $(TILE_HALO) --chains 2 \
+              --pin-layer M4 --pin-side west --supply-layer M5 --top-layer M5 \
+              --chain-listing $(TILE_DIR)/scan_chains.txt
+
+# TILE STAGES
+tile-synth: tech
+	@$(STAGE) $(TILE_DIR)/synth.stamp \
+	  "$(TILE_RTL) flow/tile/config.mk constraints/sce_tile_func.sdc $(TECH_DIR)/dont_use.txt" \
+	  "$(NUM_CORES)" $(MAKE) --no-print-directory do-tile-synth
+
+do-tile-synth:
+	mkdir -p $(TILE_DIR)/reports
+	$(TILE_ORFS) clean_synth
+	$(TILE_ORFS) synth
+	cp $(TILE_ORFS_RESULTS)/1_2_yosys.v $(TILE_DIR)/1_synth.v
+	cp $(TILE_ORFS_REPORTS)/synth_stat.txt $(TILE_DIR)/reports/synth_stat.txt
+	$(PYTHON) flow/tile/count_cells.py $(TILE_DIR)/reports/synth_stat.txt | tee $(TILE_DIR)/reports/synth_count.txt
+
+tile-floorplan: tile-synth
+	@$(STAGE) $(TILE_DIR)/floorplan.stamp \
+	  "$(TILE_DIR)/1_synth.v flow/tile/floorplan.tcl flow/tile/pdn.tcl flow/tile/scan_swap.tcl \
+	   constraints/sce_tile_func.sdc $(TILE_LOAD)" \
+	  "$(TILE_FLOORPLAN_SETTINGS)" $(MAKE) --no-print-directory do-tile-floorplan
+
+do-tile-floorplan:
+	mkdir -p $(TILE_DIR)/logs
+	$(OPENROAD) flow/tile/floorplan.tcl 2>&1 | tee $(TILE_DIR)/logs/2_floorplan.log
+
+tile-global-place: tile-floorplan
+	@$(STAGE) $(TILE_DIR)/global_place.stamp \
+	  "$(TILE_DIR)/2_floorplan.odb flow/tile/global_place.tcl flow/tile/scan_stitch.tcl \
+	   constraints/sce_tile_func.sdc $(TILE_LOAD)" \
+	  "$(TILE_PLACE_DENSITY)" $(MAKE) --no-print-directory do-tile-global-place
+
+do-tile-global-place:
+	$(OPENROAD) flow/tile/global_place.tcl 2>&1 | tee $(TILE_DIR)/logs/3_1_global_place.log
+
+tile-place: tile-global-place
+	@$(STAGE) $(TILE_DIR)/place.stamp \
+	  "$(TILE_DIR)/3_1_global_place.odb flow/tile/place.tcl flow/tile/report.tcl \
+	   constraints/sce_tile_func.sdc $(TILE_LOAD) flow/tech/check_vt.tcl" \
+	  "$(TILE_SETUP_MARGIN)" $(MAKE) --no-print-directory do-tile-place
+
+do-tile-place:
+	$(OPENROAD) flow/tile/place.tcl 2>&1 | tee $(TILE_DIR)/logs/3_place.log
+	for run in func:SS shift:SS func:FF; do \
+	  REPORT_DB=$(TILE_DIR)/3_place.odb REPORT_NAME=3_place REPORT_MODE=$${run%:*} LOAD_CORNER=$${run#*:} \
+	    $(OPENROAD) flow/tile/report.tcl 2>&1 | tee $(TILE_DIR)/logs/3_place_report_$${run/:/_}.log || exit 1; \
+	done
+	$(MAKE) --no-print-directory tile-image
+
+# The picture needs klayout's Python module, which PYTHON_EXE has.
+tile-image:
+	$(PYTHON_EXE) flow/tile/layout_image.py --def $(TILE_DIR)/3_place.def \
+	  --out $(TILE_DIR)/reports/3_place.png
+
+tile: tile-place check-tile-floorplan
+
+# An early global route of the placed tile, outside the stage chain.
+tile-route-probe: tile-place
+	$(OPENROAD) flow/tile/route_probe.tcl 2>&1 | tee $(TILE_DIR)/logs/route_probe.log
+
+# VIEWS
+# Views from the placed tile, with ideal clocks, for the top to start with.
+tile-views: tile-place
+	for corner in SS TT FF; do \
+	  VIEWS_DB=$(TILE_DIR)/3_place.odb LOAD_CORNER=$$corner \
+	    $(OPENROAD) flow/tile/views.tcl 2>&1 | tee $(TILE_DIR)/logs/views_$$corner.log || exit 1; \
+	done
+
+# FLOORPLAN CHECKS
+check-tile-floorplan: tile-place
+	$(TILE_CHECK) --odb $(TILE_DIR)/3_place.odb
+
+# The check must fail on a copy with a turned macro, a narrowed pin channel and a broken chain.
+check-floorplan-broken: tile-global-place
+	$(OPENROAD) flow/tile/break_floorplan.tcl 2>&1 | tee $(TILE_DIR)/logs/broken.log
+	if $(TILE_CHECK) --odb $(TILE_DIR)/broken.odb > $(TILE_DIR)/reports/broken_check.txt; then \
+	  echo "check_floorplan passed a broken floorplan"; exit 1; fi
+	grep -q "FAIL orientation" $(TILE_DIR)/reports/broken_check.txt
+	grep -q "FAIL channel" $(TILE_DIR)/reports/broken_check.txt
+	grep -q "FAIL chain" $(TILE_DIR)/reports/broken_check.txt
+	@echo "check_floorplan failed the broken copy as expected"
+
+# THRESHOLD CHECK
+check-tile-vt: tile-global-place
+	TECH_DIR=$(TECH_DIR) VT_DB=$(TILE_DIR)/3_1_global_place.odb $(OPENROAD) flow/tech/check_vt.tcl
+
+# The check must fail on a copy with every cell that has an SLVT twin swapped to it.
+check-vt-broken: tile-global-place
+	$(OPENROAD) flow/tile/break_vt.tcl 2>&1 | tee $(TILE_DIR)/logs/broken_vt.log
+	if TECH_DIR=$(TECH_DIR) VT_DB=$(TILE_DIR)/broken_vt.odb $(OPENROAD) flow/tech/check_vt.tcl; then \
+	  echo "check_vt passed a broken database"; exit 1; fi
+	@echo "check_vt failed the broken copy as expected"
+
+# CI
+ci-flow: tile-global-place
+	for mode in func shift; do \
+	  CHECK_MODE=$$mode CHECK_STAGE=global CHECK_DB=$(TILE_DIR)/3_1_global_place.odb \
+	    $(OPENROAD) flow/tile/ci_checks.tcl 2>&1 | tee $(TILE_DIR)/logs/ci_checks_$$mode.log || exit 1; \
+	done
+	$(TILE_CHECK) --stage global --odb $(TILE_DIR)/3_1_global_place.odb
+	$(MAKE) --no-print-directory check-tile-vt check-floorplan-broken check-vt-broken
+	signoff run signoff/sce_tile.toml --early $(TILE_DIR)/3_1_global_place.odb
+
+ci: ci-flow
+
+clean-tile:
+	rm -rf $(TILE_DIR)
+
+-include flow/top/top.mk
