@@ -12,6 +12,7 @@ export TECH_DIR := build/tech
 export TILE_DIR := build/tile
 
 .PHONY: all tech tile-synth tile-floorplan tile-global-place tile-place tile tile-image tile-route-probe tile-views \
+        tile-cts tile-route tile-final tile-signoff do-tile-cts do-tile-route do-tile-final \
         check-tile-floorplan check-floorplan-broken check-tile-vt check-vt-broken ci-flow ci clean-tile \
         do-tile-synth do-tile-floorplan do-tile-global-place do-tile-place
 
@@ -31,13 +32,22 @@ tech:
 # TILE SETTINGS
 export TILE_UTILIZATION ?= 0.52
 export TILE_GROWTH ?= 1.10
-export TILE_ASPECT ?= 1.0
+# Height over width. The top's die is five times its height, and its west logic block needs about
+# 13,000 um2 beside four tiles and three RAM columns, which a 1.19 tile (about 92 x 109 um) leaves.
+export TILE_ASPECT ?= 1.19
 export TILE_MARGIN ?= 0.54
 export TILE_PIN_CHANNEL ?= 6.0
 export TILE_PIN_PITCH ?= 0.48
 export TILE_HALO ?= 1.0
 export TILE_PLACE_DENSITY ?= 0.62
 export TILE_SETUP_MARGIN ?= 50
+export TILE_CTS_GATE_CELL ?= ICGx4_ASAP7_75t_L
+export TILE_CTS_CLUSTER_SIZE ?= 12
+export TILE_CTS_CLUSTER_DIAMETER ?= 10
+export TILE_CTS_SETUP_MARGIN ?= 30
+export TILE_HOLD_MARGIN ?= 15
+export TILE_ROUTE_ADJUSTMENT ?= 0.25
+export TILE_GRT_SETUP_MARGIN ?= 30
 
 TILE_RTL := $(sort $(wildcard rtl/tile/*.sv)) rtl/lib/clock_gate.sv rtl/lib/sram_64x64_1r1w.sv
 TILE_ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
@@ -111,13 +121,70 @@ tile: tile-place check-tile-floorplan
 tile-route-probe: tile-place
 	$(OPENROAD) flow/tile/route_probe.tcl 2>&1 | tee $(TILE_DIR)/logs/route_probe.log
 
+tile-cts: tile-place
+	@$(STAGE) $(TILE_DIR)/cts.stamp \
+	  "$(TILE_DIR)/3_place.odb flow/tile/cts.tcl flow/tile/cts_repair.tcl flow/tile/clock_report.tcl \
+	   flow/tile/load_corners.tcl constraints/sce_tile_func.sdc $(TILE_LOAD) $(TECH_DIR)/cts_buffers.txt" \
+	  "$(TILE_CTS_GATE_CELL) $(TILE_CTS_CLUSTER_SIZE) $(TILE_CTS_CLUSTER_DIAMETER) $(TILE_CTS_SETUP_MARGIN) $(TILE_HOLD_MARGIN)" \
+	  $(MAKE) --no-print-directory do-tile-cts
+
+do-tile-cts:
+	$(OPENROAD) flow/tile/cts.tcl 2>&1 | tee $(TILE_DIR)/logs/4_1_cts.log
+	$(OPENROAD) flow/tile/cts_repair.tcl 2>&1 | tee $(TILE_DIR)/logs/4_cts.log
+
+tile-route: tile-cts
+	@$(STAGE) $(TILE_DIR)/route.stamp \
+	  "$(TILE_DIR)/4_cts.odb flow/tile/global_route.tcl flow/tile/detail_route.tcl flow/tile/clock_report.tcl \
+	   flow/tile/load_corners.tcl constraints/sce_tile_func.sdc $(TILE_LOAD)" \
+	  "$(TILE_ROUTE_ADJUSTMENT) $(TILE_GRT_SETUP_MARGIN) $(TILE_HOLD_MARGIN)" \
+	  $(MAKE) --no-print-directory do-tile-route
+
+do-tile-route:
+	$(OPENROAD) flow/tile/global_route.tcl 2>&1 | tee $(TILE_DIR)/logs/5_1_grt.log
+	$(OPENROAD) flow/tile/detail_route.tcl 2>&1 | tee $(TILE_DIR)/logs/5_route.log
+
+# The stream keeps the cells as instances. The register file has no layout in the kit.
+TILE_LYT := $(TILE_DIR)/klayout.lyt
+TILE_GDS_CELLS := $(foreach flavour,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+TILE_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+             $(foreach flavour,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+             $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef
+
+tile-final: tile-route
+	@$(STAGE) $(TILE_DIR)/final.stamp \
+	  "$(TILE_DIR)/5_route.odb flow/tile/final.tcl flow/tile/final_report.tcl flow/tile/stage_margin.py \
+	   constraints/sce_tile_func.sdc constraints/sce_tile_shift.sdc $(TILE_LOAD)" \
+	  "$(TILE_GRT_SETUP_MARGIN)" $(MAKE) --no-print-directory do-tile-final
+
+do-tile-final:
+	$(OPENROAD) flow/tile/final.tcl 2>&1 | tee $(TILE_DIR)/logs/6_final.log
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output $(TILE_LYT) \
+	  --lef-files $(TILE_LEFS) --reference-dir $(TILE_DIR)
+	GDS_ALLOW_EMPTY='fakeregfile_.*' klayout -zz -rd design_name=sce_tile -rd in_def=$(TILE_DIR)/final.def \
+	  -rd in_files="$(TILE_GDS_CELLS)" -rd seal_file="" -rd out_file=$(TILE_DIR)/final.gds \
+	  -rd tech_file=$(TILE_LYT) -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TILE_DIR)/logs/6_stream.log
+	for run in func:SS func:FF shift:SS shift:FF; do \
+	  REPORT_MODE=$${run%:*} LOAD_CORNER=$${run#*:} \
+	    $(OPENROAD) flow/tile/final_report.tcl 2>&1 | tee $(TILE_DIR)/logs/6_report_$${run/:/_}.log || exit 1; \
+	done
+	$(PYTHON) flow/tile/stage_margin.py --margin $(TILE_GRT_SETUP_MARGIN) \
+	  --global-route $(TILE_DIR)/reports/5_1_grt_endpoints.txt \
+	  --extracted $(TILE_DIR)/reports/6_final_func_SS_endpoints.txt $(TILE_DIR)/reports/6_final_func_FF_endpoints.txt \
+	  | tee $(TILE_DIR)/reports/6_stage_margin.txt
+	$(PYTHON_EXE) flow/tile/layout_image.py --def $(TILE_DIR)/final.def --out $(TILE_DIR)/reports/6_final.png --size 800
+
 # VIEWS
-# Views from the placed tile, with ideal clocks, for the top to start with.
-tile-views: tile-place
+# Each view is written in a session of its own, with only its corner loaded.
+tile-views: tile-final
 	for corner in SS TT FF; do \
-	  VIEWS_DB=$(TILE_DIR)/3_place.odb LOAD_CORNER=$$corner \
+	  VIEWS_DB=$(TILE_DIR)/final.odb LOAD_CORNER=$$corner \
 	    $(OPENROAD) flow/tile/views.tcl 2>&1 | tee $(TILE_DIR)/logs/views_$$corner.log || exit 1; \
 	done
+
+tile-signoff: tile-views
+	signoff run signoff/sce_tile.toml -j 6 --out build/signoff_tile
 
 # FLOORPLAN CHECKS
 check-tile-floorplan: tile-place
@@ -160,3 +227,4 @@ clean-tile:
 	rm -rf $(TILE_DIR)
 
 -include flow/top/top.mk
+-include flow/ci.mk
