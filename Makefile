@@ -12,7 +12,8 @@ export TECH_DIR := build/tech
 export TILE_DIR := build/tile
 
 .PHONY: all tech tile-synth tile-floorplan tile-global-place tile-place tile tile-image tile-route-probe tile-views \
-        tile-cts tile-route tile-final tile-signoff do-tile-cts do-tile-route do-tile-final \
+        tile-cts tile-global-route tile-route tile-final tile-signoff \
+        do-tile-cts do-tile-global-route do-tile-route do-tile-final \
         check-tile-floorplan check-floorplan-broken check-tile-vt check-vt-broken ci-flow ci clean-tile \
         do-tile-synth do-tile-floorplan do-tile-global-place do-tile-place
 
@@ -46,7 +47,7 @@ export TILE_CTS_CLUSTER_SIZE ?= 12
 export TILE_CTS_CLUSTER_DIAMETER ?= 10
 export TILE_CTS_SETUP_MARGIN ?= 30
 export TILE_HOLD_MARGIN ?= 15
-export TILE_ROUTE_ADJUSTMENT ?= 0.25
+export TILE_ROUTE_ADJUSTMENTS ?= M2 0.5 M3 0.4 M4 0.2 M5 0.2
 export TILE_GRT_SETUP_MARGIN ?= 30
 
 TILE_RTL := $(sort $(wildcard rtl/tile/*.sv)) rtl/lib/clock_gate.sv rtl/lib/sram_64x64_1r1w.sv
@@ -132,15 +133,21 @@ do-tile-cts:
 	$(OPENROAD) flow/tile/cts.tcl 2>&1 | tee $(TILE_DIR)/logs/4_1_cts.log
 	$(OPENROAD) flow/tile/cts_repair.tcl 2>&1 | tee $(TILE_DIR)/logs/4_cts.log
 
-tile-route: tile-cts
-	@$(STAGE) $(TILE_DIR)/route.stamp \
-	  "$(TILE_DIR)/4_cts.odb flow/tile/global_route.tcl flow/tile/detail_route.tcl flow/tile/clock_report.tcl \
-	   flow/tile/load_corners.tcl constraints/sce_tile_func.sdc $(TILE_LOAD)" \
-	  "$(TILE_ROUTE_ADJUSTMENT) $(TILE_GRT_SETUP_MARGIN) $(TILE_HOLD_MARGIN)" \
+tile-global-route: tile-cts
+	@$(STAGE) $(TILE_DIR)/global_route.stamp \
+	  "$(TILE_DIR)/4_cts.odb flow/tile/global_route.tcl flow/tile/clock_report.tcl flow/tile/load_corners.tcl \
+	   constraints/sce_tile_func.sdc $(TILE_LOAD)" \
+	  "$(TILE_ROUTE_ADJUSTMENTS) $(TILE_GRT_SETUP_MARGIN) $(TILE_HOLD_MARGIN)" \
+	  $(MAKE) --no-print-directory do-tile-global-route
+
+do-tile-global-route:
+	$(OPENROAD) flow/tile/global_route.tcl 2>&1 | tee $(TILE_DIR)/logs/5_1_grt.log
+
+tile-route: tile-global-route
+	@$(STAGE) $(TILE_DIR)/route.stamp "$(TILE_DIR)/5_1_grt.odb flow/tile/detail_route.tcl $(TILE_LOAD)" "" \
 	  $(MAKE) --no-print-directory do-tile-route
 
 do-tile-route:
-	$(OPENROAD) flow/tile/global_route.tcl 2>&1 | tee $(TILE_DIR)/logs/5_1_grt.log
 	$(OPENROAD) flow/tile/detail_route.tcl 2>&1 | tee $(TILE_DIR)/logs/5_route.log
 
 # The stream keeps the cells as instances. The register file has no layout in the kit.

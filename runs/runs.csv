@@ -9,3 +9,17 @@ tile-p03,tile,placement,102.1,0.0,11.1,0,,5820.0,26633,2524d2b
 tile-s05,tile,synthesis,,,,,,4517.3,17502,bff9313
 tile-p04,tile,placement,163.8,0.0,10.9,,,5071.0,17979,bff9313
 tile-p05,tile,placement,137.9,0.0,10.9,0,,5071.0,17987,bff9313
+top-s01,top,synthesis,,,,,,9819.6,81236,uncommitted (before 2524d2b)
+top-s02,top,synthesis,,,,,,9034.4,74003,2524d2b
+top-p01,top,global placement (stopped),,,,,,,,2524d2b
+top-f01,top,floorplan (failed),,,,,,,,2524d2b
+top-p02,top,placement,-514.6,-390011.7,,,,10647.3,83659,2524d2b
+top-s03,top,synthesis,,,,,,8648.0,68642,uncommitted (after 8f0ca7b)
+top-p03,top,placement,-215.2,-3139.7,35.8,,,9709.9,73118,uncommitted (after 8f0ca7b)
+top-s04,top,synthesis,,,,,,6736.9,48956,uncommitted (before bff9313)
+top-p04,top,placement,-346.9,-53345.0,-99.1,,,8105.2,56821,uncommitted (before bff9313)
+top-s05,top,synthesis,,,,,,6726.0,48912,bff9313
+top-p05,top,placement,-207.2,-9925.9,-99.4,,,8035.5,59390,bff9313
+top-p06,top,placement,2.2,0.0,-98.6,,,8904.3,68769,bff9313
+top-s06,top,synthesis,,,,,,7681.1,59414,bff9313
+top-p07,top,placement,-204.7,-5522.8,-99.4,,,8095.1,59823,bff9313

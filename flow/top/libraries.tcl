@@ -1,0 +1,25 @@
+set platform $::env(PLATFORM_DIR)
+source $platform/liberty_suppressions.tcl
+
+# LIBERTY BY CORNER
+# The corner names follow signoff's roles, so the constraints pick their macro derates from them.
+set corner_kit {slow SS fast FF}
+set corner_tile {slow TILE_LIB_SLOW fast TILE_LIB_FAST}
+set corners [expr {[info exists ::env(TOP_CORNERS)] ? $::env(TOP_CORNERS) : "slow"}]
+define_corners {*}$corners
+
+foreach corner $corners {
+  set kit [dict get $corner_kit $corner]
+  foreach vt $::env(TOP_VT) {
+    foreach file [list \
+        asap7sc7p5t_AO_${vt}_${kit}_nldm_211120.lib.gz \
+        asap7sc7p5t_INVBUF_${vt}_${kit}_nldm_220122.lib.gz \
+        asap7sc7p5t_OA_${vt}_${kit}_nldm_211120.lib.gz \
+        asap7sc7p5t_SIMPLE_${vt}_${kit}_nldm_211120.lib.gz \
+        asap7sc7p5t_SEQ_${vt}_${kit}_nldm_220123.lib] {
+      read_liberty -corner $corner $platform/lib/NLDM/$file
+    }
+  }
+  read_liberty -corner $corner $platform/lib/NLDM/fakeram_256x64.lib
+  read_liberty -corner $corner $::env([dict get $corner_tile $corner])
+}

@@ -1,0 +1,57 @@
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# Rails on M1 and M2, M5 straps down to the rails and over the RAMs, and the mesh on M8 and M9.
+# M6 and M7 carry no supply, so they stay free for the nets that cross the tiles.
+define_pdn_grid -name core -voltage_domains CORE -pins {M9}
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 1.35
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 4.88 -pitch 12.96 -offset 3.24
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 12.5
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+
+# pdngen's default via arrays break the deck's spacing on V6 and V8, so the stacks from M5 to
+# M8 and the vias up to M9 get wider cut pitches.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# RAMS
+# Their supply pins are M4 rails across the whole macro, so the core grid's M5 straps land on them.
+define_pdn_grid -name ram -macro -cells fakeram_256x64 -voltage_domains CORE -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid ram -layers {M4 M5}
+
+# TILES
+# The tiles bring their own M5 straps, which the M8 straps join wherever they cross.
+define_pdn_grid -name tile -macro -cells sce_tile -voltage_domains CORE -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid tile -layers {M5 M8} -cut_pitch {0.078 0.078}
+
+pdngen
+
+# FEED POINTS
+# The SoC grid feeds the M9 straps at points 50 um apart, which signoff takes as power.sources.
+set die [[ord::get_db_block] getDieArea]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set die_height [expr {[$die dy] / double($dbu)}]
+set first_y [expr {($die_height - 50.0 * floor($die_height / 50.0)) / 2}]
+set sources [open $::env(TOP_REPORTS)/power_sources.toml w]
+foreach net {VDD VSS} {
+  set points {}
+  foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M9"} continue
+      set x [expr {([$wire xMin] + [$wire xMax]) / 2.0 / $dbu}]
+      for {set y $first_y} {$y <= $die_height} {set y [expr {$y + 50.0}]} {
+        lappend points [format {["M9", %.3f, %.3f]} $x $y]
+      }
+    }
+  }
+  puts $sources "sources.$net = \[[join $points {, }]\]"
+  puts "$net: [llength $points] feed points on M9"
+}
+close $sources
