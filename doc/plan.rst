@@ -481,6 +481,35 @@ Die and channels
   for a tile of up to about 108 um, where the RAM columns reach 12 um above and
   below. A larger tile needs a new floorplan.
 
+Outline from the first synthesis
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The estimates above were replaced by the synthesized counts (run records in
+``runs/``). ``CHANNELS`` stays at 4, the only value that gives the 38 macros.
+
+- Tile. The first synthesis counted 30,529 cells (tile-s01). Data storage lost
+  its reset and wide rows moved behind clock gates, which left 17,502 cells and
+  4,571 flops, 4,517 um2 with the macros (tile-s05). That is 6,500 cells under
+  the estimate of 24,000, because the estimate carried a reset gate on every
+  flop. With 10% of growth for scan, repair and the tree, 52% gives 9,978 um2 of
+  core.
+- Top. The first synthesis counted 68,688 logic cells (top-s01), and the same
+  area work left 45,925 (48,912 with buffers and ties), 9,972 flops and
+  6,726 um2. That is about 30,000 cells over the estimate of 16,000. The storage
+  that the interface requires is about 5,600 flops before any logic: two FIFOs
+  of 8 x 128 bits, the pending and active settings of 16 channels (about 1,000
+  bits each), four drain buffers of 8 x 32 bits and the stream skid registers.
+  Each of the four requantizers holds a 33 x 16 multiplier, about 4,700 cells a
+  lane. None of this is padding, and nothing was cut.
+- Strip. The die is five times as long as it is tall, and the two RAMs of a
+  column with three 12 um channels allow at most 120 um of height. Four tiles,
+  three RAM columns and seven channels of about 10 um then leave the logic
+  block what the tile's width allows. A square tile (101 um) left about 50 um,
+  too little for 6,700 um2 of cells (top-p07). We keep the tile's core area and
+  draw it 1.19 times as tall as wide: 92.6 x 110.2 um. The die is then
+  594.0 x 118.8 um, and the logic block is about 105 um wide, about 12,500 um2
+  (tile-p06, top-p08).
+
 Port timing
 ~~~~~~~~~~~
 

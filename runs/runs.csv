@@ -23,3 +23,5 @@ top-p05,top,placement,-207.2,-9925.9,-99.4,,,8035.5,59390,bff9313
 top-p06,top,placement,2.2,0.0,-98.6,,,8904.3,68769,bff9313
 top-s06,top,synthesis,,,,,,7681.1,59414,bff9313
 top-p07,top,placement,-204.7,-5522.8,-99.4,,,8095.1,59823,bff9313
+tile-p06,tile,placement,161.7,0.0,10.9,,,5074.6,20475,bff9313 (flow 7b7958f)
+top-p08,top,placement,-6.8,-6.8,11.6,,,8023.3,58000,bff9313 (flow 7b7958f)
