@@ -47,7 +47,7 @@ export TILE_CTS_CLUSTER_SIZE ?= 12
 export TILE_CTS_CLUSTER_DIAMETER ?= 10
 export TILE_CTS_SETUP_MARGIN ?= 30
 export TILE_HOLD_MARGIN ?= 15
-export TILE_ROUTE_ADJUSTMENTS ?= M2 0.5 M3 0.4 M4 0.2 M5 0.2
+export TILE_ROUTE_ADJUSTMENTS ?= M2 0.25 M3 0.25 M4 0.25 M5 0.25
 export TILE_GRT_SETUP_MARGIN ?= 30
 
 TILE_RTL := $(sort $(wildcard rtl/tile/*.sv)) rtl/lib/clock_gate.sv rtl/lib/sram_64x64_1r1w.sv

@@ -25,3 +25,8 @@ top-s06,top,synthesis,,,,,,7681.1,59414,bff9313
 top-p07,top,placement,-204.7,-5522.8,-99.4,,,8095.1,59823,bff9313
 tile-p06,tile,placement,161.7,0.0,10.9,,,5074.6,20475,bff9313 (flow 7b7958f)
 top-p08,top,placement,-6.8,-6.8,11.6,,,8023.3,58000,bff9313 (flow 7b7958f)
+top-p09,top,placement,-33.8,-39.0,11.8,,,7966.5,57664,bff9313
+top-p10,top,placement,-12.2,-17.1,11.8,,,8067.5,57796,bff9313
+top-g01,top,global route probe of top-p06,,,,20945,,,,bff9313
+top-g02,top,global route probe of top-p08,,,,0,,,,bff9313
+top-g03,top,global route probe of top-p10,,,,0,,,,bff9313

@@ -126,7 +126,9 @@ ABC's area script maps these for delay. With ``TOP_ABC_AREA=1`` and LVT and RVT 
 only (top-s06), the same RTL placed at +2.2 ps with no failing endpoint (top-p06) and
 0.2% SLVT cells, but the netlist grows from 45,925 to 57,058 cells without buffers and
 ties, over the 48,000 that signoff allows for the planned 32,000. The flow keeps the
-default mapping, so the requantizer's pipeline is for the RTL to deepen.
+default mapping, so the requantizer's pipeline is for the RTL to deepen. With the tile's
+later outline of 92.6 x 110.2 um the logic block is 92.6 um wide, the requantizers sit in it,
+and the same stage misses by 6.8 ps (top-p08) to 12.2 ps (top-p10, see top-p09.rst).
 
 Not checked
 -----------

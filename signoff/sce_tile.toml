@@ -35,6 +35,16 @@ load_ff = 5.0
 name = "fakeregfile_64x64"
 model = ["rtl/macros/fakeregfile_64x64.sv"]
 
+[[allow]]
+what = "unread_input"
+names = ["cfg_kernel[0]"]
+reason = "K is 1, 3, 5 or 7, so its low bit is always 1 and the padding (K - 1) / 2 takes bits 2 and 1 only"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "a port of the tile interface, with no test-only logic behind it in the tile"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

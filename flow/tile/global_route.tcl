@@ -5,8 +5,6 @@ source $tech_dir/wire_rc_tile.tcl
 source $tech_dir/layers_tile.tcl
 source $platform/openRoad/make_tracks.tcl
 set_dont_use [join [split [string trim [read [open $tech_dir/dont_use.txt]]]]]
-# M2 and M3 carry the pin access and most of the local wiring, while M4 and M5 stay under a
-# fifth full, so the lower layers are reserved more to ease detailed routing.
 foreach {layer adjustment} $::env(TILE_ROUTE_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }

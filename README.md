@@ -13,7 +13,8 @@ review findings and the test or run that covers each are in `doc/design_review.r
 
 ## Status
 
-Figures come from RTL commit bff9313 with the flow of commit 7b7958f; each names the run
+Figures come from RTL commit bff9313 with the flow of commit 7b7958f (tile-r01: the flow of the
+commit that lands this README); each names the run
 in `runs/` (table `runs/runs.csv`) or the signoff run that made it. Placement figures are
 at SS with ideal clocks, scan flops, clock gates, 5% OCV, the macro derates and the
 uncertainties in the SDC; they are not sign-off.
@@ -24,10 +25,13 @@ uncertainties in the SDC; they are not sign-off.
 | Core clock, top | 1.0 GHz at SS, within 50 ps at placement | WNS -6.8 ps (one endpoint) | top-p08 |
 | NoC clock, top | 800 MHz at SS, within 62 ps at placement | WNS +401.2 ps | top-p08 |
 | Hold, ideal clocks | repaired after the tree | tile -5.4 ps at FF, top +11.6 ps | tile-p06, top-p08 |
+| Tile routed, extracted | setup and hold met at SS and FF | func SS +39.7 / +33.9 ps, FF +181.5 / +9.8 ps; 0 router violations | tile-r01 (flow's own extraction, not signoff) |
+| Stage margin | no endpoint that met 30 ps at global route fails after extraction | 0 of 19,676 | tile-r01 |
+| Tile register arrivals | part of the 100 ps cross-level skew | 275.9 to 298.7 ps at SS (22.8 ps spread) | tile-r01 |
 | Throughput | `bench_throughput_pct` at least 90 | 102.51 (workload), 94.74 lowest run | signoff bench at b47ac9f |
 | Cells per tile | about 24,000 (limit 72,000) | 17,502 at synthesis | tile-s05 |
 | Cells in the top | about 16,000 (limit 48,000 logic cells) | 45,925 logic cells (48,912 in all) | top-p08 synthesis |
-| SLVT share | at most 28% | tile 16.7%, top 8.1% at placement | tile-p05, top-p08 |
+| SLVT share | at most 28% | tile 16.7%, top 8.1% at placement | tile-p06, top-p08 |
 | Tile utilization | 52% | 50.9% at placement | tile-p06 |
 | Top channels | at most 12 um | 12.0 um widest | top-p08 |
 | Outline | 5:1 strip | 594.0 x 118.8 um (5.0:1), tile 92.6 x 110.2 um | top-p08, tile-p06 |
@@ -35,7 +39,7 @@ uncertainties in the SDC; they are not sign-off.
 | Mutants | 26 of 30, 14 of 20 in control | tile 30/30 and 17/20, top 28/30 and 19/20 | signoff mutants at b47ac9f |
 | Scan | every register but the reset synchronizers | tile: 2 chains, 2,286 and 2,285 flops, shift passes | tile-p05, `scripts/scan_shift.py` |
 | Reset, four-state | no unknown control output after reset | 14,485 samples, none unknown | `scripts/fourstate.sh` at d4edd36 |
-| Core clock skew | 100 ps across both levels | not measured yet | |
+| Core clock skew | 100 ps across both levels | not measured flat yet (the top has no tree) | |
 | Static IR drop | 3% (tile 1.0%, top 2.0%) | not measured yet | |
 | RC table against OpenRCX | within 5% on M2-M7 | not measured yet | |
 
@@ -60,15 +64,20 @@ uncertainties in the SDC; they are not sign-off.
   33 x 16 multiplier; `doc/plan.rst` states the difference.
 - The tile views used by top-p08 come from the placed tile (ideal clocks), so the top's
   figures are estimates until the routed tile writes its views.
-- Not yet done: clock trees at both levels, routing, GDS, hand-off views, the full
-  `signoff` run of each level (so nothing is signed off), flat timing and skew across the
-  levels, the RC correlation record and the stage margins, the top's scan stitching
-  check, RTL freeze.
+- The tile is routed with no router violation and streamed to GDS, and its views are
+  written (tile-r01). Its route stage was finished by hand after the make recipe stopped
+  on a router option (DRT-0510), so `make tile-views` routes again; the recipe needs that
+  fix. The full `signoff` run of the tile had not finished at this commit, so it has no
+  report and `signoff/pending` is not written yet.
+- Not yet done: the top's clock tree, routing, GDS and hand-off views, the full `signoff`
+  run of the top (nothing is signed off), flat timing and skew across the levels, the RC
+  correlation record, the top's scan shift simulation, RTL freeze.
 - Mutant survivors, each listed in the signoff mutants report: the tile's clock-gate
   enable terms (`tile_ctrl.sv` busy counter, `sce_tile.sv` buffer write enable), which change
   only when the clock runs; `tile_ctrl.sv` ignoring a drain command during a drain, which
   the top never sends; `tile_drain.sv` read enable of an idle macro, whose data is not
-  selected; `wgt_reader.sv` position advance, which needs a better test.
+  selected; `wgt_reader.sv` position advance, which changes `wgt_last` only while `wgt_valid` is 0, when
+  the tile ignores it.
 - Four-state run: a removed reset on `tile_accum` `e3_valid` or the `tile_ctrl` busy counter
   is flushed by the 64-cycle clear before the check window and is not seen.
 
