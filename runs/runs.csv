@@ -30,3 +30,6 @@ top-p10,top,placement,-12.2,-17.1,11.8,,,8067.5,57796,bff9313
 top-g01,top,global route probe of top-p06,,,,20945,,,,bff9313
 top-g02,top,global route probe of top-p08,,,,0,,,,bff9313
 top-g03,top,global route probe of top-p10,,,,0,,,,bff9313
+tile-c01,tile,clock tree,32.8,0.0,13.2,,,5611.0,23257,bff9313 (flow 952a0da)
+tile-g01,tile,global route,31.0,0.0,15.0,0,,5616.2,23329,bff9313 (flow 952a0da)
+tile-r01,tile,detailed route,39.7,0.0,9.8,0,0,5616.2,23329,bff9313 (flow 952a0da)

@@ -7,8 +7,9 @@ This run took the clock tree of tile-c01 through global routing with timing repa
 ``tile-views``. Detailed routing and the steps after it were started by hand with the
 stage scripts and the make recipes (``flow/tile/detail_route.tcl``, ``make do-tile-final``
 and the loop of ``tile-views``), after the first make run stopped on an option that the
-router no longer takes (DRT-0510, ``-top_routing_layer``). The route stage's stamp was
-therefore not written, and the next ``make tile-views`` routes again.
+router no longer takes (DRT-0510, ``-top_routing_layer``). The option is gone from
+``detail_route.tcl``, which now takes its layers from ``set_routing_layers``. The route
+stage's stamp was not written, so the next ``make tile-views`` routes again.
 
 Global route
 ------------
@@ -62,8 +63,9 @@ vias.
 
 A second global and detailed route of the same tree ran beside it on a scratch copy, with
 adjustments of 0.5, 0.4, 0.2 and 0.2 on M2 to M5. It moved demand from M2 and M3 to M4 and
-M5 (M2 43%, M3 53%, M4 23%, M5 18% of the smaller capacities) and left 5,098 violations
-after the first pass, against 6,173. It had not finished when this record was written.
+M5 (M2 43%, M3 53%, M4 23%, M5 18% of the smaller capacities). It left 5,098 and 522
+violations after the first two passes, against 6,173 and 651, but those passes took
+59 min against 55, so we stopped it and kept the uniform adjustment.
 
 Final layout
 ------------

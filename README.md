@@ -66,8 +66,9 @@ uncertainties in the SDC; they are not sign-off.
   figures are estimates until the routed tile writes its views.
 - The tile is routed with no router violation and streamed to GDS, and its views are
   written (tile-r01). Its route stage was finished by hand after the make recipe stopped
-  on a router option (DRT-0510), so `make tile-views` routes again; the recipe needs that
-  fix. The full `signoff` run of the tile had not finished at this commit, so it has no
+  on a router option (DRT-0510, since removed from `flow/tile/detail_route.tcl`), so the
+  stage's stamp is missing and `make tile-views` routes again; the recipe has not yet run
+  through from a clean build. The full `signoff` run of the tile had not finished at this commit, so it has no
   report and `signoff/pending` is not written yet.
 - Not yet done: the top's clock tree, routing, GDS and hand-off views, the full `signoff`
   run of the top (nothing is signed off), flat timing and skew across the levels, the RC
