@@ -33,3 +33,7 @@ top-g03,top,global route probe of top-p10,,,,0,,,,bff9313
 tile-c01,tile,clock tree,32.8,0.0,13.2,,,5611.0,23257,bff9313 (flow 952a0da)
 tile-g01,tile,global route,31.0,0.0,15.0,0,,5616.2,23329,bff9313 (flow 952a0da)
 tile-r01,tile,detailed route,39.7,0.0,9.8,0,0,5616.2,23329,bff9313 (flow 952a0da)
+top-p11,top,placement,-9.1,-26.0,11.8,,,8016.7,57910,bff9313
+tile-so01,tile,sign-off (full; structure and record failed),46.2,0.0,9.8,,0,5616.2,23329,bff9313 (flow 952a0da)
+tile-so02,tile,sign-off (--only structure),,,,,,,,bff9313 (flow 952a0da)
+tile-so03,tile,sign-off (full with --record; PASS),46.2,0.0,9.8,,0,5616.2,23329,bff9313 (flow 952a0da)

@@ -26,13 +26,14 @@ uncertainties in the SDC; they are not sign-off.
 | NoC clock, top | 800 MHz at SS, within 62 ps at placement | WNS +401.2 ps | top-p08 |
 | Hold, ideal clocks | repaired after the tree | tile -5.4 ps at FF, top +11.6 ps | tile-p06, top-p08 |
 | Tile routed, extracted | setup and hold met at SS and FF | func SS +39.7 / +33.9 ps, FF +181.5 / +9.8 ps; 0 router violations | tile-r01 (flow's own extraction, not signoff) |
+| Tile sign-off | SIGNOFF PASS | **SIGNOFF PASS**: setup +46.2 ps at SS, hold +9.8 ps at FF, IR drop 0.76% (limit 1.0%), 66.7 mW, 0 DRC and LVS faults | tile-so03 (`signoff run signoff/sce_tile.toml --record`) |
 | Stage margin | no endpoint that met 30 ps at global route fails after extraction | 0 of 19,676 | tile-r01 |
 | Tile register arrivals | part of the 100 ps cross-level skew | 275.9 to 298.7 ps at SS (22.8 ps spread) | tile-r01 |
 | Throughput | `bench_throughput_pct` at least 90 | 102.51 (workload), 94.74 lowest run | signoff bench at b47ac9f |
 | Cells per tile | about 24,000 (limit 72,000) | 17,502 at synthesis | tile-s05 |
 | Cells in the top | about 16,000 (limit 48,000 logic cells) | 45,925 logic cells (48,912 in all) | top-p08 synthesis |
 | SLVT share | at most 28% | tile 16.7%, top 8.1% at placement | tile-p06, top-p08 |
-| Tile utilization | 52% | 50.9% at placement | tile-p06 |
+| Tile utilization | 52% | 50.9% at placement, 56.3% on the final database (missed) | tile-p06, tile-so03 |
 | Top channels | at most 12 um | 12.0 um widest | top-p08 |
 | Outline | 5:1 strip | 594.0 x 118.8 um (5.0:1), tile 92.6 x 110.2 um | top-p08, tile-p06 |
 | Coverage | 90% lines and branches | tile 100% / 100%, top 99.4% / 99.1% | signoff coverage at b47ac9f |
@@ -46,6 +47,7 @@ uncertainties in the SDC; they are not sign-off.
 
 ### Closed
 
+- `sce_tile` signed off at its level: SIGNOFF PASS in tile-so03.
 - Specification (`doc/plan.rst`, `doc/interface.rst`), review table, reference model and
   generated cases.
 - Full-size RTL of both levels; the twelve bench runs pass; `signoff --only
@@ -68,7 +70,11 @@ uncertainties in the SDC; they are not sign-off.
   written (tile-r01). Its route stage was finished by hand after the make recipe stopped
   on a router option (DRT-0510, since removed from `flow/tile/detail_route.tcl`), so the
   stage's stamp is missing and `make tile-views` routes again; the recipe has not yet run
-  through from a clean build. The full `signoff` run of the tile had not finished at this commit, so it has no
+  through from a clean build.
+- `sce_tile` gives SIGNOFF PASS at its own level (tile-so03, figures recorded in
+  `runs/signoff.csv`). Its utilization on the final database is 56.3% against the
+  specification's 52%: the tree, hold buffers and repair grew the cells by 15% after
+  placement (tile-r01). The next tile outline needs about 8% more core area. The full `signoff` run of the tile had not finished at this commit, so it has no
   report and `signoff/pending` is not written yet.
 - Not yet done: the top's clock tree, routing, GDS and hand-off views, the full `signoff`
   run of the top (nothing is signed off), flat timing and skew across the levels, the RC
