@@ -26,7 +26,7 @@ uncertainties in the SDC; they are not sign-off.
 | NoC clock, top | 800 MHz at SS, within 62 ps at placement | WNS +401.2 ps | top-p08 |
 | Hold, ideal clocks | repaired after the tree | tile -5.4 ps at FF, top +11.6 ps | tile-p06, top-p08 |
 | Tile routed, extracted | setup and hold met at SS and FF | func SS +39.7 / +33.9 ps, FF +181.5 / +9.8 ps; 0 router violations | tile-r01 (flow's own extraction, not signoff) |
-| Tile sign-off | SIGNOFF PASS | **SIGNOFF PASS**: setup +46.2 ps at SS, hold +9.8 ps at FF, IR drop 0.76% (limit 1.0%), 66.7 mW, 0 DRC and LVS faults | tile-so03 (`signoff run signoff/sce_tile.toml --record`) |
+| Tile sign-off | SIGNOFF PASS | **SIGNOFF PASS**: setup +46.2 ps at SS, hold +9.8 ps at FF, IR drop 0.76% (limit 1.0%), 66.7 mW, 0 DRC and LVS faults; register-file timing and power are estimates (typical-only views, derated) | tile-so03 (`signoff run signoff/sce_tile.toml --record`) |
 | Stage margin | no endpoint that met 30 ps at global route fails after extraction | 0 of 19,676 | tile-r01 |
 | Tile register arrivals | part of the 100 ps cross-level skew | 275.9 to 298.7 ps at SS (22.8 ps spread) | tile-r01 |
 | Throughput | `bench_throughput_pct` at least 90 | 102.51 (workload), 94.74 lowest run | signoff bench at b47ac9f |
@@ -65,7 +65,7 @@ uncertainties in the SDC; they are not sign-off.
   buffers) is about 5,600 flops before any logic, and each of the four requantizers has a
   33 x 16 multiplier; `doc/plan.rst` states the difference.
 - The tile views used by top-p08 come from the placed tile (ideal clocks), so the top's
-  figures are estimates until the routed tile writes its views.
+  figures are estimates until the top is run on the routed tile's views (written in tile-r01, not yet used).
 - The tile is routed with no router violation and streamed to GDS, and its views are
   written (tile-r01). Its route stage was finished by hand after the make recipe stopped
   on a router option (DRT-0510, since removed from `flow/tile/detail_route.tcl`), so the
