@@ -39,7 +39,12 @@ All four failing endpoints are product bits of the requantizers of tiles 2 and 3
 
 This is the 33 x 8 multiply of top-p01, within the 50 ps allowed at placement. The widest gap
 between macros, and to the die edge, is 12.0 um. ``signoff run signoff/sce_top.toml --early``
-on this database is in the final report of the flow work, not here.
+on this database ended in SIGNOFF PARTIAL, with lock, placement, constrained, exceptions and
+sdc passed::
+
+    PASS  constrained  19 of 19 items passed, 112 s
+    PASS  exceptions   3 of 3 items passed, 112 s
+    PASS  sdc          21 of 21 items passed, 113 s
 
 Not checked
 -----------

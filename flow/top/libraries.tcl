@@ -2,7 +2,8 @@ set platform $::env(PLATFORM_DIR)
 source $platform/liberty_suppressions.tcl
 
 # LIBERTY BY CORNER
-# The corner names follow signoff's roles, so the constraints pick their macro derates from them.
+# The flow loads the slow corner alone unless TOP_CORNERS names more, because the constraints
+# set the macro derates of one corner per session (slow, when no role is given).
 set corner_kit {slow SS fast FF}
 set corner_tile {slow TILE_LIB_SLOW fast TILE_LIB_FAST}
 set corners [expr {[info exists ::env(TOP_CORNERS)] ? $::env(TOP_CORNERS) : "slow"}]

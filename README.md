@@ -22,8 +22,8 @@ uncertainties in the SDC; they are not sign-off.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, tile | 1.0 GHz at SS, within 5% at placement | WNS +161.7 ps, TNS 0 | tile-p06 |
-| Core clock, top | 1.0 GHz at SS, within 50 ps at placement | WNS -6.8 ps (one endpoint) | top-p08 |
-| NoC clock, top | 800 MHz at SS, within 62 ps at placement | WNS +401.2 ps | top-p08 |
+| Core clock, top | 1.0 GHz at SS, within 50 ps at placement | WNS -9.1 ps, TNS -26.0 ps (four requantizer endpoints) | top-p11, on the routed tile's views |
+| NoC clock, top | 800 MHz at SS, within 62 ps at placement | WNS +398.1 ps | top-p11 |
 | Hold, ideal clocks | repaired after the tree | tile -5.4 ps at FF, top +11.6 ps | tile-p06, top-p08 |
 | Tile routed, extracted | setup and hold met at SS and FF | func SS +39.7 / +33.9 ps, FF +181.5 / +9.8 ps; 0 router violations | tile-r01 (flow's own extraction, not signoff) |
 | Tile sign-off | SIGNOFF PASS | **SIGNOFF PASS**: setup +46.2 ps at SS, hold +9.8 ps at FF, IR drop 0.76% (limit 1.0%), 66.7 mW, 0 DRC and LVS faults; register-file timing and power are estimates (typical-only views, derated) | tile-so03 (`signoff run signoff/sce_tile.toml --record`) |
@@ -32,7 +32,7 @@ uncertainties in the SDC; they are not sign-off.
 | Throughput | `bench_throughput_pct` at least 90 | 102.51 (workload), 94.74 lowest run | signoff bench at b47ac9f |
 | Cells per tile | about 24,000 (limit 72,000) | 17,502 at synthesis | tile-s05 |
 | Cells in the top | about 16,000 (limit 48,000 logic cells) | 45,925 logic cells (48,912 in all) | top-p08 synthesis |
-| SLVT share | at most 28% | tile 16.7%, top 8.1% at placement | tile-p06, top-p08 |
+| SLVT share | at most 28% | tile 16.7%, top 8.2% at placement | tile-p06, top-p11 |
 | Tile utilization | 52% | 50.9% at placement, 56.3% on the final database (missed) | tile-p06, tile-so03 |
 | Top channels | at most 12 um | 12.0 um widest | top-p08 |
 | Outline | 5:1 strip | 594.0 x 118.8 um (5.0:1), tile 92.6 x 110.2 um | top-p08, tile-p06 |
@@ -64,8 +64,10 @@ uncertainties in the SDC; they are not sign-off.
   (two 8 x 128-bit FIFOs, pending and active settings of 16 channels, eight-deep drain
   buffers) is about 5,600 flops before any logic, and each of the four requantizers has a
   33 x 16 multiplier; `doc/plan.rst` states the difference.
-- The tile views used by top-p08 come from the placed tile (ideal clocks), so the top's
-  figures are estimates until the top is run on the routed tile's views (written in tile-r01, not yet used).
+- The top is placed on the routed tile's views (top-p11) with ideal clocks. Its four
+  failing endpoints are the requantizers' 33 x 8 multiply in one cycle (about 930 ps of
+  logic); splitting it over two stages in the RTL is the fix. The earlier top-p08 used
+  views from the placed tile.
 - The tile is routed with no router violation and streamed to GDS, and its views are
   written (tile-r01). Its route stage was finished by hand after the make recipe stopped
   on a router option (DRT-0510, since removed from `flow/tile/detail_route.tcl`), so the
