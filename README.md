@@ -70,9 +70,11 @@ uncertainties in the SDC; they are not sign-off.
   views from the placed tile.
 - The tile is routed with no router violation and streamed to GDS, and its views are
   written (tile-r01). Its route stage was finished by hand after the make recipe stopped
-  on a router option (DRT-0510, since removed from `flow/tile/detail_route.tcl`), so the
-  stage's stamp is missing and `make tile-views` routes again; the recipe has not yet run
-  through from a clean build.
+  on a router option (DRT-0510, since removed from `flow/tile/detail_route.tcl`). A later
+  `make tile-views` into a scratch build folder ran through from the floorplan (2 h 15 min)
+  and gave a final DEF, netlist, SPEF, LEF and Liberty equal to the signed-off ones apart
+  from header dates. Stamp caveat: `make -n` runs the recursive stage recipes and can
+  write stamps.
 - `sce_tile` gives SIGNOFF PASS at its own level (tile-so03, figures recorded in
   `runs/signoff.csv`). Its utilization on the final database is 56.3% against the
   specification's 52%: the tree, hold buffers and repair grew the cells by 15% after
