@@ -9,7 +9,11 @@ stage scripts and the make recipes (``flow/tile/detail_route.tcl``, ``make do-ti
 and the loop of ``tile-views``), after the first make run stopped on an option that the
 router no longer takes (DRT-0510, ``-top_routing_layer``). The option is gone from
 ``detail_route.tcl``, which now takes its layers from ``set_routing_layers``. The route
-stage's stamp was not written, so the next ``make tile-views`` routes again.
+stage's stamp was not written, so the next ``make tile-views`` routes again. A later
+``make tile-views`` into a scratch ``TILE_DIR`` rebuilt the tile from the floorplan on
+and gave the same ``final.def``, ``final.v``, SPEF, LEF and Liberty views, equal byte for
+byte apart from the dates in the SPEF and Liberty headers. It took 2 h 15 min, 1 h 43
+min of it in detailed routing.
 
 Global route
 ------------
