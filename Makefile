@@ -4,7 +4,7 @@ SHELL := /bin/bash
 export FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 PYTHON_EXE ?= $(PYTHON)
-NUM_CORES := 4
+NUM_CORES ?= 8
 OPENROAD := openroad -exit -no_init -threads $(NUM_CORES)
 STAGE := flow/run_stage.sh
 
@@ -32,7 +32,9 @@ tech:
 
 # TILE SETTINGS
 export TILE_UTILIZATION ?= 0.52
-export TILE_GROWTH ?= 1.10
+# Cell area on the final database over the scan netlist's. tile-r01 grew from 3,014 to 3,743 um2
+# (tree, hold buffers, repair), so a core sized at 1.10 ended at 56.3% against 52%.
+export TILE_GROWTH ?= 1.24
 # Height over width. The top's die is five times its height, and its west logic block needs about
 # 13,000 um2 beside four tiles and three RAM columns, which a 1.19 tile (about 92 x 109 um) leaves.
 export TILE_ASPECT ?= 1.19

@@ -49,6 +49,11 @@ Top-level ports
      - 128
      - noc
      - input beat
+   * - ``in_first``
+     - in
+     - 1
+     - noc
+     - first beat of a stripe, sent with ``in_data``
    * - ``in_ready``
      - out
      - 1
@@ -104,8 +109,22 @@ Resets
 ------
 
 Both resets are asserted asynchronously and may be asserted at any time, for any
-length, including less than one cycle of either clock. Each reset reaches both
-clock domains through its own reset synchronizer, so there are four of them.
+length, including less than one cycle of either clock. Both clocks must run
+while a reset is asserted and until ``in_ready`` rises again.
+
+Each reset is captured asynchronously and then passed on in three steps, each
+through a synchronizer that asserts and releases on its own clock edge, so that
+every register, port and clock-gate enable sees the reset change only on a clock
+edge:
+
+1. The NoC-domain close copy. It gates ``in_ready`` and ``out_valid`` to 0 from
+   a ``noc_clk`` edge, at most three ``noc_clk`` cycles after the assertion.
+2. The core-domain copy, taken from the close copy. It resets the core logic.
+3. The NoC-domain logic copy, taken from the core copy. It resets the NoC logic.
+
+So the ports close before any logic behind them is reset, and the core side of
+both FIFOs is in reset before the NoC side moves its pointers. Release follows
+the same order. There are six synchronizers, three for each reset.
 
 .. list-table::
    :header-rows: 1
@@ -122,16 +141,20 @@ clock domains through its own reset synchronizer, so there are four of them.
      - Both FIFOs, the stream registers, the packet decoder, the readers, the
        requantizers, the stripe sequencing and the tiles are reset, so the
        current stripe is aborted and its buffered input and output are lost.
-       The active and pending layer and requantization settings are kept.
+       The active and pending layer and requantization settings are kept, and
+       a configuration packet cut by the reset changes neither.
    * - either reset low
-     - ``in_ready`` and ``out_valid`` are 0 from the moment of assertion (they
-       are gated by the asynchronously asserted synchronizer outputs in the NoC
-       domain), so no beat is accepted or offered while any logic behind the
-       ports is in reset.
+     - ``in_ready`` and ``out_valid`` fall on a ``noc_clk`` edge at most three
+       cycles after the assertion, before any logic behind them is reset. Both
+       change only on ``noc_clk`` edges.
    * - after both resets are high again
      - ``in_ready`` and ``out_valid`` stay 0 until both domains have left reset
        and every tile has cleared its accumulators (64 core cycles). Then
        ``in_ready`` rises and a beat may be accepted in its first cycle.
+   * - first beats after a reset
+     - The decoder accepts and discards every beat until one with ``in_first``
+       at 1, which it decodes as a header. The rest of a packet cut by the reset
+       is therefore dropped, whatever its contents.
 
 Reset values of the settings: K = 1, W = 64, and for every channel bias 0,
 multiplier 1, shift 0 and zero point 0.
@@ -167,6 +190,12 @@ beat that is dropped.
 A stripe is a sequence of channel packets closed by an end packet. A
 configuration packet is sent between an end packet and the next stripe's first
 channel packet, or first after reset.
+
+The sender sets ``in_first`` on the first beat of each stripe: the header of
+its configuration packet if it has one, or else the header of its first channel
+packet, or else its end packet. It is 0 on every other beat. The decoder reads
+``in_first`` only while it discards beats after a reset (see Resets); at other
+times its value has no effect.
 
 Entry coding
 ~~~~~~~~~~~~
@@ -337,7 +366,10 @@ Settings
 A configuration packet is written to a pending copy. The stripe sequencer makes
 the pending copy active, and drives the tiles' ``cfg_*`` from it, when it starts
 a stripe: at its first channel packet, or its end packet if it has none, once
-the previous stripe's result beats and trailer are all in the output FIFO. The
+the previous stripe's result beats and trailer are all in the output FIFO. This
+holds whether or not the stripe forms any group: a stripe whose channels have
+no nonzero activation (MaxI = 0 in every channel) is drained with its own
+settings. The
 next stripe's first channel packet may load into free buffers meanwhile, so
 channel packets never wait on the previous stripe's drain until both buffer
 halves are full.
@@ -549,9 +581,22 @@ Where requests meet
        at the start of the next stripe. A second configuration packet right
        behind the first replaces it; one that follows a channel or end packet
        waits in the decoder until the pending copy is active.
+   * - Configuration packet behind an end packet
+     - It waits in the decoder until the stripe just ended has made its own
+       settings active, so it never replaces settings that a stripe still
+       needs, however short that stripe is.
    * - Configuration packet and NoC reset
      - A configuration packet still in the input FIFO or the decoder when the
-       NoC reset is asserted is lost. The host sends it again after the reset.
+       NoC reset is asserted is lost, and the pending copy keeps its earlier
+       contents. The host sends it again after the reset.
+   * - Beat in flight at a reset
+     - A beat that the NoC holds with ``in_valid`` at 1 through a reset is
+       accepted once ``in_ready`` rises, and discarded unless it carries
+       ``in_first``.
+   * - Tile with no window in a channel
+     - The tile gets one null window with ``wgt_last`` for each group, frees
+       the group's slot and returns its credit like any other tile, so the
+       broadcast never waits on it.
    * - Activation broadcast and credits
      - A group is sent only when every tile holds an activation credit. A credit
        that returns in the same cycle as a group is sent is counted.

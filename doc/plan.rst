@@ -111,7 +111,13 @@ Two features keep the array busy at the short end of the model:
   group lasts 8 cycles, and two slots would leave the array idle 3 cycles in 11.
 - One whole window per beat on the weight link, with eight windows of buffering
   in the tile. The last group of a channel can be a single beat, and each window
-  then lasts one cycle.
+  then lasts one cycle. A window slot is refilled 6 cycles after it is freed
+  (window removed, credit register in the tile, credit mask register in the top,
+  credit count, window register, input register in the tile), measured in the
+  bench by stepping the queue depth: with 4 slots the windows of one-beat groups
+  run 4 in 6 cycles, with 6 or more back to back. Eight slots leave two for the
+  cycles in which a decoder write to the weight macro delays a read. The case
+  ``single_groups`` measures this loop.
 
 Flow control between the top and the tiles uses credits, and no ready signal
 crosses the strip combinationally. The broadcast of a group waits until every
@@ -321,7 +327,7 @@ Signals cross between the domains only in these places:
 
 - the input FIFO (NoC to core) and the output FIFO (core to NoC), each
   ``async_fifo`` with Gray pointers through ``sync_2ff``,
-- the four reset synchronizers,
+- the six reset synchronizers, and the reset chain from each to the next,
 - the ready flag from ``sce_ctrl`` to the NoC side, through ``sync_2ff``, which
   holds ``in_ready`` low until all tiles have cleared after reset.
 
@@ -332,12 +338,26 @@ clock group and no blanket false path.
 Resets
 ------
 
-Each of ``core_rst_n`` and ``noc_rst_n`` reaches both domains through a separate
-``reset_sync``, built from two DFFASRHQNx1 cells that assert asynchronously and
-release on the domain's clock. A reset pulse of any length, even shorter than a
-cycle of either clock, is therefore seen by both domains and holds both FIFOs in
-reset together. These four synchronizers are the only registers with an
-asynchronous reset. All other registers reset synchronously, because no ASAP7
+Each of ``core_rst_n`` and ``noc_rst_n`` is captured asynchronously and then
+synchronized, assertion and release both, so that no register, port or clock
+gate sees a reset change between clock edges. A ``reset_sync`` has a capture
+stage (DFFASRHQNx1, whose asynchronous reset takes the input) and two further
+DFFASRHQNx1 stages with their asynchronous pins tied off, so a pulse of any
+length, even shorter than a cycle, is held until the domain's clock has taken
+it. Each reset passes through three of them in a row:
+
+1. the close copy on ``noc_clk``, which gates ``in_ready`` and ``out_valid``,
+2. the core copy on ``core_clk``, taken from the close copy, which resets the
+   core logic,
+3. the NoC logic copy on ``noc_clk``, taken from the core copy, which resets
+   the NoC logic.
+
+The chain orders the reset. The ports close before any logic behind them is
+reset, and the core side of both FIFOs is in reset before the NoC side returns
+its pointers to 0, so the core never reads a stale entry as a new beat. Release
+runs the same way, and both domains of the FIFOs are out of reset before
+``in_ready`` can rise. The six synchronizers are the only registers with an
+asynchronous pin. All other registers reset synchronously, because no ASAP7
 scan flop has an asynchronous reset. The tiles get their ``rst_n`` from a
 register in the top.
 
@@ -345,13 +365,13 @@ register in the top.
   and pending settings, and the current stripe is lost.
 - A NoC reset alone aborts the current stripe. Its buffered input and output are
   lost, and the active and pending settings are kept.
-- While either reset is asserted, ``in_ready`` and ``out_valid`` are 0. They are
-  gated directly by the NoC domain's copies of both resets. They fall as soon as
-  a reset is asserted, and no port accepts or offers a transfer while the
-  logic behind it is in reset.
+- ``in_ready`` and ``out_valid`` fall on a ``noc_clk`` edge at most three cycles
+  after either reset is asserted, and change only on ``noc_clk`` edges.
 - After both resets are released, ``in_ready`` stays 0 until the tiles have
   cleared their accumulators (64 core cycles). A beat offered in the first cycle
   with ``in_ready`` at 1 is accepted.
+- After either reset the decoder discards beats until one with ``in_first`` at
+  1, since the NoC may still hold the rest of a packet that the reset cut.
 
 The full list of outcomes is in the Bangka-SCE interface, section Resets.
 
@@ -362,7 +382,7 @@ The design has two modes. In ``func``, ``scan_en`` and ``test_mode`` are 0. In
 ``shift``, both are 1 and both clocks run at 100 MHz. ``test_mode`` bypasses
 the reset synchronizers, and the raw resets control the design during test.
 
-All registers except the four reset synchronizers are scan flops. A chain stays
+All registers except the six reset synchronizers are scan flops. A chain stays
 in one clock domain and does not end on the first stage of a synchronizer.
 Each tile has two chains, which pass through the top straight to top-level
 ports, and the top adds two chains on ``core_clk`` and one on ``noc_clk`` (11 in

@@ -8,7 +8,7 @@ if [ $# -gt 0 ]; then
   cases=("$@")
 fi
 
-build=build/bench/sim
+build=${BENCH_BUILD:-build/bench/sim}
 mkdir -p "$build/logs"
 
 # BUILD
