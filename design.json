@@ -76,7 +76,12 @@
    "+case=short_groups",
    "+case=backpressure",
    "+case=random1",
-   "+case=random2"
+   "+case=random2",
+   "+case=empty_lists",
+   "+case=blank_stripe",
+   "+case=config_queue",
+   "+case=reset_midpacket",
+   "+case=single_groups"
   ],
   "timescale": "1ns/1ps"
  },

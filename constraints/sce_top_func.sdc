@@ -55,7 +55,7 @@ set_load 5 [all_outputs]
 # STREAM PORTS
 # The SoC takes 500 ps of each noc_clk cycle outside, counted from the mean clock arrival at the registers.
 set noc_outside [at_mean_arrival noc_clk]
-set stream_inputs [get_ports {in_valid in_data[*] out_ready}]
+set stream_inputs [get_ports {in_valid in_data[*] in_first out_ready}]
 set stream_outputs [get_ports {in_ready out_valid out_data[*]}]
 set_input_delay {*}$noc_outside -max 500 $stream_inputs
 set_input_delay {*}$noc_outside -min 0 $stream_inputs
@@ -63,9 +63,9 @@ set_output_delay {*}$noc_outside -max 500 $stream_outputs
 set_output_delay {*}$noc_outside -min 0 $stream_outputs
 
 # RESET PORTS
-# Both resets are asserted asynchronously and reach each domain only through its reset synchronizer,
+# Both resets are asserted asynchronously and reach only the capture stages of their close copies,
 # so their paths get a bound of one core cycle instead of a clock, and no hold check. The release is
-# timed from the synchronizers' second stage.
+# timed from the synchronizers' third stage.
 set reset_inputs [get_ports {core_rst_n noc_rst_n}]
 set_max_delay 1000 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
@@ -104,3 +104,15 @@ set_false_path -hold -from $input_words -to [get_clocks core_clk]
 set output_words [get_cells {u_out_fifo.g_row*.word*}]
 set_max_delay 1250 -ignore_clock_latency -from $output_words -to [get_clocks noc_clk]
 set_false_path -hold -from $output_words -to [get_clocks noc_clk]
+
+# RESET CHAIN
+# The close copy sets the capture stage of the core copy, and the core copy sets the capture stage of
+# the NoC logic copy, each through its asynchronous pin from the other clock. Like the reset ports,
+# these paths get a bound of one core cycle instead of a clock, and no hold check, because the two
+# stages behind each capture stage take the release.
+set chain_sources [get_cells {u_core_reset_close.u_stage3 u_noc_reset_close.u_stage3 \
+  u_core_reset_core.u_stage3 u_noc_reset_core.u_stage3}]
+set chain_captures [get_pins {u_core_reset_core.u_stage1/RESETN u_noc_reset_core.u_stage1/RESETN \
+  u_core_reset_noc.u_stage1/RESETN u_noc_reset_noc.u_stage1/RESETN}]
+set_max_delay 1000 -ignore_clock_latency -from $chain_sources -to $chain_captures
+set_false_path -hold -from $chain_sources -to $chain_captures

@@ -58,7 +58,7 @@ set core_outside [at_mean_arrival core_clk]
 set noc_outside [at_mean_arrival noc_clk]
 
 # STREAM PORTS
-set stream_inputs [get_ports {in_valid in_data[*] out_ready}]
+set stream_inputs [get_ports {in_valid in_data[*] in_first out_ready}]
 set stream_outputs [get_ports {in_ready out_valid out_data[*]}]
 set_input_delay {*}$noc_outside -max 2000 $stream_inputs
 set_input_delay {*}$noc_outside -min 0 $stream_inputs
@@ -105,3 +105,4 @@ set_false_path -hold -from $input_words -to [get_clocks core_clk]
 set output_words [get_cells {u_out_fifo.g_row*.word*}]
 set_max_delay 1250 -ignore_clock_latency -from $output_words -to [get_clocks noc_clk]
 set_false_path -hold -from $output_words -to [get_clocks noc_clk]
+

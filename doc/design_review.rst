@@ -69,7 +69,8 @@ reports.
      - Each reset reaches both domains through an asynchronously asserted,
        synchronously released synchronizer (DFFASRHQNx1, outside the chains,
        bypassed by ``test_mode``), and ``in_ready`` and ``out_valid`` are gated
-       by those copies.
+       by those copies. R12 replaced the asynchronous assertion with a chain
+       of synchronizers.
      - reset_core and reset_noc (each reset alone in mid-traffic, one-cycle and
        shorter pulses, a transfer in the first cycle after release)
    * - R7
@@ -79,8 +80,8 @@ reports.
        random products.
      - high
      - The synchronized reset is ORed into every clock gate's enable.
-     - four-state Icarus run after reset (planned). Gate-level runs from random
-       and all-ones starts are not set up.
+     - four-state Icarus run after reset (``scripts/fourstate.sh``). Gate-level
+       runs from random and all-ones starts are not set up.
    * - R8
      - In the 108 um die first planned, two RAM rows of 42 um leave a 24 um
        band between them, and three RAM columns west of tile 0 leave gaps of
@@ -98,7 +99,9 @@ reports.
      - high
      - Pin channels about 6 um wide, each ``tile_accum`` in the middle band at
        its channel's mouth, and the tile outline derived again.
-     - global route of the placed tile with no overflow (planned)
+     - global route of the placed tile with no overflow, and the nets counted at
+       each channel mouth from the route guides (tile-r01: 102 to 109 on M3, 37
+       to 43 on M5, against 166 and 125 tracks)
    * - R10
      - The tile holds at least 4,700 scan flops at 0.36 um2, so an average of
        0.12 um2 per cell would leave 0.060 um2 for each other cell, and at a
@@ -119,3 +122,27 @@ reports.
      - placed timing at SS with the derates in
        ``constraints/sce_tile_func.sdc`` and ``constraints/sce_top_func.sdc``,
        and hold at FF in sign-off
+   * - R12
+     - A core reset falls while the NoC keeps running. Its NoC copy is asserted
+       asynchronously and gates ``in_ready`` directly, so ``in_ready`` can fall
+       inside the setup window of the NoC's flop, and a beat can be counted as
+       sent that the engine did not take. A NoC reset reaches the core's clock
+       gate enables the same way, and a runt pulse on the decoder's gated clock
+       can corrupt settings that a NoC reset must keep.
+     - high
+     - Each reset is captured asynchronously and synchronized on both edges, in
+       a chain of three synchronizers: the NoC close copy gates the ports, the
+       core copy resets the core, the NoC logic copy resets the NoC side.
+     - bench assertions in every run that ``in_ready``, ``out_valid`` and every
+       clock gate's enable change only on their clock's edge; reset_core,
+       reset_noc and reset_midpacket
+   * - R13
+     - A core reset alone falls after beat 20 of a 40-beat channel packet while
+       the NoC holds beat 21. After the reset the decoder takes beat 21 as a
+       header, and the stream has no marker from which it could find the next
+       one.
+     - high
+     - A new input ``in_first`` marks the first beat of each stripe. After
+       either reset the decoder discards beats until one with ``in_first``.
+     - reset_midpacket (core reset in mid-packet with the next beat held, NoC
+       reset in mid-configuration)

@@ -122,8 +122,11 @@ edge:
 2. The core-domain copy, taken from the close copy. It resets the core logic.
 3. The NoC-domain logic copy, taken from the core copy. It resets the NoC logic.
 
-So the ports close before any logic behind them is reset, and the core side of
-both FIFOs is in reset before the NoC side moves its pointers. Release follows
+The close copy stays asserted until the NoC logic copy of the same reset has
+asserted, and the ports stay closed while either copy is asserted, so a pulse
+shorter than a cycle cannot reopen them early. The ports therefore close before
+any logic behind them is reset, and the core side of both FIFOs is in reset
+before the NoC side moves its pointers. Release follows
 the same order. There are six synchronizers, three for each reset.
 
 .. list-table::
@@ -237,9 +240,12 @@ multiplier in bits [47:32] (unsigned), the shift in bits [52:48] (0 to 31) and
 the zero point in bits [63:56] (signed). Bits [55:53] are ignored. A K of 0, 2,
 4 or 6 or a W of 0 or over 64 gives undefined results.
 
-The configuration is written to a pending copy and takes effect at the start of
+The configuration is collected in a staging copy and written to the pending
+copy with its last beat, so a packet cut by a reset leaves the pending copy as it
+was. It takes effect at the start of
 the next stripe (see Settings). A configuration packet that follows another one
-with no channel or end packet between them replaces the pending copy. Otherwise
+with no channel or end packet between them, or comes first after a reset,
+replaces the pending copy. Otherwise
 the decoder holds it (``in_ready`` falls once the FIFO fills) until the pending
 copy has taken effect.
 

@@ -352,7 +352,10 @@ it. Each reset passes through three of them in a row:
 3. the NoC logic copy on ``noc_clk``, taken from the core copy, which resets
    the NoC logic.
 
-The chain orders the reset. The ports close before any logic behind them is
+The close copy is held until the NoC logic copy of the same reset has asserted,
+and the ports stay closed while either is asserted, so a pulse shorter than a
+cycle cannot reopen the ports before the logic behind them has been reset. The
+chain orders the reset. The ports close before any logic behind them is
 reset, and the core side of both FIFOs is in reset before the NoC side returns
 its pointers to 0, so the core never reads a stale entry as a new beat. Release
 runs the same way, and both domains of the FIFOs are out of reset before

@@ -381,7 +381,8 @@ class Trailer:
 
 
 class Engine:
-    """Input beats in, result beats (int) and Trailer objects out, in order."""
+    """Input beats in, result beats (int) and Trailer objects out, in order. The engine starts
+    as after a reset, so it discards beats until one that carries in_first."""
 
     def __init__(self):
         self.pending = DEFAULTS
@@ -390,6 +391,8 @@ class Engine:
         self.stripe = None
         self.last_sums = None
         self.dropped = 0
+        self.hunting = True
+        self.discarded = 0
 
     def core_reset(self):
         self.pending = DEFAULTS
@@ -397,11 +400,19 @@ class Engine:
         self.noc_reset()
 
     def noc_reset(self):
+        # A packet cut by the reset is lost, a configuration included, so the pending copy keeps
+        # what it held before that packet began.
         self.packet = []
         self.stripe = None
+        self.hunting = True
 
-    def feed(self, beat):
+    def feed(self, beat, first=False):
         assert 0 <= beat <= MASK128
+        if self.hunting:
+            if not first:
+                self.discarded += 1
+                return []
+            self.hunting = False
         self.packet.append(beat)
         header = self.packet[0]
         kind = header >> 124

@@ -11,14 +11,6 @@ from sce_model import (DEFAULTS, OUTPUTS, ROWS, TILES, Engine, Requant, Settings
                        encode_runs, end_packet, expand_runs, hazard_hits, issue_schedule, requantize,
                        result_beats, wrap32)
 
-TESTS = []
-
-
-def test(function):
-    TESTS.append(function)
-    return function
-
-
 def random_layer(rng, kernel, width, channels):
     data = []
     for _ in range(channels):
@@ -40,10 +32,10 @@ def run_stripe(engine, data, width, rng=None):
     return outputs
 
 
-def feed_all(self, beats):
+def feed_all(self, beats, first=True):
     outputs = []
-    for beat in beats:
-        outputs += self.feed(beat)
+    for index, beat in enumerate(beats):
+        outputs += self.feed(beat, first and index == 0)
     return outputs
 
 
@@ -52,8 +44,7 @@ Engine.feed_all = feed_all
 
 # RUN-LENGTH CODING
 
-@test
-def runs_round_trip():
+def test_runs_round_trip():
     rng = random.Random(1)
     for _ in range(300):
         length = rng.randint(0, 640)
@@ -65,8 +56,7 @@ def runs_round_trip():
             assert expand_runs(entries, length) == values
 
 
-@test
-def runs_longer_than_255():
+def test_runs_longer_than_255():
     assert encode_runs([0] * 255 + [5]) == [(255, 5)]
     assert encode_runs([0] * 256 + [5]) == [(255, 0), (0, 5)]
     assert encode_runs([0] * 600 + [-1]) == [(255, 0), (255, 0), (88, -1)]
@@ -77,8 +67,7 @@ def runs_longer_than_255():
 
 # REQUANTIZATION
 
-@test
-def requant_rounding():
+def test_requant_rounding():
     cases = [
         # sum, bias, multiplier, shift, zero point, result
         (0, 0, 1, 0, 0, 0),
@@ -104,8 +93,7 @@ def requant_rounding():
         assert got == expected, (total, bias, multiplier, shift, zero_point, got, expected)
 
 
-@test
-def requant_clamping():
+def test_requant_clamping():
     cases = [
         (127, 0, 1, 0, 0, 127),
         (128, 0, 1, 0, 0, 127),
@@ -129,8 +117,7 @@ def requant_clamping():
         assert got == expected, (total, bias, multiplier, shift, zero_point, got, expected)
 
 
-@test
-def requant_field_round_trip():
+def test_requant_field_round_trip():
     rng = random.Random(2)
     for _ in range(200):
         rq = Requant(rng.randint(-(1 << 31), (1 << 31) - 1), rng.randint(0, 65535), rng.randint(0, 31),
@@ -139,8 +126,7 @@ def requant_field_round_trip():
         assert Requant.from_word(rq.word() | (7 << 53)) == rq
 
 
-@test
-def sums_wrap():
+def test_sums_wrap():
     assert wrap32((1 << 31) - 1 + 1) == -(1 << 31)
     assert wrap32(-(1 << 31) - 16384) == (1 << 31) - 16384
     assert wrap32(5 * (1 << 32) + 7) == 7
@@ -148,8 +134,7 @@ def sums_wrap():
 
 # SPARSE AGAINST DENSE
 
-@test
-def sparse_matches_dense():
+def test_sparse_matches_dense():
     rng = random.Random(3)
     for trial in range(30):
         kernel = rng.choice((1, 3, 5, 7))
@@ -169,8 +154,7 @@ def sparse_matches_dense():
         assert isinstance(trailer, Trailer) and trailer.channels == len(data)
 
 
-@test
-def single_product_lands():
+def test_single_product_lands():
     kernel, width = 3, 10
     rows = [[0] * width for _ in range(kernel + 3)]
     rows[2][5] = 7
@@ -186,8 +170,7 @@ def single_product_lands():
                 assert engine.last_sums[n][o][q] == expected
 
 
-@test
-def cost_and_null_windows():
+def test_cost_and_null_windows():
     kernel, width = 3, 16
     rows = [[0] * width for _ in range(kernel + 3)]
     for x in range(0, 6):
@@ -205,8 +188,7 @@ def cost_and_null_windows():
 
 # SETTINGS
 
-@test
-def settings_pending_and_resets():
+def test_settings_pending_and_resets():
     rng = random.Random(4)
     first = Settings(3, 5, tuple(Requant(n, 2, 1, -n) for n in range(OUTPUTS)))
     second = Settings(1, 2, tuple(Requant(-n, 3, 2, n) for n in range(OUTPUTS)))
@@ -233,8 +215,7 @@ def settings_pending_and_resets():
     assert len(outputs) == 4 * 64 + 1 and set(outputs[:-1]) == {0}
 
 
-@test
-def reset_drops_partial_stripe():
+def test_reset_drops_partial_stripe():
     rng = random.Random(5)
     engine = Engine()
     engine.feed_all(config_packet(Settings(3, 4)))
@@ -246,19 +227,90 @@ def reset_drops_partial_stripe():
     assert outputs[-1] == Trailer(0, 0) and set(outputs[:-1]) == {0}
 
 
-@test
-def unknown_headers_dropped():
+def test_unknown_headers_dropped():
     engine = Engine()
-    for kind in (0, 4, 9, 15):
-        assert engine.feed((kind << 124) | 0x123) == []
+    for index, kind in enumerate((0, 4, 9, 15)):
+        assert engine.feed((kind << 124) | 0x123, index == 0) == []
     assert engine.dropped == 4
-    assert engine.packet == []
+    assert engine.packet == [] and engine.discarded == 0
+
+
+# FIRST BEATS AFTER A RESET
+
+def test_discards_until_first():
+    engine = Engine()
+    settings = Settings(3, 6, tuple(Requant(n, 1, 0, 0) for n in range(OUTPUTS)))
+    assert engine.feed_all(end_packet(), first=False) == []
+    assert engine.feed_all(config_packet(settings), first=False) == []
+    assert engine.discarded == 10 and engine.pending == DEFAULTS
+    engine.feed_all(config_packet(settings))
+    assert engine.pending == settings and not engine.hunting
+
+    # in_first inside a packet has no effect once the decoder is locked
+    header, *rest = channel_packet(channel_lists(*random_layer(random.Random(7), 3, 6, 1)[0], 6))
+    engine.feed(header)
+    for beat in rest:
+        assert engine.feed(beat, True) == []
+    assert engine.stripe.channels == 1
+    outputs = engine.feed_all(end_packet())
+    assert len(outputs) == 4 * 6 + 1 and outputs[-1].channels == 1
+
+
+def test_core_reset_cuts_channel():
+    rng = random.Random(8)
+    engine = Engine()
+    engine.feed_all(config_packet(Settings(5, 12)))
+    rows = [[rng.randint(1, 9) for _ in range(12)] for _ in range(8)]
+    kernels = [[[rng.randint(1, 9) for _ in range(5)] for _ in range(5)] for _ in range(OUTPUTS)]
+    beats = channel_packet(channel_lists(rows, kernels, 12))
+    assert len(beats) == 1 + 4 * 13 + 2 * 6
+    engine.feed_all(beats[:20])
+    engine.core_reset()
+    assert engine.feed_all(beats[20:], first=False) == []
+    assert engine.discarded == len(beats) - 20
+
+    data = random_layer(rng, 1, 64, 2)
+    outputs = run_stripe(engine, data, 64)
+    assert engine.active == DEFAULTS
+    assert engine.last_sums == dense_sums(data, 1, 64)
+    assert outputs[-1] == Trailer(2, sum(channel_lists(*item, 64).cost() for item in data))
+
+
+def test_noc_reset_cuts_configuration():
+    rng = random.Random(9)
+    first = Settings(3, 8, tuple(Requant(n, 2, 1, 0) for n in range(OUTPUTS)))
+    second = Settings(5, 20, tuple(Requant(-n, 3, 0, 1) for n in range(OUTPUTS)))
+    third = Settings(7, 40, tuple(Requant(7 * n, 1, 2, -3) for n in range(OUTPUTS)))
+    data = random_layer(rng, 3, 8, 1)
+
+    # Active copy only: the cut configuration leaves the settings of the stripe before it
+    engine = Engine()
+    engine.feed_all(config_packet(first))
+    run_stripe(engine, data, 8)
+    beats = config_packet(second)
+    engine.feed_all(beats[:4])
+    engine.noc_reset()
+    engine.feed_all(beats[4:], first=False)
+    run_stripe(engine, data, 8)
+    assert engine.active == first and engine.pending == first
+
+    # Pending copy not yet active: the cut configuration right behind it does not replace it
+    engine = Engine()
+    engine.feed_all(config_packet(first))
+    run_stripe(engine, data, 8)
+    engine.feed_all(config_packet(second))
+    beats = config_packet(third)
+    engine.feed_all(beats[:4], first=False)
+    engine.noc_reset()
+    engine.feed_all(beats[4:], first=False)
+    assert engine.pending == second and engine.active == first
+    outputs = run_stripe(engine, [], 20)
+    assert engine.active == second and len(outputs) == 4 * 20 + 1
 
 
 # ISSUE SCHEDULE
 
-@test
-def schedule_covers_products():
+def test_schedule_covers_products():
     rng = random.Random(6)
     for trial in range(20):
         kernel = rng.choice((1, 3, 5, 7))
@@ -286,8 +338,7 @@ def schedule_covers_products():
         assert total == products
 
 
-@test
-def schedule_hazard_distances():
+def test_schedule_hazard_distances():
     kernel, width = 3, 8
     rows = [[0] * width for _ in range(kernel + 3)]
     rows[1][0] = 1
@@ -310,7 +361,7 @@ def main():
     if "--self-check-fail" in sys.argv[1:]:
         selected = [wrong_expectation]
     else:
-        selected = TESTS
+        selected = [function for name, function in globals().items() if name.startswith("test_") and callable(function)]
     passed = 0
     failed = 0
     for function in selected:

@@ -32,7 +32,7 @@ run() {
     return 1
   fi
   timeout 600 vvp -n "$area/fourstate.vvp" > "$area/run.log" 2>&1
-  grep -E '^(phase|samples|FOURSTATE)' "$area/run.log" | head -n 40
+  grep -E '^(phase|samples|FOURSTATE|BENCH)' "$area/run.log" | head -n 40
   grep -q '^FOURSTATE PASS$' "$area/run.log"
 }
 

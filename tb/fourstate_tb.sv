@@ -16,7 +16,9 @@ module fourstate_tb;
   localparam int LINES = 4096;
   localparam int CONTROLS = 18;
   localparam int REPORT_LIMIT = 20;
+  localparam int CLOSE_EDGES = 3;        // noc_clk edges from a reset assertion to closed ports
   localparam logic [7:0] STIM_BEAT = 8'h00;
+  localparam logic [7:0] STIM_FIRST = 8'h07;
   localparam logic [7:0] STIM_END = 8'hff;
 
   // PORTS
@@ -26,6 +28,7 @@ module fourstate_tb;
   logic         noc_rst_n;
   logic         in_valid = 1'b0;
   logic [127:0] in_data = '0;
+  logic         in_first = 1'b0;
   logic         out_ready = 1'b1;
   wire          in_ready;
   wire          out_valid;
@@ -39,6 +42,7 @@ module fourstate_tb;
     .noc_rst_n  (noc_rst_n),
     .in_valid   (in_valid),
     .in_data    (in_data),
+    .in_first   (in_first),
     .in_ready   (in_ready),
     .out_valid  (out_valid),
     .out_data   (out_data),
@@ -119,6 +123,7 @@ module fourstate_tb;
   int           beats_in = 0;
   int           beats_out = 0;
   int           checked_samples = 0;
+  int           edges_in_reset = 0;
 
   // INPUT BEATS
   // Only beat lines of the case are replayed, from its first line after every reset.
@@ -127,11 +132,22 @@ module fourstate_tb;
       line = line + 1;
       beats_in = beats_in + 1;
     end
-    while (line < stim_lines && stimulus[line][135:128] != STIM_BEAT) begin
+    while (line < stim_lines && stimulus[line][135:128] != STIM_BEAT && stimulus[line][135:128] != STIM_FIRST) begin
       line = line + 1;
     end
     in_valid <= feeding && line < stim_lines;
     in_data <= stimulus[line][127:0];
+    in_first <= stimulus[line][135:128] == STIM_FIRST;
+  end
+
+  always @(posedge noc_clk) begin
+    if (core_rst_n !== 1'b1 || noc_rst_n !== 1'b1) begin
+      if (edges_in_reset < CLOSE_EDGES) begin
+        edges_in_reset = edges_in_reset + 1;
+      end
+    end else begin
+      edges_in_reset = 0;
+    end
   end
 
   always @(posedge noc_clk) begin
@@ -145,12 +161,13 @@ module fourstate_tb;
     if (!asserted) begin
       return;
     end
+    // The ports may take up to three noc_clk edges to close
     if (core_rst_n !== 1'b1 || noc_rst_n !== 1'b1) begin
-      if (in_ready !== 1'b0 || out_valid !== 1'b0) begin
+      if (edges_in_reset >= CLOSE_EDGES && (in_ready !== 1'b0 || out_valid !== 1'b0)) begin
         in_reset_total = in_reset_total + 1;
         if (in_reset_total <= REPORT_LIMIT) begin
-          $display("FOURSTATE ERROR %0.3f ns %s: in_ready=%b out_valid=%b while a reset is low",
-                   $realtime, phase, in_ready, out_valid);
+          $display("FOURSTATE ERROR %0.3f ns %s: in_ready=%b out_valid=%b %0d noc_clk edges into a reset",
+                   $realtime, phase, in_ready, out_valid, CLOSE_EDGES);
         end
       end
       return;

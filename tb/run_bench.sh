@@ -3,7 +3,8 @@ set -u
 
 cd "$(dirname "$0")/.."
 
-cases=(workload hazards reset_core reset_noc widths reconfig k1 parity short_groups backpressure random1 random2)
+cases=(workload hazards reset_core reset_noc widths reconfig k1 parity short_groups backpressure random1 random2
+       empty_lists blank_stripe config_queue reset_midpacket single_groups)
 if [ $# -gt 0 ]; then
   cases=("$@")
 fi

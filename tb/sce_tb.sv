@@ -7,7 +7,8 @@ module sce_tb;
   localparam real NOC_PERIOD = 1.25;
   localparam real CORE_START = 0.25;
   localparam real NOC_START = 0.1;
-  localparam real SETTLE = 0.005;   // ns allowed between a reset edge and the port check
+  localparam real SETTLE = 0.005;   // ns allowed between a clock edge and the port check
+  localparam int CLOSE_EDGES = 3;   // noc_clk edges from a reset assertion to closed ports
   localparam real EDGE_GAP = 0.03;  // ns kept between a reset edge and any clock edge
   localparam real DRIVE_DELAY = 0.1;
   localparam int CLEAR_CYCLES = 64;
@@ -20,6 +21,8 @@ module sce_tb;
   localparam logic [7:0] STIM_IDLE = 8'h04;
   localparam logic [7:0] STIM_STALL = 8'h05;
   localparam logic [7:0] STIM_TRAFFIC = 8'h06;
+  localparam logic [7:0] STIM_FIRST = 8'h07;
+  localparam int HOLD_BIT = 48;
   localparam logic [7:0] EXP_RESULT = 8'h00;
   localparam logic [7:0] EXP_TRAILER = 8'h01;
   localparam logic [7:0] EXP_MARKER = 8'h02;
@@ -33,7 +36,9 @@ module sce_tb;
   logic noc_rst_n = 1'b0;
   logic in_valid = 1'b0;
   logic [127:0] in_data = '0;
+  logic in_first = 1'b0;
   logic out_ready = 1'b1;
+  logic test_mode = 1'b0;
   wire in_ready;
   wire out_valid;
   wire [127:0] out_data;
@@ -46,12 +51,13 @@ module sce_tb;
     .noc_rst_n  (noc_rst_n),
     .in_valid   (in_valid),
     .in_data    (in_data),
+    .in_first   (in_first),
     .in_ready   (in_ready),
     .out_valid  (out_valid),
     .out_data   (out_data),
     .out_ready  (out_ready),
     .scan_en    (1'b0),
-    .test_mode  (1'b0),
+    .test_mode  (test_mode),
     .scan_in    (11'd0),
     .scan_out   (scan_out)
   );
@@ -72,6 +78,7 @@ module sce_tb;
   // OUTPUT BOOKKEEPING
   int exp_index = 0;
   int resets_seen = 0;
+  int resets_closed = 0;            // markers below this number are behind the output side
   int skipped_total = 0;
   longint beats_received = 0;
   int trailers_received = 0;
@@ -81,12 +88,25 @@ module sce_tb;
   logic [127:0] hold_data = '0;
 
   // RESET WINDOWS
-  bit reset_hold = 1'b0;
+  bit closing = 1'b0;               // from a reset assertion until the ports must be closed
+  bit closed = 1'b0;
   realtime clear_end = 0.0;
-  bit reset_since_edge = 1'b0;
   int edges_since_release = 0;
   bit offer_now = 1'b0;
   int first_beats = 0;              // beats offered from the release of a reset on
+  bit reset_requested = 1'b0;
+  bit reset_struck = 1'b0;
+  bit reset_core = 1'b0;
+  int reset_wait = 0;
+  int reset_width = 0;
+  bit reset_hold = 1'b0;
+
+  // INPUT QUEUE
+  logic [128:0] offered [$];        // {in_first, beat}, the front one on the port
+  bit hold_offer = 1'b0;            // offer the front beat in every cycle
+  longint beats_sent = 0;
+  int taken_closing = 0;            // beats taken from a reset assertion to the close
+  int taken_unmarked = -1;          // beats taken after a release ahead of one with in_first
 
   // TRAFFIC
   int in_gap_pct = 0;
@@ -195,7 +215,7 @@ module sce_tb;
     stall_cycles = 0.0;
     while (stimulus[stim_lines][135:128] != LINE_END) begin
       kind = stimulus[stim_lines][135:128];
-      if (kind > STIM_TRAFFIC)
+      if (kind > STIM_FIRST)
         fail($sformatf("stimulus line %0d has unknown kind %h", stim_lines, kind));
       if (kind == STIM_IDLE || kind == STIM_STALL)
         stall_cycles += real'(stimulus[stim_lines][31:0]);
@@ -252,7 +272,7 @@ module sce_tb;
       entry = expected[exp_index];
       if (entry[135:128] == EXP_THROUGHPUT)
         exp_index++;
-      else if (entry[135:128] == EXP_MARKER && int'(entry[7:0]) < resets_seen)
+      else if (entry[135:128] == EXP_MARKER && int'(entry[7:0]) < resets_closed)
         exp_index++;
       else
         break;
@@ -292,13 +312,13 @@ module sce_tb;
   // OUTPUT SIDE
   always @(posedge noc_clk) begin
     if (watching) begin
-      if (hold_pending && !reset_since_edge) begin
+      // A reset may close the port on any of its first three edges
+      if (hold_pending && !closing) begin
         if (out_valid !== 1'b1)
           fail($sformatf("out_valid fell before the beat was taken, %s", status()));
         if (out_data !== hold_data)
           fail($sformatf("out_data changed from %h to %h while out_ready was 0", hold_data, out_data));
       end
-      reset_since_edge = 1'b0;
 
       if (core_rst_n && noc_rst_n) begin
         if (edges_since_release > 0 && (^{in_ready, out_valid}) === 1'bx)
@@ -330,76 +350,129 @@ module sce_tb;
 
   // RESET AND CLEAR WINDOWS
   always @(posedge in_ready) begin
-    if (reset_hold || $realtime < clear_end)
+    if (closed && $realtime < clear_end)
       fail($sformatf("in_ready rose during reset or the %0d-cycle clear, %s", CLEAR_CYCLES, status()));
   end
 
   always @(posedge out_valid) begin
-    if (reset_hold || $realtime < clear_end)
+    if (closed && $realtime < clear_end)
       fail($sformatf("out_valid rose during reset or the %0d-cycle clear, %s", CLEAR_CYCLES, status()));
   end
 
-  task automatic check_ports_quiet(input string which, input realtime since);
+  task automatic check_ports_quiet(input string which, input string when);
     if (in_ready !== 1'b0 || out_valid !== 1'b0)
-      fail($sformatf("in_ready %b and out_valid %b %0.0f ps into %s reset", in_ready, out_valid, since * 1000.0, which));
+      fail($sformatf("in_ready %b and out_valid %b %s of the %s reset, at %0.3f ns",
+                     in_ready, out_valid, when, which, $realtime));
   endtask
 
   task automatic release_window();
-    reset_hold = 1'b0;
     clear_end = $realtime + real'(CLEAR_CYCLES) * core_period;
     edges_since_release = 0;
     offer_now = 1'b1;
+    taken_unmarked = 0;
   endtask
 
+  // PORT AND CLOCK GATE TIMING
+  // Both ports may change only in the time step of a noc_clk rising edge. The clock gates check
+  // their own enables in the cell model.
+  realtime noc_rise = -1.0;
+  logic in_ready_before = 1'bx;
+  logic out_valid_before = 1'bx;
+
+  always @(posedge noc_clk)
+    noc_rise = $realtime;
+
+  function automatic string off_edge(input string name, input logic from_value, input logic to_value);
+    return $sformatf("%s changed from %b to %b at %0.3f ns, %0.3f ns after the last noc_clk rising edge",
+                     name, from_value, to_value, $realtime, $realtime - noc_rise);
+  endfunction
+
+  always @(in_ready) begin
+    if (test_mode === 1'b0 && !$isunknown(in_ready_before) && $realtime > 0.0 && $realtime != noc_rise)
+      fail(off_edge("in_ready", in_ready_before, in_ready));
+    in_ready_before = in_ready;
+  end
+
+  always @(out_valid) begin
+    if (test_mode === 1'b0 && !$isunknown(out_valid_before) && $realtime > 0.0 && $realtime != noc_rise)
+      fail(off_edge("out_valid", out_valid_before, out_valid));
+    out_valid_before = out_valid;
+  end
+
   // INPUT SIDE
-  // A nonblocking assignment in an initial block runs as a blocking one under Verilator, so the
-  // inputs change DRIVE_DELAY after the clock edge instead of racing the design on the edge.
+  // The port registers load on the noc_clk edge like a sender's flops, so nothing behind in_valid
+  // moves between edges. The driving tasks fill the queue DRIVE_DELAY after the edge.
+  always @(posedge noc_clk) begin
+    logic [128:0] front;
+
+    if (in_valid && in_ready === 1'b1) begin
+      offered.delete(0);
+      beats_sent++;
+      if (offer_now)
+        first_beats++;
+      offer_now = 1'b0;
+      if (closing)
+        taken_closing++;
+      if (taken_unmarked >= 0 && in_first) begin
+        if (taken_unmarked > 0)
+          $display("%0d beats taken after the release ahead of the first with in_first", taken_unmarked);
+        taken_unmarked = -1;
+      end
+      else if (taken_unmarked >= 0) begin
+        taken_unmarked++;
+      end
+    end
+
+    input_seed = shuffle(input_seed);
+    if (offered.size() > 0 && (offer_now || hold_offer || int'(input_seed % 100) >= in_gap_pct)) begin
+      front = offered[0];
+      in_valid <= 1'b1;
+      in_first <= front[128];
+      in_data <= front[127:0];
+    end
+    else begin
+      in_valid <= 1'b0;
+      in_first <= input_seed[63];
+      in_data <= {input_seed, ~input_seed};
+    end
+  end
+
   task automatic tick();
     @(posedge noc_clk);
     #(DRIVE_DELAY);
   endtask
 
-  task automatic idle_input();
-    input_seed = shuffle(input_seed);
-    in_valid = 1'b0;
-    in_data = {input_seed, ~input_seed};
+  // Two beats in the queue keep the port busy in every cycle
+  task automatic offer(input logic [127:0] beat, input bit first);
+    offered.push_back({first, beat});
+    while (offered.size() > 1)
+      tick();
   endtask
 
-  task automatic send_beat(input logic [127:0] beat);
-    bit gap;
-    bit taken;
-    forever begin
-      input_seed = shuffle(input_seed);
-      gap = !offer_now && int'(input_seed % 100) < in_gap_pct;
-      if (gap)
-        idle_input();
-      else begin
-        in_valid = 1'b1;
-        in_data = beat;
-      end
-      @(posedge noc_clk);
-      taken = in_valid && in_ready === 1'b1;
-      #(DRIVE_DELAY);
-      if (taken)
-        break;
-    end
-    if (offer_now)
-      first_beats++;
-    offer_now = 1'b0;
+  task automatic drain_offers();
+    while (offered.size() > 0)
+      tick();
   endtask
 
-  task automatic pulse_reset(input bit core, input int wait_cycles, input int width_ps);
+  task automatic finish_reset();
+    while (reset_requested)
+      tick();
+  endtask
+
+  // RESETS
+  task automatic pulse_reset(input bit core, input int wait_cycles, input int width_ps, input bit hold);
     realtime width;
     realtime offset;
-    realtime settle;
+    realtime asserted;
+    int number;
     int skipped;
     string which;
+    string held;
     logic [1:0] ports;
 
     width = real'(width_ps) / 1000.0;
-    settle = width < 2.0 * SETTLE ? width / 2.0 : SETTLE;
     which = core ? "core" : "NoC";
-    idle_input();
+    held = hold ? ", beat held" : "";
     repeat (wait_cycles) tick();
 
     // Both reset edges keep clear of the clock edges, so the run does not depend on the order of
@@ -414,25 +487,68 @@ module sce_tb;
     #(offset);
 
     ports = {in_ready, out_valid};
+    asserted = $realtime;
+    hold_offer = hold;
+    taken_closing = 0;
+    closing = 1'b1;
+    closed = 1'b0;
+    clear_end = 1.0e12;
     if (core)
       core_rst_n = 1'b0;
     else
       noc_rst_n = 1'b0;
-    reset_since_edge = 1'b1;
-    skipped = skip_to_reset(resets_seen);
-    skipped_total += skipped;
-    $display("reset %0d: %s for %0d ps at %0.3f ns with in_ready %b and out_valid %b, %0d expected entries given up",
-             resets_seen, which, width_ps, $realtime, ports[1], ports[0], skipped);
+    reset_struck = 1'b1;
+    number = resets_seen;
     resets_seen++;
 
-    #(settle);
-    check_ports_quiet(which, settle);
-    reset_hold = 1'b1;
-    #(width - settle);
+    fork
+      begin
+        // Beats taken up to the last edge before the close still belong ahead of the marker
+        repeat (CLOSE_EDGES) @(posedge noc_clk);
+        #(SETTLE);
+        check_ports_quiet(which, $sformatf("%0d noc_clk edges after the assertion", CLOSE_EDGES));
+        skipped = skip_to_reset(number);
+        skipped_total += skipped;
+        resets_closed = number + 1;
+        closing = 1'b0;
+        closed = 1'b1;
+        $display("reset %0d: %s for %0d ps from %0.3f ns with in_ready %b and out_valid %b%s, %0d beats taken while closing, %0d expected entries given up",
+                 number, which, width_ps, asserted, ports[1], ports[0], held, taken_closing, skipped);
+      end
+      begin
+        #(width);
+        core_rst_n = 1'b1;
+        noc_rst_n = 1'b1;
+        release_window();
+      end
+    join
+    hold_offer = 1'b0;
+  endtask
 
-    core_rst_n = 1'b1;
-    noc_rst_n = 1'b1;
-    release_window();
+  // A held reset runs beside the driver. The driver offers no new beat until the assertion and
+  // then goes on, so the next beat is on the port through the reset.
+  task automatic run_resets();
+    forever begin
+      wait (reset_requested);
+      pulse_reset(reset_core, reset_wait, reset_width, reset_hold);
+      reset_requested = 1'b0;
+    end
+  endtask
+
+  task automatic request_reset(input bit core, input logic [127:0] fields);
+    finish_reset();
+    reset_hold = fields[HOLD_BIT];
+    if (!reset_hold)
+      drain_offers();
+    reset_core = core;
+    reset_wait = int'(fields[15:0]);
+    reset_width = int'(fields[47:16]);
+    reset_struck = 1'b0;
+    reset_requested = 1'b1;
+    if (reset_hold)
+      wait (reset_struck);
+    else
+      finish_reset();
   endtask
 
   task automatic drive_input();
@@ -443,22 +559,27 @@ module sce_tb;
       entry = stimulus[line];
       case (entry[135:128])
         STIM_BEAT: begin
-          send_beat(entry[127:0]);
+          offer(entry[127:0], 1'b0);
+        end
+        STIM_FIRST: begin
+          offer(entry[127:0], 1'b1);
         end
         STIM_CORE_RESET: begin
-          pulse_reset(1'b1, int'(entry[15:0]), int'(entry[47:16]));
+          request_reset(1'b1, entry[127:0]);
         end
         STIM_NOC_RESET: begin
-          pulse_reset(1'b0, int'(entry[15:0]), int'(entry[47:16]));
+          request_reset(1'b0, entry[127:0]);
         end
         STIM_BARRIER: begin
-          idle_input();
+          drain_offers();
+          finish_reset();
           count = int'(entry[15:0]);
           while (data_before[exp_index] < count)
             tick();
         end
         STIM_IDLE: begin
-          idle_input();
+          drain_offers();
+          finish_reset();
           repeat (entry[31:0]) tick();
         end
         STIM_STALL: begin
@@ -477,7 +598,8 @@ module sce_tb;
         end
       endcase
     end
-    idle_input();
+    drain_offers();
+    finish_reset();
   endtask
 
   // RUN
@@ -519,13 +641,14 @@ module sce_tb;
         #(watchdog_ns);
         fail($sformatf("watchdog after %0.0f ns, %s", watchdog_ns, status()));
       end
+      run_resets();
     join_none
 
     // initial reset, core released first
-    idle_input();
     #(4.0);
-    check_ports_quiet("initial", 4.0);
-    reset_hold = 1'b1;
+    check_ports_quiet("initial", "4 ns into the power-up");
+    closed = 1'b1;
+    clear_end = 1.0e12;
     watching = 1'b1;
     #(clear_of_edges(10.37) - $realtime);
     core_rst_n = 1'b1;
@@ -552,8 +675,8 @@ module sce_tb;
         fail($sformatf("throughput %0.2f%% below the required %0d%%", achieved, throughput_floor));
     end
 
-    $display("%0d beats received (%0d trailers), %0d resets, %0d expected entries given up, %0d beats sent on release, %0.1f ns",
-             beats_received, trailers_received, resets_seen, skipped_total, first_beats, $realtime);
+    $display("%0d beats sent, %0d received (%0d trailers), %0d resets, %0d expected entries given up, %0d beats sent on release, %0.1f ns",
+             beats_sent, beats_received, trailers_received, resets_seen, skipped_total, first_beats, $realtime);
     show_figure();
     $display("BENCH PASS");
     $finish;

@@ -201,6 +201,7 @@ proc spread_pins {names low high} {
 
 set in_pins {in_valid}
 for {set i 0} {$i < 128} {incr i} { lappend in_pins "in_data\[$i\]" }
+lappend in_pins in_first
 lappend in_pins in_ready
 set out_pins {out_ready out_valid}
 for {set i 0} {$i < 128} {incr i} { lappend out_pins "out_data\[$i\]" }

@@ -20,7 +20,7 @@ export TILE_LIB_SLOW := $(TILE_VIEWS)/sce_tile_slow.lib
 export TILE_LIB_FAST := $(TILE_VIEWS)/sce_tile_fast.lib
 TILE_VIEW_FILES := $(TILE_LEF) $(TILE_LIB_SLOW)
 
-TILE_STANDIN_SIZE ?= 92.556 110.160
+TILE_STANDIN_SIZE ?= 96.282 114.480
 
 top-standin:
 	@$(STAGE) $(TOP_DIR)/standin.stamp "$(TOP_FLOW_DIR)/tile_standin.tcl" "$(TILE_STANDIN_SIZE)" \

@@ -1,33 +1,47 @@
-// Reset synchronizer, asserted asynchronously and released on the local clock.
+// Reset synchronizer, captured asynchronously and asserted and released on the local clock.
 module reset_sync (
   input  logic clk,
   input  logic rst_n,
+  input  logic hold,        // keeps an asserted output asserted, synchronous to clk
   input  logic test_mode,
   output logic rst_n_sync
 );
 
-  logic stage1_qn;
-  logic stage2_qn;
+  logic capture_qn;
+  logic middle_qn;
+  logic output_qn;
+  logic output_d;
 
-  // QN of stage 1 is 1 in reset and 0 from the first clock after release
+  // QN of the capture stage is 1 from the assertion and 0 from the first clock after release
   DFFASRHQNx1_ASAP7_75t_R u_stage1 (
     .CLK   (clk),
     .D     (1'b1),
     .RESETN(rst_n),
     .SETN  (1'b1),
-    .QN    (stage1_qn)
+    .QN    (capture_qn)
   );
 
-  // QN of stage 2 is 0 in reset and 1 from the second clock after release
+  // The two later stages have their asynchronous pins tied off, so both edges of the output
+  // follow a clock edge
   DFFASRHQNx1_ASAP7_75t_R u_stage2 (
     .CLK   (clk),
-    .D     (stage1_qn),
+    .D     (capture_qn),
     .RESETN(1'b1),
-    .SETN  (rst_n),
-    .QN    (stage2_qn)
+    .SETN  (1'b1),
+    .QN    (middle_qn)
+  );
+
+  assign output_d = !middle_qn || (hold && !output_qn);
+
+  DFFASRHQNx1_ASAP7_75t_R u_stage3 (
+    .CLK   (clk),
+    .D     (output_d),
+    .RESETN(1'b1),
+    .SETN  (1'b1),
+    .QN    (output_qn)
   );
 
   // Scan tests drive the raw reset straight through
-  assign rst_n_sync = test_mode ? rst_n : stage2_qn;
+  assign rst_n_sync = test_mode ? rst_n : output_qn;
 
 endmodule

@@ -2,24 +2,24 @@
 module noc_rx (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         core_reset_n,  // NoC copy of core_rst_n, asserted asynchronously
-  input  logic         noc_reset_n,   // NoC copy of noc_rst_n, asserted asynchronously
+  input  logic         port_open,     // no reset in the close copies or the NoC logic
   input  logic         link_ready,    // tiles cleared, from the core domain
   input  logic         scan_en,
 
   input  logic         in_valid,
   input  logic [127:0] in_data,
+  input  logic         in_first,
   output logic         in_ready,
 
   output logic         fifo_write_en,
-  output logic [127:0] fifo_write_data,
+  output logic [128:0] fifo_write_data,
   input  logic         fifo_full
 );
 
   logic         main_valid;
-  logic [127:0] main_data;
+  logic [128:0] main_data;
   logic         skid_valid;
-  logic [127:0] skid_data;
+  logic [128:0] skid_data;
   logic         ready_q;
   logic         accept;
   logic         push;
@@ -29,8 +29,8 @@ module noc_rx (
   logic         skid_load;
   logic         skid_clk;
 
-  // in_ready falls as soon as either reset is asserted, without waiting for a clock
-  assign in_ready = ready_q && core_reset_n && noc_reset_n;
+  // port_open comes from noc_clk flops, so in_ready closes on a clock edge ahead of the NoC logic reset
+  assign in_ready = ready_q && port_open;
 
   assign accept = in_valid && in_ready;
   assign push = main_valid && !fifo_full;
@@ -65,7 +65,7 @@ module noc_rx (
   );
 
   always_ff @(posedge main_clk) begin
-    main_data <= skid_valid ? skid_data : in_data;
+    main_data <= skid_valid ? skid_data : {in_first, in_data};
   end
 
   assign skid_load = !skid_valid && accept && main_valid && !push;
@@ -78,7 +78,7 @@ module noc_rx (
   );
 
   always_ff @(posedge skid_clk) begin
-    skid_data <= in_data;
+    skid_data <= {in_first, in_data};
   end
 
   assign fifo_write_en = main_valid;

@@ -2,8 +2,7 @@
 module noc_tx (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         core_reset_n,  // NoC copy of core_rst_n, asserted asynchronously
-  input  logic         noc_reset_n,   // NoC copy of noc_rst_n, asserted asynchronously
+  input  logic         port_open,     // no reset in the close copies or the NoC logic
   input  logic         scan_en,
 
   output logic         fifo_read_en,
@@ -25,8 +24,8 @@ module noc_tx (
   logic         skid_load;
   logic         skid_clk;
 
-  // out_valid falls as soon as either reset is asserted, without waiting for a clock
-  assign out_valid = main_valid && core_reset_n && noc_reset_n;
+  // port_open comes from noc_clk flops, so out_valid closes on a clock edge ahead of the NoC logic reset
+  assign out_valid = main_valid && port_open;
 
   assign fetch = !fifo_empty && !skid_valid;
   assign take = out_valid && out_ready;

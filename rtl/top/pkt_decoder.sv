@@ -7,7 +7,7 @@ module pkt_decoder (
 
   // Input FIFO
   output logic                fifo_read_en,
-  input  logic [127:0]        fifo_read_data,
+  input  logic [128:0]        fifo_read_data,  // in_first on top of the beat
   input  logic                fifo_empty,
 
   // Pending settings
@@ -56,11 +56,21 @@ module pkt_decoder (
   logic         clock_enable;
   logic         beat_clk;
   logic         shape_clk;
-  logic         shape_load;
+  logic         pending_load;
+  logic         pending_clk;
   logic [1:0][63:0] setting_word;
+  logic [2:0]   staged_kernel;
+  logic [6:0]   staged_width;
+  logic [15:0][31:0] staged_bias;
+  logic [15:0][15:0] staged_multiplier;
+  logic [15:0][4:0]  staged_shift;
+  logic [15:0][7:0]  staged_zero_point;
 
   logic         beat_valid;
-  logic [127:0] beat;
+  logic [128:0] beat;
+  logic         beat_first;
+  logic         seeking;           // discarding beats after a reset until one with in_first
+  logic         discard;
   logic         beat_phase;
   logic [1:0]   state;
   logic [2:0]   config_index;
@@ -81,7 +91,7 @@ module pkt_decoder (
   logic         consume;
   logic         pop;
   logic         accept_config;
-  logic         config_last;       // no channel or end packet since the last configuration
+  logic         config_last;       // no channel or end packet since the last configuration or reset
   logic         accept_channel;
   logic         accept_end;
   logic         config_done;
@@ -122,6 +132,7 @@ module pkt_decoder (
   );
 
   // HEADER FIELDS
+  assign beat_first = beat[128];
   assign beat_type = beat[127:124];
   assign header_act_count0 = beat[8:0];
   assign header_act_count1 = beat[24:16];
@@ -140,14 +151,21 @@ module pkt_decoder (
   end
 
   // BEAT CONSUMPTION
+  // After a reset the NoC may still hold the rest of a cut packet, so every beat is dropped until
+  // one that carries in_first, which is decoded as a header.
+  assign discard = state == STATE_HEADER && beat_valid && seeking && !beat_first;
+
   // A configuration waits until the previous one is active and every queued stripe has
   // started, so that it can only apply to a stripe whose packets have not been decoded yet.
-  // One right behind another replaces it, since no stripe can start between the two.
-  assign accept_config = state == STATE_HEADER && beat_valid && beat_type == TYPE_CONFIG
+  // One right behind another replaces it, since no stripe can start between the two. So does
+  // the first one after a reset, which leaves no stripe queued. Waiting there for a pending copy
+  // kept through a NoC reset would hang, since its stripe was aborted.
+  assign accept_config = state == STATE_HEADER && beat_valid && !discard && beat_type == TYPE_CONFIG
                       && ((!pending_valid && unstarted == 3'd0) || config_last);
-  assign accept_channel = state == STATE_HEADER && beat_valid && beat_type == TYPE_CHANNEL
+  assign accept_channel = state == STATE_HEADER && beat_valid && !discard && beat_type == TYPE_CHANNEL
                        && !half_busy[write_half] && !queue_full;
-  assign accept_end = state == STATE_HEADER && beat_valid && beat_type == TYPE_END && !queue_full;
+  assign accept_end = state == STATE_HEADER && beat_valid && !discard && beat_type == TYPE_END
+                   && !queue_full;
   assign config_done = state == STATE_CONFIG && beat_valid && config_index == 3'd7;
   assign payload_write = state == STATE_PAYLOAD && beat_valid;
   assign part_done = payload_write && beat_phase && beat_index == part_last_beat[part];
@@ -172,7 +190,9 @@ module pkt_decoder (
     if (beat_valid) begin
       case (state)
         STATE_HEADER: begin
-          if (beat_type == TYPE_CONFIG) begin
+          if (discard) begin
+            consume = 1'b1;
+          end else if (beat_type == TYPE_CONFIG) begin
             consume = accept_config;
           end else if (beat_type == TYPE_CHANNEL) begin
             consume = accept_channel;
@@ -202,6 +222,14 @@ module pkt_decoder (
       beat_valid <= 1'b1;
     end else if (consume) begin
       beat_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      seeking <= 1'b1;
+    end else if (beat_valid && beat_first) begin
+      seeking <= 1'b0;
     end
   end
 
@@ -325,7 +353,7 @@ module pkt_decoder (
       half_busy <= '0;
       stripe_open <= 1'b0;
       unstarted <= 3'd0;
-      config_last <= 1'b0;
+      config_last <= 1'b1;
     end else begin
       if (config_done) begin
         config_last <= 1'b1;
@@ -418,65 +446,88 @@ module pkt_decoder (
   assign desc_act_count1 = queue_act_count1[queue_head];
   assign desc_wgt_count = queue_wgt_count[queue_head];
 
-  // PENDING SETTINGS
-  // Kept through a NoC reset, so only the core reset clears them. Each register group has a
-  // clock gate whose enable includes the reset, and the reset values come in through the data path.
+  // STAGED SETTINGS
+  // A configuration packet is collected here and reaches the pending copy only with its last beat,
+  // so a NoC reset in the middle of the packet leaves the pending copy as it was. Staged values
+  // carry no reset, since a packet writes all of them before it commits.
   assign setting_word[0] = beat[63:0];
   assign setting_word[1] = beat[127:64];
-  assign shape_load = !full_rst_n || accept_config;
 
+  // Every header beat loads the shape, and the configuration header is the last one before commit
   clock_gate u_shape_clock_gate (
     .clk      (clk),
-    .enable   (shape_load),
+    .enable   (state == STATE_HEADER && beat_valid),
     .test_en  (scan_en),
     .gated_clk(shape_clk)
   );
 
   always_ff @(posedge shape_clk) begin
-    if (!full_rst_n) begin
-      pending_kernel <= 3'd1;
-      pending_width <= 7'd64;
-    end else begin
-      pending_kernel <= beat[10:8];
-      pending_width <= beat[6:0];
+    staged_kernel <= beat[10:8];
+    staged_width <= beat[6:0];
+  end
+
+  // Bits [55:53] of a setting are not kept
+  for (genvar pair = 0; pair < 8; pair++) begin : g_staged
+    logic [1:0][60:0] setting;
+
+    if (pair < 7) begin : g_register
+      logic stage_clk;
+
+      clock_gate u_clock_gate (
+        .clk      (clk),
+        .enable   (state == STATE_CONFIG && beat_valid && config_index == 3'(pair)),
+        .test_en  (scan_en),
+        .gated_clk(stage_clk)
+      );
+
+      always_ff @(posedge stage_clk) begin
+        setting[0] <= {setting_word[0][63:56], setting_word[0][52:0]};
+        setting[1] <= {setting_word[1][63:56], setting_word[1][52:0]};
+      end
+    end else begin : g_last
+      // The last beat goes straight to the pending copy
+      assign setting[0] = {setting_word[0][63:56], setting_word[0][52:0]};
+      assign setting[1] = {setting_word[1][63:56], setting_word[1][52:0]};
+    end
+
+    for (genvar half = 0; half < 2; half++) begin : g_half
+      assign staged_bias[2 * pair + half] = setting[half][31:0];
+      assign staged_multiplier[2 * pair + half] = setting[half][47:32];
+      assign staged_shift[2 * pair + half] = setting[half][52:48];
+      assign staged_zero_point[2 * pair + half] = setting[half][60:53];
     end
   end
 
-  for (genvar n = 0; n < 16; n++) begin : g_setting
-    logic        load;
-    logic        setting_clk;
-    logic [31:0] bias;
-    logic [15:0] multiplier;
-    logic [4:0]  shift;
-    logic [7:0]  zero_point;
+  // PENDING SETTINGS
+  // Kept through a NoC reset, so only the core reset clears them. The registers sit behind a clock
+  // gate whose enable includes the reset, and the reset values come in through the data path.
+  assign pending_load = !full_rst_n || config_done;
 
-    assign load = !full_rst_n || (state == STATE_CONFIG && beat_valid && config_index == 3'(n / 2));
+  clock_gate u_pending_clock_gate (
+    .clk      (clk),
+    .enable   (pending_load),
+    .test_en  (scan_en),
+    .gated_clk(pending_clk)
+  );
 
-    clock_gate u_clock_gate (
-      .clk      (clk),
-      .enable   (load),
-      .test_en  (scan_en),
-      .gated_clk(setting_clk)
-    );
-
-    always_ff @(posedge setting_clk) begin
-      if (!full_rst_n) begin
-        bias <= '0;
-        multiplier <= 16'd1;
-        shift <= '0;
-        zero_point <= '0;
-      end else begin
-        bias <= setting_word[n % 2][31:0];
-        multiplier <= setting_word[n % 2][47:32];
-        shift <= setting_word[n % 2][52:48];
-        zero_point <= setting_word[n % 2][63:56];
+  always_ff @(posedge pending_clk) begin
+    if (!full_rst_n) begin
+      pending_kernel <= 3'd1;
+      pending_width <= 7'd64;
+      pending_bias <= '0;
+      pending_shift <= '0;
+      pending_zero_point <= '0;
+      for (int n = 0; n < 16; n++) begin
+        pending_multiplier[n] <= 16'd1;
       end
+    end else begin
+      pending_kernel <= staged_kernel;
+      pending_width <= staged_width;
+      pending_bias <= staged_bias;
+      pending_multiplier <= staged_multiplier;
+      pending_shift <= staged_shift;
+      pending_zero_point <= staged_zero_point;
     end
-
-    assign pending_bias[n] = bias;
-    assign pending_multiplier[n] = multiplier;
-    assign pending_shift[n] = shift;
-    assign pending_zero_point[n] = zero_point;
   end
 
   always_ff @(posedge gated_clk) begin

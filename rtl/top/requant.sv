@@ -46,8 +46,9 @@ module requant (
   logic [15:0]        biased_multiplier;
   logic               product_valid;
   logic [1:0]         product_channel;
-  logic signed [40:0] product_low;
-  logic signed [40:0] product_high;
+  logic [16:0][48:0]  partial;           // rows of the product, then carry-save sums
+  logic [48:0]        product_sum;
+  logic [48:0]        product_carry;
   logic               scaled_valid;
   logic [1:0]         scaled_channel;
   logic signed [48:0] scaled;
@@ -146,7 +147,8 @@ module requant (
   end
 
   // MULTIPLY
-  // The unsigned multiplier is split into two bytes, and the two products are summed in the next stage.
+  // The product leaves this stage in carry-save form, as a sum and a carry word, and the next
+  // stage adds the two.
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       product_valid <= 1'b0;
@@ -157,9 +159,45 @@ module requant (
     end
   end
 
+  // Row i is the biased sum times multiplier bit i. Its sign bit is inverted and a constant row
+  // of 2^48 + 2^32 makes up for it, which leaves no sign extension to add.
+  always_comb begin
+    logic [16:0][48:0] compressed;
+    int                rows;
+    int                groups;
+
+    for (int i = 0; i < 16; i++) begin
+      partial[i] = 49'({!(biased_multiplier[i] && biased[32]),
+                        biased[31:0] & {32{biased_multiplier[i]}}}) << i;
+    end
+    partial[16] = 49'h1_0001_0000_0000;
+
+    // Three rows to two at each level, from 17 rows down to 2
+    rows = 17;
+    for (int level = 0; level < 6; level++) begin
+      groups = rows / 3;
+      compressed = '0;
+      for (int g = 0; g < 5; g++) begin
+        if (g < groups) begin
+          compressed[2 * g] = partial[3 * g] ^ partial[3 * g + 1] ^ partial[3 * g + 2];
+          compressed[2 * g + 1] = ((partial[3 * g] & partial[3 * g + 1])
+                                   | (partial[3 * g] & partial[3 * g + 2])
+                                   | (partial[3 * g + 1] & partial[3 * g + 2])) << 1;
+        end
+      end
+      for (int r = 0; r < 17; r++) begin
+        if (r >= 3 * groups && r < rows) begin
+          compressed[r - groups] = partial[r];
+        end
+      end
+      partial = compressed;
+      rows = rows - groups;
+    end
+  end
+
   always_ff @(posedge gated_clk) begin
-    product_low <= biased * $signed({1'b0, biased_multiplier[7:0]});
-    product_high <= biased * $signed({1'b0, biased_multiplier[15:8]});
+    product_sum <= partial[0];
+    product_carry <= partial[1];
   end
 
   always_ff @(posedge gated_clk) begin
@@ -173,7 +211,7 @@ module requant (
   end
 
   always_ff @(posedge gated_clk) begin
-    scaled <= 49'(product_low) + (49'(product_high) <<< 8);
+    scaled <= product_sum + product_carry;
   end
 
   // SHIFT

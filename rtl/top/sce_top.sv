@@ -7,6 +7,7 @@ module sce_top (
 
   input  logic         in_valid,
   input  logic [127:0] in_data,
+  input  logic         in_first,
   output logic         in_ready,
 
   output logic         out_valid,
@@ -23,45 +24,80 @@ module sce_top (
 );
 
   // RESETS
+  // Each reset passes through three synchronizers in a row: the close copy shuts the stream ports,
+  // the core copy resets the core logic, and the NoC logic copy, taken from the core copy, resets
+  // the NoC logic last. Every copy asserts and releases on a clock edge of its own domain.
+  // A close copy is held until its NoC logic copy has asserted. Without the hold, a pulse shorter
+  // than a cycle would reopen the ports before the logic behind them is reset, and the core could
+  // leave reset while the NoC side of a FIFO still held its old pointer.
+  logic core_close_rst_n;    // core_rst_n at the stream ports
+  logic noc_close_rst_n;     // noc_rst_n at the stream ports
+  logic port_open;           // neither reset at the stream ports or in the NoC logic
+  // The core copies reset the core logic and also feed the capture stages of the NoC logic copies
+  /* verilator lint_off SYNCASYNCNET */
   logic core_full_rst_n;     // core_rst_n in the core domain
   logic core_abort_rst_n;    // noc_rst_n in the core domain
+  /* verilator lint_on SYNCASYNCNET */
   logic core_rst_sync_n;     // either reset in the core domain
   logic noc_core_rst_n;      // core_rst_n in the NoC domain
   logic noc_noc_rst_n;       // noc_rst_n in the NoC domain
   logic noc_rst_sync_n;      // either reset in the NoC domain
 
-  // Crossing: core_rst_n into the core domain
+  // Crossing: core_rst_n into the NoC domain, close copy
+  reset_sync u_core_reset_close (
+    .clk       (noc_clk),
+    .rst_n     (core_rst_n),
+    .hold      (noc_core_rst_n),
+    .test_mode (test_mode),
+    .rst_n_sync(core_close_rst_n)
+  );
+
+  // Crossing: core_rst_n from the close copy into the core domain
   reset_sync u_core_reset_core (
     .clk       (core_clk),
-    .rst_n     (core_rst_n),
+    .rst_n     (core_close_rst_n),
+    .hold      (1'b0),
     .test_mode (test_mode),
     .rst_n_sync(core_full_rst_n)
   );
 
-  // Crossing: noc_rst_n into the core domain
-  reset_sync u_noc_reset_core (
-    .clk       (core_clk),
-    .rst_n     (noc_rst_n),
-    .test_mode (test_mode),
-    .rst_n_sync(core_abort_rst_n)
-  );
-
-  // Crossing: core_rst_n into the NoC domain
+  // Crossing: core_rst_n from the core domain back into the NoC domain
   reset_sync u_core_reset_noc (
     .clk       (noc_clk),
-    .rst_n     (core_rst_n),
+    .rst_n     (core_full_rst_n),
+    .hold      (1'b0),
     .test_mode (test_mode),
     .rst_n_sync(noc_core_rst_n)
   );
 
-  // Crossing: noc_rst_n into the NoC domain
-  reset_sync u_noc_reset_noc (
+  // Crossing: noc_rst_n into the NoC domain, close copy
+  reset_sync u_noc_reset_close (
     .clk       (noc_clk),
     .rst_n     (noc_rst_n),
+    .hold      (noc_noc_rst_n),
+    .test_mode (test_mode),
+    .rst_n_sync(noc_close_rst_n)
+  );
+
+  // Crossing: noc_rst_n from the close copy into the core domain
+  reset_sync u_noc_reset_core (
+    .clk       (core_clk),
+    .rst_n     (noc_close_rst_n),
+    .hold      (1'b0),
+    .test_mode (test_mode),
+    .rst_n_sync(core_abort_rst_n)
+  );
+
+  // Crossing: noc_rst_n from the core domain back into the NoC domain
+  reset_sync u_noc_reset_noc (
+    .clk       (noc_clk),
+    .rst_n     (core_abort_rst_n),
+    .hold      (1'b0),
     .test_mode (test_mode),
     .rst_n_sync(noc_noc_rst_n)
   );
 
+  assign port_open = core_close_rst_n && noc_close_rst_n && noc_rst_sync_n;
   assign core_rst_sync_n = core_full_rst_n && core_abort_rst_n;
   assign noc_rst_sync_n = noc_core_rst_n && noc_noc_rst_n;
 
@@ -70,10 +106,10 @@ module sce_top (
   logic         link_ready_noc;
 
   logic         in_fifo_write_en;
-  logic [127:0] in_fifo_write_data;
+  logic [128:0] in_fifo_write_data;
   logic         in_fifo_full;
   logic         in_fifo_read_en;
-  logic [127:0] in_fifo_read_data;
+  logic [128:0] in_fifo_read_data;
   logic         in_fifo_empty;
 
   logic         out_fifo_write_en;
@@ -188,12 +224,12 @@ module sce_top (
   noc_rx u_noc_rx (
     .clk            (noc_clk),
     .rst_n          (noc_rst_sync_n),
-    .core_reset_n   (noc_core_rst_n),
-    .noc_reset_n    (noc_noc_rst_n),
+    .port_open      (port_open),
     .link_ready     (link_ready_noc),
     .scan_en        (scan_en),
     .in_valid       (in_valid),
     .in_data        (in_data),
+    .in_first       (in_first),
     .in_ready       (in_ready),
     .fifo_write_en  (in_fifo_write_en),
     .fifo_write_data(in_fifo_write_data),
@@ -203,8 +239,7 @@ module sce_top (
   noc_tx u_noc_tx (
     .clk           (noc_clk),
     .rst_n         (noc_rst_sync_n),
-    .core_reset_n  (noc_core_rst_n),
-    .noc_reset_n   (noc_noc_rst_n),
+    .port_open     (port_open),
     .scan_en       (scan_en),
     .fifo_read_en  (out_fifo_read_en),
     .fifo_read_data(out_fifo_read_data),
@@ -227,7 +262,7 @@ module sce_top (
   // CLOCK DOMAIN CROSSINGS
   // Crossing: input beats from the NoC domain to the core domain
   async_fifo #(
-    .WIDTH(128),
+    .WIDTH(129),
     .DEPTH(8)
   ) u_in_fifo (
     .write_clk  (noc_clk),
