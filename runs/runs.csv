@@ -37,3 +37,9 @@ top-p11,top,placement,-9.1,-26.0,11.8,,,8016.7,57910,bff9313
 tile-so01,tile,sign-off (full; structure and record failed),46.2,0.0,9.8,,0,5616.2,23329,bff9313 (flow 952a0da)
 tile-so02,tile,sign-off (--only structure),,,,,,,,bff9313 (flow 952a0da)
 tile-so03,tile,sign-off (full with --record; PASS),46.2,0.0,9.8,,0,5616.2,23329,bff9313 (flow 952a0da)
+tile-p07,tile,placement,173.3,0.0,10.7,,,5077.0,20558,bff9313 (flow 3c57304)
+tile-c02,tile,clock tree,47.9,0.0,13.7,,,,,bff9313 (flow 3c57304)
+tile-g02,tile,global route,29.6,0.0,15.0,0,,,,bff9313 (flow 3c57304)
+tile-r02,tile,detailed route,43.5,0.0,7.3,0,0,5551.7,23443,bff9313 (flow 3c57304)
+tile-so04,tile,sign-off (full with --record; design failed: 17 bench runs),43.1,0.0,7.3,,0,5551.7,23443,bff9313 (flow 3c57304)
+top-s07,top,synthesis,,,,,,6898.6,48720,312cb5c
