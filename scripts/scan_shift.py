@@ -7,16 +7,35 @@ import re
 import subprocess
 import sys
 
+LEVELS = {
+    "tile": {"odb": "build/tile/3_place.odb", "chains": "build/tile/scan_chains.txt", "top": "sce_tile",
+             "work": "build/own/scan"},
+    "top": {"odb": "build/top/3_place.odb", "chains": "build/top/reports/scan_chains.txt", "top": "sce_top",
+            "work": "build/own/scan_top"},
+}
+TILE = "sce_tile"
+TILE_COUNT = 4
+TILE_CHAINS = 2
+CLOCKS = ("core_clk", "noc_clk")
+
 parser = argparse.ArgumentParser()
-parser.add_argument("--odb", default="build/tile/3_place.odb", help="placed database with stitched chains")
+parser.add_argument("--level", choices=sorted(LEVELS), default="tile")
+parser.add_argument("--odb", help="placed database with stitched chains")
 parser.add_argument("--netlist", help="netlist already written from the database, in place of --odb")
-parser.add_argument("--chains", default="build/tile/scan_chains.txt", help="chain listing of the stitch step")
-parser.add_argument("--top", default="sce_tile")
-parser.add_argument("--work", default="build/own/scan")
+parser.add_argument("--chains", help="chain listing of the stitch step")
+parser.add_argument("--tile-netlist", default="build/tile/final.v", help="netlist of the tile, for --level top")
+parser.add_argument("--tile-chains", default="build/tile/scan_chains.txt", help="chain listing of the tile, for --level top")
+parser.add_argument("--top")
+parser.add_argument("--work")
+parser.add_argument("--simulator", choices=("icarus", "verilator"), default="icarus")
+parser.add_argument("--threads", type=int, default=2, help="Verilator build and run threads")
 parser.add_argument("--margin", type=int, default=16, help="pattern bits past the chain length")
 parser.add_argument("--seed", type=int, default=7)
-parser.add_argument("--self-test", action="store_true", help="cut one link in a copy and expect a failure")
+parser.add_argument("--self-test", action="store_true", help="cut links in a copy and expect exactly their chains to fail")
 args = parser.parse_args()
+for key, value in LEVELS[args.level].items():
+    if getattr(args, key) is None:
+        setattr(args, key, value)
 
 flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
 platform = os.path.join(flow_home, "platforms", "asap7")
@@ -36,78 +55,153 @@ def plain(name):
     return name.replace("\\", "").strip()
 
 
-# NETLIST
+def reference(scope, net):
+    path = f"dut.{scope}." if scope else "dut."
+    return f"{path}{net} " if net.startswith("\\") else f"{path}{net}"
+
+
+instance_pattern = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+\s|[A-Za-z_][\w$]*)\s*\((.*?)\);", re.S | re.M)
+pin_pattern = re.compile(r"\.(\w+)\(\s*([^()]*?)\s*\)")
+
+
+def parse_module(text, name, path):
+    module = re.search(r"^module\s+" + re.escape(name) + r"\s*\((.*?)\);(.*?)^endmodule", text, re.S | re.M)
+    if not module:
+        sys.exit(f"scan_shift: no module {name} in {path}")
+    body_start = module.start(2)
+    body = module.group(2)
+    ports = {}
+    for direction, width, names in re.findall(r"^\s*(input|output)\s+(\[\d+:\d+\]\s+)?([^;]+);", body, re.M):
+        for port in names.split(","):
+            ports[port.strip()] = (direction, width.strip())
+    instances = {}
+    for match in instance_pattern.finditer(body):
+        cell, instance, connections = match.groups()
+        if cell in ("input", "output", "wire", "assign"):
+            continue
+        instances[plain(instance)] = {
+            "cell": cell,
+            "pins": dict(pin_pattern.findall(connections)),
+            "span": (body_start + match.start(3), body_start + match.end(3)),
+        }
+    return {"ports": ports, "instances": instances}
+
+
+def read_chains(path, scope=""):
+    chains = {}
+    with open(path) as handle:
+        for line in handle:
+            if not line.strip():
+                continue
+            chain, name = line.split(None, 1)
+            chains.setdefault(int(chain), []).append((scope, plain(name)))
+    if not chains:
+        sys.exit(f"scan_shift: no chain in {path}")
+    return chains
+
+
+def width(port):
+    return int(port[1].strip("[]").split(":")[0]) + 1 if port[1] else 1
+
+
+# NETLISTS
 netlist_path = args.netlist
 if netlist_path is None:
     netlist_path = os.path.join(args.work, f"{args.top}_place.v")
     script = os.path.join(args.work, "write_netlist.tcl")
     with open(script, "w") as out:
         out.write(f"read_db {args.odb}\nwrite_verilog {netlist_path}\n")
-    run(["openroad", "-exit", "-no_init", "-threads", "4", script], os.path.join(args.work, "write_netlist.log"))
+    run(["openroad", "-exit", "-no_init", "-threads", str(args.threads), script], os.path.join(args.work, "write_netlist.log"))
 
 with open(netlist_path) as handle:
     netlist = handle.read()
+design = parse_module(netlist, args.top, netlist_path)
+modules = {"": design}
+sources = [netlist_path]
+ports = design["ports"]
 
-module = re.search(r"^module\s+" + re.escape(args.top) + r"\s*\((.*?)\);(.*?)^endmodule", netlist, re.S | re.M)
-if not module:
-    sys.exit(f"scan_shift: no module {args.top} in {netlist_path}")
-body_start = module.start(2)
-body = module.group(2)
+if args.level == "top":
+    with open(args.tile_netlist) as handle:
+        tile = parse_module(handle.read(), TILE, args.tile_netlist)
+    sources.append(args.tile_netlist)
+    tiles = sorted(name for name, instance in design["instances"].items() if instance["cell"] == TILE)
+    if tiles != [f"u_tile{index}" for index in range(TILE_COUNT)]:
+        sys.exit(f"scan_shift: expected u_tile0 to u_tile{TILE_COUNT - 1} in {args.top}, found {tiles}")
+    for name in tiles:
+        modules[name] = tile
 
-ports = {}
-for direction, width, names in re.findall(r"^\s*(input|output)\s+(\[\d+:\d+\]\s+)?([^;]+);", body, re.M):
-    for name in names.split(","):
-        ports[name.strip()] = (direction, width.strip())
-
-instance_pattern = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+\s|[A-Za-z_][\w$]*)\s*\((.*?)\);", re.S | re.M)
-pin_pattern = re.compile(r"\.(\w+)\(\s*([^()]*?)\s*\)")
-instances = {}
 cell_pins = {}
-for match in instance_pattern.finditer(body):
-    cell, name, connections = match.groups()
-    if cell in ("input", "output", "wire", "assign"):
-        continue
-    pins = dict(pin_pattern.findall(connections))
-    instances[plain(name)] = {
-        "cell": cell,
-        "pins": pins,
-        "span": (body_start + match.start(3), body_start + match.end(3)),
-    }
-    cell_pins.setdefault(cell, set()).update(pins)
+for module in {id(module): module for module in modules.values()}.values():
+    for instance in module["instances"].values():
+        cell_pins.setdefault(instance["cell"], set()).update(instance["pins"])
+cell_pins.pop(TILE, None)
 
 # CHAINS
-chains = {}
-with open(args.chains) as handle:
-    for line in handle:
-        if not line.strip():
-            continue
-        chain, name = line.split(None, 1)
-        chains.setdefault(int(chain), []).append(plain(name))
+# At the top, tile chain c of u_tile<t> is chain 2t + c, and the top's listing adds its own chains.
+chains = read_chains(args.chains)
+if args.level == "top":
+    tile_chains = read_chains(args.tile_chains)
+    if sorted(tile_chains) != list(range(TILE_CHAINS)):
+        sys.exit(f"scan_shift: {args.tile_chains} lists chains {sorted(tile_chains)}, not 0 to {TILE_CHAINS - 1}")
+    for index in range(TILE_COUNT):
+        for chain, flops in tile_chains.items():
+            number = TILE_CHAINS * index + chain
+            if number in chains:
+                sys.exit(f"scan_shift: {args.chains} lists chain {number}, which runs through u_tile{index}")
+            chains[number] = [(f"u_tile{index}", name) for _, name in flops]
 
 for chain, flops in sorted(chains.items()):
-    for name in flops:
-        if name not in instances or not instances[name]["cell"].startswith("SDFH"):
-            sys.exit(f"scan_shift: chain {chain} lists {name}, which is no scan flop of the netlist")
+    for scope, name in flops:
+        instance = modules[scope]["instances"].get(name)
+        if instance is None or not instance["cell"].startswith("SDFH"):
+            sys.exit(f"scan_shift: chain {chain} lists {scope + '/' if scope else ''}{name}, "
+                     "which is no scan flop of the netlist")
 
 if "scan_in" not in ports or "scan_out" not in ports:
     sys.exit("scan_shift: the netlist has no scan_in or scan_out port")
-chain_ports = int(ports["scan_in"][1].strip("[]").split(":")[0]) + 1
+chain_ports = width(ports["scan_in"])
+if sorted(chains) != list(range(chain_ports)):
+    sys.exit(f"scan_shift: the listings give chains {sorted(chains)} for {chain_ports} scan ports")
 
 # SELF-TEST COPY
-# The SI pin of a flop in the middle of the first chain is left open, which cuts that chain.
+# The SI pin of a flop in the middle of the first chain of the netlist's own module is left open,
+# which cuts that chain. At the top, the scan input of u_tile1's first chain is also tied low
+# where it enters the tile, which cuts chain 2 between the port and the tile.
+expected_failures = set()
 if args.self_test:
-    chain = min(chains)
-    victim = chains[chain][len(chains[chain]) // 2]
-    start, end = instances[victim]["span"]
+    edits = []
+    chain = min(number for number, flops in chains.items() if flops[0][0] == "")
+    position = len(chains[chain]) // 2
+    victim = chains[chain][position][1]
+    start, end = design["instances"][victim]["span"]
     connections = netlist[start:end]
     cut = re.sub(r"\.SI\(\s*[^()]*?\s*\)", ".SI()", connections)
     if cut == connections:
         sys.exit(f"scan_shift: could not cut SI of {victim}")
-    netlist = netlist[:start] + cut + netlist[end:]
+    edits.append((start, end, cut))
+    expected_failures.add(chain)
+    print(f"self-test: SI of {victim} (chain {chain}, position {position}) left open")
+
+    if args.level == "top":
+        start, end = design["instances"]["u_tile1"]["span"]
+        connections = netlist[start:end]
+        match = re.search(r"\.scan_in\(\s*\{(.*?)\}\s*\)", connections, re.S)
+        if not match:
+            sys.exit("scan_shift: u_tile1 has no bus connection on scan_in")
+        # Escaped names end in a space, so the other bits are kept as written.
+        bits = match.group(1).split(",")
+        bits[-1] = " 1'b0 "
+        cut = connections[:match.start(1)] + ",".join(bits) + connections[match.end(1):]
+        edits.append((start, end, cut))
+        expected_failures.add(TILE_CHAINS)
+        print(f"self-test: scan_in[0] of u_tile1 (chain {TILE_CHAINS}) tied low")
+
+    for start, end, text in sorted(edits, reverse=True):
+        netlist = netlist[:start] + text + netlist[end:]
     netlist_path = os.path.join(args.work, f"{args.top}_cut.v")
     with open(netlist_path, "w") as out:
         out.write(netlist)
-    print(f"self-test: SI of {victim} (chain {chain}, position {len(chains[chain]) // 2}) left open")
+    sources[0] = netlist_path
 
 # CELL MODELS
 # Models come from the kit's Liberty through Yosys. read_liberty leaves out the clock gate's
@@ -132,12 +226,11 @@ run(["yosys", "-q", "-s", script], os.path.join(args.work, "cell_models.log"))
 
 with open(models_path) as handle:
     models = handle.read()
-modules = {}
+library = {}
 for match in re.finditer(r"^module\s+(\S+?)\s*\(.*?^endmodule\n", models, re.S | re.M):
-    modules[match.group(1)] = match.group(0)
+    library[match.group(1)] = match.group(0)
 
-kept = [modules[cell] for cell in sorted(used) if cell in modules and not cell.startswith("ICG")]
-extra_sources = []
+kept = [library[cell] for cell in sorted(used) if cell in library and not cell.startswith("ICG")]
 for cell in sorted(used):
     if cell.startswith("ICG"):
         kept.append(
@@ -149,12 +242,12 @@ for cell in sorted(used):
             "      enable <= ENA | SE;\n"
             "  assign GCLK = CLK & enable;\n"
             "endmodule\n")
-    elif cell in modules:
+    elif cell in library:
         continue
     elif not cell_pins[cell]:
         kept.append(f"module {cell} ();\nendmodule\n")
     elif os.path.exists(f"rtl/macros/{cell}.sv"):
-        extra_sources.append(f"rtl/macros/{cell}.sv")
+        sources.append(f"rtl/macros/{cell}.sv")
     else:
         sys.exit(f"scan_shift: no model for {cell}")
 
@@ -162,6 +255,7 @@ cells_path = os.path.join(args.work, "cells_used.v")
 with open(cells_path, "w") as out:
     out.write("// Generated by scripts/scan_shift.py from the kit's Liberty; do not edit.\n")
     out.write("".join(kept))
+sources.append(cells_path)
 
 # PATTERN
 generator = random.Random(args.seed)
@@ -171,21 +265,27 @@ pattern = {chain: [generator.randint(0, 1) for _ in range(cycles)] for chain in 
 
 # BENCH
 # A bit driven before rising edge t is captured by the first flop at edge t and is seen at
-# scan_out before edge t + length, inverted once for every flop on the way.
+# scan_out before edge t + length, inverted once for every flop on the way. Both clocks share
+# one waveform, since no chain leaves its domain.
+clocks = [name for name in CLOCKS if name in ports]
+if "core_clk" not in clocks:
+    sys.exit("scan_shift: the netlist has no core_clk port")
 period = 10.0
 lines = ["`timescale 1ns/1ps", "", "module scan_tb;", ""]
-lines.append("  reg core_clk = 1'b0;")
+lines.append("  reg clock = 1'b0;")
 lines.append(f"  reg [{chain_ports - 1}:0] scan_in = {chain_ports}'d0;")
 lines.append(f"  wire [{chain_ports - 1}:0] scan_out;")
 connections = []
-for name, (direction, width) in sorted(ports.items()):
-    if name in ("core_clk", "scan_in", "scan_out"):
+for name, (direction, bus) in sorted(ports.items()):
+    if name in clocks:
+        connections.append(f"    .{name}(clock)")
+    elif name in ("scan_in", "scan_out"):
         connections.append(f"    .{name}({name})")
     elif direction == "input":
         value = "1'b1" if name in ("scan_en", "test_mode") else "'0"
         connections.append(f"    .{name}({value})")
     else:
-        lines.append(f"  wire {width} {name};")
+        lines.append(f"  wire {bus} {name};")
         connections.append(f"    .{name}({name})")
 lines.append("")
 lines.append(f"  {args.top} dut (")
@@ -197,23 +297,22 @@ lines.append("  integer t;")
 lines.append("")
 lines.append("  initial begin")
 for t in range(cycles):
-    word = "".join(str(pattern[chain][t]) if chain in pattern else "0" for chain in reversed(range(chain_ports)))
+    word = "".join(str(pattern[chain][t]) for chain in reversed(range(chain_ports)))
     lines.append(f"    pattern[{t}] = {chain_ports}'b{word};")
 lines.append("    for (t = 0; t < %d; t = t + 1) begin" % cycles)
 lines.append("      scan_in = pattern[t];")
 lines.append(f"      #{period / 2};")
 lines.append("      $display(\"OUT %0d %b\", t, scan_out);")
-lines.append("      core_clk = 1'b1;")
+lines.append("      clock = 1'b1;")
 lines.append(f"      #{period / 2};")
-lines.append("      core_clk = 1'b0;")
+lines.append("      clock = 1'b0;")
 lines.append("    end")
 lines.append(f"    #{period / 2};")
 lines.append("    $display(\"OUT %0d %b\", t, scan_out);")
 for chain, flops in sorted(chains.items()):
-    for index, name in enumerate(flops):
-        net = instances[name]["pins"]["QN"]
-        reference = f"dut.{net} " if net.startswith("\\") else f"dut.{net}"
-        lines.append(f"    $display(\"FLOP {chain} {index} %b\", {reference});")
+    for index, (scope, name) in enumerate(flops):
+        net = modules[scope]["instances"][name]["pins"]["QN"]
+        lines.append(f"    $display(\"FLOP {chain} {index} %b\", {reference(scope, net)});")
 lines.append("    $finish;")
 lines.append("  end")
 lines.append("")
@@ -224,11 +323,22 @@ with open(bench_path, "w") as out:
     out.write("\n".join(lines) + "\n")
 
 # SIMULATION
-simulation = os.path.join(args.work, "scan_tb.vvp")
-run(["iverilog", "-g2012", "-o", simulation, "-s", "scan_tb", bench_path, netlist_path, cells_path, *extra_sources],
-    os.path.join(args.work, "build.log"))
+# Verilator has two states, so its scan_out is never unknown and the first-known column is not
+# judged. It randomizes the flops' initial values instead, which a short chain then shows as
+# wrong output bits.
 log = os.path.join(args.work, "run.log")
-run(["vvp", "-n", simulation], log)
+if args.simulator == "icarus":
+    simulation = os.path.join(args.work, "scan_tb.vvp")
+    run(["iverilog", "-g2012", "-o", simulation, "-s", "scan_tb", bench_path, *sources],
+        os.path.join(args.work, "build.log"))
+    run(["vvp", "-n", simulation], log)
+else:
+    objects = os.path.join(args.work, "verilator")
+    run(["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "--x-initial", "unique",
+         "--x-assign", "unique", "-j", str(args.threads), "--threads", "1", "--top-module", "scan_tb",
+         "--Mdir", objects, "-o", "scan_tb", bench_path, *sources],
+        os.path.join(args.work, "build.log"))
+    run([os.path.join(objects, "scan_tb"), f"+verilator+seed+{args.seed + 1}", "+verilator+rand+reset+2"], log)
 
 samples = {}
 flop_values = {}
@@ -239,9 +349,11 @@ with open(log) as handle:
             samples[int(fields[1])] = fields[2][::-1]
         elif fields[:1] == ["FLOP"]:
             flop_values[(int(fields[1]), int(fields[2]))] = fields[3]
+if len(samples) != cycles + 1:
+    sys.exit(f"scan_shift: {len(samples)} scan_out samples in {log}, expected {cycles + 1}")
 
 # CHECK
-failed = 0
+failed = set()
 print(f"{'chain':>5} {'length':>6} {'first known':>11} {'output bits':>11} {'flops':>11}  result")
 for chain, flops in sorted(chains.items()):
     length = lengths[chain]
@@ -257,17 +369,22 @@ for chain, flops in sorted(chains.items()):
         if flop_values.get((chain, index)) != str(expected):
             flop_errors += 1
 
-    ok = output_errors == 0 and flop_errors == 0 and first_known == length
-    failed += not ok
+    ok = output_errors == 0 and flop_errors == 0
+    if args.simulator == "icarus":
+        ok = ok and first_known == length
+    else:
+        first_known = "-"
+    if not ok:
+        failed.add(chain)
     print(f"{chain:>5} {length:>6} {str(first_known):>11} {len(checked) - output_errors:>5}/{len(checked):<5} "
           f"{length - flop_errors:>5}/{length:<5}  {'PASS' if ok else 'FAIL'}")
 
-print(f"{len(chains) - failed} passed, {failed} failed")
+print(f"{len(chains) - len(failed)} passed, {len(failed)} failed")
 
 if args.self_test:
-    if failed:
-        print("SCAN SHIFT SELF-TEST PASS: the cut chain failed as expected")
+    if failed == expected_failures:
+        print(f"SCAN SHIFT SELF-TEST PASS: chains {sorted(failed)} failed as expected, the others passed")
         sys.exit(0)
-    print("SCAN SHIFT SELF-TEST FAIL: a cut chain passed")
+    print(f"SCAN SHIFT SELF-TEST FAIL: chains {sorted(failed)} failed, expected {sorted(expected_failures)}")
     sys.exit(1)
 sys.exit(1 if failed else 0)

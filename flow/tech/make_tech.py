@@ -21,6 +21,8 @@ LEVEL_LAYERS = {
     "top": {"signal": ("M2", "M7"), "clock": ("M4", "M7"), "supply": ["M8", "M9"]},
 }
 RC_LAYERS = ["M2", "M3", "M4", "M5", "M6", "M7"]
+FITTED_LAYERS = ["M2", "M3", "M4", "M5"]
+FIT_FILE = Path(__file__).resolve().parent / "rc_fit_tile.tcl"
 
 # The platform gives M8 and M9 no resistance, which stops the drop analysis (PSM-0021).
 # These are the values of the extraction rules, in kohm per um.
@@ -78,6 +80,19 @@ def platform_rc():
     if missing:
         sys.exit(f"make_tech: setRC.tcl has no values for {missing}")
     return layers, vias
+
+
+def fitted_rc(path):
+    """Per-layer values fitted to OpenRCX by scripts/rc_correlation.py on a routed block."""
+    layers = {}
+    for line in path.read_text().splitlines():
+        match = re.match(r"\s*set_layer_rc\s+-layer\s+(\S+)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)", line)
+        if match:
+            layers[match.group(1)] = (float(match.group(2)), float(match.group(3)))
+    missing = [layer for layer in FITTED_LAYERS if layer not in layers]
+    if missing:
+        sys.exit(f"make_tech: {path} has no values for {missing}")
+    return layers
 
 
 def rules_resistance():
@@ -151,18 +166,24 @@ def main():
               f"MIN_CLK_ROUTING_LAYER = {layers['clock'][0]}\n")
 
     # LAYER RC
-    # The per-layer values are the platform's own correlation of placement estimates against
-    # OpenRCX (aes, cva6, ibex, riscv32i). The wire values for each level are the mean of its
-    # signal layers, and the clock is estimated on the top clock layer because the tree is
-    # routed there, where the platform default of 51 ohm/um is far too pessimistic.
+    # M2 to M5 take the values that scripts/rc_correlation.py fitted to OpenRCX on the routed tile
+    # (runs/rc-c01.rst). The platform's own values, from other designs, were 2% to 52% off there.
+    # M6 and M7 keep the platform's values until the top's route measures them. The wire values
+    # for each level are the mean of its signal layers, and the clock is estimated on the top
+    # clock layer because the tree is routed there.
     layers, vias = platform_rc()
+    fitted = fitted_rc(FIT_FILE)
+    sources = {layer: str(PLATFORM / "setRC.tcl") for layer in RC_LAYERS}
+    for layer in FITTED_LAYERS:
+        layers[layer] = fitted[layer]
+        sources[layer] = str(FIT_FILE)
     rules = rules_resistance()
     table = ["layer,resistance_kohm_per_um,capacitance_ff_per_um,rules_resistance_kohm_per_um,source"]
     lines = []
     for layer in RC_LAYERS:
         resistance, capacitance = layers[layer]
         table.append(f"{layer},{resistance:.6g},{capacitance:.6g},{rules.get(layer, float('nan')):.6g},"
-                     f"{PLATFORM / 'setRC.tcl'}")
+                     f"{sources[layer]}")
         lines.append(f"set_layer_rc -layer {layer} -resistance {resistance:.6g} -capacitance {capacitance:.6g}")
     for layer, resistance in UPPER_RESISTANCE.items():
         lines.append(f"set_layer_rc -layer {layer} -resistance {resistance:.6g}")

@@ -1,0 +1,64 @@
+# OWN CHECKS: RC TABLE, FLAT TIMING, SCAN SHIFT
+OWN_DIR := build/own
+RC_CHECK := openroad -python -exit scripts/rc_correlation.py
+TILE_RC := --odb $(TILE_DIR)/final.odb --spef $(TILE_DIR)/final.spef --layers "M2 M3 M4 M5"
+FLAT_RUN := sta -no_init -exit scripts/flat_timing.tcl
+FLAT_TILE := FLAT_DESIGN=sce_tile FLAT_NETLISTS=$(TILE_DIR)/final.v FLAT_BLOCKS= FLAT_SDC=constraints/sce_tile_func.sdc \
+             FLAT_REPORTS=$(OWN_DIR)/flat
+
+.PHONY: rc-tile rc-top rc-broken flat-timing flat-timing-tile flat-timing-broken scan-shift-tile scan-shift-top
+
+rc-tile: tile-final
+	mkdir -p $(OWN_DIR)/rc
+	$(RC_CHECK) --rc $(TECH_DIR)/layer_rc.tcl $(TILE_RC) --nets-out $(OWN_DIR)/rc/tile_nets.txt \
+	  --fit-out $(OWN_DIR)/rc/tile_fit.tcl | tee $(OWN_DIR)/rc/tile.txt
+
+rc-top: top-final
+	mkdir -p $(OWN_DIR)/rc
+	$(RC_CHECK) --rc $(TECH_DIR)/layer_rc.tcl --odb $(TOP_DIR)/final.odb --spef $(TOP_DIR)/final.spef \
+	  --nets-out $(OWN_DIR)/rc/top_nets.txt --fit-out $(OWN_DIR)/rc/top_fit.tcl | tee $(OWN_DIR)/rc/top.txt
+
+# The check must fail the table with every R and C raised by 10%.
+rc-broken: tile-final
+	mkdir -p $(OWN_DIR)/rc
+	awk '$$1 == "set_layer_rc" && $$2 == "-layer" { for (i = 3; i < NF; i++) if ($$i == "-resistance" || $$i == "-capacitance") $$(i + 1) *= 1.1 } { print }' \
+	  $(TECH_DIR)/layer_rc.tcl > $(OWN_DIR)/rc/scaled.tcl
+	if $(RC_CHECK) --rc $(OWN_DIR)/rc/scaled.tcl $(TILE_RC) > $(OWN_DIR)/rc/broken.txt; then \
+	  echo "rc_correlation passed a table scaled by 1.1"; exit 1; fi
+	grep -c "FAIL" $(OWN_DIR)/rc/broken.txt
+	@echo "rc_correlation failed the scaled table as expected"
+
+flat-timing: top-final tile-final
+	mkdir -p $(OWN_DIR)/flat
+	status=0; for corner in SS FF; do \
+	  FLAT_CORNER=$$corner FLAT_REPORTS=$(OWN_DIR)/flat $(FLAT_RUN) 2>&1 \
+	    | tee $(OWN_DIR)/flat/sce_top_$$corner.log || status=1; \
+	done; exit $$status
+
+flat-timing-tile: tile-final
+	mkdir -p $(OWN_DIR)/flat
+	status=0; for corner in SS FF; do \
+	  FLAT_CORNER=$$corner $(FLAT_TILE) FLAT_SPEF=$(TILE_DIR)/final.spef $(FLAT_RUN) 2>&1 \
+	    | tee $(OWN_DIR)/flat/sce_tile_$$corner.log || status=1; \
+	done; exit $$status
+
+# The check must fail on a missing SPEF and on one that lacks every tenth net.
+flat-timing-broken: tile-final
+	mkdir -p $(OWN_DIR)/flat
+	awk '/^\*D_NET/ { count++; skip = count % 10 == 0 } /^\*END/ && skip { skip = 0; next } !skip' \
+	  $(TILE_DIR)/final.spef > $(OWN_DIR)/flat/broken.spef
+	if FLAT_CORNER=FF $(FLAT_TILE) FLAT_SPEF=$(OWN_DIR)/flat/missing.spef $(FLAT_RUN) > $(OWN_DIR)/flat/broken_missing.log 2>&1; then \
+	  echo "flat_timing passed without a SPEF"; exit 1; fi
+	grep "FAIL missing" $(OWN_DIR)/flat/broken_missing.log
+	if FLAT_CORNER=FF $(FLAT_TILE) FLAT_SPEF=$(OWN_DIR)/flat/broken.spef $(FLAT_RUN) > $(OWN_DIR)/flat/broken_spef.log 2>&1; then \
+	  echo "flat_timing passed a SPEF without every tenth net"; exit 1; fi
+	grep "FAIL parasitics" $(OWN_DIR)/flat/broken_spef.log
+	@echo "flat_timing failed both broken inputs as expected"
+
+scan-shift-tile: tile-final
+	$(PYTHON) scripts/scan_shift.py
+	$(PYTHON) scripts/scan_shift.py --self-test
+
+scan-shift-top: top-final tile-final
+	$(PYTHON) scripts/scan_shift.py --level top
+	$(PYTHON) scripts/scan_shift.py --level top --self-test
