@@ -67,20 +67,15 @@
   "plusargs": [
    "+case=workload",
    "+case=hazards",
-   "+case=reset_core",
-   "+case=reset_noc",
+   "+case=resets",
    "+case=widths",
-   "+case=reconfig",
+   "+case=settings",
    "+case=k1",
    "+case=parity",
    "+case=short_groups",
    "+case=backpressure",
-   "+case=random1",
-   "+case=random2",
+   "+case=random",
    "+case=empty_lists",
-   "+case=blank_stripe",
-   "+case=config_queue",
-   "+case=reset_midpacket",
    "+case=single_groups"
   ],
   "timescale": "1ns/1ps"

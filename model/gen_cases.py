@@ -137,13 +137,14 @@ def layer_settings(rng, kernel, width, stripes, styles=None):
 # CASE WRITER
 
 class Case:
-    def __init__(self, name, seed):
+    def __init__(self, name):
         self.name = name
-        self.rng = random.Random(seed)
+        self.rng = None
         self.engine = Engine()
         self.stim = [HEADER]
         self.exp = [HEADER]
         self.entries = 0
+        self.lost = 0            # listed entries that resets are known to drop
         self.resets = 0
         self.beats = 0
         self.stripe_beats = 0
@@ -156,6 +157,12 @@ class Case:
         self.clamped_high = 0
         self.throughput = None
         self.opened = False
+
+    def reseed(self, seed):
+        """Each part draws its data from its own seed and starts between stripes."""
+        assert self.engine.stripe is None and not self.opened
+        self.rng = random.Random(seed)
+        return self.rng
 
     def comment(self, text):
         self.stim.append("// " + text)
@@ -249,14 +256,18 @@ class Case:
     def barrier(self, count=None):
         self.stim.append(line(STIM_BARRIER, self.entries if count is None else count))
 
-    def reset(self, noc, wait, picoseconds, hold=False):
+    def reset(self, noc, wait, picoseconds, hold=False, received=None):
         """With hold, the reset does not wait for the beats ahead of it to be accepted, no new beat
-        is offered in the wait, and the beats after the line are offered from the assertion on."""
+        is offered in the wait, and the beats after the line are offered from the assertion on.
+        received is the expected position that the output has reached when the reset strikes, if
+        not every entry listed ahead of it arrives."""
         fields = wait | (picoseconds << 16) | (HOLD_BEAT if hold else 0)
         self.stim.append(line(STIM_NOC_RESET if noc else STIM_CORE_RESET, fields))
         self.opened = False
         self.exp.append(line(EXP_MARKER, self.resets))
         self.resets += 1
+        if received is not None:
+            self.lost += self.entries - received
         if noc:
             self.engine.noc_reset()
         else:
@@ -269,7 +280,8 @@ class Case:
         self.cycles += cycles * NOC_PERIOD
 
     def stall(self, after, cycles):
-        self.stim.append(line(STIM_STALL, cycles | (after << 32)))
+        # The testbench counts beats received, which leaves out the entries dropped by resets
+        self.stim.append(line(STIM_STALL, cycles | ((after - self.lost) << 32)))
         self.cycles += cycles * NOC_PERIOD
 
     def traffic(self, input_pct, output_pct):
@@ -302,9 +314,8 @@ def decoded_channels(channels, kernel, width):
 
 # CASES
 
-def case_workload():
-    case = Case("workload", 1001)
-    rng = case.rng
+def workload(case):
+    rng = case.reseed(1001)
     kernel, width, height, inputs = 3, 64, 12, 4
     pad = padding(kernel)
 
@@ -327,12 +338,10 @@ def case_workload():
     for channels in stripes:
         case.stripe(kernel, width, channels)
     case.require(90)
-    return case
 
 
-def case_hazards():
-    case = Case("hazards", 1002)
-    rng = case.rng
+def hazards(case):
+    rng = case.reseed(1002)
     kernel, width, windows = 3, 8, 6
     wanted = {(distance, older, younger) for distance in range(1, 5) for older in (0, 1) for younger in (0, 1)}
 
@@ -370,7 +379,6 @@ def case_hazards():
 
     case.config(layer_settings(rng, kernel, width, [channels], ["auto"] * OUTPUTS))
     case.stripe(kernel, width, channels)
-    return case
 
 
 def default_stripe(rng, channels):
@@ -424,13 +432,12 @@ def reset_sequence(case, noc, pulses, settings, stripes):
     case.stripe(kernel, width, drained)
     case.barrier(fourth)
     case.comment("%s reset in the stalled drain of the stripe" % ("noc" if noc else "core"))
-    case.reset(noc, 40, 5000)
+    case.reset(noc, 40, 5000, received=fourth)
     case.stripe(kernel if noc else 1, width if noc else 64, next(stripes))
 
 
-def case_reset_core():
-    case = Case("reset_core", 1003)
-    rng = case.rng
+def reset_core(case):
+    rng = case.reseed(1003)
     kernel, width = 3, 16
 
     first = small_stripe(rng, kernel, width, 2)
@@ -443,12 +450,10 @@ def case_reset_core():
     last = small_stripe(rng, 5, 12, 2)
     case.config(layer_settings(rng, 5, 12, [last]))
     case.stripe(5, 12, last)
-    return case
 
 
-def case_reset_noc():
-    case = Case("reset_noc", 1004)
-    rng = case.rng
+def reset_noc(case):
+    rng = case.reseed(1004)
     kernel, width = 3, 16
 
     stripes = [small_stripe(rng, kernel, width, 2) for _ in range(4)]
@@ -461,12 +466,10 @@ def case_reset_noc():
     last = small_stripe(rng, 5, 24, 2)
     case.config(layer_settings(rng, 5, 24, [last]))
     case.stripe(5, 24, last)
-    return case
 
 
-def case_widths():
-    case = Case("widths", 1005)
-    rng = case.rng
+def widths(case):
+    rng = case.reseed(1005)
     kernel = 3
     for width in (1, 5, 6, 7, 61):
         density = 0.25 if width > 32 else 0.5
@@ -474,12 +477,10 @@ def case_widths():
         case.config(layer_settings(rng, kernel, width, stripes))
         for channels in stripes:
             case.stripe(kernel, width, channels)
-    return case
 
 
-def case_reconfig():
-    case = Case("reconfig", 1006)
-    rng = case.rng
+def reconfig(case):
+    rng = case.reseed(1006)
     first = small_stripe(rng, 3, 32, 3, 0.5, 0.6)
     second = small_stripe(rng, 1, 20, 3, 0.6, 0.9)
     third = small_stripe(rng, 7, 9, 2, 0.4, 0.2)
@@ -495,19 +496,16 @@ def case_reconfig():
     case.config(layer_settings(rng, 7, 9, [third, fourth]))
     case.stripe(7, 9, third)
     case.stripe(7, 9, fourth)
-    return case
 
 
-def case_k1():
-    case = Case("k1", 1007)
-    rng = case.rng
+def k1(case):
+    rng = case.reseed(1007)
     stripes = [[(make_rows(rng, 1, 64, 0.85, 127), make_kernels(rng, 1, 0.9, 127)) for _ in range(16)]
                for _ in range(2)]
     case.config(layer_settings(rng, 1, 64, stripes))
     for channels in stripes:
         case.stripe(1, 64, channels)
     case.require(90)
-    return case
 
 
 def parity_coverage(channels, kernel, width):
@@ -528,9 +526,8 @@ def parity_coverage(channels, kernel, width):
     return covered
 
 
-def case_parity():
-    case = Case("parity", 1008)
-    rng = case.rng
+def parity(case):
+    rng = case.reseed(1008)
     for kernel, width, weight_density in ((3, 15, 0.6), (7, 12, 0.25)):
         pad = padding(kernel)
         wanted = {(lane, s, q) for lane in (0, 1) for s in (0, 1) for q in range(4) if (q & 1) == (lane ^ s ^ (pad & 1))}
@@ -546,12 +543,10 @@ def case_parity():
         styles = ["unit"] * 12 + ["small"] * 4
         case.config(layer_settings(rng, kernel, width, [channels], styles))
         case.stripe(kernel, width, channels)
-    return case
 
 
-def case_short_groups():
-    case = Case("short_groups", 1009)
-    rng = case.rng
+def short_groups(case):
+    rng = case.reseed(1009)
     kernel, width = 3, 16
     stripes = []
     for _ in range(2):
@@ -579,12 +574,10 @@ def case_short_groups():
     for channels in stripes:
         case.stripe(kernel, width, channels)
     case.require(90)
-    return case
 
 
-def case_backpressure():
-    case = Case("backpressure", 1010)
-    rng = case.rng
+def backpressure(case):
+    rng = case.reseed(1010)
     kernel, width = 3, 64
     stripes = [small_stripe(rng, kernel, width, 2, 0.3, 0.5) for _ in range(2)]
     case.stall(40, 2000)
@@ -592,7 +585,6 @@ def case_backpressure():
     case.config(layer_settings(rng, kernel, width, stripes))
     for channels in stripes:
         case.stripe(kernel, width, channels)
-    return case
 
 
 def random_layer(rng, kernel, width, stripes_count, fancy):
@@ -637,9 +629,8 @@ def long_run_channel(rng, kernel, width):
     return rows, make_kernels(rng, kernel, 0.2, 127)
 
 
-def case_random(name, seed, fancy):
-    case = Case(name, seed)
-    rng = case.rng
+def random_part(case, seed, fancy):
+    rng = case.reseed(seed)
     input_gap, output_gap = (30, 20) if fancy else (rng.randint(10, 30), rng.randint(10, 30))
     case.traffic(input_gap, output_gap)
     noise = rng if fancy else None
@@ -677,7 +668,6 @@ def case_random(name, seed, fancy):
         if fancy and first:
             case.traffic(10, 50)
         first = False
-    return case
 
 
 def zero_rows(kernel, width):
@@ -705,9 +695,8 @@ def visible_bias(rng, settings, avoid):
     return Settings(settings.kernel, settings.width, tuple(requant))
 
 
-def case_empty_lists():
-    case = Case("empty_lists", 1013)
-    rng = case.rng
+def empty_lists(case):
+    rng = case.reseed(1013)
     kernel, width = 1, 64
 
     def channel(empty, longest):
@@ -734,12 +723,10 @@ def case_empty_lists():
     case.config(layer_settings(rng, kernel, width, stripes, ["auto"] * OUTPUTS))
     for channels in stripes:
         case.stripe(kernel, width, channels)
-    return case
 
 
-def case_blank_stripe():
-    case = Case("blank_stripe", 1014)
-    rng = case.rng
+def blank_stripe(case):
+    rng = case.reseed(1014)
 
     # Channels with no activation entry at all
     before = small_stripe(rng, 3, 64, 2, 0.3, 0.5)
@@ -774,12 +761,10 @@ def case_blank_stripe():
     assert all(channel.cost() > 0 for channel in lists)
     case.stripe_of_lists(5, 32, lists, channels)
     case.stripe(5, 32, after)
-    return case
 
 
-def case_config_queue():
-    case = Case("config_queue", 1015)
-    rng = case.rng
+def config_queue(case):
+    rng = case.reseed(1015)
 
     # A single short channel, then a configuration right behind its end packet
     long = small_stripe(rng, 3, 64, 3, 0.3, 0.5)
@@ -808,7 +793,6 @@ def case_config_queue():
     case.stripe(7, 10, [])
     case.config(layer_settings(rng, 1, 30, [last]))
     case.stripe(1, 30, last)
-    return case
 
 
 def forty_beat_channel(rng, kernel, width):
@@ -842,9 +826,8 @@ def headed_config(settings):
     return Settings(settings.kernel, settings.width, tuple(requant))
 
 
-def case_reset_midpacket():
-    case = Case("reset_midpacket", 1017)
-    rng = case.rng
+def reset_midpacket(case):
+    rng = case.reseed(1017)
 
     # Core reset in a channel packet
     kernel, width = 5, 16
@@ -883,12 +866,29 @@ def case_reset_midpacket():
     last = small_stripe(rng, 5, 12, 2)
     case.config(layer_settings(rng, 5, 12, [last]))
     case.stripe(5, 12, last)
-    return case
 
 
-def case_single_groups():
-    case = Case("single_groups", 1016)
-    rng = case.rng
+def resend_config(case):
+    rng = case.reseed(1018)
+
+    # NoC reset with a whole configuration pending and not yet taken. The pending copy survives
+    # the reset, and the configuration sent first after it must be accepted and replace it.
+    kernel, width = 3, 20
+    replaced = layer_settings(rng, 7, 9, [small_stripe(rng, 7, 9, 1)])
+    stripes = [small_stripe(rng, kernel, width, 2) for _ in range(2)]
+    case.barrier()
+    case.config(replaced)
+    case.comment("noc reset 100 noc cycles after a whole configuration, which stays pending")
+    case.reset(True, 100, 1000)
+    assert case.engine.pending == replaced
+    case.comment("configuration first after the reset, then its stripes")
+    case.config(layer_settings(rng, kernel, width, stripes))
+    for channels in stripes:
+        case.stripe(kernel, width, channels)
+
+
+def single_groups(case):
+    rng = case.reseed(1016)
     kernel, width = 7, 16
     stripes = []
     for _ in range(2):
@@ -908,35 +908,49 @@ def case_single_groups():
     for channels in stripes:
         case.stripe(kernel, width, channels)
     case.require(95)
-    return case
 
 
+def random1(case):
+    random_part(case, 1011, False)
+
+
+def random2(case):
+    random_part(case, 1012, True)
+
+
+# random2 goes first, so its leading beat of unknown type still meets a decoder that is waiting
+# for in_first after the initial reset
 CASES = {
-    "workload": case_workload,
-    "hazards": case_hazards,
-    "reset_core": case_reset_core,
-    "reset_noc": case_reset_noc,
-    "widths": case_widths,
-    "reconfig": case_reconfig,
-    "k1": case_k1,
-    "parity": case_parity,
-    "short_groups": case_short_groups,
-    "backpressure": case_backpressure,
-    "random1": lambda: case_random("random1", 1011, False),
-    "random2": lambda: case_random("random2", 1012, True),
-    "empty_lists": case_empty_lists,
-    "blank_stripe": case_blank_stripe,
-    "config_queue": case_config_queue,
-    "reset_midpacket": case_reset_midpacket,
-    "single_groups": case_single_groups,
+    "workload": [workload],
+    "hazards": [hazards],
+    "resets": [reset_core, reset_noc, reset_midpacket, resend_config],
+    "widths": [widths],
+    "settings": [reconfig, blank_stripe, config_queue],
+    "k1": [k1],
+    "parity": [parity],
+    "short_groups": [short_groups],
+    "backpressure": [backpressure],
+    "random": [random2, random1],
+    "empty_lists": [empty_lists],
+    "single_groups": [single_groups],
 }
+
+
+def build(name):
+    parts = CASES[name]
+    case = Case(name)
+    for part in parts:
+        if len(parts) > 1:
+            case.comment("part " + part.__name__)
+        part(case)
+    return case
 
 
 def generate(directory, names, quiet=False):
     os.makedirs(directory, exist_ok=True)
     written = []
     for name in names:
-        case = CASES[name]()
+        case = build(name)
         stim, exp = case.texts()
         for suffix, text in (("stim", stim), ("exp", exp)):
             path = os.path.join(directory, "%s.%s" % (name, suffix))

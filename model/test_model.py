@@ -308,6 +308,23 @@ def test_noc_reset_cuts_configuration():
     assert engine.active == second and len(outputs) == 4 * 20 + 1
 
 
+def test_configuration_after_noc_reset_replaces_pending():
+    rng = random.Random(10)
+    first = Settings(7, 9, tuple(Requant(n, 2, 1, 0) for n in range(OUTPUTS)))
+    second = Settings(3, 20, tuple(Requant(-n, 1, 0, 3) for n in range(OUTPUTS)))
+    data = random_layer(rng, 3, 20, 2)
+
+    engine = Engine()
+    engine.feed_all(config_packet(first))
+    engine.noc_reset()
+    assert engine.pending == first and engine.active == DEFAULTS
+    engine.feed_all(config_packet(second))
+    assert engine.pending == second
+    outputs = run_stripe(engine, data, 20)
+    assert engine.active == second and len(outputs) == 4 * 20 + 1
+    assert engine.last_sums == dense_sums(data, 3, 20)
+
+
 # ISSUE SCHEDULE
 
 def test_schedule_covers_products():

@@ -3,8 +3,8 @@ set -u
 
 cd "$(dirname "$0")/.."
 
-cases=(workload hazards reset_core reset_noc widths reconfig k1 parity short_groups backpressure random1 random2
-       empty_lists blank_stripe config_queue reset_midpacket single_groups)
+cases=(workload hazards resets widths settings k1 parity short_groups backpressure random empty_lists
+       single_groups)
 if [ $# -gt 0 ]; then
   cases=("$@")
 fi
@@ -43,7 +43,7 @@ for name in "${cases[@]}"; do
     failed=$((failed + 1))
     result="FAIL: $(grep -m 1 'BENCH FAIL' "$log" || echo "$verdict")"
   fi
-  printf '%-13s %3d.%02d s  %-8s %s\n' "$name" $((ms / 1000)) $((ms % 1000 / 10)) "${figure:+$figure%}" "$result"
+  printf '%-16s %3d.%02d s  %-8s %s\n' "$name" $((ms / 1000)) $((ms % 1000 / 10)) "${figure:+$figure%}" "$result"
 done
 
 printf 'runs %d.%02d s\n' $((total_ms / 1000)) $((total_ms % 1000 / 10))
