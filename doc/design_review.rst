@@ -37,7 +37,7 @@ reports.
      - high
      - Settings go to a pending copy, which becomes active at the start of the
        next stripe once the previous one has left the engine.
-     - reconfig
+     - settings
    * - R3
      - At K = 1 with MaxW = 1 a group lasts 8 cycles but a freed slot takes
        about 11 cycles to refill, so with two slots the array idles 3 cycles in
@@ -71,7 +71,7 @@ reports.
        bypassed by ``test_mode``), and ``in_ready`` and ``out_valid`` are gated
        by those copies. R12 replaced the asynchronous assertion with a chain
        of synchronizers.
-     - reset_core and reset_noc (each reset alone in mid-traffic, one-cycle and
+     - resets (each reset alone in mid-traffic, one-cycle and
        shorter pulses, a transfer in the first cycle after release)
    * - R7
      - At power-up ``tile_ctrl`` clears its busy flag on the first reset edge,
@@ -134,8 +134,7 @@ reports.
        a chain of three synchronizers: the NoC close copy gates the ports, the
        core copy resets the core, the NoC logic copy resets the NoC side.
      - bench assertions in every run that ``in_ready``, ``out_valid`` and every
-       clock gate's enable change only on their clock's edge; reset_core,
-       reset_noc and reset_midpacket
+       clock gate's enable change only on their clock's edge; resets
    * - R13
      - A core reset alone falls after beat 20 of a 40-beat channel packet while
        the NoC holds beat 21. After the reset the decoder takes beat 21 as a
@@ -144,5 +143,5 @@ reports.
      - high
      - A new input ``in_first`` marks the first beat of each stripe. After
        either reset the decoder discards beats until one with ``in_first``.
-     - reset_midpacket (core reset in mid-packet with the next beat held, NoC
-       reset in mid-configuration)
+     - resets (core reset in mid-packet with the next beat held, NoC reset in
+       mid-configuration)

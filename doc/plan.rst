@@ -602,14 +602,16 @@ configuration checks it where it stands in the top's bench (``dut.u_tile0``).
        for power
    * - hazards
      - one word hit at distances 1 to 4, on the same and the other half
-   * - reset_core
-     - core reset in mid-traffic, short pulses, default settings afterwards
-   * - reset_noc
-     - NoC reset in mid-traffic, short pulses, settings kept afterwards
+   * - resets
+     - core and NoC resets alone in mid-traffic with short pulses, default or
+       kept settings afterwards, resets in mid-packet with the next beat held,
+       and a configuration resent after a NoC reset
    * - widths
      - two stripes each at W = 1, 5, 6, 7 and 61
-   * - reconfig
-     - a new K, W and requantization right behind an end packet
+   * - settings
+     - a new K, W and requantization right behind an end packet, a stripe with
+       no nonzero activation after a change of W, and a configuration queued
+       behind a short stripe while the one before it drains
    * - k1
      - K = 1, throughput goal
    * - parity
@@ -618,8 +620,17 @@ configuration checks it where it stands in the top's bench (``dut.u_tile0``).
      - last groups of one and two beats with several windows, throughput goal
    * - backpressure
      - a long output stall during a drain
-   * - random1, random2
+   * - random
      - random shapes, sparsity, requantization and stream gaps
+   * - empty_lists
+     - tiles with no window in a channel, over more groups than slots
+   * - single_groups
+     - K = 7, 49 windows, last groups of one beat, 95% throughput floor
+
+Every run also checks that ``in_ready``, ``out_valid`` and, in the project's
+own Verilator runs, every clock gate's enable change only on their clock's
+edge. Sign-off allows at most 12 runs, so three runs carry several sequences
+each.
 
 Sign-off is the installed command ``signoff``, configured in ``signoff/`` for
 ``sce_tile`` and ``sce_top``. It checks the testbench on RTL and netlists,
