@@ -3,11 +3,43 @@ design = "design.json"
 
 [vars]
 tile_views = "build/tile/views"
+tile_gds = "build/tile/final.gds"
 
 [files]
 synth = "build/top/1_synth.v"
 odb = "build/top/final.odb"
 gds = "build/top/final.gds"
+
+# Feed points of the SoC grid on the M9 straps, 50 um apart
+[power]
+sources.VDD = [
+  ["M9", 587.500, 9.400], ["M9", 587.500, 59.400], ["M9", 587.500, 109.400],
+  ["M9", 537.500, 9.400], ["M9", 537.500, 59.400], ["M9", 537.500, 109.400],
+  ["M9", 487.500, 9.400], ["M9", 487.500, 59.400], ["M9", 487.500, 109.400],
+  ["M9", 437.500, 9.400], ["M9", 437.500, 59.400], ["M9", 437.500, 109.400],
+  ["M9", 387.500, 9.400], ["M9", 387.500, 59.400], ["M9", 387.500, 109.400],
+  ["M9", 337.500, 9.400], ["M9", 337.500, 59.400], ["M9", 337.500, 109.400],
+  ["M9", 287.500, 9.400], ["M9", 287.500, 59.400], ["M9", 287.500, 109.400],
+  ["M9", 237.500, 9.400], ["M9", 237.500, 59.400], ["M9", 237.500, 109.400],
+  ["M9", 187.500, 9.400], ["M9", 187.500, 59.400], ["M9", 187.500, 109.400],
+  ["M9", 137.500, 9.400], ["M9", 137.500, 59.400], ["M9", 137.500, 109.400],
+  ["M9", 87.500, 9.400], ["M9", 87.500, 59.400], ["M9", 87.500, 109.400],
+  ["M9", 37.500, 9.400], ["M9", 37.500, 59.400], ["M9", 37.500, 109.400],
+]
+sources.VSS = [
+  ["M9", 562.500, 9.400], ["M9", 562.500, 59.400], ["M9", 562.500, 109.400],
+  ["M9", 512.500, 9.400], ["M9", 512.500, 59.400], ["M9", 512.500, 109.400],
+  ["M9", 462.500, 9.400], ["M9", 462.500, 59.400], ["M9", 462.500, 109.400],
+  ["M9", 412.500, 9.400], ["M9", 412.500, 59.400], ["M9", 412.500, 109.400],
+  ["M9", 362.500, 9.400], ["M9", 362.500, 59.400], ["M9", 362.500, 109.400],
+  ["M9", 312.500, 9.400], ["M9", 312.500, 59.400], ["M9", 312.500, 109.400],
+  ["M9", 262.500, 9.400], ["M9", 262.500, 59.400], ["M9", 262.500, 109.400],
+  ["M9", 212.500, 9.400], ["M9", 212.500, 59.400], ["M9", 212.500, 109.400],
+  ["M9", 162.500, 9.400], ["M9", 162.500, 59.400], ["M9", 162.500, 109.400],
+  ["M9", 112.500, 9.400], ["M9", 112.500, 59.400], ["M9", 112.500, 109.400],
+  ["M9", 62.500, 9.400], ["M9", 62.500, 59.400], ["M9", 62.500, 109.400],
+  ["M9", 12.500, 9.400], ["M9", 12.500, 59.400], ["M9", 12.500, 109.400],
+]
 
 [[mode]]
 name = "func"
@@ -28,7 +60,7 @@ model = ["rtl/macros/fakeregfile_64x64.sv"]
 [[macro]]
 name = "sce_tile"
 lef = "$tile_views/sce_tile.lef"
-gds = "build/tile/final.gds"
+gds = "$tile_gds"
 lib = { slow = "$tile_views/sce_tile_slow.lib", typical = "$tile_views/sce_tile_typical.lib", fast = "$tile_views/sce_tile_fast.lib" }
 
 [[inserted]]

@@ -199,14 +199,50 @@ proc spread_pins {names low high} {
   }
 }
 
-set in_pins {in_valid}
-for {set i 0} {$i < 128} {incr i} { lappend in_pins "in_data\[$i\]" }
-lappend in_pins in_first
-lappend in_pins in_ready
-set out_pins {out_ready out_valid}
-for {set i 0} {$i < 128} {incr i} { lappend out_pins "out_data\[$i\]" }
-set test_pins {core_clk core_rst_n noc_clk noc_rst_n scan_en test_mode}
-for {set i 0} {$i < 11} {incr i} { lappend test_pins "scan_in\[$i\]" "scan_out\[$i\]" }
+# Ports are taken from the netlist by name pattern, in the order of the patterns and each bus in bit
+# order, so a port added to a stream lands beside its neighbours without an edit here.
+proc port_bits {name} {
+  if {[regexp {^(.*)\[(\d+)\]$} $name -> base bit]} { return [list $base $bit] }
+  return [list $name -1]
+}
+set free_ports {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  lappend free_ports [$bterm getName]
+}
+proc take_ports {patterns} {
+  upvar #0 free_ports free_ports
+  set taken {}
+  foreach pattern $patterns {
+    set matched {}
+    foreach name $free_ports {
+      lassign [port_bits $name] base bit
+      if {[string match $pattern $base]} { lappend matched [list $base $bit $name] }
+    }
+    foreach entry [lsort -integer -index 1 [lsort -index 0 $matched]] {
+      lappend taken [lindex $entry 2]
+      set free_ports [lsearch -all -inline -exact -not $free_ports [lindex $entry 2]]
+    }
+  }
+  return $taken
+}
+
+set in_pins [take_ports {in_valid in_first in_data in_*}]
+set out_pins [take_ports {out_ready out_valid out_data out_*}]
+set test_pins [take_ports {core_clk core_rst_n noc_clk noc_rst_n scan_en test_mode}]
+
+# Scan inputs and outputs alternate by chain.
+set scan_pins [take_ports {scan_in scan_out}]
+foreach name [lsort -dictionary $scan_pins] {
+  lassign [port_bits $name] base bit
+  dict lappend scan_by_chain $bit $name
+}
+foreach chain [lsort -integer [dict keys $scan_by_chain]] {
+  lappend test_pins {*}[lsort [dict get $scan_by_chain $chain]]
+}
+if {[llength $free_ports]} {
+  error "no place planned for ports [join $free_ports]"
+}
 
 set split_low [expr {$die_height * 0.42}]
 set split_high [expr {$die_height * 0.58}]

@@ -4,8 +4,8 @@ source $platform/liberty_suppressions.tcl
 # LIBERTY BY CORNER
 # The flow loads the slow corner alone unless TOP_CORNERS names more, because the constraints
 # set the macro derates of one corner per session (slow, when no role is given).
-set corner_kit {slow SS fast FF}
-set corner_tile {slow TILE_LIB_SLOW fast TILE_LIB_FAST}
+set corner_kit {slow SS typical TT fast FF}
+set corner_tile {slow TILE_LIB_SLOW typical TILE_LIB_TYPICAL fast TILE_LIB_FAST}
 set corners [expr {[info exists ::env(TOP_CORNERS)] ? $::env(TOP_CORNERS) : "slow"}]
 define_corners {*}$corners
 

@@ -3,6 +3,9 @@
 # Writes a LEF and a Liberty view of sce_tile for developing the top before the tile's own abstract exists.
 # Every figure in these views is an assumption: signal pins on M4 along the west edge, supply straps on M5,
 # and the tile's share of each boundary path (350 ps) as setup and clock-to-output.
+# The clock reaches the tile's registers through its own tree, as in a view written from the routed tile
+# with the pin driven ideally. The arcs count from the pin, so setup is the share less the insertion, and
+# clock-to-output and hold include it.
 
 lassign $argv out_dir width height
 if {$width eq ""} { set width 100.008 }
@@ -100,7 +103,14 @@ puts $lef "  END\nEND sce_tile\n\nEND LIBRARY"
 close $lef
 
 # LIBERTY
+# Insertion from the pin to the earliest and latest register, from the routed tile of 92.6 x 110.2 um
+set insertions {slow {229.7 252.5} typical {174.0 189.0} fast {143.3 160.8}}
 foreach {corner voltage temperature inside} {slow 0.63 100 350 typical 0.70 25 250 fast 0.77 0 180} {
+  lassign [dict get $insertions $corner] earliest latest
+  set insertion [expr {($earliest + $latest) / 2}]
+  set setup [format %.1f [expr {$inside - $insertion}]]
+  set clock_to_output [format %.1f [expr {$inside + $insertion}]]
+  set hold [format %.1f $insertion]
   set lib [open $out_dir/sce_tile_$corner.lib w]
   puts $lib "library (sce_tile_$corner) {
   delay_model : table_lookup;
@@ -137,27 +147,35 @@ foreach {corner voltage temperature inside} {slow 0.63 100 350 typical 0.70 25 2
     puts $lib "      direction : $direction;"
     if {$name eq "core_clk"} {
       puts $lib "      clock : true;\n      capacitance : 2.0;"
+      foreach {type value} [list min_clock_tree_path $earliest max_clock_tree_path $latest] {
+        puts $lib "      timing () {
+        timing_type : $type;
+        timing_sense : positive_unate;
+        cell_rise (scalar) { values (\"$value\"); }
+        cell_fall (scalar) { values (\"$value\"); }
+      }"
+      }
     } elseif {$direction eq "input"} {
       puts $lib "      capacitance : 0.8;
       timing () {
         related_pin : \"core_clk\";
         timing_type : setup_rising;
-        rise_constraint (scalar) { values (\"$inside\"); }
-        fall_constraint (scalar) { values (\"$inside\"); }
+        rise_constraint (scalar) { values (\"$setup\"); }
+        fall_constraint (scalar) { values (\"$setup\"); }
       }
       timing () {
         related_pin : \"core_clk\";
         timing_type : hold_rising;
-        rise_constraint (scalar) { values (\"0\"); }
-        fall_constraint (scalar) { values (\"0\"); }
+        rise_constraint (scalar) { values (\"$hold\"); }
+        fall_constraint (scalar) { values (\"$hold\"); }
       }"
     } else {
       puts $lib "      max_capacitance : 60;
       timing () {
         related_pin : \"core_clk\";
         timing_type : rising_edge;
-        cell_rise (scalar) { values (\"$inside\"); }
-        cell_fall (scalar) { values (\"$inside\"); }
+        cell_rise (scalar) { values (\"$clock_to_output\"); }
+        cell_fall (scalar) { values (\"$clock_to_output\"); }
         rise_transition (scalar) { values (\"30\"); }
         fall_transition (scalar) { values (\"30\"); }
       }"

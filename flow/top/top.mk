@@ -4,7 +4,9 @@ export TOP_RESULTS := $(TOP_DIR)
 export TOP_REPORTS := $(TOP_DIR)/reports
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
-.PHONY: top-synth top-floorplan top-place top top-standin top-image clean-top
+.PHONY: top-synth top-floorplan top-place top top-standin top-image clean-top \
+        top-cts-tree top-cts top-global-route top-route top-final top-views \
+        do-top-cts-tree do-top-cts do-top-global-route do-top-route do-top-final do-top-views
 
 # TILE VIEWS
 # The tile's abstract is used once the tile flow has written it. TILE_STANDIN=1 swaps in a stand-in
@@ -17,8 +19,17 @@ export TILE_VIEWS ?= $(TILE_DIR)/views
 endif
 export TILE_LEF := $(TILE_VIEWS)/sce_tile.lef
 export TILE_LIB_SLOW := $(TILE_VIEWS)/sce_tile_slow.lib
+export TILE_LIB_TYPICAL := $(TILE_VIEWS)/sce_tile_typical.lib
 export TILE_LIB_FAST := $(TILE_VIEWS)/sce_tile_fast.lib
 TILE_VIEW_FILES := $(TILE_LEF) $(TILE_LIB_SLOW)
+TILE_CORNER_FILES := $(TILE_VIEW_FILES) $(TILE_LIB_TYPICAL) $(TILE_LIB_FAST)
+
+# The stand-in has no layout, so the top's GDS then holds an empty tile cell.
+ifeq ($(TILE_STANDIN),1)
+TILE_GDS :=
+else
+TILE_GDS ?= $(TILE_DIR)/final.gds
+endif
 
 TILE_STANDIN_SIZE ?= 96.282 114.480
 
@@ -93,6 +104,113 @@ do-top-place:
 
 top-image:
 	$(PYTHON_EXE) flow/tile/layout_image.py --def $(TOP_DIR)/3_place.def --out $(TOP_REPORTS)/3_place.png
+
+# CLOCK TREE AND ROUTING SETTINGS
+export TOP_CTS_GATE_CELL ?= ICGx4_ASAP7_75t_L
+export TOP_CTS_CLUSTER_SIZE ?= 12
+export TOP_CTS_CLUSTER_DIAMETER ?= 10
+# Leaf drivers are delayed up to the arrival of all but the latest 5% of the registers, in steps of
+# one delay buffer (about 15 ps at SS).
+export TOP_CTS_DELAY_CELL ?= BUFx2_ASAP7_75t_L
+export TOP_CTS_DELAY_STEP ?= 15
+export TOP_CTS_LEAF_SHARE ?= 0.95
+export TOP_CTS_SETUP_MARGIN ?= 30
+export TOP_HOLD_MARGIN ?= 15
+export TOP_ROUTE_ADJUSTMENTS ?= M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25
+export TOP_GRT_SETUP_MARGIN ?= 30
+TOP_CLOCK := $(TOP_FLOW_DIR)/clock_procs.tcl $(TOP_FLOW_DIR)/clock_report.tcl $(TOP_FLOW_DIR)/repair_setup.tcl \
+             $(TOP_FLOW_DIR)/libraries.tcl $(TECH_DIR)/cts_buffers.txt
+
+# CLOCK TREE
+# The tree is built in one session at SS. The levels are balanced and the timing repaired in a second
+# session that sees SS and FF together.
+top-cts-tree: top-place
+	@$(STAGE) $(TOP_DIR)/cts_tree.stamp \
+	  "$(TOP_DIR)/3_place.odb $(TOP_FLOW_DIR)/cts.tcl $(TOP_CLOCK) $(TOP_SDC) $(TOP_TECH) $(TILE_VIEW_FILES)" \
+	  "$(TOP_CTS_GATE_CELL) $(TOP_CTS_CLUSTER_SIZE) $(TOP_CTS_CLUSTER_DIAMETER) $(TOP_CTS_DELAY_CELL) \
+	   $(TOP_CTS_DELAY_STEP) $(TOP_CTS_LEAF_SHARE)" \
+	  $(MAKE) --no-print-directory do-top-cts-tree
+
+do-top-cts-tree:
+	TOP_SDC=$(TOP_SDC) $(TOP_OPENROAD) -log $(TOP_DIR)/logs/4_1_cts.log $(TOP_FLOW_DIR)/cts.tcl
+
+top-cts: top-cts-tree
+	@$(STAGE) $(TOP_DIR)/cts.stamp \
+	  "$(TOP_DIR)/4_1_cts.odb $(TOP_FLOW_DIR)/cts_repair.tcl $(TOP_CLOCK) $(TOP_SDC) $(TOP_TECH) $(TILE_CORNER_FILES)" \
+	  "$(TOP_CTS_DELAY_CELL) $(TOP_CTS_SETUP_MARGIN) $(TOP_HOLD_MARGIN)" \
+	  $(MAKE) --no-print-directory do-top-cts
+
+do-top-cts:
+	TOP_SDC=$(TOP_SDC) TOP_CORNERS="slow fast" \
+	  $(TOP_OPENROAD) -log $(TOP_DIR)/logs/4_cts.log $(TOP_FLOW_DIR)/cts_repair.tcl
+
+# ROUTING
+top-global-route: top-cts
+	@$(STAGE) $(TOP_DIR)/global_route.stamp \
+	  "$(TOP_DIR)/4_cts.odb $(TOP_FLOW_DIR)/global_route.tcl $(TOP_CLOCK) $(TOP_SDC) $(TOP_TECH) $(TILE_CORNER_FILES)" \
+	  "$(TOP_ROUTE_ADJUSTMENTS) $(TOP_GRT_SETUP_MARGIN) $(TOP_HOLD_MARGIN)" \
+	  $(MAKE) --no-print-directory do-top-global-route
+
+do-top-global-route:
+	TOP_SDC=$(TOP_SDC) TOP_CORNERS="slow fast" \
+	  $(TOP_OPENROAD) -log $(TOP_DIR)/logs/5_1_grt.log $(TOP_FLOW_DIR)/global_route.tcl
+
+top-route: top-global-route
+	@$(STAGE) $(TOP_DIR)/route.stamp \
+	  "$(TOP_DIR)/5_1_grt.odb $(TOP_FLOW_DIR)/detail_route.tcl $(TOP_FLOW_DIR)/libraries.tcl $(TOP_TECH) $(TILE_VIEW_FILES)" "" \
+	  $(MAKE) --no-print-directory do-top-route
+
+do-top-route:
+	$(TOP_OPENROAD) -log $(TOP_DIR)/logs/5_route.log $(TOP_FLOW_DIR)/detail_route.tcl
+
+# FINAL LAYOUT
+# The stream keeps the cells as instances and takes the tile's own GDS. The kit has no layout of the
+# RAM, nor the tile of its register files.
+TOP_LYT := $(TOP_DIR)/klayout.lyt
+TOP_GDS_CELLS := $(foreach flavour,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds) $(TILE_GDS)
+TOP_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+            $(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+            $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(abspath $(TILE_LEF))
+TOP_GDS_EMPTY := fake.*$(if $(TILE_GDS),,|sce_tile)
+
+top-final: top-route
+	@$(STAGE) $(TOP_DIR)/final.stamp \
+	  "$(TOP_DIR)/5_route.odb $(TOP_FLOW_DIR)/final.tcl $(TOP_FLOW_DIR)/final_report.tcl $(TOP_CLOCK) \
+	   flow/tile/stage_margin.py constraints/sce_top_func.sdc constraints/sce_top_shift.sdc $(TOP_TECH) \
+	   $(TILE_CORNER_FILES) $(TILE_GDS)" \
+	  "$(TOP_GRT_SETUP_MARGIN) $(TOP_GDS_EMPTY)" $(MAKE) --no-print-directory do-top-final
+
+do-top-final:
+	$(TOP_OPENROAD) -log $(TOP_DIR)/logs/6_final.log $(TOP_FLOW_DIR)/final.tcl
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(TOP_LYT) \
+	  --lef-files $(TOP_LEFS) --reference-dir $(TOP_DIR)
+	GDS_ALLOW_EMPTY='$(TOP_GDS_EMPTY)' klayout -zz -rd design_name=sce_top -rd in_def=$(TOP_DIR)/final.def \
+	  -rd in_files="$(TOP_GDS_CELLS)" -rd seal_file="" -rd out_file=$(TOP_DIR)/final.gds \
+	  -rd tech_file=$(TOP_LYT) -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TOP_DIR)/logs/6_stream.log
+	for run in func:slow func:fast shift:slow shift:fast; do \
+	  REPORT_MODE=$${run%:*} TOP_CORNERS=$${run#*:} \
+	    $(TOP_OPENROAD) -log $(TOP_DIR)/logs/6_report_$${run/:/_}.log $(TOP_FLOW_DIR)/final_report.tcl || exit 1; \
+	done
+	$(PYTHON) flow/tile/stage_margin.py --margin $(TOP_GRT_SETUP_MARGIN) \
+	  --global-route $(TOP_REPORTS)/5_1_grt_endpoints.txt \
+	  --extracted $(TOP_REPORTS)/6_final_func_slow_endpoints.txt $(TOP_REPORTS)/6_final_func_fast_endpoints.txt \
+	  | tee $(TOP_REPORTS)/6_stage_margin.txt
+	$(PYTHON_EXE) flow/tile/layout_image.py --def $(TOP_DIR)/final.def --out $(TOP_REPORTS)/6_final.png
+
+# VIEWS
+# Each view is written in a session of its own, with only its corner loaded.
+top-views: top-final
+	@$(STAGE) $(TOP_DIR)/views.stamp \
+	  "$(TOP_DIR)/final.odb $(TOP_DIR)/final_slow.spef $(TOP_FLOW_DIR)/views.tcl $(TOP_FLOW_DIR)/libraries.tcl \
+	   $(TOP_SDC) $(TILE_CORNER_FILES)" "" $(MAKE) --no-print-directory do-top-views
+
+do-top-views:
+	for corner in slow typical fast; do \
+	  TOP_SDC=$(TOP_SDC) TOP_CORNERS=$$corner \
+	    $(TOP_OPENROAD) -log $(TOP_DIR)/logs/views_$$corner.log $(TOP_FLOW_DIR)/views.tcl || exit 1; \
+	done
 
 top: top-place
 

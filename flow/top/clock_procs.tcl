@@ -1,0 +1,130 @@
+# TREE WALKS
+# A leaf net is a tree buffer's output that drives no other tree buffer.
+proc is_tree_buffer {iterm buffers} {
+  expr {$iterm ne "NULL" && [[[$iterm getInst] getMaster] getName] in $buffers}
+}
+
+proc tree_nets {net buffers} {
+  set found {}
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] ni $buffers} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL"} continue
+    set leaf 0
+    lappend found {*}[tree_nets $output $buffers]
+  }
+  lappend found [list $net $leaf]
+  return $found
+}
+
+proc tree_leaves {net buffers} {
+  lmap entry [tree_nets $net $buffers] {expr {[lindex $entry 1] ? [lindex $entry 0] : [continue]}}
+}
+
+proc nearest_leaf {iterm leaves} {
+  lassign [$iterm getAvgXY] -> pin_x pin_y
+  set best {}
+  set best_distance inf
+  foreach net $leaves {
+    lassign [[[$net getFirstOutput] getInst] getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+proc tree_driver_input {net buffers} {
+  set driver [$net getFirstOutput]
+  if {![is_tree_buffer $driver $buffers]} { return $net }
+  return [[[$driver getInst] findITerm A] getNet]
+}
+
+# BUFFERS
+proc clock_buffer {name master x y input} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $net
+  return $net
+}
+
+# A buffer between a net and the given loads, which move to its output.
+proc buffer_loads {name master x y input loads} {
+  set output [clock_buffer $name $master $x $y $input]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  return $output
+}
+
+# Takes out the buffer that drives a net and joins its loads to its input.
+proc remove_clock_buffer {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {![$iterm isInputSignal]} continue
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+# ARRIVALS
+# The midpoint of early and late arrival at a pin, in ps, by corner.
+proc pin_arrival {pin clock} {
+  sta::worst_slack_cmd max
+  set found {}
+  dict for {corner time} [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] $clock] {
+    dict set found $corner [sta::time_sta_ui $time]
+  }
+  return $found
+}
+
+# Mean, earliest and latest arrival at the top's own registers, in ps, by corner.
+proc register_arrivals {clock} {
+  set times {}
+  dict for {pin by_corner} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
+    dict for {corner time} $by_corner { dict lappend times $corner [sta::time_sta_ui $time] }
+  }
+  set found {}
+  dict for {corner values} $times {
+    dict set found $corner [list [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] \
+      [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [llength $values]]
+  }
+  return $found
+}
+
+# The tile's own insertion from its clock pin, earliest and latest, in ps, from the clock tree path arcs
+# of its Liberty view.
+proc tile_insertion {liberty} {
+  set file [open $liberty]
+  set scale 1.0
+  set type ""
+  set found {}
+  while {[gets $file line] >= 0} {
+    if {[regexp {time_unit\s*:\s*"1ns"} $line]} { set scale 1000.0 }
+    if {[regexp {timing_type\s*:\s*(\w+)\s*;} $line -> type]} continue
+    if {$type ni {min_clock_tree_path max_clock_tree_path} || [dict exists $found $type]} continue
+    if {[regexp {values\s*\(\s*"([^"]*)"} $line -> values]} {
+      set numbers [regexp -all -inline {[-\d.eE+]+} $values]
+      dict set found $type [expr {$scale * [tcl::mathop::+ {*}$numbers] / [llength $numbers]}]
+    }
+  }
+  close $file
+  foreach type {min_clock_tree_path max_clock_tree_path} {
+    if {![dict exists $found $type]} { error "$liberty has no $type arc, so the tile's insertion is unknown" }
+  }
+  return [list [dict get $found min_clock_tree_path] [dict get $found max_clock_tree_path]]
+}

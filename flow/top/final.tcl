@@ -1,0 +1,27 @@
+set top_dir $::env(TOP_RESULTS)
+read_db $top_dir/5_route.odb
+source $::env(TOP_FLOW_DIR)/libraries.tcl
+
+# FILL
+# Plain fillers only, since decap cells added after routing can break spacing to the wires.
+set fillers {}
+foreach vt $::env(TOP_VT) {
+  set flavour [dict get {LVT L RVT R SLVT SL} $vt]
+  lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
+filler_placement $fillers
+check_placement -verbose
+global_connect
+
+# The database and the DEF are written before extraction, which drops the router's patches.
+write_db $top_dir/final.odb
+write_def $top_dir/final.def
+write_verilog $top_dir/final.v
+
+# EXTRACTION
+# The kit has one set of extraction rules, so every corner's SPEF is the same extraction.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+foreach role {slow typical fast} {
+  write_spef $top_dir/final_$role.spef
+}

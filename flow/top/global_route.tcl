@@ -1,0 +1,65 @@
+set top_dir $::env(TOP_RESULTS)
+set reports $::env(TOP_REPORTS)
+read_db $top_dir/4_cts.odb
+source $::env(TOP_FLOW_DIR)/libraries.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+source $::env(TECH_DIR)/wire_rc_top.tcl
+source $::env(TECH_DIR)/layers_top.tcl
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+source $::env(TOP_FLOW_DIR)/clock_procs.tcl
+foreach {layer adjustment} $::env(TOP_ROUTE_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+estimate_parasitics -placement
+
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+source $::env(TOP_FLOW_DIR)/repair_setup.tcl
+
+# GLOBAL ROUTE
+# Overflow stops the stage, since detailed routing would only carry it on. Pin access is left to
+# the detailed router, since at this size it costs some 20 minutes on four threads each time.
+global_route -congestion_report_file $reports/5_1_grt_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# TIMING REPAIR
+# Repair buffers on nets that cross the tiles land on them, up to half a tile (48 um) from the
+# nearest free row, beyond the legalizer's default reach.
+set legal_reach {60 30}
+repair_design
+global_route -start_incremental
+detailed_placement -max_displacement $legal_reach
+global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_design.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $::env(TOP_GRT_SETUP_MARGIN) -repair_tns 100
+repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) -max_buffer_percent 40
+global_route -start_incremental
+detailed_placement -max_displacement $legal_reach
+global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_timing.rpt
+
+# ANTENNAS
+repair_antennas
+check_placement -verbose
+
+estimate_parasitics -global_routing
+set clock_stage 5_1_grt
+source $::env(TOP_FLOW_DIR)/clock_report.tcl
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# STAGE MARGIN
+set margin_file [open $reports/5_1_grt_endpoints.txt w]
+foreach scene {slow fast} {
+  foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -scenes $scene -sort_by_slack] {
+    puts $margin_file [format "%s %s %.1f" $scene [get_full_name [get_property $path endpoint]] \
+      [get_property $path slack]]
+  }
+}
+close $margin_file
+
+global_connect
+write_guides $top_dir/5_1_grt.guide
+write_db $top_dir/5_1_grt.odb
