@@ -62,3 +62,27 @@ scan-shift-tile: tile-final
 scan-shift-top: top-final tile-final
 	$(PYTHON) scripts/scan_shift.py --level top
 	$(PYTHON) scripts/scan_shift.py --level top --self-test
+
+# SIGN-OFF OF EVERY LEVEL
+# `make -k signoff` rebuilds both levels to GDS and views, runs the command on each and then the
+# project's own checks. It takes hours and runs outside CI.
+.PHONY: signoff top-signoff own-checks handoff
+
+top-signoff: top-views tile-views
+	signoff run signoff/sce_top.toml -j 6 --out build/signoff/top
+
+own-checks: check-own rc-tile rc-top rc-broken flat-timing flat-timing-broken scan-shift-tile scan-shift-top
+
+signoff: tile-signoff top-signoff own-checks
+
+# HAND-OFF VIEWS
+# GDS, LEF, Liberty per corner, netlist, SPEF per corner and SDC of both levels, in one folder.
+HANDOFF_DIR := build/handoff
+
+handoff: tile-views top-views
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)/sce_tile $(HANDOFF_DIR)/sce_top
+	cp $(TILE_DIR)/final.gds $(TILE_DIR)/views/sce_tile.lef $(TILE_DIR)/views/sce_tile_*.lib \
+	  $(TILE_DIR)/views/sce_tile.v $(TILE_DIR)/views/sce_tile_*.spef constraints/sce_tile_*.sdc $(HANDOFF_DIR)/sce_tile/
+	cp $(TOP_DIR)/final.gds $(TOP_DIR)/views/* $(HANDOFF_DIR)/sce_top/
+	cd $(HANDOFF_DIR) && sha256sum sce_tile/* sce_top/* > SHA256SUMS
