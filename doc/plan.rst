@@ -533,6 +533,29 @@ The estimates above were replaced by the synthesized counts (run records in
   594.0 x 118.8 um, and the logic block is about 105 um wide, about 12,500 um2
   (tile-p06, top-p08).
 
+RTL freeze and outline
+~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen at commit 312cb5c, after the reset chain, ``in_first``, the
+staged configuration and the requantizer's carry-save multiply. A later RTL
+change needs a reason from a report, a review or a failing test. Coverage
+stands at 100% of lines and branches in the tile and 99.4% and 99.1% in the
+top, and CI runs it on every landing.
+
+The outline follows from 52% utilization, 12 um channels and the 5:1 strip:
+
+- Tile. The scan netlist holds 3,016 um2 of cells and 1,873 um2 of macros.
+  The first routed tile grew its cells by a factor of 1.24 through the tree,
+  hold buffers and repair (tile-r01, 3,014 to 3,743 um2). So the core is
+  (3,016 x 1.24 + 1,873) / 0.52 = 10,793 um2, drawn 1.19 times as tall as wide
+  on the row and site grid: 95.202 x 113.400 um of core, 96.282 x 114.480 um of
+  die with the 0.54 um margin. The final database stands at 52.0% (tile-r03).
+- Top. Two RAMs of 42.0 um with three channels of 12 um cap the height at
+  120 um, 118.8 um on the 2.16 um row grid, which holds the 114.48 um tile.
+  Five times that is 594.0 um. Four tiles (385.128 um), three RAM columns
+  (50.160 um) and seven channels of 11.568 um (80.976 um) leave the west logic
+  block 77.736 um, and the die is 594.0 x 118.8 um (70,567 um2).
+
 Port timing
 ~~~~~~~~~~~
 

@@ -43,3 +43,9 @@ tile-g02,tile,global route,29.6,0.0,15.0,0,,,,bff9313 (flow 3c57304)
 tile-r02,tile,detailed route,43.5,0.0,7.3,0,0,5551.7,23443,bff9313 (flow 3c57304)
 tile-so04,tile,sign-off (full with --record; design failed: 17 bench runs),43.1,0.0,7.3,,0,5551.7,23443,bff9313 (flow 3c57304)
 top-s07,top,synthesis,,,,,,6898.6,48720,312cb5c
+tile-p08,tile,placement,174.6,0.0,,,,5070.1,20474,bff9313 (flow d087d59)
+tile-g03,tile,global route,36.1,0.0,14.7,0,,,,bff9313 (flow d087d59)
+tile-r03,tile,detailed route,34.7,0.0,10.9,0,0,5543.5,23349,bff9313 (flow d087d59)
+tile-so05,tile,sign-off (full with --record; electrical failed: FF slew on one net),38.4,0.0,10.9,,0,5543.5,23349,bff9313 (flow d087d59)
+top-p12,top,placement,85.6,0.0,11.8,,,56368.9,55268,312cb5c
+top-c01,top,clock tree,8.0,0.0,-49.9,,,,,312cb5c
