@@ -12,8 +12,8 @@ export TECH_DIR := build/tech
 export TILE_DIR := build/tile
 
 .PHONY: all tech tile-synth tile-floorplan tile-global-place tile-place tile tile-image tile-route-probe tile-views \
-        tile-cts tile-global-route tile-route tile-eco tile-final tile-signoff \
-        do-tile-cts do-tile-global-route do-tile-route do-tile-eco do-tile-final \
+        tile-cts tile-global-route tile-route tile-final tile-signoff \
+        do-tile-cts do-tile-global-route do-tile-route do-tile-final \
         check-tile-floorplan check-floorplan-broken check-tile-vt check-vt-broken ci-flow ci clean-tile \
         do-tile-synth do-tile-floorplan do-tile-global-place do-tile-place
 
@@ -152,17 +152,6 @@ tile-route: tile-global-route
 do-tile-route:
 	$(OPENROAD) flow/tile/detail_route.tcl 2>&1 | tee $(TILE_DIR)/logs/5_route.log
 
-# ECO on the routed database: nets over the fanout limit are split and routed again.
-export TILE_ECO_MAX_FANOUT ?= 40
-
-tile-eco: tile-route
-	@$(STAGE) $(TILE_DIR)/eco.stamp \
-	  "$(TILE_DIR)/5_route.odb flow/tile/eco.tcl flow/tile/load_corners.tcl constraints/sce_tile_func.sdc $(TILE_LOAD)" \
-	  "$(TILE_ECO_MAX_FANOUT) $(TILE_ROUTE_ADJUSTMENTS)" $(MAKE) --no-print-directory do-tile-eco
-
-do-tile-eco:
-	$(OPENROAD) flow/tile/eco.tcl 2>&1 | tee $(TILE_DIR)/logs/5_2_eco.log
-
 # The stream keeps the cells as instances. The register file has no layout in the kit.
 TILE_LYT := $(TILE_DIR)/klayout.lyt
 TILE_GDS_CELLS := $(foreach flavour,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
@@ -170,9 +159,9 @@ TILE_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
              $(foreach flavour,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
              $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef
 
-tile-final: tile-eco
+tile-final: tile-route
 	@$(STAGE) $(TILE_DIR)/final.stamp \
-	  "$(TILE_DIR)/5_2_eco.odb flow/tile/final.tcl flow/tile/final_report.tcl flow/tile/stage_margin.py \
+	  "$(TILE_DIR)/5_route.odb flow/tile/final.tcl flow/tile/final_report.tcl flow/tile/stage_margin.py \
 	   constraints/sce_tile_func.sdc constraints/sce_tile_shift.sdc $(TILE_LOAD)" \
 	  "$(TILE_GRT_SETUP_MARGIN)" $(MAKE) --no-print-directory do-tile-final
 

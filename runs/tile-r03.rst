@@ -1,5 +1,5 @@
-Tile on the fitted RC table, and its fanout ECO
-================================================
+Tile on the fitted RC table, and a fanout ECO that failed
+=========================================================
 
 tile-r03 rebuilt the tile from the floorplan on with the RC table fitted to OpenRCX
 (runs/rc-c01.rst), everything else as in tile-r02 (``make tile-views``, eight threads, 71
@@ -45,7 +45,43 @@ and ``repair_design`` with a 20% slew margin on global-route estimates found not
 so the gap is between sign-off's timing of the fast corner and the flow's, not in the
 parasitics. We did not find its cause in the time at hand.
 
-The fix is an ECO stage on the routed database (``flow/tile/eco.tcl``, ``make tile-eco``),
+The attempted fix was an ECO stage on the routed database (``flow/tile/eco.tcl`` at a8604a4),
 between detailed routing and fill: a fanout limit of 40 for ``repair_design``, only new
 buffers free to move, the wiring of every net whose pins changed dropped and routed again
 incrementally. It split 52 nets with 80 buffers and routed 132 nets again.
+
+The ECO took 59 minutes with the final stage and the views, most of it in four passes of
+the router over the whole tile (1,956, 435, 395 and 2 violations, then none). The flow's own
+extracted timing after it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - tile-r03 before the ECO
+     - after the ECO
+   * - Setup, SS
+     - +34.7 ps
+     - +13.5 ps
+   * - Hold, FF
+     - +10.9 ps
+     - +10.7 ps
+   * - Stage margin
+     - 0 of 19,676 fail
+     - 0 of 19,676 fail
+
+The buffers cost 21 ps of setup on the worst path, which is still met.
+
+Sign-off of the ECO'd tile (tile-so06, stopped after its timing checks) made the miss worse::
+
+    FAIL  electrical   9 of 13 items passed, 111 s
+            fail slew/func/SS: 69 pins over; worst _24699_/B1 0.4227 ns (at most 0.32), ...
+            fail slew/func/TT: 9 pins over; worst _24699_/B1 0.3252 ns (at most 0.32), ...
+
+The worst pins are loads of the old ``net966``, now behind a buffer that ``repair_design``
+chose on its estimates, and the flow's own timing again saw no violation. Its slew
+figures and sign-off's part on these long nets of high fanout, and we have not found why;
+the delay calculator each one uses is the first thing to compare. The ECO stage was taken
+out of the flow (the script stands in the history at a8604a4), and the tile went back to
+the database of tile-r03 before the ECO (``make tile-views``), whose fast-corner slew miss
+on ten pins stands in ``signoff/pending``.

@@ -1,6 +1,6 @@
 set tile_dir $::env(TILE_DIR)
 source flow/tile/load.tcl
-read_db $tile_dir/5_2_eco.odb
+read_db $tile_dir/5_route.odb
 
 # FILL
 # Plain fillers only, since decap cells added after routing can break spacing to the wires.

@@ -204,7 +204,8 @@ do-top-final:
 top-views: top-final
 	@$(STAGE) $(TOP_DIR)/views.stamp \
 	  "$(TOP_DIR)/final.odb $(TOP_DIR)/final_slow.spef $(TOP_FLOW_DIR)/views.tcl $(TOP_FLOW_DIR)/libraries.tcl \
-	   $(TOP_SDC) $(TILE_CORNER_FILES)" "" $(MAKE) --no-print-directory do-top-views
+	   constraints/sce_top_func.sdc constraints/sce_top_shift.sdc $(TILE_CORNER_FILES)" "" \
+	  $(MAKE) --no-print-directory do-top-views
 
 do-top-views:
 	for corner in slow typical fast; do \
