@@ -51,3 +51,4 @@ top-p12,top,placement,85.6,0.0,11.8,,,56368.9,55268,312cb5c
 top-c01,top,clock tree,8.0,0.0,-49.9,,,,,312cb5c
 top-g04,top,global route (failed: tree collapsed under repair),-577.3,-22112.0,-229.3,0,,,69743,bff9313 (flow fee6dab)
 tile-so06,tile,sign-off of the fanout ECO (stopped; electrical failed: SS slew 69 pins to 0.4227 ns),,,,,0,,,bff9313 (flow a8604a4)
+tile-so07,tile,sign-off (full with --record; OPEN: electrical FF slew on one net pending),38.4,0.0,10.9,,0,5543.5,23349,bff9313 (flow 57072f2)

@@ -22,32 +22,33 @@ estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Tile sign-off | SIGNOFF PASS | TILE_VERDICT | TILE_SO |
-| Tile setup / hold | 1.0 GHz at SS, hold at FF | TILE_SETUP | TILE_SO |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF OPEN: every check passes but one electrical item, where 10 pins of one net reach 0.3309 ns of slew at FF against 0.32 ns (in `signoff/pending`) | tile-so07 |
+| Tile setup / hold | 1.0 GHz at SS, hold at FF | setup +38.4 ps at SS, hold +10.9 ps at FF | tile-so07 |
 | Tile utilization | 52% | 52.0% on the final database (sign-off figure) | tile-r03 |
-| Tile static IR drop | 1.0% of the 3% | 0.74% VDD, 0.72% VSS | tile-so05 |
-| Tile clock | part of the 100 ps across both levels | registers 278 to 303 ps at SS, skew 22.8 ps, port skew 13.8 ps | tile-so05 |
+| Tile static IR drop | 1.0% of the 3% | 0.74% VDD, 0.72% VSS | tile-so07 |
+| Tile clock | part of the 100 ps across both levels | insertion 285 ps at SS, skew 22.8 ps, port skew 13.8 ps | tile-so07 |
 | Stage margin | no endpoint that met 30 ps at global route fails after extraction | 0 of 19,676 | tile-r03 |
 | RC table against OpenRCX | within 5% on M2-M7 | M2-M5 within 4.4% (R 0.991-1.012, C 0.974-1.044); M6, M7 not measured | rc-c01 |
 | Top, placed | 1.0 GHz at SS | core +85.6 ps, NoC +352.7 ps, on the routed tile's views | top-p12 |
-| Top, clock tree | setup and hold met after repair | setup +8.0 ps at SS; hold -49.9 ps at FF left for the global-route stage, 12,414 hold buffers | top-c01 |
+| Top, clock tree | 1.0 GHz at SS, hold at FF | setup +8.0 ps at SS; hold -49.9 ps at FF left for the global-route stage, 12,414 hold buffers | top-c01 |
 | Top, routed and signed off | SIGNOFF PASS | not reached in this commit (see Open) | |
 | Core clock skew across both levels | 100 ps | not measured flat yet; at the tree stage the top's registers spread over 83.4 ps and the tiles' registers sit 12.9 ps before the top's mean | top-c01 |
-| Throughput | `bench_throughput_pct` at least 90 | 102.51 (workload), 94.52 lowest run, 98.07 on one-beat groups (floor 95) | signoff bench, tile-so05 |
-| Cells per tile | about 24,000 (limit 72,000) | 17,502 at synthesis, 23,349 placed | tile-s05, tile-so05 |
+| Throughput | `bench_throughput_pct` at least 90 | 102.51 (workload), 94.52 lowest run, 98.07 on one-beat groups (floor 95) | signoff bench, tile-so07 |
+| Cells per tile | about 24,000 (limit 72,000) | 17,502 at synthesis, 23,349 placed | tile-s05, tile-so07 |
 | Cells in the top | about 16,000 (limit 48,000 logic cells) | 45,756 logic cells (48,720 in all) | top-s07 |
 | SLVT share | at most 28% | tile 13.1% on the final database, top 10.1% at synthesis | tile-r03, top-s07 |
 | Top channels | at most 12 um | 11.568 um | top-p12 |
 | Outline | 5:1 strip | top 594.0 x 118.8 um, tile 96.282 x 114.480 um | top-p12, tile-r03 |
-| Coverage | 90% lines and branches | tile 100% / 100%, top 99.4% / 99.1% or better | tile-so05, signoff coverage in CI |
-| Mutants | 26 of 30, 14 of 20 in control | tile 30/30 and 17/20 | tile-so05 |
-| Scan | every register but the reset synchronizers | tile: 2 chains, shift passes; top: 11 chains stitched, shift not run on the top | `scripts/scan_shift.py` |
+| Coverage | 90% lines and branches | tile 100% / 100%, top 99.4% / 99.1% | tile-so07, signoff coverage at 312cb5c |
+| Mutants | 26 of 30, 14 of 20 in control | tile 30/30 and 17/20, top 28/30 and 19/20 | tile-so07, signoff mutants at 312cb5c |
+| Scan | every register but the reset synchronizers | tile: 2 chains of 2,286 and 2,285 flops, shift passes on the routed netlist (tile-r02); top: 11 chains stitched, shift not run on the top | `scripts/scan_shift.py` |
 | Reset, four-state | no unknown control output after reset | none unknown over 14,536 samples | `scripts/fourstate.sh` |
 | Static IR drop, top | 2.0% of the 3% | not measured yet | |
 
 ### Closed
 
-- `sce_tile` at its own level: TILE_CLOSED
+- The tile's outline: 52.0% utilization on the final database (tile-r03), from the growth
+  measured on tile-r01.
 - The second plan review's six cases, each with a directed case or assertion in the bench
   (`doc/design_review.rst` R12 and R13 for the two that held): the reset chain of six
   synchronizers (ports close on a `noc_clk` edge before any logic is reset, clock-gate
@@ -64,14 +65,21 @@ estimates.
 
 ### Open
 
+- `sce_tile` is SIGNOFF OPEN (tile-so07): every check passes but `electrical`, where ten
+  loads of one net (`net966`, a BUFx10 of fanout 55) reach 0.3309 ns of slew at FF against
+  0.32 ns. The flow's own timing sees no violation on the same parasitics. A fanout ECO on
+  the routed database split the net and made sign-off's figure worse (0.4227 ns at SS on 69
+  pins), so it was taken out; runs/tile-r03.rst has the figures. The tile signed off with
+  SIGNOFF PASS on the platform's RC table and a smaller outline (tile-so03, last landing).
 - The top is not routed in this commit. Its flow runs from synthesis through the clock tree
   on the frozen RTL (top-c01: setup +8.0 ps after repair, hold -49.9 ps left with 12,414
   hold buffers). The first global route of the top with a tree (top-g04, earlier RTL) had
   no overflow, but repair spread the tree's delay chains and resized its buffers, and setup
   fell to -577 ps; the record gives the fixes for the next run (clock cells and nets
   untouchable after the tree, delay chains placed legally, less spread at the top's
-  leaves). Detailed routing, GDS, views and the top's full `signoff` run have not been
-  reached. So nothing is signed off at the top, and
+  leaves). The same stage on the frozen RTL, after top-c01, had not finished when this
+  commit was made, with none of those fixes in, and its result is not recorded. Detailed
+  routing, GDS, views and the top's full `signoff` run have not been reached. So nothing is signed off at the top, and
   `signoff/pending` lists the project's own checks that need the routed top: RC on M6 and
   M7, flat timing, core clock skew measured flat, the top's scan shift, the top's IR drop.
 - `make signoff` and `make handoff` have not been run end to end; their top half waits for
