@@ -26,7 +26,7 @@ estimates.
 | Tile setup / hold | 1.0 GHz at SS, hold at FF | setup +38.4 ps at SS, hold +10.9 ps at FF | tile-so07 |
 | Tile utilization | 52% | 52.0% on the final database (sign-off figure) | tile-r03 |
 | Tile static IR drop | 1.0% of the 3% | 0.74% VDD, 0.72% VSS | tile-so07 |
-| Tile clock | part of the 100 ps across both levels | insertion 285 ps at SS, skew 22.8 ps, port skew 13.8 ps | tile-so07 |
+| Tile clock | part of the 100 ps across both levels | registers 276.3 to 299.1 ps at SS (flat, tile alone), skew 22.8 ps, port skew 13.8 ps | tile-so07, `make flat-timing-tile` |
 | Stage margin | no endpoint that met 30 ps at global route fails after extraction | 0 of 19,676 | tile-r03 |
 | RC table against OpenRCX | within 5% on M2-M7 | M2-M5 within 4.4% (R 0.991-1.012, C 0.974-1.044); M6, M7 not measured | rc-c01 |
 | Top, placed | 1.0 GHz at SS | core +85.6 ps, NoC +352.7 ps, on the routed tile's views | top-p12 |
@@ -41,7 +41,7 @@ estimates.
 | Outline | 5:1 strip | top 594.0 x 118.8 um, tile 96.282 x 114.480 um | top-p12, tile-r03 |
 | Coverage | 90% lines and branches | tile 100% / 100%, top 99.4% / 99.1% | tile-so07, signoff coverage at 312cb5c |
 | Mutants | 26 of 30, 14 of 20 in control | tile 30/30 and 17/20, top 28/30 and 19/20 | tile-so07, signoff mutants at 312cb5c |
-| Scan | every register but the reset synchronizers | tile: 2 chains of 2,286 and 2,285 flops, shift passes on the routed netlist (tile-r02); top: 11 chains stitched, shift not run on the top | `scripts/scan_shift.py` |
+| Scan | every register but the reset synchronizers | tile: 2 chains of 2,286 and 2,285 flops, shift passes on the routed netlist, and the self-test fails a cut chain (tile-r03); top: 11 chains stitched, shift not run on the top | `scripts/scan_shift.py` |
 | Reset, four-state | no unknown control output after reset | none unknown over 14,536 samples | `scripts/fourstate.sh` |
 | Static IR drop, top | 2.0% of the 3% | not measured yet | |
 
