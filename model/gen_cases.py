@@ -27,6 +27,7 @@ STIM_STALL = 0x05
 STIM_TRAFFIC = 0x06
 STIM_FIRST = 0x07
 HOLD_BEAT = 1 << 48
+VALID_AT_RESET = 1 << 49
 EXP_RESULT = 0x00
 EXP_TRAILER = 0x01
 EXP_MARKER = 0x02
@@ -256,12 +257,13 @@ class Case:
     def barrier(self, count=None):
         self.stim.append(line(STIM_BARRIER, self.entries if count is None else count))
 
-    def reset(self, noc, wait, picoseconds, hold=False, received=None):
+    def reset(self, noc, wait, picoseconds, hold=False, received=None, valid=False):
         """With hold, the reset does not wait for the beats ahead of it to be accepted, no new beat
         is offered in the wait, and the beats after the line are offered from the assertion on.
         received is the expected position that the output has reached when the reset strikes, if
-        not every entry listed ahead of it arrives."""
-        fields = wait | (picoseconds << 16) | (HOLD_BEAT if hold else 0)
+        not every entry listed ahead of it arrives. With valid, out_valid must be 1 when the reset
+        is asserted."""
+        fields = wait | (picoseconds << 16) | (HOLD_BEAT if hold else 0) | (VALID_AT_RESET if valid else 0)
         self.stim.append(line(STIM_NOC_RESET if noc else STIM_CORE_RESET, fields))
         self.opened = False
         self.exp.append(line(EXP_MARKER, self.resets))
@@ -432,7 +434,7 @@ def reset_sequence(case, noc, pulses, settings, stripes):
     case.stripe(kernel, width, drained)
     case.barrier(fourth)
     case.comment("%s reset in the stalled drain of the stripe" % ("noc" if noc else "core"))
-    case.reset(noc, 40, 5000, received=fourth)
+    case.reset(noc, 40, 5000, received=fourth, valid=True)
     case.stripe(kernel if noc else 1, width if noc else 64, next(stripes))
 
 

@@ -23,6 +23,7 @@ module sce_tb;
   localparam logic [7:0] STIM_TRAFFIC = 8'h06;
   localparam logic [7:0] STIM_FIRST = 8'h07;
   localparam int HOLD_BIT = 48;
+  localparam int VALID_BIT = 49;
   localparam logic [7:0] EXP_RESULT = 8'h00;
   localparam logic [7:0] EXP_TRAILER = 8'h01;
   localparam logic [7:0] EXP_MARKER = 8'h02;
@@ -100,6 +101,7 @@ module sce_tb;
   int reset_wait = 0;
   int reset_width = 0;
   bit reset_hold = 1'b0;
+  bit reset_valid = 1'b0;           // out_valid must be 1 at the assertion
 
   // INPUT QUEUE
   logic [128:0] offered [$];        // {in_first, beat}, the front one on the port
@@ -460,7 +462,8 @@ module sce_tb;
   endtask
 
   // RESETS
-  task automatic pulse_reset(input bit core, input int wait_cycles, input int width_ps, input bit hold);
+  task automatic pulse_reset(input bit core, input int wait_cycles, input int width_ps, input bit hold,
+                             input bit valid);
     realtime width;
     realtime offset;
     realtime asserted;
@@ -488,6 +491,9 @@ module sce_tb;
 
     ports = {in_ready, out_valid};
     asserted = $realtime;
+    if (valid && out_valid !== 1'b1)
+      fail($sformatf("reset %0d (%s) asserted with out_valid %b, expected 1 in the stalled drain, %s",
+                     resets_seen, which, out_valid, status()));
     hold_offer = hold;
     taken_closing = 0;
     closing = 1'b1;
@@ -530,7 +536,7 @@ module sce_tb;
   task automatic run_resets();
     forever begin
       wait (reset_requested);
-      pulse_reset(reset_core, reset_wait, reset_width, reset_hold);
+      pulse_reset(reset_core, reset_wait, reset_width, reset_hold, reset_valid);
       reset_requested = 1'b0;
     end
   endtask
@@ -538,6 +544,7 @@ module sce_tb;
   task automatic request_reset(input bit core, input logic [127:0] fields);
     finish_reset();
     reset_hold = fields[HOLD_BIT];
+    reset_valid = fields[VALID_BIT];
     if (!reset_hold)
       drain_offers();
     reset_core = core;
