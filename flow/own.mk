@@ -15,7 +15,7 @@ rc-tile: tile-final
 
 rc-top: top-final
 	mkdir -p $(OWN_DIR)/rc
-	$(RC_CHECK) --rc $(TECH_DIR)/layer_rc.tcl --odb $(TOP_DIR)/final.odb --spef $(TOP_DIR)/final.spef \
+	$(RC_CHECK) --rc $(TECH_DIR)/layer_rc.tcl --odb $(TOP_DIR)/final.odb --spef $(TOP_DIR)/final_slow.spef \
 	  --nets-out $(OWN_DIR)/rc/top_nets.txt --fit-out $(OWN_DIR)/rc/top_fit.tcl | tee $(OWN_DIR)/rc/top.txt
 
 # The check must fail the table with every R and C raised by 10%.
@@ -31,7 +31,7 @@ rc-broken: tile-final
 flat-timing: top-final tile-final
 	mkdir -p $(OWN_DIR)/flat
 	status=0; for corner in SS FF; do \
-	  FLAT_CORNER=$$corner FLAT_REPORTS=$(OWN_DIR)/flat $(FLAT_RUN) 2>&1 \
+	  FLAT_CORNER=$$corner FLAT_SPEF=$(TOP_DIR)/final_slow.spef FLAT_REPORTS=$(OWN_DIR)/flat $(FLAT_RUN) 2>&1 \
 	    | tee $(OWN_DIR)/flat/sce_top_$$corner.log || status=1; \
 	done; exit $$status
 
@@ -55,13 +55,18 @@ flat-timing-broken: tile-final
 	grep "FAIL parasitics" $(OWN_DIR)/flat/broken_spef.log
 	@echo "flat_timing failed both broken inputs as expected"
 
+# Both levels shift on their routed netlists. The top's chains are listed in their order after
+# the clock tree, which reorders them by leaf group.
+SCAN_TILE := --netlist $(TILE_DIR)/final.v
+SCAN_TOP := --level top --netlist $(TOP_DIR)/final.v --chains $(TOP_REPORTS)/scan_chains_cts.txt
+
 scan-shift-tile: tile-final
-	$(PYTHON) scripts/scan_shift.py
-	$(PYTHON) scripts/scan_shift.py --self-test
+	$(PYTHON) scripts/scan_shift.py $(SCAN_TILE)
+	$(PYTHON) scripts/scan_shift.py $(SCAN_TILE) --self-test
 
 scan-shift-top: top-final tile-final
-	$(PYTHON) scripts/scan_shift.py --level top
-	$(PYTHON) scripts/scan_shift.py --level top --self-test
+	$(PYTHON) scripts/scan_shift.py $(SCAN_TOP)
+	$(PYTHON) scripts/scan_shift.py $(SCAN_TOP) --self-test
 
 # SIGN-OFF OF EVERY LEVEL
 # `make -k signoff` rebuilds both levels to GDS and views, runs the command on each and then the

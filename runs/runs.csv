@@ -52,3 +52,6 @@ top-c01,top,clock tree,8.0,0.0,-49.9,,,,,312cb5c
 top-g04,top,global route (failed: tree collapsed under repair),-577.3,-22112.0,-229.3,0,,,69743,bff9313 (flow fee6dab)
 tile-so06,tile,sign-off of the fanout ECO (stopped; electrical failed: SS slew 69 pins to 0.4227 ns),,,,,0,,,bff9313 (flow a8604a4)
 tile-so07,tile,sign-off (full with --record; OPEN: electrical FF slew on one net pending),38.4,0.0,10.9,,0,5543.5,23349,bff9313 (flow 57072f2)
+tile-e01,tile,ECO of the FF slew miss (stopped: the incremental route re-routed the whole tile),,,,,,,,bff9313 (flow c153b66)
+top-c02,top,clock tree (split buffers sized and centred; tree locked),44.8,0.0,-28.5,,,,,312cb5c
+top-c03,top,clock tree (scan chains reordered by leaf group),45.6,0.0,9.2,,,,,312cb5c

@@ -128,3 +128,47 @@ proc tile_insertion {liberty} {
   }
   return [list [dict get $found min_clock_tree_path] [dict get $found max_clock_tree_path]]
 }
+
+# CLOCK NETWORK LOCK
+# Once the tree is built and balanced, its cells and nets are kept from the repairs: legalizing the
+# hold buffers moved every cell, spread the delay chains, and repair resized tree buffers, which
+# together took the registers' arrivals from 87 to 344 ps of spread (top-g04). The walk starts at
+# the clock ports and passes through buffers, inverters and clock gates; registers, RAMs and tiles
+# end it. The cells are made FIRM, which the legalizer does not move; the nets and the buffers are
+# marked dont-touch for the resizer. The clock gates are not, since their enables are data nets
+# that repair may buffer, and a dont-touch gate stops that (RSZ-3006).
+proc lock_clock_network {ports} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach port $ports { lappend nets [[$block findBTerm $port] getNet] }
+  set seen {}
+  set cells 0
+  set locked_nets 0
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    $net setDoNotTouch 1
+    incr locked_nets
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock]} continue
+      set gate [string match ICG* [$master getName]]
+      if {[$master isSequential] && !$gate} continue
+      if {$gate && [$iterm getMTerm] ne [$master findMTerm CLK]} continue
+      foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        lappend nets [$output getNet]
+      }
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus FIRM
+      }
+      if {!$gate} { $inst setDoNotTouch 1 }
+      incr cells
+    }
+  }
+  puts "cts: $cells clock cells and $locked_nets clock nets locked"
+}

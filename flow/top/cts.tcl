@@ -130,8 +130,19 @@ foreach name [dict keys $register_nets] {
     }
   }
   if {!$others || ![llength $registers]} continue
-  lassign [[lindex $registers 0] getAvgXY] -> x y
-  buffer_loads clkbuf_leaf_split_[incr split] [lindex $buffers 0] $x $y $net $registers
+  # The buffer stands at the registers' centre and is sized for their count: a BUFx4 at the first
+  # register's place left some of these groups 80 ps late at FF (top-c01).
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $registers {
+    lassign [$iterm getAvgXY] -> x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set count [llength $registers]
+  set master [lindex $buffers [expr {$count > 16 ? 2 : ($count > 4 ? 1 : 0)}]]
+  buffer_loads clkbuf_leaf_split_[incr split] $master [expr {$sum_x / $count}] [expr {$sum_y / $count}] \
+    $net $registers
 }
 puts "cts: $split nets split between registers and other clock cells"
 
@@ -186,8 +197,12 @@ proc leaf_balance {passes target} {
       set count [expr {round(($target - $mean) / $step)}]
       set input [clock_input $inst]
       lassign [$inst getLocation] x y
+      # A chain of delay buffers is laid out in a row west of the driver, half a buffer width apart, so
+      # that legalization moves it little; piled on one point, chains were spread over tens of um.
+      set width [[[ord::get_db] findMaster $delay_master] getWidth]
       for {set added 0} {$added < $count} {incr added} {
-        buffer_loads clkbuf_leaf_delay_[incr leaf_delays] $delay_master [expr {$x - 1 * $dbu}] $y \
+        set offset [expr {$dbu + ($added + 1) * 3 * $width / 2}]
+        buffer_loads clkbuf_leaf_delay_[incr leaf_delays] $delay_master [expr {$x - $offset}] $y \
           [$input getNet] [list $input]
         incr changed
       }

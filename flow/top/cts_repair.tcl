@@ -146,7 +146,12 @@ source $::env(TOP_FLOW_DIR)/clock_report.tcl
 report_worst_slack -max
 report_worst_slack -min
 
+source $::env(TOP_FLOW_DIR)/scan_reorder.tcl
+estimate_parasitics -placement
+report_worst_slack -min
+
 # TIMING REPAIR
+lock_clock_network {core_clk noc_clk}
 repair_design
 repair_timing -setup -setup_margin $::env(TOP_CTS_SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) -max_buffer_percent 40

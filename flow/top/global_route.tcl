@@ -15,6 +15,7 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 source $::env(TOP_FLOW_DIR)/repair_setup.tcl
+lock_clock_network {core_clk noc_clk}
 
 # GLOBAL ROUTE
 # Overflow stops the stage, since detailed routing would only carry it on. Pin access is left to
@@ -40,6 +41,15 @@ detailed_placement -max_displacement $legal_reach
 global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_timing.rpt
 
 # ANTENNAS
+# Diodes may go on clock nets, and global_connect skips dont-touch cells, so the tree's dont-touch
+# marks are taken off here. Its cells stay FIRM.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isDoNotTouch]} { $net setDoNotTouch 0 }
+}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isDoNotTouch]} { $inst setDoNotTouch 0 }
+}
+global_connect
 repair_antennas
 check_placement -verbose
 

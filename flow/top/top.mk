@@ -115,7 +115,7 @@ export TOP_CTS_DELAY_CELL ?= BUFx2_ASAP7_75t_L
 export TOP_CTS_DELAY_STEP ?= 15
 export TOP_CTS_LEAF_SHARE ?= 0.95
 export TOP_CTS_SETUP_MARGIN ?= 30
-export TOP_HOLD_MARGIN ?= 15
+export TOP_HOLD_MARGIN ?= 10
 export TOP_ROUTE_ADJUSTMENTS ?= M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25
 export TOP_GRT_SETUP_MARGIN ?= 30
 TOP_CLOCK := $(TOP_FLOW_DIR)/clock_procs.tcl $(TOP_FLOW_DIR)/clock_report.tcl $(TOP_FLOW_DIR)/repair_setup.tcl \
@@ -136,7 +136,7 @@ do-top-cts-tree:
 
 top-cts: top-cts-tree
 	@$(STAGE) $(TOP_DIR)/cts.stamp \
-	  "$(TOP_DIR)/4_1_cts.odb $(TOP_FLOW_DIR)/cts_repair.tcl $(TOP_CLOCK) $(TOP_SDC) $(TOP_TECH) $(TILE_CORNER_FILES)" \
+	  "$(TOP_DIR)/4_1_cts.odb $(TOP_FLOW_DIR)/cts_repair.tcl $(TOP_FLOW_DIR)/scan_reorder.tcl $(TOP_REPORTS)/scan_chains.txt $(TOP_CLOCK) $(TOP_SDC) $(TOP_TECH) $(TILE_CORNER_FILES)" \
 	  "$(TOP_CTS_DELAY_CELL) $(TOP_CTS_SETUP_MARGIN) $(TOP_HOLD_MARGIN)" \
 	  $(MAKE) --no-print-directory do-top-cts
 
