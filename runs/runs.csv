@@ -55,3 +55,5 @@ tile-so07,tile,sign-off (full with --record; OPEN: electrical FF slew on one net
 tile-e01,tile,ECO of the FF slew miss (stopped: the incremental route re-routed the whole tile),,,,,,,,bff9313 (flow c153b66)
 top-c02,top,clock tree (split buffers sized and centred; tree locked),44.8,0.0,-28.5,,,,,312cb5c
 top-c03,top,clock tree (scan chains reordered by leaf group),45.6,0.0,9.2,,,,,312cb5c
+top-g05,top,global route (tree held; tiles' pins spread 64 ps),32.1,0.0,10.0,0,,,,312cb5c
+top-g06,top,global route with a tile balance (failed: did not converge; EST-0104),,,,,,,,312cb5c
