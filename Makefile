@@ -51,6 +51,7 @@ export TILE_CTS_SETUP_MARGIN ?= 30
 export TILE_HOLD_MARGIN ?= 15
 export TILE_ROUTE_ADJUSTMENTS ?= M2 0.25 M3 0.25 M4 0.25 M5 0.25
 export TILE_GRT_SETUP_MARGIN ?= 30
+export TILE_FAST_SLEW_MARGIN ?= 20
 
 TILE_RTL := $(sort $(wildcard rtl/tile/*.sv)) rtl/lib/clock_gate.sv rtl/lib/sram_64x64_1r1w.sv
 TILE_ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
@@ -138,12 +139,13 @@ do-tile-cts:
 tile-global-route: tile-cts
 	@$(STAGE) $(TILE_DIR)/global_route.stamp \
 	  "$(TILE_DIR)/4_cts.odb flow/tile/global_route.tcl flow/tile/clock_report.tcl flow/tile/load_corners.tcl \
-	   constraints/sce_tile_func.sdc $(TILE_LOAD)" \
-	  "$(TILE_ROUTE_ADJUSTMENTS) $(TILE_GRT_SETUP_MARGIN) $(TILE_HOLD_MARGIN)" \
+	   flow/tile/slew_fast.tcl constraints/sce_tile_func.sdc $(TILE_LOAD)" \
+	  "$(TILE_ROUTE_ADJUSTMENTS) $(TILE_GRT_SETUP_MARGIN) $(TILE_HOLD_MARGIN) $(TILE_FAST_SLEW_MARGIN)" \
 	  $(MAKE) --no-print-directory do-tile-global-route
 
 do-tile-global-route:
 	$(OPENROAD) flow/tile/global_route.tcl 2>&1 | tee $(TILE_DIR)/logs/5_1_grt.log
+	LOAD_CORNER=FF $(OPENROAD) flow/tile/slew_fast.tcl 2>&1 | tee $(TILE_DIR)/logs/5_2_slew_fast.log
 
 tile-route: tile-global-route
 	@$(STAGE) $(TILE_DIR)/route.stamp "$(TILE_DIR)/5_1_grt.odb flow/tile/detail_route.tcl $(TILE_LOAD)" "" \

@@ -57,3 +57,6 @@ top-c02,top,clock tree (split buffers sized and centred; tree locked),44.8,0.0,-
 top-c03,top,clock tree (scan chains reordered by leaf group),45.6,0.0,9.2,,,,,312cb5c
 top-g05,top,global route (tree held; tiles' pins spread 64 ps),32.1,0.0,10.0,0,,,,312cb5c
 top-g06,top,global route with a tile balance (failed: did not converge; EST-0104),,,,,,,,312cb5c
+tile-r04,tile,detailed route and final (fast-corner slew repair at global route),33.6,0.0,10.5,0,0,,,312cb5c
+top-x01,top,global route on the stand-in tile (far flops found),-93.5,-266.2,10.0,0,,,,312cb5c
+top-x01b,top,global route on the stand-in tile with the far-flop fix,-94.6,-216.7,9.6,0,,,,312cb5c

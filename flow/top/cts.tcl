@@ -56,10 +56,22 @@ clock_tree_synthesis -buf_list $buffers -root_buf [lindex $buffers end] \
   -sink_clustering_max_diameter $::env(TOP_CTS_CLUSTER_DIAMETER) \
   -repair_clock_nets
 
-# TRUNK FLOPS
-# A flop that the builder leaves on a trunk net is clocked early, so it moves to the nearest leaf
-# net of its own tree.
+# TRUNK AND FAR FLOPS
+# A flop that the builder leaves on a trunk net is clocked early, and one that it hangs on a leaf
+# buffer far from it is clocked late on routed wire: one flop 160 um from its leaf buffer came out
+# 70 ps late on global-route parasitics and slowed the flops beside that buffer (top-x01). Either
+# moves to the nearest leaf net of its own tree when that leaf's buffer is within 50 um, and
+# otherwise gets a buffer of its own beside it, fed by the nearest trunk net of the tree, which the
+# leaf balance below delays. The builder's own leaf nets reach up to 40 um from their buffer.
+set reach [expr {50 * $dbu}]
 set moved 0
+set own 0
+proc driver_distance {iterm net} {
+  if {$net eq ""} { return inf }
+  lassign [$iterm getAvgXY] -> pin_x pin_y
+  lassign [[[$net getFirstOutput] getInst] getLocation] x y
+  expr {abs($x - $pin_x) + abs($y - $pin_y)}
+}
 foreach net [$block getNets] {
   if {[is_tree_buffer [$net getFirstOutput] $buffers]} continue
   set feeds 0
@@ -69,20 +81,35 @@ foreach net [$block getNets] {
   if {!$feeds} continue
   set nets [tree_nets $net $buffers]
   set leaves [lmap entry $nets {expr {[lindex $entry 1] ? [lindex $entry 0] : [continue]}}]
+  set trunks {}
   foreach entry $nets {
-    lassign $entry trunk leaf
-    if {$leaf} continue
-    foreach iterm [$trunk getITerms] {
+    lassign $entry tree_net leaf
+    if {!$leaf && [$tree_net getFirstOutput] ne "NULL"} { lappend trunks $tree_net }
+  }
+  foreach entry $nets {
+    lassign $entry tree_net leaf
+    foreach iterm [$tree_net getITerms] {
       if {![$iterm isInputSignal] || ![[[$iterm getInst] getMaster] isSequential]} continue
       if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} continue
+      if {$leaf && [driver_distance $iterm $tree_net] <= $reach} continue
       set target [nearest_leaf $iterm $leaves]
-      $iterm disconnect
-      $iterm connect $target
-      incr moved
+      if {[driver_distance $iterm $target] <= $reach} {
+        $iterm disconnect
+        $iterm connect $target
+        incr moved
+        continue
+      }
+      set feed [nearest_leaf $iterm $trunks]
+      if {$feed eq ""} { set feed $net }
+      lassign [$iterm getAvgXY] -> pin_x pin_y
+      buffer_loads clkbuf_far_flop_[incr own] [lindex $buffers 0] [expr {$pin_x - 2 * $dbu}] $pin_y \
+        $feed [list $iterm]
+      puts [format "cts: %s on a buffer of its own, %.1f um from the nearest leaf buffer, fed by %s" \
+        [[$iterm getInst] getName] [expr {[driver_distance $iterm $target] / double($dbu)}] [$feed getName]]
     }
   }
 }
-puts "cts: $moved flops moved from trunk nets to leaf nets"
+puts "cts: $moved flops moved to a nearer leaf net, $own given buffers of their own"
 
 # RAM CLOCKS
 # Each RAM gets a buffer of its own, fed two levels above the leaf buffer nearest to it, as the
