@@ -60,3 +60,5 @@ top-g06,top,global route with a tile balance (failed: did not converge; EST-0104
 tile-r04,tile,detailed route and final (fast-corner slew repair at global route),33.6,0.0,10.5,0,0,,,312cb5c
 top-x01,top,global route on the stand-in tile (far flops found),-93.5,-266.2,10.0,0,,,,312cb5c
 top-x01b,top,global route on the stand-in tile with the far-flop fix,-94.6,-216.7,9.6,0,,,,312cb5c
+tile-so08,tile,sign-off (stopped; electrical failed only on the pending row that no longer applied),38.4,0.0,10.5,,,,,312cb5c
+tile-so09,tile,sign-off (full with --record; SIGNOFF PASS),38.4,0.0,10.5,,0,3671.2,23350,312cb5c

@@ -47,3 +47,24 @@ changed nothing and was stopped during detailed routing. With 20% (limit 256 ps)
 The stage-margin script also reports 9,210 endpoints that are timed at global route but not in
 the functional mode after extraction: the global-route stage leaves ``scan_en`` and
 ``test_mode`` free so that shift paths are repaired, and those are the scan inputs.
+
+Sign-off
+--------
+
+The first sign-off run on tile-r04 (tile-so08, stopped once the verdict was clear) failed
+only ``electrical`` on the pending row that listed the fast-corner slew: nothing failed under
+it any more. With the row removed, the full run (``signoff run signoff/sce_tile.toml -j 5
+--record``, tile-so09) gave::
+
+    PASS  electrical   14 of 14 items passed
+            slew/func/FF pass 0 pins over; worst _21295_/A1 0.272 ns (at most 0.32)
+    PASS  slack        36 of 36 items passed
+            setup/func/SS pass 0.038404 ns, hold/func/FF pass 0.010459 ns
+    PASS  ir           2 of 2 items passed
+            drop/VDD pass 0.74429 % (at most 1), drop/VSS pass 0.718 % (at most 1)
+    SIGNOFF PASS sce_tile: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The project's own checks on the same database (``make scan-shift-tile flat-timing-tile
+rc-tile``): both chains shift (2,286 and 2,285 flops) and the self-test fails the cut chain;
+flat timing reads +38.6 ps setup at SS and +10.5 ps hold at FF, registers spread 25.4 ps at
+SS; M2 to M5 lie within 5% of OpenRCX (R 0.991 to 1.010, C 0.973 to 1.020).
