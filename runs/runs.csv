@@ -62,3 +62,7 @@ top-x01,top,global route on the stand-in tile (far flops found),-93.5,-266.2,10.
 top-x01b,top,global route on the stand-in tile with the far-flop fix,-94.6,-216.7,9.6,0,,,,312cb5c
 tile-so08,tile,sign-off (stopped; electrical failed only on the pending row that no longer applied),38.4,0.0,10.5,,,,,312cb5c
 tile-so09,tile,sign-off (full with --record; SIGNOFF PASS),38.4,0.0,10.5,,0,3671.2,23350,312cb5c
+top-c04,top,clock tree (far flops on a nearer leaf or a buffer of their own),45.7,0.0,9.2,,,,,312cb5c
+top-g07,top,global route (no overflow; both levels 120.4 ps at SS by the flow's report),30.8,0.0,9.6,0,,,,312cb5c
+top-c05,top,clock tree trial (dummy loads removed; far flops grouped and fed from the root),,,,,,,,312cb5c
+top-g08,top,global route of the trial (trunk detour; both levels 126.2 ps),31.2,0.0,10.0,0,,,,312cb5c
