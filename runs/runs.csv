@@ -66,3 +66,5 @@ top-c04,top,clock tree (far flops on a nearer leaf or a buffer of their own),45.
 top-g07,top,global route (no overflow; both levels 120.4 ps at SS by the flow's report),30.8,0.0,9.6,0,,,,312cb5c
 top-c05,top,clock tree trial (dummy loads removed; far flops grouped and fed from the root),,,,,,,,312cb5c
 top-g08,top,global route of the trial (trunk detour; both levels 126.2 ps),31.2,0.0,10.0,0,,,,312cb5c
+top-c06,top,clock tree trial (tile trunk above the pin band),,,,,,,,312cb5c
+top-g09,top,global route of the trunk trial (trunk detours around the tiles on M4; both levels 126.2 ps),36.2,0.0,9.6,0,,,,312cb5c

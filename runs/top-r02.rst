@@ -105,3 +105,38 @@ tile delay chain without moving any cell (after a fresh global route, whose trun
 So one BUFx2 of the chain moves its tile by about +6.1 ps (RVT) or -3.4 ps (SLVT) at SS and a
 third of that at FF, with no legalization and no new routing. The trunk's detours move SS and FF
 by about the same amount, so a swap alone cannot balance both corners.
+
+A second trial (top-c06, top-g09, from the same placement, the flow's tree stage otherwise
+unchanged) moved the trunk off the tiles' pin band: its buffers stood at y = 107.48 um, half
+way between the tiles' highest signal pin (96.1 um in the tile) and their top edge, and each
+tile's buffer at its clock pin was fed down the channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (SS)
+     - top-g07 (trunk at the pins' height)
+     - top-g09 (trunk above the pin band)
+   * - Tiles' clock pins at the tree stage
+     - 303.9 to 309.7 ps
+     - 343.5 to 359.7 ps
+   * - Tiles' clock pins at global route (stage's own route)
+     - 300.0 to 313.1 ps
+     - 365.2 to 378.0 ps
+   * - Tiles' clock pins after a fresh global route in another session
+     - 308.2 to 372.8 ps
+     - 367.8 to 404.9 ps
+   * - Top registers at global route
+     - 511.1 to 599.7 ps (88.6)
+     - 567.7 to 670.7 ps (103.0)
+   * - Both levels at global route (flow's report)
+     - 120.4 ps
+     - 126.2 ps
+
+The trunk still took detours in the fresh route, this time around the tiles rather than over
+them: ``clkbuf_tile_trunk_3_net`` got 179.6 um for its 107 um hop, 111.7 um of it on M4 in
+the 2.16 um strip between the tiles and the die's north edge and 67.8 um on M5. Moving the
+row is therefore not enough; the trunk's nets need a layer range of their own (M6 across the
+tiles) or wires laid before global routing. The tree stage has no command for a per-net
+layer range in this OpenROAD (``set_routing_layers`` sets one range for every clock net),
+and that is the next step. The change is not in the flow.

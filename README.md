@@ -38,7 +38,7 @@ timing and power rest on typical-only macro views, derated, and are estimates.
 | Throughput | `bench_throughput_pct` at least 90 | 102.51 (workload), 94.52 lowest run, 98.07 on one-beat groups (floor 95) | signoff bench, tile-so09 |
 | Cells per tile | about 24,000 (limit 72,000) | 17,502 at synthesis, 23,350 placed | tile-so09 |
 | Cells in the top | about 16,000 (limit 48,000 logic cells) | 45,756 logic cells (48,720 in all) | top-s07 |
-| SLVT share | at most 28% | tile 13.1% on the final database (`check_vt`), top 10.1% at synthesis | tile-r04, top-s07 |
+| SLVT share | at most 28% | tile 13.1% on the final database, top 5.6% at global route (`check_vt`) | tile-r04, top-g07 |
 | Top channels | at most 12 um | 11.568 um | top-p12 |
 | Outline | 5:1 strip | top 594.0 x 118.8 um, tile 96.282 x 114.480 um | top-p12, tile-so09 |
 | Coverage | 90% lines and branches | tile 100% / 100%, top 99.4% / 99.1% | tile-so09, signoff coverage at 312cb5c |
@@ -81,7 +81,9 @@ timing and power rest on typical-only macro views, derated, and are estimates.
   out late. A trial without the dummies (top-c05) cut the tree-stage spread to 47.4 ps but
   met the same trunk detour at global route. A threshold-voltage swap of the tile delay
   chains (+6.1 ps or -3.4 ps a cell at SS, no cell moved) was measured as a knob for
-  balancing after global route.
+  balancing after global route. A trunk moved above the tiles' pin band (top-c06, top-g09)
+  was routed around the tiles on M4 instead, so the trunk needs a layer range of its own or
+  wires laid before global routing.
 - `make signoff` and `make handoff` have not run end to end in one go. The tile's half ran
   by make from a clean build folder (tile-r04, tile-so09); the top's runs stage by stage.
 - The clock-gate enable check runs in the project's Verilator bench (`tb/run_bench.sh`),
