@@ -68,3 +68,4 @@ top-c05,top,clock tree trial (dummy loads removed; far flops grouped and fed fro
 top-g08,top,global route of the trial (trunk detour; both levels 126.2 ps),31.2,0.0,10.0,0,,,,312cb5c
 top-c06,top,clock tree trial (tile trunk above the pin band),,,,,,,,312cb5c
 top-g09,top,global route of the trunk trial (trunk detours around the tiles on M4; both levels 126.2 ps),36.2,0.0,9.6,0,,,,312cb5c
+top-r02,top,detailed route and final (0 violations; stage margin failed 8 endpoints),-102.2,-247.5,-13.4,0,0,,,312cb5c (flow 22c65b5)

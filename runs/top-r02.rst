@@ -2,9 +2,9 @@ Top from synthesis to detailed routing on the signed-off tile
 =============================================================
 
 top-r02 builds the top from a clean build folder on the views of tile-r04 (``make
-top-route``, eight threads, RTL 312cb5c, flow 22c65b5), with the far-flop fix of top-x01 in
-the tree stage. Its tree stage is top-c04 and its global-route stage top-g07. Its detailed
-routing was still running when this record was first written.
+top-route``, then ``make top-views``, eight threads, RTL 312cb5c, flow 22c65b5), with the
+far-flop fix of top-x01 in the tree stage. Its tree stage is top-c04 and its global-route
+stage top-g07. It is the first top routed to the end.
 
 Tree stage (top-c04)
 --------------------
@@ -35,6 +35,27 @@ M7 1.3%), 537,432 um of wire. Repair added 28 buffers and 264 hold buffers::
 The "both levels" figure of this report takes the tiles' registers from the timing view's
 minimum and maximum clock tree paths (179.3 and 232.3 ps at SS), which carry the 5% OCV, so it
 overstates the tiles' own spread (25.4 ps flat). The flat measurement after extraction is below.
+
+Detailed routing
+----------------
+
+Detailed routing took 3 h 05 min on eight threads (23 GB at its peak) and ended clean after
+eight iterations, with no antenna violation left::
+
+    [INFO DRT-0199]   Number of violations = 17932.    (iteration 0, 51 min)
+    [INFO DRT-0199]   Number of violations = 2192.     (iteration 1, 69 min)
+    [INFO DRT-0199]   Number of violations = 1387.     (iteration 2, 39 min)
+    [INFO DRT-0199]   Number of violations = 46.       (iteration 3, 18 min)
+    ...
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO ANT-0001] Found 0 pin violations.
+    Total wire length = 438096 um.
+
+After iteration 0, most violations were on M2 (end-of-line keep-out 3,957, recheck 3,089,
+shorts 1,654). Iteration 1 alone took longer than the whole tile's flow.
+
+Late registers at global route
+------------------------------
 
 Where the top's late registers come from, read from the same database in a session of its
 own (placement against global-route parasitics; 9,297 registers, 10 ps bins at SS)::
@@ -140,3 +161,75 @@ row is therefore not enough; the trunk's nets need a layer range of their own (M
 tiles) or wires laid before global routing. The tree stage has no command for a per-net
 layer range in this OpenROAD (``set_routing_layers`` sets one range for every clock net),
 and that is the next step. The change is not in the flow.
+
+Final database
+--------------
+
+``make top-views`` ran the final stage (fill, extraction, GDS merge, the reports of each mode
+and corner in a session of its own) and then stopped on the stage-margin check, so the top's
+hand-off views were not written and its final stamp is missing. The layout picture
+(``runs/top-r02.png``) was drawn afterwards by the same script.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flow's report on extracted parasitics
+     - setup WNS / TNS
+     - hold WNS / TNS
+   * - func, SS
+     - -102.2 / -247.5 ps
+     - +20.8 ps
+   * - func, FF
+     - +69.7 ps
+     - -13.4 / -123.9 ps
+   * - shift, SS
+     - -1913.4 / -30864.9 ps
+     - -341.5 / -3525.2 ps
+   * - shift, FF
+     - -1523.3 / -25146.8 ps
+     - -215.5 / -3480.8 ps
+
+Stage margin: 8 of 45,844 endpoints that met 30 ps at global route fail after extraction::
+
+    stage_margin: FAIL slow u_tile3/scan_in[0] 42.2 ps at global route, -102.2 ps extracted
+    stage_margin: FAIL slow u_tile3/scan_in[1] 35.7 ps at global route, -96.1 ps extracted
+    stage_margin: FAIL slow g_requant[2].u_requant.biased[10]$_DFF_P_/D 53.0 ps at global route, -17.7 ps extracted
+    (five more ``biased`` bits of the same requantizer, -3.7 to -8.6 ps)
+
+- The worst functional setup paths end at ``u_tile3``'s scan inputs, which the tile's timing
+  view times against its clock in every mode. They run from the west block to the far tile
+  and lost 144 ps between global route and extraction. Not yet traced.
+- The fast-corner hold misses end at ``wgt_row`` and ``wgt_col`` flops of
+  ``g_wgt[1].u_wgt_reader``, the far flops of top-c04 that came out late.
+- In shift mode the worst paths start at the reset ports: ``core_rst_n`` to
+  ``u_out_fifo.u_sync_read_pointer.stage1[*]`` under the 1 ns ``set_max_delay`` between the
+  clocks, with the port's 2 ns input delay (-1913.4 ps), and the reset ports to the
+  synchronizers' first stages for hold (-341.5 ps). The shift-mode constraints let the
+  crossing exception and the reset ports' input delay meet; that is a constraint fault, not
+  yet fixed.
+
+Own checks on the final database (run by hand with the commands of ``flow/own.mk``, since
+its targets wait for the final stamp):
+
+- RC table against OpenRCX on 57,276 routed nets: M3 and M5 pass, M4 C 0.917 (median
+  0.898), M6 C 1.308 (median 1.206), M7 C 0.820; M2 has fewer than 10 nets that qualify.
+  M6 and M7 still carry the platform's values, fitted on no design here, and M4's C differs
+  from the tile's fit.
+- Flat timing stopped on its own parasitics check (4 partially annotated drivers, all clock
+  buffers of ``g_wgt[1].u_wgt_reader``'s trees, beside 1,519 drivers without loads, the
+  builder's dummy inverters), so no flat figure was produced.
+
+Sign-off run
+------------
+
+``signoff run signoff/sce_top.toml -j 8 --record`` (top-so01) on the final database. Its
+first results::
+
+    FAIL  structure    5 of 6 items passed
+            fail drivers: 3 nets with drivers that can fight not listed under [[allow]] what = "drivers": scan_out[10], scan_out[8], scan_out[9]
+
+The top's RTL ties ``scan_out`` low, so synthesis named the constant-0 net ``scan_out[8]``
+(and 9, 10). After the chains reached the ports, that net still feeds constant inputs (the
+tiles' ``act_col[0]``), and ``write_verilog`` writes its name unescaped, so in the netlist it
+aliases the port bit, which a TIELO then drives beside the chain's output buffer. The stitch
+must rename that net.

@@ -14,7 +14,7 @@ review findings and the test or run that covers each are in `doc/design_review.r
 ## Status
 
 `sce_tile` is signed off: SIGNOFF PASS in tile-so09, on the database of tile-r04. `sce_top`
-is not signed off; see Open. The RTL is frozen at commit 312cb5c (`doc/plan.rst`, section
+is routed to GDS (top-r02) but not signed off; see Open. The RTL is frozen at commit 312cb5c (`doc/plan.rst`, section
 RTL freeze and outline). Figures name the run in `runs/` (table `runs/runs.csv`) or the
 sign-off run that made them; `runs/signoff.csv` holds the recorded sign-off figures.
 Placement figures are at SS with ideal clocks, scan flops, clock gates, 5% OCV, the macro
@@ -29,12 +29,12 @@ timing and power rest on typical-only macro views, derated, and are estimates.
 | Tile utilization | 52% | 52.0% on the final database (sign-off figure) | tile-so09 |
 | Tile static IR drop | 1.0% of the 3% | 0.74% VDD, 0.72% VSS | tile-so09 |
 | Tile clock | part of the 100 ps across both levels | registers 276.4 to 301.8 ps at SS (flat, tile alone), skew 25.4 ps, port skew 13.6 ps | tile-so09, `make flat-timing-tile` on tile-r04 |
-| Stage margin | no endpoint that met 30 ps at global route fails after extraction | tile 0 of 19,676 | tile-r04 |
-| RC table against OpenRCX | within 5% on M2-M7 | M2-M5 within 5% on tile-r04 (R 0.991-1.010, C 0.973-1.020); M6, M7 not measured | `make rc-tile` on tile-r04 |
+| Stage margin | no endpoint that met 30 ps at global route fails after extraction | tile 0 of 19,676; top 8 of 45,844 fail (to -102.2 ps) | tile-r04, top-r02 |
+| RC table against OpenRCX | within 5% on M2-M7 | M2-M5 within 5% on tile-r04 (R 0.991-1.010, C 0.973-1.020); on top-r02 M3 and M5 pass, C off by 0.917 on M4, 1.308 on M6 and 0.820 on M7 | `make rc-tile` on tile-r04, the same script on top-r02 |
 | Top, clock tree | 1.0 GHz at SS, hold at FF | setup +45.7 ps, hold +9.2 ps after repair, 3,706 hold buffers | top-c04 |
 | Top, global route | 1.0 GHz at SS, hold at FF, no overflow | setup +30.8 ps, hold +9.6 ps, no overflow | top-g07 |
-| Top, routed and signed off | SIGNOFF PASS | not reached in this commit: the top is routed in top-r02, whose detailed routing had not finished when this commit was made | |
-| Core clock skew across both levels | 100 ps | not measured flat yet; the flow's report at global route gives 120.4 ps at SS, counting the tile view's OCV-derated clock paths, with the top's registers from 511.1 to 599.7 ps | top-g07 |
+| Top, routed and signed off | SIGNOFF PASS | not signed off: routed with 0 violations and merged to GDS; on extracted parasitics setup -102.2 ps at SS (the far tile's scan inputs) and hold -13.4 ps at FF in functional mode, and shift mode fails on the reset ports' constraints; sign-off FAILs `structure` on three scan ports | top-r02, top-so01 |
+| Core clock skew across both levels | 100 ps | not measured flat (the flat script stopped on partly annotated clock nets of top-r02); the flow's report at global route gives 120.4 ps at SS, counting the tile view's OCV-derated clock paths, with the top's registers from 511.1 to 599.7 ps | top-g07 |
 | Throughput | `bench_throughput_pct` at least 90 | 102.51 (workload), 94.52 lowest run, 98.07 on one-beat groups (floor 95) | signoff bench, tile-so09 |
 | Cells per tile | about 24,000 (limit 72,000) | 17,502 at synthesis, 23,350 placed | tile-so09 |
 | Cells in the top | about 16,000 (limit 48,000 logic cells) | 45,756 logic cells (48,720 in all) | top-s07 |
@@ -43,7 +43,7 @@ timing and power rest on typical-only macro views, derated, and are estimates.
 | Outline | 5:1 strip | top 594.0 x 118.8 um, tile 96.282 x 114.480 um | top-p12, tile-so09 |
 | Coverage | 90% lines and branches | tile 100% / 100%, top 99.4% / 99.1% | tile-so09, signoff coverage at 312cb5c |
 | Mutants | 26 of 30, 14 of 20 in control | tile 30/30 and 17/20, top 28/30 and 19/20 | tile-so09, signoff mutants at 312cb5c |
-| Scan | every register but the reset synchronizers | tile: 2 chains of 2,286 and 2,285 flops, shift passes on the routed netlist, and the self-test fails a cut chain (tile-r04); top: 11 chains stitched and reordered by leaf group, shift not run on the routed top | `scripts/scan_shift.py` |
+| Scan | every register but the reset synchronizers | tile: 2 chains of 2,286 and 2,285 flops, shift passes on the routed netlist, and the self-test fails a cut chain (tile-r04); top: 11 chains stitched and reordered by leaf group; on the routed netlist three scan ports alias a constant net (see Open) | `scripts/scan_shift.py` |
 | Reset, four-state | no unknown control output after reset | none unknown over 14,536 samples | `scripts/fourstate.sh` |
 | Static IR drop, top | 2.0% of the 3% | not measured yet | |
 
@@ -67,12 +67,27 @@ timing and power rest on typical-only macro views, derated, and are estimates.
 
 ### Open
 
-- `sce_top` is not signed off in this commit. It runs from synthesis to global route on the
-  signed-off tile's views with no overflow and timing met (top-g07: setup +30.8 ps, hold
-  +9.6 ps), and its detailed routing (top-r02) had not finished when this commit was made.
-  Detailed routing, GDS, views, the top's full `signoff` run and the own checks that need
-  the routed top (RC on M6 and M7, flat timing, core clock skew measured flat, the top's
-  scan shift, the top's IR drop) are listed in `signoff/pending`.
+- `sce_top` is not signed off. It is routed with no violation and merged to GDS (top-r02),
+  and its first full `signoff` run is top-so01. The misses, each in `signoff/pending` or in
+  runs/top-r02.rst with its figure:
+  - Functional setup -102.2 ps at SS, on the paths from the west block to `u_tile3`'s scan
+    inputs, which lost 144 ps between global route and extraction, and six bits of one
+    requantizer (-3.7 to -17.7 ps). These are also the stage-margin failures (8 of 45,844).
+  - Hold -13.4 ps at FF on the far flops of `g_wgt[1].u_wgt_reader`, whose clocks came out
+    late.
+  - Shift mode fails on constraints: the reset ports' 2 ns input delay meets the 1 ns
+    `set_max_delay` between the clocks (-1913.4 ps) and the synchronizers' first stages
+    for hold (-341.5 ps).
+  - Sign-off `structure` fails on `scan_out[8..10]`: synthesis named the constant-0 net after
+    the tied-low scan ports, `write_verilog` writes that name unescaped, and the netlist then
+    drives the port bits from a TIELO as well as from the chains. The stitch must rename it.
+  - RC table: M6 C is 1.308 times OpenRCX on the top, M7 0.820, M4 0.917. M6 and M7 still
+    carry the platform's values.
+  - Flat timing stopped on its own parasitics check (4 partly annotated clock-buffer
+    drivers), so neither flat timing nor the cross-level skew has a figure.
+  - The top's stage-margin check stops `make top-final` before the layout picture and the
+    stamp, so `make top-views` and the own checks' targets do not run after it; the own
+    checks above were run by hand with the same commands.
 - Core clock skew across both levels is not held to 100 ps at global route. Three causes are
   recorded in runs/top-r02.rst: the trunk to the tiles crosses them on M6, and fresh global
   routes of one database put the east tiles' clock pins from 13 to 82 ps after the west
