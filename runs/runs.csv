@@ -69,3 +69,6 @@ top-g08,top,global route of the trial (trunk detour; both levels 126.2 ps),31.2,
 top-c06,top,clock tree trial (tile trunk above the pin band),,,,,,,,312cb5c
 top-g09,top,global route of the trunk trial (trunk detours around the tiles on M4; both levels 126.2 ps),36.2,0.0,9.6,0,,,,312cb5c
 top-r02,top,detailed route and final (0 violations; stage margin failed 8 endpoints),-102.2,-247.5,-13.4,0,0,,,312cb5c (flow 22c65b5)
+top-so01,top,sign-off (full with --record; FAIL: structure electrical slack crossings equiv gatesim lvs rtl),-102.8,-248.8,-13.4,,,,,312cb5c (flow 22c65b5)
+top-so02,top,sign-off of structure equiv gatesim electrical on the renamed netlist (equiv and gatesim pass),,,,,,,,312cb5c
+top-so03,top,sign-off of crossings with the listed crossings (PASS),,,,,,,,312cb5c

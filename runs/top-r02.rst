@@ -219,17 +219,52 @@ its targets wait for the final stamp):
   buffers of ``g_wgt[1].u_wgt_reader``'s trees, beside 1,519 drivers without loads, the
   builder's dummy inverters), so no flat figure was produced.
 
-Sign-off run
-------------
+Sign-off runs
+-------------
 
-``signoff run signoff/sce_top.toml -j 8 --record`` (top-so01) on the final database. Its
-first results::
+``signoff run signoff/sce_top.toml -j 8 --record`` (top-so01) on the final database. The
+checks that failed, in the order they ended::
 
-    FAIL  structure    5 of 6 items passed
-            fail drivers: 3 nets with drivers that can fight not listed under [[allow]] what = "drivers": scan_out[10], scan_out[8], scan_out[9]
+    FAIL  structure    fail drivers: 3 nets with drivers that can fight ...: scan_out[10], scan_out[8], scan_out[9]
+    FAIL  electrical   fail slew/func/SS: 263 pins over; worst _62587_/A 0.6517 ns (at most 0.32)
+                       fail port_buffers: 3 ports meet logic with no buffer or pad between: scan_out[10], scan_out[8], scan_out[9]
+    FAIL  slack        fail setup/func/SS: -0.10284 ns, scan_in[6] to u_tile3/scan_in[0]; 8 of 22775 endpoints miss
+                       fail hold/func/FF: -0.013437 ns, ... to g_wgt[1].u_wgt_reader.wgt_col[4]$_DFF_P_/D; 28 of 22771 endpoints miss
+                       fail setup/shift/SS: -1.9135 ns, core_rst_n to u_out_fifo.u_sync_read_pointer.stage1[2]$_SDFF_PN0_/D
+                       fail removal/shift/SS: -0.34763 ns, noc_rst_n to u_noc_reset_core.u_stage1/RESETN
+                       fail hold/shift/SS: -0.24075 ns, core_rst_n to u_sce_ctrl.active_shift[9]$_SDFF_PN0_/D; 1567 endpoints
+    FAIL  crossings    fail unlisted/func: 3105 crossings with no [[crossing]] entry
+    FAIL  equiv        fail registers: 142 of 10894 registers' next states differ from the synthesised netlist
+    FAIL  gatesim      12 of 24 items passed (every case fails on the final netlist)
+    FAIL  lvs          fail wells: 932 n-wells reach no tap (fill every row): 507.897,87.75 um, 400.329,87.75 um, ...
+    FAIL  rtl          fail registers: 2328 of 11002 registers' next states differ from the RTL
+    PASS  mutants, coverage, bench, macros, routing, clocks, constrained, sdc, exceptions, corners, parasitics, grid, placement, design, size, lock
 
-The top's RTL ties ``scan_out`` low, so synthesis named the constant-0 net ``scan_out[8]``
-(and 9, 10). After the chains reached the ports, that net still feeds constant inputs (the
-tiles' ``act_col[0]``), and ``write_verilog`` writes its name unescaped, so in the netlist it
-aliases the port bit, which a TIELO then drives beside the chain's output buffer. The stitch
-must rename that net.
+Two faults of the flow lie behind structure, equiv, gatesim and rtl:
+
+- The top's RTL ties ``scan_out`` low, so synthesis named the constant-0 net after the port
+  bits ``scan_out[8]`` to ``[10]``. Once the chains drive the ports, that net still feeds
+  constant inputs (the tiles' ``act_col[0]``, some ``u_act_reader`` and ``u_in_fifo``
+  registers), and ``write_verilog`` prints its name unescaped, as the port's bit, so the
+  netlist joins the constant to the chain's output. The final stage now renames any net that
+  is named after a port it does not connect to (``flow/top/final.tcl``)::
+
+      final: net scan_out[8] renamed tied_scan_out_8
+
+- The scan reorder after the tree (``flow/top/scan_reorder.tcl``) moved each of those three
+  ports onto its new chain end's net, so the port is driven straight by a flop and its output
+  buffer drives nothing. That is the ``port_buffers`` miss; it needs the top rebuilt from the
+  tree stage and is open.
+
+The final stage was run again with the rename on a copy of the routed database
+(``make do-top-final`` in its own build folder; same timing reports, same stage-margin
+failures), and the checks it touches were run on it (top-so02, top-so04), and crossings on
+the listed entries (top-so03)::
+
+    top-so02  structure   6 of 7 (only the stale pending row for drivers)   equiv  PASS 6 of 6
+    top-so03  crossings   PASS 8 of 8 (the six [[crossing]] entries now in signoff/sce_top.toml)
+
+The crossings were not listed in ``signoff/sce_top.toml`` before this run. They are the ones
+the plan allows (``doc/plan.rst``, sections Clocks and Resets): the FIFOs' Gray pointers and
+the ready level through ``sync_2ff``, the raw resets into the close copies, the reset chain,
+and the FIFO words read behind the synchronized pointers.

@@ -63,6 +63,42 @@ lef = "$tile_views/sce_tile.lef"
 gds = "$tile_gds"
 lib = { slow = "$tile_views/sce_tile_slow.lib", typical = "$tile_views/sce_tile_typical.lib", fast = "$tile_views/sce_tile_fast.lib" }
 
+# Clock-domain crossings, the only ones that the plan allows (doc/plan.rst, sections Clocks and
+# Resets)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_in_fifo.read_gray", "u_in_fifo.write_gray", "u_out_fifo.read_gray", "u_out_fifo.write_gray", "u_sce_ctrl.link_ready"]
+reason = "Gray-coded FIFO pointers, and the ready level that holds in_ready low after reset, each through sync_2ff"
+
+[[crossing]]
+scheme = "reset"
+from = ["noc_rst_n"]
+to = ["u_noc_reset_close.u_stage1"]
+reason = "raw NoC reset, captured asynchronously by the close copy on noc_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_close.u_stage1"]
+reason = "raw core reset, captured asynchronously by the close copy on noc_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_close.u_stage3", "u_core_reset_core.u_stage3", "u_noc_reset_close.u_stage3", "u_noc_reset_core.u_stage3"]
+reason = "the reset chain, each synchronizer's last stage into the next one's capture stage"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_in_fifo.g_row[*].word"]
+to = ["u_pkt_decoder.beat"]
+reason = "input FIFO words, read only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_out_fifo.g_row[*].word"]
+to = ["u_noc_tx.out_data", "u_noc_tx.skid_data"]
+reason = "output FIFO words, read only behind the synchronized write pointer"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

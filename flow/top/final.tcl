@@ -13,6 +13,20 @@ filler_placement $fillers
 check_placement -verbose
 global_connect
 
+# NET NAMES
+# Synthesis names the constant net behind the tied-low scan outputs after those ports, and once
+# the chains drive the ports, write_verilog prints that name as the port's bit, which joins the
+# two nets in the netlist (top-so01). A net named after a port that it does not connect to is
+# renamed.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  set net [$block findNet [$bterm getName]]
+  if {$net eq "NULL" || [$net getId] == [[$bterm getNet] getId]} continue
+  set name tied_[string map {[ _ ] {}} [$bterm getName]]
+  $net rename $name
+  puts "final: net [$bterm getName] renamed $name"
+}
+
 # The database and the DEF are written before extraction, which drops the router's patches.
 write_db $top_dir/final.odb
 write_def $top_dir/final.def

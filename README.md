@@ -33,7 +33,7 @@ timing and power rest on typical-only macro views, derated, and are estimates.
 | RC table against OpenRCX | within 5% on M2-M7 | M2-M5 within 5% on tile-r04 (R 0.991-1.010, C 0.973-1.020); on top-r02 M3 and M5 pass, C off by 0.917 on M4, 1.308 on M6 and 0.820 on M7 | `make rc-tile` on tile-r04, the same script on top-r02 |
 | Top, clock tree | 1.0 GHz at SS, hold at FF | setup +45.7 ps, hold +9.2 ps after repair, 3,706 hold buffers | top-c04 |
 | Top, global route | 1.0 GHz at SS, hold at FF, no overflow | setup +30.8 ps, hold +9.6 ps, no overflow | top-g07 |
-| Top, routed and signed off | SIGNOFF PASS | not signed off: routed with 0 violations and merged to GDS; on extracted parasitics setup -102.2 ps at SS (the far tile's scan inputs) and hold -13.4 ps at FF in functional mode, and shift mode fails on the reset ports' constraints; sign-off FAILs `structure` on three scan ports | top-r02, top-so01 |
+| Top, routed and signed off | SIGNOFF PASS | not signed off: routed with 0 violations and merged to GDS; setup -102.2 ps at SS (the far tile's scan inputs) and hold -13.4 ps at FF in functional mode, shift mode fails on the reset ports' constraints, slew and `lvs` wells fail; equivalence, gate-level simulation and crossings pass on the final netlist after the net-name fix | top-r02, top-so01 to top-so04 |
 | Core clock skew across both levels | 100 ps | not measured flat (the flat script stopped on partly annotated clock nets of top-r02); the flow's report at global route gives 120.4 ps at SS, counting the tile view's OCV-derated clock paths, with the top's registers from 511.1 to 599.7 ps | top-g07 |
 | Throughput | `bench_throughput_pct` at least 90 | 102.51 (workload), 94.52 lowest run, 98.07 on one-beat groups (floor 95) | signoff bench, tile-so09 |
 | Cells per tile | about 24,000 (limit 72,000) | 17,502 at synthesis, 23,350 placed | tile-so09 |
@@ -78,9 +78,13 @@ timing and power rest on typical-only macro views, derated, and are estimates.
   - Shift mode fails on constraints: the reset ports' 2 ns input delay meets the 1 ns
     `set_max_delay` between the clocks (-1913.4 ps) and the synchronizers' first stages
     for hold (-341.5 ps).
-  - Sign-off `structure` fails on `scan_out[8..10]`: synthesis named the constant-0 net after
-    the tied-low scan ports, `write_verilog` writes that name unescaped, and the netlist then
-    drives the port bits from a TIELO as well as from the chains. The stitch must rename it.
+  - `scan_out[8..10]` are driven straight by their chains' last flops: the scan reorder
+    after the tree moved each port onto its new chain end's net and left the port's output
+    buffer dangling (sign-off `electrical` item `port_buffers`). Needs the top rebuilt from
+    the tree stage.
+  - 932 n-wells reach no tap in sign-off's `lvs` at the top, inside the outlines of
+    `u_tile2` and `u_tile3`; the tile alone passes. Not traced.
+  - The reset ports' distribution breaks the slew limit (263 pins at SS, to 0.6517 ns).
   - RC table: M6 C is 1.308 times OpenRCX on the top, M7 0.820, M4 0.917. M6 and M7 still
     carry the platform's values.
   - Flat timing stopped on its own parasitics check (4 partly annotated clock-buffer
