@@ -72,3 +72,4 @@ top-r02,top,detailed route and final (0 violations; stage margin failed 8 endpoi
 top-so01,top,sign-off (full with --record; FAIL: structure electrical slack crossings equiv gatesim lvs rtl),-102.8,-248.8,-13.4,,,,,312cb5c (flow 22c65b5)
 top-so02,top,sign-off of structure equiv gatesim electrical on the renamed netlist (equiv and gatesim pass),,,,,,,,312cb5c
 top-so03,top,sign-off of crossings with the listed crossings (PASS),,,,,,,,312cb5c
+top-so04,top,sign-off of rtl and lvs on the renamed netlist (rtl passes; lvs wells fail),,,,,,,,312cb5c

@@ -238,7 +238,16 @@ checks that failed, in the order they ended::
     FAIL  gatesim      12 of 24 items passed (every case fails on the final netlist)
     FAIL  lvs          fail wells: 932 n-wells reach no tap (fill every row): 507.897,87.75 um, 400.329,87.75 um, ...
     FAIL  rtl          fail registers: 2328 of 11002 registers' next states differ from the RTL
+    ERROR power, ir    the workload case fails on the final netlist, so there is no activity
+    FAIL  drc          fail rule/M6.W.2: 426 of 'Max. vertical width of M6 : 640nm' at (33.75, 30.24) ...
+                       fail rule/V7.M7.EN.1: 98 of 'Min. enclosure of V7 by M7 on at least two opposite sides : 11nm'
+                       (the deck ran on 144 of the die's 720 windows)
     PASS  mutants, coverage, bench, macros, routing, clocks, constrained, sdc, exceptions, corners, parasitics, grid, placement, design, size, lock
+    SIGNOFF FAIL sce_top (not signed off): 18 passed; failed: gatesim, equiv, rtl, structure, crossings, power, ir, drc, lvs, slack, electrical
+
+The DRC markers sit where the M5 straps (5.4 um pitch from 1.35 um) cross the M8 straps: the
+via stacks that pdngen builds from M5 to M8 leave pads on M6 and M7 as tall as the 1.6 um M8
+strap, over M6's 0.64 um maximum width. The grid needs narrower stacks there.
 
 Two faults of the flow lie behind structure, equiv, gatesim and rtl:
 
@@ -261,7 +270,8 @@ The final stage was run again with the rename on a copy of the routed database
 failures), and the checks it touches were run on it (top-so02, top-so04), and crossings on
 the listed entries (top-so03)::
 
-    top-so02  structure   6 of 7 (only the stale pending row for drivers)   equiv  PASS 6 of 6
+    top-so02  structure   6 of 7 (only the stale pending row for drivers)   equiv  PASS 6 of 6   gatesim  PASS 24 of 24
+    top-so04  rtl         PASS 6 of 6                                       lvs    FAIL wells, as in top-so01
     top-so03  crossings   PASS 8 of 8 (the six [[crossing]] entries now in signoff/sce_top.toml)
 
 The crossings were not listed in ``signoff/sce_top.toml`` before this run. They are the ones

@@ -33,7 +33,7 @@ timing and power rest on typical-only macro views, derated, and are estimates.
 | RC table against OpenRCX | within 5% on M2-M7 | M2-M5 within 5% on tile-r04 (R 0.991-1.010, C 0.973-1.020); on top-r02 M3 and M5 pass, C off by 0.917 on M4, 1.308 on M6 and 0.820 on M7 | `make rc-tile` on tile-r04, the same script on top-r02 |
 | Top, clock tree | 1.0 GHz at SS, hold at FF | setup +45.7 ps, hold +9.2 ps after repair, 3,706 hold buffers | top-c04 |
 | Top, global route | 1.0 GHz at SS, hold at FF, no overflow | setup +30.8 ps, hold +9.6 ps, no overflow | top-g07 |
-| Top, routed and signed off | SIGNOFF PASS | not signed off: routed with 0 violations and merged to GDS; setup -102.2 ps at SS (the far tile's scan inputs) and hold -13.4 ps at FF in functional mode, shift mode fails on the reset ports' constraints, slew and `lvs` wells fail; equivalence, gate-level simulation and crossings pass on the final netlist after the net-name fix | top-r02, top-so01 to top-so04 |
+| Top, routed and signed off | SIGNOFF PASS | not signed off: routed with 0 violations and merged to GDS; setup -102.2 ps at SS (the far tile's scan inputs) and hold -13.4 ps at FF in functional mode, shift mode fails on the reset ports' constraints, slew and `lvs` wells fail; equivalence with the synthesized netlist and with the RTL, gate-level simulation and crossings pass on the final netlist after the net-name fix | top-r02, top-so01 to top-so04 |
 | Core clock skew across both levels | 100 ps | not measured flat (the flat script stopped on partly annotated clock nets of top-r02); the flow's report at global route gives 120.4 ps at SS, counting the tile view's OCV-derated clock paths, with the top's registers from 511.1 to 599.7 ps | top-g07 |
 | Throughput | `bench_throughput_pct` at least 90 | 102.51 (workload), 94.52 lowest run, 98.07 on one-beat groups (floor 95) | signoff bench, tile-so09 |
 | Cells per tile | about 24,000 (limit 72,000) | 17,502 at synthesis, 23,350 placed | tile-so09 |
@@ -85,6 +85,8 @@ timing and power rest on typical-only macro views, derated, and are estimates.
   - 932 n-wells reach no tap in sign-off's `lvs` at the top, inside the outlines of
     `u_tile2` and `u_tile3`; the tile alone passes. Not traced.
   - The reset ports' distribution breaks the slew limit (263 pins at SS, to 0.6517 ns).
+  - Sign-off `drc`: 426 markers of M6's maximum width and 98 of V7's enclosure, at the
+    grid's M5-to-M8 via stacks.
   - RC table: M6 C is 1.308 times OpenRCX on the top, M7 0.820, M4 0.917. M6 and M7 still
     carry the platform's values.
   - Flat timing stopped on its own parasitics check (4 partly annotated clock-buffer
