@@ -73,3 +73,4 @@ top-so01,top,sign-off (full with --record; FAIL: structure electrical slack cros
 top-so02,top,sign-off of structure equiv gatesim electrical on the renamed netlist (equiv and gatesim pass),,,,,,,,312cb5c
 top-so03,top,sign-off of crossings with the listed crossings (PASS),,,,,,,,312cb5c
 top-so04,top,sign-off of rtl and lvs on the renamed netlist (rtl passes; lvs wells fail),,,,,,,,312cb5c
+top-so05,top,sign-off of power and ir on the renamed netlist (ir fails: 6.15% VDD 9.71% VSS),,,,,,,,312cb5c

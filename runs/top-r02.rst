@@ -272,6 +272,14 @@ the listed entries (top-so03)::
 
     top-so02  structure   6 of 7 (only the stale pending row for drivers)   equiv  PASS 6 of 6   gatesim  PASS 24 of 24
     top-so04  rtl         PASS 6 of 6                                       lvs    FAIL wells, as in top-so01
+    top-so05  power       PASS 4 of 4 (311.2 mW, 301.8 mW of it in macros and tiles)
+              ir          fail drop/VDD: 6.1534 % (at most 2), 43.1 mV at u_tile2 (427.764, 59.4)
+                          fail drop/VSS: 9.7084 % (at most 2), 68 mV at u_tile3 (535.14, 59.4)
+
+The project's scan shift simulation ran on the netlist before the rename: the tiles' chains
+through the top (0 to 7) pass, and the top's own chains 8, 9 and 10 fail, their first known
+output one shift late (4,647 for 4,646 flops) with 11, 7 and 12 of 16 bits right. It was not
+run again on the renamed netlist in this session.
     top-so03  crossings   PASS 8 of 8 (the six [[crossing]] entries now in signoff/sce_top.toml)
 
 The crossings were not listed in ``signoff/sce_top.toml`` before this run. They are the ones

@@ -43,9 +43,9 @@ timing and power rest on typical-only macro views, derated, and are estimates.
 | Outline | 5:1 strip | top 594.0 x 118.8 um, tile 96.282 x 114.480 um | top-p12, tile-so09 |
 | Coverage | 90% lines and branches | tile 100% / 100%, top 99.4% / 99.1% | tile-so09, signoff coverage at 312cb5c |
 | Mutants | 26 of 30, 14 of 20 in control | tile 30/30 and 17/20, top 28/30 and 19/20 | tile-so09, signoff mutants at 312cb5c |
-| Scan | every register but the reset synchronizers | tile: 2 chains of 2,286 and 2,285 flops, shift passes on the routed netlist, and the self-test fails a cut chain (tile-r04); top: 11 chains stitched and reordered by leaf group; on the routed netlist three scan ports alias a constant net (see Open) | `scripts/scan_shift.py` |
+| Scan | every register but the reset synchronizers | tile: 2 chains of 2,286 and 2,285 flops, shift passes on the routed netlist, and the self-test fails a cut chain (tile-r04); top: 11 chains; on top-r02's netlist before the net-name fix the tiles' 8 chains shift and the top's 3 fail, their first output one shift late | `scripts/scan_shift.py` |
 | Reset, four-state | no unknown control output after reset | none unknown over 14,536 samples | `scripts/fourstate.sh` |
-| Static IR drop, top | 2.0% of the 3% | not measured yet | |
+| Static IR drop, top | 2.0% of the 3% | 6.15% VDD at `u_tile2`, 9.71% VSS at `u_tile3` (311 mW, 302 mW of it in macros and tiles) | top-so05 |
 
 ### Closed
 
@@ -87,6 +87,8 @@ timing and power rest on typical-only macro views, derated, and are estimates.
   - The reset ports' distribution breaks the slew limit (263 pins at SS, to 0.6517 ns).
   - Sign-off `drc`: 426 markers of M6's maximum width and 98 of V7's enclosure, at the
     grid's M5-to-M8 via stacks.
+  - Static IR drop 6.15% on VDD and 9.71% on VSS against the top's 2%, worst at the east
+    tiles. Not traced.
   - RC table: M6 C is 1.308 times OpenRCX on the top, M7 0.820, M4 0.917. M6 and M7 still
     carry the platform's values.
   - Flat timing stopped on its own parasitics check (4 partly annotated clock-buffer
