@@ -286,3 +286,20 @@ The crossings were not listed in ``signoff/sce_top.toml`` before this run. They 
 the plan allows (``doc/plan.rst``, sections Clocks and Resets): the FIFOs' Gray pointers and
 the ready level through ``sync_2ff``, the raw resets into the close copies, the reset chain,
 and the FIFO words read behind the synchronized pointers.
+
+Flat timing on the renamed netlist
+----------------------------------
+
+``scripts/flat_timing.tcl`` with both netlists (the final stage's copy with the net-name
+fix, and the tile's) and their SPEF files, one corner per session::
+
+    SS  setup wns_ps -317.4 tns_ps -847.2
+        boundary into u_tile3: slack_ps -317.4 from scan_in[7] to u_tile3/u_act_buffer.g_entry[1].entry[23]$_DFF_P_/SI
+        arrivals top: pins 9303 min_ps 488.9 max_ps 598.1 spread_ps 109.2
+        arrivals u_tile0..3: 505.6 to 568.4 ps, 25.4 ps within each tile
+        skew FAIL (spread 109.2 ps, limit 100 ps)
+    FF  arrivals all: pins 27651 (70 macro) min_ps 281.1 max_ps 377.1 spread_ps 96.0
+        skew PASS (spread 96.0 ps, limit 100 ps)
+        hold FAIL (wns -13.4 ps)
+
+The top's own registers span the whole spread at SS; the tiles lie inside it.

@@ -34,7 +34,7 @@ timing and power rest on typical-only macro views, derated, and are estimates.
 | Top, clock tree | 1.0 GHz at SS, hold at FF | setup +45.7 ps, hold +9.2 ps after repair, 3,706 hold buffers | top-c04 |
 | Top, global route | 1.0 GHz at SS, hold at FF, no overflow | setup +30.8 ps, hold +9.6 ps, no overflow | top-g07 |
 | Top, routed and signed off | SIGNOFF PASS | not signed off: routed with 0 violations and merged to GDS; setup -102.2 ps at SS (the far tile's scan inputs) and hold -13.4 ps at FF in functional mode, shift mode fails on the reset ports' constraints, slew and `lvs` wells fail; equivalence with the synthesized netlist and with the RTL, gate-level simulation and crossings pass on the final netlist after the net-name fix | top-r02, top-so01 to top-so04 |
-| Core clock skew across both levels | 100 ps | not measured flat (the flat script stopped on partly annotated clock nets of top-r02); the flow's report at global route gives 120.4 ps at SS, counting the tile view's OCV-derated clock paths, with the top's registers from 511.1 to 599.7 ps | top-g07 |
+| Core clock skew across both levels | 100 ps | 109.2 ps at SS and 96.0 ps at FF, flat on both netlists and SPEFs: the top's registers span 488.9 to 598.1 ps at SS, the tiles' 505.6 to 568.4 ps | `scripts/flat_timing.tcl` on top-r02 with the net-name fix |
 | Throughput | `bench_throughput_pct` at least 90 | 102.51 (workload), 94.52 lowest run, 98.07 on one-beat groups (floor 95) | signoff bench, tile-so09 |
 | Cells per tile | about 24,000 (limit 72,000) | 17,502 at synthesis, 23,350 placed | tile-so09 |
 | Cells in the top | about 16,000 (limit 48,000 logic cells) | 45,756 logic cells (48,720 in all) | top-s07 |
@@ -91,12 +91,14 @@ timing and power rest on typical-only macro views, derated, and are estimates.
     tiles. Not traced.
   - RC table: M6 C is 1.308 times OpenRCX on the top, M7 0.820, M4 0.917. M6 and M7 still
     carry the platform's values.
-  - Flat timing stopped on its own parasitics check (4 partly annotated clock-buffer
-    drivers), so neither flat timing nor the cross-level skew has a figure.
+  - Flat timing across both levels: setup -317.4 ps at SS from `scan_in[7]` to a scan
+    input inside `u_tile3`, hold -13.4 ps at FF, skew 109.2 ps at SS against 100 ps (96.0 at
+    FF). On the netlist before the net-name fix the script stopped on the aliased net's
+    partly annotated drivers.
   - The top's stage-margin check stops `make top-final` before the layout picture and the
     stamp, so `make top-views` and the own checks' targets do not run after it; the own
     checks above were run by hand with the same commands.
-- Core clock skew across both levels is not held to 100 ps at global route. Three causes are
+- Core clock skew across both levels is 109.2 ps at SS, flat, against 100 ps. Three causes are
   recorded in runs/top-r02.rst: the trunk to the tiles crosses them on M6, and fresh global
   routes of one database put the east tiles' clock pins from 13 to 82 ps after the west
   tile's; a leaf net that shared a builder's dummy inverter got its registers one buffer
