@@ -303,3 +303,12 @@ fix, and the tile's) and their SPEF files, one corner per session::
         hold FAIL (wns -13.4 ps)
 
 The top's own registers span the whole spread at SS; the tiles lie inside it.
+
+The scan shift simulation on the renamed netlist passes every chain::
+
+    8   4646        4646    16/16     4646/4646   PASS
+    9   4645        4645    16/16     4645/4645   PASS
+   10   1585        1585    16/16     1585/1585   PASS
+   11 passed, 0 failed
+
+Its self-test (a cut chain must fail) was not run on this netlist.
