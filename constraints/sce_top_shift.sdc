@@ -66,12 +66,14 @@ set_output_delay {*}$noc_outside -max 2000 $stream_outputs
 set_output_delay {*}$noc_outside -min 0 $stream_outputs
 
 # RESET PORTS
-# With test_mode high each reset reaches the flops of both domains directly.
+# With test_mode high each reset reaches the flops of both domains directly, but only at their D
+# pins and the clock gates' enables, which the scan enable overrides, and at the four
+# synchronizers, whose outputs test_mode bypasses and which are in no chain. No shifted bit
+# depends on a reset port, so the ports stay asynchronous as in functional mode, bounded by one
+# shift cycle and with no hold or removal check.
 set reset_inputs [get_ports {core_rst_n noc_rst_n}]
-set_input_delay {*}$core_outside -max 2000 $reset_inputs
-set_input_delay {*}$core_outside -min 0 $reset_inputs
-set_input_delay {*}$noc_outside -max 2000 -add_delay $reset_inputs
-set_input_delay {*}$noc_outside -min 0 -add_delay $reset_inputs
+set_max_delay 10000 -ignore_clock_latency -from $reset_inputs
+set_false_path -hold -from $reset_inputs
 
 # SCAN PORTS
 # Chains 0 to 9 run on core_clk (0 to 7 through the tiles), chain 10 on noc_clk.

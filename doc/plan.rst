@@ -384,6 +384,10 @@ Modes and scan
 The design has two modes. In ``func``, ``scan_en`` and ``test_mode`` are 0. In
 ``shift``, both are 1 and both clocks run at 100 MHz. ``test_mode`` bypasses
 the reset synchronizers, and the raw resets control the design during test.
+In ``shift`` the scan enable selects every flop's scan input and opens every
+clock gate, so no shifted bit depends on a reset port. The shift constraints
+therefore treat both reset ports as asynchronous inputs, as in ``func``, bounded
+by one shift cycle and without a hold or removal check.
 
 All registers except the six reset synchronizers are scan flops. A chain stays
 in one clock domain and does not end on the first stage of a synchronizer.

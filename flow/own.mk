@@ -1,4 +1,4 @@
-# OWN CHECKS: RC TABLE, FLAT TIMING, SCAN SHIFT
+# OWN CHECKS: RC TABLE, STAGE MARGIN, FLAT TIMING, SCAN SHIFT
 OWN_DIR := build/own
 RC_CHECK := openroad -python -exit scripts/rc_correlation.py
 TILE_RC := --odb $(TILE_DIR)/final.odb --spef $(TILE_DIR)/final.spef --layers "M2 M3 M4 M5"
@@ -6,7 +6,7 @@ FLAT_RUN := sta -no_init -exit scripts/flat_timing.tcl
 FLAT_TILE := FLAT_DESIGN=sce_tile FLAT_NETLISTS=$(TILE_DIR)/final.v FLAT_BLOCKS= FLAT_SDC=constraints/sce_tile_func.sdc \
              FLAT_REPORTS=$(OWN_DIR)/flat
 
-.PHONY: rc-tile rc-top rc-broken flat-timing flat-timing-tile flat-timing-broken scan-shift-tile scan-shift-top
+.PHONY: rc-tile rc-top rc-broken stage-margin-top flat-timing flat-timing-tile flat-timing-broken scan-shift-tile scan-shift-top
 
 rc-tile: tile-final
 	mkdir -p $(OWN_DIR)/rc
@@ -27,6 +27,14 @@ rc-broken: tile-final
 	  echo "rc_correlation passed a table scaled by 1.1"; exit 1; fi
 	grep -c "FAIL" $(OWN_DIR)/rc/broken.txt
 	@echo "rc_correlation failed the scaled table as expected"
+
+# No endpoint that met its margin at global route may fail after extraction. The tile's final
+# stage runs this check itself. The top's stands apart, so that a miss leaves its views built.
+stage-margin-top: top-final
+	$(PYTHON) flow/tile/stage_margin.py --margin $(TOP_GRT_SETUP_MARGIN) \
+	  --global-route $(TOP_REPORTS)/5_1_grt_endpoints.txt \
+	  --extracted $(TOP_REPORTS)/6_final_func_slow_endpoints.txt $(TOP_REPORTS)/6_final_func_fast_endpoints.txt \
+	  | tee $(TOP_REPORTS)/6_stage_margin.txt
 
 flat-timing: top-final tile-final
 	mkdir -p $(OWN_DIR)/flat
@@ -76,7 +84,7 @@ scan-shift-top: top-final tile-final
 top-signoff: top-views tile-views
 	signoff run signoff/sce_top.toml -j 6 --out build/signoff/top
 
-own-checks: check-own rc-tile rc-top rc-broken flat-timing flat-timing-broken scan-shift-tile scan-shift-top
+own-checks: check-own rc-tile rc-top rc-broken stage-margin-top flat-timing flat-timing-broken scan-shift-tile scan-shift-top
 
 signoff: tile-signoff top-signoff own-checks
 

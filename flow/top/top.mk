@@ -5,8 +5,8 @@ export TOP_REPORTS := $(TOP_DIR)/reports
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
 .PHONY: top-synth top-floorplan top-place top top-standin top-image clean-top \
-        top-cts-tree top-cts top-global-route top-route top-final top-views \
-        do-top-cts-tree do-top-cts do-top-global-route do-top-route do-top-final do-top-views
+        top-cts-tree top-cts top-global-route top-route top-eco top-final top-views \
+        do-top-cts-tree do-top-cts do-top-global-route do-top-route do-top-eco do-top-final do-top-views
 
 # TILE VIEWS
 # The tile's abstract is used once the tile flow has written it. TILE_STANDIN=1 swaps in a stand-in
@@ -163,6 +163,23 @@ top-route: top-global-route
 do-top-route:
 	$(TOP_OPENROAD) -log $(TOP_DIR)/logs/5_route.log $(TOP_FLOW_DIR)/detail_route.tcl
 
+# ECO
+# The violations that extraction shows are repaired on the routed database, and the router then
+# finishes only what the repair changed.
+export TOP_ECO_CLOCK_SPREAD ?= 90
+export TOP_ECO_SLEW_MARGIN ?= 25
+export TOP_ECO_SETUP_MARGIN ?= 10
+export TOP_ECO_HOLD_MARGIN ?= 5
+
+top-eco: top-route
+	@$(STAGE) $(TOP_DIR)/eco.stamp \
+	  "$(TOP_DIR)/5_route.odb $(TOP_FLOW_DIR)/eco.tcl $(TOP_CLOCK) $(TOP_SDC) $(TOP_TECH) $(TILE_CORNER_FILES)" \
+	  "$(TOP_ROUTE_ADJUSTMENTS) $(TOP_ECO_CLOCK_SPREAD) $(TOP_ECO_SLEW_MARGIN) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN)" $(MAKE) --no-print-directory do-top-eco
+
+do-top-eco:
+	TOP_SDC=$(TOP_SDC) TOP_CORNERS="slow fast" \
+	  $(TOP_OPENROAD) -log $(TOP_DIR)/logs/5_3_eco.log $(TOP_FLOW_DIR)/eco.tcl
+
 # FINAL LAYOUT
 # The stream keeps the cells as instances and takes the tile's own GDS. The kit has no layout of the
 # RAM, nor the tile of its register files.
@@ -173,10 +190,10 @@ TOP_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
             $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(abspath $(TILE_LEF))
 TOP_GDS_EMPTY := fake.*$(if $(TILE_GDS),,|sce_tile)
 
-top-final: top-route
+top-final: top-eco
 	@$(STAGE) $(TOP_DIR)/final.stamp \
-	  "$(TOP_DIR)/5_route.odb $(TOP_FLOW_DIR)/final.tcl $(TOP_FLOW_DIR)/final_report.tcl $(TOP_CLOCK) \
-	   flow/tile/stage_margin.py constraints/sce_top_func.sdc constraints/sce_top_shift.sdc $(TOP_TECH) \
+	  "$(TOP_DIR)/5_eco.odb $(TOP_FLOW_DIR)/final.tcl $(TOP_FLOW_DIR)/final_report.tcl $(TOP_CLOCK) \
+	   constraints/sce_top_func.sdc constraints/sce_top_shift.sdc $(TOP_TECH) \
 	   $(TILE_CORNER_FILES) $(TILE_GDS)" \
 	  "$(TOP_GRT_SETUP_MARGIN) $(TOP_GDS_EMPTY)" $(MAKE) --no-print-directory do-top-final
 
@@ -193,10 +210,6 @@ do-top-final:
 	  REPORT_MODE=$${run%:*} TOP_CORNERS=$${run#*:} \
 	    $(TOP_OPENROAD) -log $(TOP_DIR)/logs/6_report_$${run/:/_}.log $(TOP_FLOW_DIR)/final_report.tcl || exit 1; \
 	done
-	$(PYTHON) flow/tile/stage_margin.py --margin $(TOP_GRT_SETUP_MARGIN) \
-	  --global-route $(TOP_REPORTS)/5_1_grt_endpoints.txt \
-	  --extracted $(TOP_REPORTS)/6_final_func_slow_endpoints.txt $(TOP_REPORTS)/6_final_func_fast_endpoints.txt \
-	  | tee $(TOP_REPORTS)/6_stage_margin.txt
 	$(PYTHON_EXE) flow/tile/layout_image.py --def $(TOP_DIR)/final.def --out $(TOP_REPORTS)/6_final.png
 
 # VIEWS
