@@ -1,5 +1,5 @@
 set top_dir $::env(TOP_RESULTS)
-read_db $top_dir/5_eco.odb
+read_db $top_dir/$::env(TOP_FINAL_FROM).odb
 source $::env(TOP_FLOW_DIR)/libraries.tcl
 
 # FILL

@@ -164,8 +164,11 @@ do-top-route:
 	$(TOP_OPENROAD) -log $(TOP_DIR)/logs/5_route.log $(TOP_FLOW_DIR)/detail_route.tcl
 
 # ECO
-# The violations that extraction shows are repaired on the routed database, and the router then
-# finishes only what the repair changed.
+# The violations that extraction shows are repaired on the routed database. The stage is not in the
+# chain yet: the detailed router, started in a session of its own on a routed database, routed
+# every net again over the existing wires (602,618 violations at 30% of its first pass, top-e01),
+# so the final stage still takes the detailed route's database.
+TOP_FINAL_FROM ?= 5_route
 export TOP_ECO_CLOCK_SPREAD ?= 90
 export TOP_ECO_SLEW_MARGIN ?= 25
 export TOP_ECO_SETUP_MARGIN ?= 10
@@ -190,15 +193,15 @@ TOP_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
             $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(abspath $(TILE_LEF))
 TOP_GDS_EMPTY := fake.*$(if $(TILE_GDS),,|sce_tile)
 
-top-final: top-eco
+top-final: $(if $(filter 5_eco,$(TOP_FINAL_FROM)),top-eco,top-route)
 	@$(STAGE) $(TOP_DIR)/final.stamp \
-	  "$(TOP_DIR)/5_eco.odb $(TOP_FLOW_DIR)/final.tcl $(TOP_FLOW_DIR)/final_report.tcl $(TOP_CLOCK) \
+	  "$(TOP_DIR)/$(TOP_FINAL_FROM).odb $(TOP_FLOW_DIR)/final.tcl $(TOP_FLOW_DIR)/final_report.tcl $(TOP_CLOCK) \
 	   constraints/sce_top_func.sdc constraints/sce_top_shift.sdc $(TOP_TECH) \
 	   $(TILE_CORNER_FILES) $(TILE_GDS)" \
 	  "$(TOP_GRT_SETUP_MARGIN) $(TOP_GDS_EMPTY)" $(MAKE) --no-print-directory do-top-final
 
 do-top-final:
-	$(TOP_OPENROAD) -log $(TOP_DIR)/logs/6_final.log $(TOP_FLOW_DIR)/final.tcl
+	TOP_FINAL_FROM=$(TOP_FINAL_FROM) $(TOP_OPENROAD) -log $(TOP_DIR)/logs/6_final.log $(TOP_FLOW_DIR)/final.tcl
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
 	  --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(TOP_LYT) \
 	  --lef-files $(TOP_LEFS) --reference-dir $(TOP_DIR)
