@@ -74,3 +74,7 @@ top-so02,top,sign-off of structure equiv gatesim electrical on the renamed netli
 top-so03,top,sign-off of crossings with the listed crossings (PASS),,,,,,,,312cb5c
 top-so04,top,sign-off of rtl and lvs on the renamed netlist (rtl passes; lvs wells fail),,,,,,,,312cb5c
 top-so05,top,sign-off of power and ir on the renamed netlist (ir fails: 6.15% VDD 9.71% VSS),,,,,,,,312cb5c
+top-e01,top,ECO on top-r02's routed database (repair on extracted parasitics; detailed route stopped at 602618 violations in its first pass; slack on the resizer's view),23.7,0.0,5.1,,,,,f6ac1cc
+top-f01,top,final stage and views by make on top-r02's route (shift mode passes; stage margin 8 of 45844 fail),-102.2,-247.5,-13.4,0,0,,,05a9504
+top-g10,top,global route trials with the tile trunk routed first on M6-M7 (trial; repeatable trunk; both levels 144.8 ps),30.1,0.0,9.5,0,,,,trial on top-r02's tree database (not in the flow)
+top-p13,top,floorplan trial of the M8 strap as three 0.6 um lines (via stacks within M6.W.2 and V7.M7.EN.1 by script),,,,,,,,trial (flow/top/pdn.tcl of the next run)
