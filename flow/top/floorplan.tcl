@@ -176,7 +176,9 @@ puts [format "widest channel %.3f um" $widest]
 
 # ROWS AND TAPS
 # A halo of 1 um keeps cells off the macro edges while leaving most of each channel for repeaters.
-tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+# The taps are the tile's type, since sign-off counts a well as tapped only by a tap type that the
+# top itself places, and with R taps here every well inside the tiles failed (top-so01).
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x 1.0 -halo_width_y 1.08
 
 # PINS

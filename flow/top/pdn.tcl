@@ -11,7 +11,13 @@ define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 1.35
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 4.88 -pitch 12.96 -offset 3.24
+
+# Each M8 strap is three 0.6 um lines, so that a stack from M5 keeps its M6 pad within the 640 nm
+# maximum height and its end V7 cuts 11 nm inside M7, with 8 cuts per line and 24 per crossing.
+# pdngen drops lines set 1.0 um apart, so they are 1.1 um apart.
+foreach offset {1.54 3.24 4.94} {
+  add_pdn_stripe -grid core -layer M8 -width 0.6 -spacing 5.88 -pitch 12.96 -offset $offset
+}
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 12.5
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -31,8 +31,15 @@ dict for {chain names} $chains {
     set order [linsert [lrange $order 0 end-1] 0 [lindex $order end]]
   }
 
+  # The port buffers stay between the ports and the chains, so a chain starts on the input
+  # buffer's output and its new last flop drives the output buffer.
   set in_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set in_loads [$in_net getITerms]
+  if {[llength $in_loads] == 1 && [string match BUF* [[[[lindex $in_loads 0] getInst] getMaster] getName]]} {
+    set in_net [[[[lindex $in_loads 0] getInst] findITerm Y] getNet]
+  }
   set out_term [$block findBTerm "scan_out\[$chain\]"]
+  set out_driver [[$out_term getNet] getFirstOutput]
   set previous $in_net
   set links 0
   foreach inst $order {
@@ -45,7 +52,13 @@ dict for {chain names} $chains {
     set previous [[$inst findITerm QN] getNet]
     puts $listing "$chain [$inst getName]"
   }
-  if {[$out_term getNet] ne $previous} {
+  if {$out_driver ne "NULL" && [string match BUF* [[[$out_driver getInst] getMaster] getName]]} {
+    set out_input [[$out_driver getInst] findITerm A]
+    if {[$out_input getNet] ne $previous} {
+      $out_input disconnect
+      $out_input connect $previous
+    }
+  } elseif {[$out_term getNet] ne $previous} {
     $out_term disconnect
     $out_term connect $previous
   }
