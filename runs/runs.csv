@@ -78,3 +78,5 @@ top-e01,top,ECO on top-r02's routed database (repair on extracted parasitics; de
 top-f01,top,final stage and views by make on top-r02's route (shift mode passes; stage margin 8 of 45844 fail),-102.2,-247.5,-13.4,0,0,,,05a9504
 top-g10,top,global route trials with the tile trunk routed first on M6-M7 (trial; repeatable trunk; both levels 144.8 ps),30.1,0.0,9.5,0,,,,trial on top-r02's tree database (not in the flow)
 top-p13,top,floorplan trial of the M8 strap as three 0.6 um lines (via stacks within M6.W.2 and V7.M7.EN.1 by script),,,,,,,,trial (flow/top/pdn.tcl of the next run)
+top-so06,top,sign-off (full with --record on top-f01; FAIL only through two pending rows that no longer failed; open: slack electrical lvs drc ir),-102.8,-248.8,-13.4,,,,,05a9504
+top-so07,top,sign-off of slack with the pending list brought up to date (OPEN),-102.8,,-13.4,,,,,05a9504

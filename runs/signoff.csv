@@ -16,12 +16,13 @@ sce_top,bench_throughput_pct,102.51
 sce_top,cell_area_um2,9077.77
 sce_top,core_area_um2,69284.2
 sce_top,die_area_um2,70567.2
-sce_top,excepted_endpoints,1628
-sce_top,exceptions,24
-sce_top,hold_slack_ns,-0.347633
-sce_top,max_delays_ns,2.25
+sce_top,excepted_endpoints,7042
+sce_top,exceptions,26
+sce_top,hold_slack_ns,-0.013437
+sce_top,max_delays_ns,12.25
 sce_top,period_ns,1
-sce_top,setup_slack_ns,-1.91351
+sce_top,power_mw,311.196
+sce_top,setup_slack_ns,-0.10284
 sce_top,synth_cells,48720
 sce_top,timed_endpoints,45840
 sce_top,wire_length_um,438096
