@@ -15,8 +15,11 @@ review findings and the test or run that covers each are in `doc/design_review.r
 
 `sce_tile` is signed off: SIGNOFF PASS in tile-so09, on the database of tile-r04. `sce_top`
 is routed to GDS (top-r02), its final stage and hand-off views are built by `make top-views`
-(flow 05a9504), and it is not signed off (top-so06); see Open. The RTL is frozen at commit 312cb5c (`doc/plan.rst`, section
-RTL freeze and outline). Figures name the run in `runs/` (table `runs/runs.csv`) or the
+(flow 05a9504), and it is not signed off (top-so06); see Open. Commit b839bf2 changes the
+top's grid, taps and scan reorder for its next run, which has not been made, so `make
+top-views` at this commit starts again from the top's floorplan. The RTL is frozen at commit
+312cb5c (`doc/plan.rst`, section RTL freeze and outline). Figures name the run in `runs/`
+(table `runs/runs.csv`) or the
 sign-off run that made them; `runs/signoff.csv` holds the recorded sign-off figures.
 Placement figures are at SS with ideal clocks, scan flops, clock gates, 5% OCV, the macro
 derates and the uncertainties in the SDC; they are not sign-off. Register-file and RAM
@@ -155,8 +158,8 @@ with an early sign-off run on it.
 Other targets: `make tile-views` (tile to GDS and views), `make top-views` (top to GDS and
 views), `make -k signoff` (both levels, the command on each and the own checks; hours),
 `make handoff` (hand-off views of both levels in `build/handoff`), `make rc-tile`,
-`make flat-timing-tile`, `make scan-shift-tile`, `make stage-margin-top`, and `bash tb/run_bench.sh` (the twelve
-bench runs in Verilator). Never run `make -n` on a stage target: it runs the recursive stage
+`make flat-timing-tile`, `make scan-shift-tile`, `make stage-margin-top`, and
+`bash tb/run_bench.sh` (the twelve bench runs in Verilator). Never run `make -n` on a stage target: it runs the recursive stage
 recipes and writes their stamps.
 
 ## Tools
