@@ -26,3 +26,10 @@ and -341.5 ps hold there). ``build/top/views`` holds the GDS's companions: ``sce
 
 ``make flat-timing`` on the same final gave the figures of the hand run on top-r02: setup
 -317.4 ps at SS, hold -13.4 ps at FF, skew 109.2 ps at SS (fail) and 96.0 ps at FF.
+
+``make scan-shift-top`` on the final netlist passed all 11 chains, and its self-test failed the
+two chains it breaks (an open scan input in chain 8, a tied tile scan input in chain 2)::
+
+    SCAN SHIFT SELF-TEST PASS: chains [2, 8] failed as expected, the others passed
+
+``make rc-top`` was not run on it; the RC figures of the top are those of top-r02.

@@ -47,7 +47,7 @@ timing and power rest on typical-only macro views, derated, and are estimates.
 | Outline | 5:1 strip | top 594.0 x 118.8 um, tile 96.282 x 114.480 um | top-p12, tile-so09 |
 | Coverage | 90% lines and branches | tile 100% / 100%, top 99.4% / 99.1% | tile-so09, top-so06 |
 | Mutants | 26 of 30, 14 of 20 in control | tile 30/30 and 17/20, top 28/30 and 19/20 | tile-so09, top-so06 |
-| Scan | every register but the reset synchronizers | tile: 2 chains of 2,286 and 2,285 flops, shift passes on the routed netlist, and the self-test fails a cut chain (tile-r04); top: all 11 chains (4,646, 4,645 and 1,585 flops of its own, and the tiles' 8) shift on top-r02's netlist with the net-name fix; before the fix the top's 3 failed; the top's self-test was not run on it this time | `scripts/scan_shift.py` on tile-r04 and top-r02 |
+| Scan | every register but the reset synchronizers | tile: 2 chains of 2,286 and 2,285 flops, shift passes on the routed netlist, and the self-test fails a cut chain (tile-r04); top: all 11 chains (4,646, 4,645 and 1,585 flops of its own, and the tiles' 8) shift on the final netlist, and the self-test fails the chain with an open scan input and the tile chain with a tied one | `make scan-shift-tile` on tile-r04, `make scan-shift-top` on top-f01 |
 | Reset, four-state | no unknown control output after reset | none unknown over 14,536 samples | `scripts/fourstate.sh` |
 | Static IR drop, top | 2.0% of the 3% | 6.15% VDD at `u_tile2`, 9.71% VSS at `u_tile3` (311 mW); causes in runs/top-p13.rst | top-so06 |
 
