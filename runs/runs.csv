@@ -80,3 +80,4 @@ top-g10,top,global route trials with the tile trunk routed first on M6-M7 (trial
 top-p13,top,floorplan trial of the M8 strap as three 0.6 um lines (via stacks within M6.W.2 and V7.M7.EN.1 by script),,,,,,,,trial (flow/top/pdn.tcl of the next run)
 top-so06,top,sign-off (full with --record on top-f01; FAIL only through two pending rows that no longer failed; open: slack electrical lvs drc ir),-102.8,-248.8,-13.4,,,,,05a9504
 top-so07,top,sign-off of slack with the pending list brought up to date (OPEN),-102.8,,-13.4,,,,,05a9504
+top-g11,top,global route of the next run's flow (three-line M8 straps; L taps; scan reorder with port buffers; no overflow; both levels 119.6 ps),30.5,0.0,9.5,0,,,,b839bf2

@@ -16,8 +16,10 @@ review findings and the test or run that covers each are in `doc/design_review.r
 `sce_tile` is signed off: SIGNOFF PASS in tile-so09, on the database of tile-r04. `sce_top`
 is routed to GDS (top-r02), its final stage and hand-off views are built by `make top-views`
 (flow 05a9504), and it is not signed off (top-so06); see Open. Commit b839bf2 changes the
-top's grid, taps and scan reorder for its next run, which has not been made, so `make
-top-views` at this commit starts again from the top's floorplan. The RTL is frozen at commit
+top's grid, taps and scan reorder for its next run, which has reached global route (top-g11:
+no overflow, setup +30.5 ps, hold +9.5 ps, the via stacks within the deck's rules by script and
+every scan port on a buffer) but not detailed routing, so `make top-views` at this commit starts
+again from the top's floorplan. The RTL is frozen at commit
 312cb5c (`doc/plan.rst`, section RTL freeze and outline). Figures name the run in `runs/`
 (table `runs/runs.csv`) or the
 sign-off run that made them; `runs/signoff.csv` holds the recorded sign-off figures.
