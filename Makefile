@@ -13,7 +13,7 @@ export TILE_DIR := build/tile
 
 .PHONY: all tech tile-synth tile-floorplan tile-global-place tile-place tile tile-image tile-route-probe tile-views \
         tile-cts tile-global-route tile-route tile-final tile-signoff \
-        do-tile-cts do-tile-global-route do-tile-route do-tile-final \
+        do-tile-cts do-tile-global-route do-tile-route do-tile-final do-tile-views \
         check-tile-floorplan check-floorplan-broken check-tile-vt check-vt-broken ci-flow ci clean-tile \
         do-tile-synth do-tile-floorplan do-tile-global-place do-tile-place
 
@@ -189,13 +189,18 @@ do-tile-final:
 # VIEWS
 # Each view is written in a session of its own, with only its corner loaded.
 tile-views: tile-final
+	@$(STAGE) $(TILE_DIR)/views.stamp \
+	  "$(TILE_DIR)/final.odb flow/tile/views.tcl constraints/sce_tile_func.sdc $(TILE_LOAD)" "" \
+	  $(MAKE) --no-print-directory do-tile-views
+
+do-tile-views:
 	for corner in SS TT FF; do \
 	  VIEWS_DB=$(TILE_DIR)/final.odb LOAD_CORNER=$$corner \
 	    $(OPENROAD) flow/tile/views.tcl 2>&1 | tee $(TILE_DIR)/logs/views_$$corner.log || exit 1; \
 	done
 
 tile-signoff: tile-views
-	signoff run signoff/sce_tile.toml -j 6 --out build/signoff/tile
+	signoff run signoff/sce_tile.toml -j 6 -D tile_dir=$(TILE_DIR) $(SIGNOFF_ARGS) --out build/signoff/tile
 
 # FLOORPLAN CHECKS
 check-tile-floorplan: tile-place

@@ -82,7 +82,8 @@ scan-shift-top: top-final tile-final
 .PHONY: signoff top-signoff own-checks handoff
 
 top-signoff: top-views tile-views
-	signoff run signoff/sce_top.toml -j 6 --out build/signoff/top
+	signoff run signoff/sce_top.toml -j 6 -D top_dir=$(TOP_DIR) -D tile_views=$(TILE_DIR)/views -D tile_gds=$(TILE_DIR)/final.gds \
+	  $(SIGNOFF_ARGS) --out build/signoff/top
 
 own-checks: check-own rc-tile rc-top rc-broken stage-margin-top flat-timing flat-timing-broken scan-shift-tile scan-shift-top
 

@@ -1,10 +1,13 @@
 include = "signoff/sce_tile.limits.toml"
 design = "designs/sce_tile.json"
 
+[vars]
+tile_dir = "build/tile"
+
 [files]
-synth = "build/tile/1_synth.v"
-odb = "build/tile/final.odb"
-gds = "build/tile/final.gds"
+synth = "$tile_dir/1_synth.v"
+odb = "$tile_dir/final.odb"
+gds = "$tile_dir/final.gds"
 
 [[mode]]
 name = "func"

@@ -2,13 +2,14 @@ include = "signoff/sce_top.limits.toml"
 design = "design.json"
 
 [vars]
+top_dir = "build/top"
 tile_views = "build/tile/views"
 tile_gds = "build/tile/final.gds"
 
 [files]
-synth = "build/top/1_synth.v"
-odb = "build/top/final.odb"
-gds = "build/top/final.gds"
+synth = "$top_dir/1_synth.v"
+odb = "$top_dir/final.odb"
+gds = "$top_dir/final.gds"
 
 # Feed points of the SoC grid on the M9 straps, 50 um apart
 [power]
