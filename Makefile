@@ -200,7 +200,7 @@ do-tile-views:
 	done
 
 tile-signoff: tile-views
-	signoff run signoff/sce_tile.toml -j 6 -D tile_dir=$(TILE_DIR) $(SIGNOFF_ARGS) --out build/signoff/tile
+	signoff run signoff/sce_tile.toml -j $(SIGNOFF_JOBS) -D tile_dir=$(TILE_DIR) $(SIGNOFF_ARGS) --out build/signoff/tile
 
 # FLOORPLAN CHECKS
 check-tile-floorplan: tile-place

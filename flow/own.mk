@@ -80,9 +80,10 @@ scan-shift-top: top-final tile-final
 # `make -k signoff` rebuilds both levels to GDS and views, runs the command on each and then the
 # project's own checks. It takes hours and runs outside CI.
 .PHONY: signoff top-signoff own-checks handoff
+SIGNOFF_JOBS ?= 6
 
 top-signoff: top-views tile-views
-	signoff run signoff/sce_top.toml -j 6 -D top_dir=$(TOP_DIR) -D tile_views=$(TILE_DIR)/views -D tile_gds=$(TILE_DIR)/final.gds \
+	signoff run signoff/sce_top.toml -j $(SIGNOFF_JOBS) -D top_dir=$(TOP_DIR) -D tile_views=$(TILE_DIR)/views -D tile_gds=$(TILE_DIR)/final.gds \
 	  $(SIGNOFF_ARGS) --out build/signoff/top
 
 own-checks: check-own rc-tile rc-top rc-broken stage-margin-top flat-timing flat-timing-broken scan-shift-tile scan-shift-top
