@@ -81,3 +81,4 @@ top-p13,top,floorplan trial of the M8 strap as three 0.6 um lines (via stacks wi
 top-so06,top,sign-off (full with --record on top-f01; FAIL only through two pending rows that no longer failed; open: slack electrical lvs drc ir),-102.8,-248.8,-13.4,,,,,05a9504
 top-so07,top,sign-off of slack with the pending list brought up to date (OPEN),-102.8,,-13.4,,,,,05a9504
 top-g11,top,global route of the next run's flow (three-line M8 straps; L taps; scan reorder with port buffers; no overflow; both levels 119.6 ps),30.5,0.0,9.5,0,,,,b839bf2
+tile-so10,tile,sign-off (full with signoff 1.6d via make tile-signoff; SIGNOFF PASS; not recorded),38.4,0.0,10.5,,0,3671.2,23350,3abd0ab (tile flow 22c65b5)
