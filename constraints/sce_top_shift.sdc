@@ -18,7 +18,8 @@ set_timing_derate -late 1.05 -net_delay
 
 # SLEW LIMIT
 # The tile's timing view carries no transition limit on its pins, so the kit's 320 ps is set for
-# the whole design. Without it, repair left the nets into the tiles at up to 2.0 ns at global route (top-g12).
+# the whole design. Without it, repair left the nets into the tiles at up to 2.0 ns at global
+# route (top-g12).
 set_max_transition 320 [current_design]
 
 # MACRO DERATES
