@@ -39,7 +39,8 @@ stage-margin-top: top-final
 flat-timing: top-final tile-final
 	mkdir -p $(OWN_DIR)/flat
 	status=0; for corner in SS FF; do \
-	  FLAT_CORNER=$$corner FLAT_SPEF=$(TOP_DIR)/final_slow.spef FLAT_REPORTS=$(OWN_DIR)/flat $(FLAT_RUN) 2>&1 \
+	  FLAT_CORNER=$$corner FLAT_NETLISTS="$(TOP_DIR)/final.v $(TILE_DIR)/final.v" FLAT_SPEF=$(TOP_DIR)/final_slow.spef \
+	    FLAT_BLOCK_SPEF=$(TILE_DIR)/final.spef FLAT_REPORTS=$(OWN_DIR)/flat $(FLAT_RUN) 2>&1 \
 	    | tee $(OWN_DIR)/flat/sce_top_$$corner.log || status=1; \
 	done; exit $$status
 

@@ -82,3 +82,7 @@ top-so06,top,sign-off (full with --record on top-f01; FAIL only through two pend
 top-so07,top,sign-off of slack with the pending list brought up to date (OPEN),-102.8,,-13.4,,,,,05a9504
 top-g11,top,global route of the next run's flow (three-line M8 straps; L taps; scan reorder with port buffers; no overflow; both levels 119.6 ps),30.5,0.0,9.5,0,,,,b839bf2
 tile-so10,tile,sign-off (full with signoff 1.6d via make tile-signoff; SIGNOFF PASS; not recorded),38.4,0.0,10.5,,0,3671.2,23350,3abd0ab (tile flow 22c65b5)
+top-p14,top,IR trials of new M8 and M9 patterns with sign-off's IR check on top-r02's final database (pairs: 1.50% VDD 1.55% VSS),,,,,,,,trial (flow/top/pdn.tcl from acf8318)
+top-g12,top,global route with the new grid; tie cells per load; test_mode repaired; 25% slew margin (no overflow; both levels 174.2 ps),31.7,0.0,10.0,0,,,,acf8318
+top-g13,top,global route with a 320 ps transition limit in the SDC (stopped: overflow 18 on M6 over u_tile0),,,,18,,,,3d4c05b
+top-g14,top,global route as top-g13 with the M6 adjustment at 0.1 (stopped: overflow 283),,,,283,,,,3d4c05b with TOP_ROUTE_ADJUSTMENTS M6 0.1
