@@ -86,3 +86,7 @@ top-p14,top,IR trials of new M8 and M9 patterns with sign-off's IR check on top-
 top-g12,top,global route with the new grid; tie cells per load; test_mode repaired; 25% slew margin (no overflow; both levels 174.2 ps),31.7,0.0,10.0,0,,,,acf8318
 top-g13,top,global route with a 320 ps transition limit in the SDC (stopped: overflow 18 on M6 over u_tile0),,,,18,,,,3d4c05b
 top-g14,top,global route as top-g13 with the M6 adjustment at 0.1 (stopped: overflow 283),,,,283,,,,3d4c05b with TOP_ROUTE_ADJUSTMENTS M6 0.1
+top-r03,top,detailed route final stage and views by make from top-g11 (0 router violations; flat skew 98.3 ps SS),-57.2,-57.2,-7.0,0,,9076.4,57690,6189d66
+tile-so11,tile,sign-off (full with --record via make tile-signoff; SIGNOFF PASS),38.4,0.0,10.5,,0,3671.2,23350,6189d66 (tile flow 22c65b5)
+top-so09,top,sign-off (full with --record via make top-signoff on top-r03; FAIL through pending rows that no longer failed and new misses in routing clocks and electrical; open: slack ir),-57.1,-57.1,-7.0,,0,9076.4,57690,6189d66
+top-so10,top,sign-off of electrical clocks and lvs with the pending list brought up to date (OPEN; lvs PASS),,,,,,,,6189d66

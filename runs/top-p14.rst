@@ -54,9 +54,10 @@ Trials
 Every M9 strap is fed at y 9.4, 59.4 and 109.4 um, 50 um apart along the strap, which stands for
 an SoC grid whose straps cross the top's every 50 um. p1 takes the same share of M6 under M8 as
 the alternating pattern (1.2 um of every 3.334 um, 36%, against 28% for top-r02's three-line
-straps) and meets the 2% with 0.45 points to spare, so it goes into ``flow/top/pdn.tcl`` for the
-next run, with its feed points in ``signoff/sce_top.toml``. p2 was kept out, since it doubles M9
-for 0.17 points.
+straps) and meets the 2% with 0.45 points to spare. It was committed for the next run (acf8318,
+``flow/top/pdn.tcl`` with its feed points in ``signoff/sce_top.toml``) and backed out of main with
+the rest of that flow (40fe717) when global route overflowed (top-g13); it returns with the next
+run. p2 was kept out, since it doubles M9 for 0.17 points.
 
 Not checked
 -----------
