@@ -73,7 +73,8 @@ Results
 What the changes of b839bf2 cleared: the L taps end the wells miss, the three-line M8 straps
 end both DRC rules at the via stacks (on the 144 of 720 windows that the deck ran on), and the
 port buffers stay on every scan port. top-so10 re-ran electrical, clocks and lvs with the
-pending list brought up to date: electrical and clocks OPEN, lvs PASS.
+pending list brought up to date: electrical and clocks OPEN, lvs PASS. top-so11 re-ran routing
+and drc the same way: routing OPEN; its drc part had not finished when this record was written.
 
 Causes of what is left
 ----------------------
