@@ -90,4 +90,4 @@ top-r03,top,detailed route final stage and views by make from top-g11 (0 router 
 tile-so11,tile,sign-off (full with --record via make tile-signoff; SIGNOFF PASS),38.4,0.0,10.5,,0,3671.2,23350,6189d66 (tile flow 22c65b5)
 top-so09,top,sign-off (full with --record via make top-signoff on top-r03; FAIL through pending rows that no longer failed and new misses in routing clocks and electrical; open: slack ir),-57.1,-57.1,-7.0,,0,9076.4,57690,6189d66
 top-so10,top,sign-off of electrical clocks and lvs with the pending list brought up to date (OPEN; lvs PASS),,,,,,,,6189d66
-top-so11,top,sign-off of routing and drc with the pending list brought up to date (routing OPEN; drc not finished at the commit),,,,,,,,6189d66
+top-so11,top,sign-off of routing and drc with the pending list brought up to date (routing OPEN; drc PASS),,,,,,0,,6189d66

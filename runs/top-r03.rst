@@ -53,7 +53,7 @@ Results
      - pass, pass
    * - ``drc``
      - M6.W.2 426, V7.M7.EN.1 98
-     - no marker in a judged rule; fails only on the two pending rows, since removed
+     - pass (top-so11); top-so09 failed only on the two pending rows, since removed
    * - IR drop, VDD / VSS
      - 6.15% / 9.71%
      - 5.18% / 8.59%
@@ -74,7 +74,7 @@ What the changes of b839bf2 cleared: the L taps end the wells miss, the three-li
 end both DRC rules at the via stacks (on the 144 of 720 windows that the deck ran on), and the
 port buffers stay on every scan port. top-so10 re-ran electrical, clocks and lvs with the
 pending list brought up to date: electrical and clocks OPEN, lvs PASS. top-so11 re-ran routing
-and drc the same way: routing OPEN; its drc part had not finished when this record was written.
+and drc the same way: routing OPEN, drc PASS (3 of 3 items).
 
 Causes of what is left
 ----------------------

@@ -19,8 +19,8 @@ top-r03, whose final stage, views, sign-off and own checks all ran by make (flow
 main reproduces: its stage inputs are the same). It is not signed off. Its full sign-off run
 (top-so09) ended FAIL on pending rows that no longer applied and on three new misses, now
 listed. Re-run with the list brought up to date, electrical and clocks are OPEN and lvs passes
-(top-so10); in the re-run of routing and drc (top-so11) routing is OPEN, and its drc part had not finished
-when this was written (in top-so09 drc failed only on its two pending rows, since removed). Core clock skew across both
+(top-so10); in the re-run of routing and drc (top-so11) routing is OPEN and drc passes. So every check is
+PASS or OPEN against the current list, but no single full run has ended OPEN yet. Core clock skew across both
 levels meets the 100 ps (98.3 ps at SS, flat). The RTL is frozen at commit 312cb5c
 (`doc/plan.rst`, section RTL freeze and outline). Figures name the run in `runs/` (table
 `runs/runs.csv`) or the sign-off run that made them; `runs/signoff.csv` holds the recorded
@@ -45,7 +45,7 @@ overflows (top-g13, top-g14), so that main still rebuilds top-r03.
 | RC table against OpenRCX | within 5% on M2-M7 | M2-M5 within 5% on tile-r04 (R 0.991-1.010, C 0.973-1.020); on top-r03 M3 passes, C off by 0.907 on M4, 0.942 on M5, 1.264 on M6 and 0.814 on M7, M2 too few nets | `make rc-tile`, `make rc-top` (top-r03) |
 | Top, clock tree | 1.0 GHz at SS, hold at FF | setup +45.7 ps, hold +9.2 ps after repair, 3,705 hold buffers | top-g11 (tree stage of top-r03) |
 | Top, global route | 1.0 GHz at SS, hold at FF, no overflow | setup +30.5 ps, hold +9.5 ps, no overflow | top-g11 |
-| Top, routed and signed off | SIGNOFF PASS | not signed off: routed with 0 router violations, GDS, final stage and views by make; 22 checks pass in the full run, among them equivalence, RTL and gate-level simulation, crossings, structure, power (311.2 mW), grid and timing constraints; `drc` had no marker in a judged rule and `lvs` passes on a re-run; open are setup -57.1 ps at SS (one scan input into `u_tile3`), hold -7.0 ps at FF, slew on 225 pins, capacitance on 3, clock slew at TT on 14, one M4 corner-spacing marker and IR | top-r03, top-so09, top-so10, top-so11 (flow 6189d66) |
+| Top, routed and signed off | SIGNOFF PASS | not signed off: routed with 0 router violations, GDS, final stage and views by make; 22 checks pass in the full run, among them equivalence, RTL and gate-level simulation, crossings, structure, power (311.2 mW), grid and timing constraints, and `drc` and `lvs` pass on re-runs; open are setup -57.1 ps at SS (one scan input into `u_tile3`), hold -7.0 ps at FF, slew on 225 pins, capacitance on 3, clock slew at TT on 14, one M4 corner-spacing marker and IR | top-r03, top-so09, top-so10, top-so11 (flow 6189d66) |
 | Core clock skew across both levels | 100 ps | 98.3 ps at SS and 87.8 ps at FF, flat on both netlists and SPEFs: the top's registers span 489.4 to 587.7 ps at SS, the tiles' 532.0 to 575.5 ps | `make flat-timing` on top-r03 |
 | Throughput | `bench_throughput_pct` at least 90 | 102.51 (workload), 94.52 lowest run, 98.07 on one-beat groups (floor 95) | signoff bench, tile-so09 |
 | Cells per tile | about 24,000 (limit 72,000) | 17,502 at synthesis, 23,350 placed | tile-so09 |
@@ -82,8 +82,8 @@ overflows (top-g13, top-g14), so that main still rebuilds top-r03.
 - The top's final stage and hand-off views are built by `make top-views` (top-r03).
 - Top `lvs`: the top places the tile's tap type, so no n-well lacks a tap (top-so10). Top `drc`:
   the M8 straps as three 0.6 um lines keep the via stacks within M6.W.2 and V7.M7.EN.1
-  (top-so09, on the 144 of the die's 720 windows that the deck ran on). Every scan port is on a
-  buffer (top-so09).
+  (top-so09, top-so11, on the 144 of the die's 720 windows that the deck ran on). Every scan
+  port is on a buffer (top-so09).
 - Core clock skew across both levels: 98.3 ps at SS, 87.8 ps at FF (top-r03).
 - Shift mode of the top passes setup and removal: the shift constraints take the reset ports as
   asynchronous inputs, as the functional ones do, since in shift the scan enable deselects every
