@@ -91,3 +91,7 @@ tile-so11,tile,sign-off (full with --record via make tile-signoff; SIGNOFF PASS)
 top-so09,top,sign-off (full with --record via make top-signoff on top-r03; FAIL through pending rows that no longer failed and new misses in routing clocks and electrical; open: slack ir),-57.1,-57.1,-7.0,,0,9076.4,57690,6189d66
 top-so10,top,sign-off of electrical clocks and lvs with the pending list brought up to date (OPEN; lvs PASS),,,,,,,,6189d66
 top-so11,top,sign-off of routing and drc with the pending list brought up to date (routing OPEN; drc PASS),,,,,,0,,6189d66
+top-r03b,top,top-r03 rebuilt from a clean build folder on a new machine (the same design: 442523 um of wire and 615137 vias; detailed route 0 violations in about 1 h on 14 threads),-57.2,-57.2,-7.0,0,0,,,ee1d2db (stage inputs of 6189d66)
+top-so12,top,sign-off (full with --record via make top-signoff on top-r03b; FAIL on levels alone: no tile run under build/signoff on the new machine; tile power left out),-57.1,-57.1,-7.0,,0,9076.4,57690,ee1d2db
+tile-so12,tile,sign-off (full with --record via make tile-signoff on the rebuilt tile; SIGNOFF PASS),38.4,0.0,10.5,,0,3671.2,23350,ee1d2db (tile flow 22c65b5)
+top-so13,top,sign-off (full with --record via make top-signoff on top-r03b; SIGNOFF OPEN: 24 pass; open routing ir slack clocks electrical),-57.1,-57.1,-7.0,,0,9076.4,57690,ee1d2db

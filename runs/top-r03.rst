@@ -111,3 +111,21 @@ Not run
 -------
 
 The ECO stage was not run on this database.
+
+Rebuilt on a new machine
+------------------------
+
+The build folders were lost with the machine, so top-r03 was rebuilt (top-r03b) from a clean build folder with
+main at ee1d2db, whose stage inputs are those of flow 6189d66: the tile by ``make tile-views``
+(eight threads), the top by ``make top-global-route NUM_CORES=8`` and ``make top-views`` with the
+openroad sessions on 14 threads. The rebuild is the same design: tile setup +38.4 ps and hold
++10.5 ps in its sign-off (tile-so12), and at the top setup +30.5 / hold +9.5 ps at global route,
+442,523 um of wire and 615,137 vias after detailed routing with 0 violations, and -57.2 / -7.0 ps
+in the final stage's report. Detailed routing took about 1 hour on 14 threads. ``make handoff`` ran
+on the rebuilt views.
+
+The first full sign-off of the rebuild (top-so12) failed ``levels`` alone: the top's run needs a
+passing run of the tile under ``build/signoff`` on the same GDS, and the new machine had none. It
+also left the tiles' power out of power and IR (44.4 mW, and drops of 2.78% on VDD and 3.26% on
+VSS at the RAMs), which is why the figures of top-so12 are not used. The tile's run (tile-so12,
+SIGNOFF PASS) came next and the top's full run again (top-so13).

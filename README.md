@@ -14,19 +14,19 @@ review findings and the test or run that covers each are in `doc/design_review.r
 ## Status
 
 `sce_tile` is signed off: SIGNOFF PASS in tile-so09, on the database of tile-r04, and again
-under sign-off 1.6d by `make tile-signoff` (tile-so10, tile-so11). `sce_top` is routed to GDS in
-top-r03, whose final stage, views, sign-off and own checks all ran by make (flow 6189d66, which
-main reproduces: its stage inputs are the same). It is not signed off. Its full sign-off run
-(top-so09) ended FAIL on pending rows that no longer applied and on three new misses, now
-listed. Re-run with the list brought up to date, electrical and clocks are OPEN and lvs passes
-(top-so10); in the re-run of routing and drc (top-so11) routing is OPEN and drc passes. So every check is
-PASS or OPEN against the current list, but no single full run has ended OPEN yet. Core clock skew across both
-levels meets the 100 ps (98.3 ps at SS, flat). The RTL is frozen at commit 312cb5c
-(`doc/plan.rst`, section RTL freeze and outline). Figures name the run in `runs/` (table
-`runs/runs.csv`) or the sign-off run that made them; `runs/signoff.csv` holds the recorded
-sign-off figures. Placement figures are at SS with ideal clocks, scan flops, clock gates, 5% OCV,
-the macro derates and the uncertainties in the SDC; they are not sign-off. Register-file and RAM
-timing and power rest on typical-only macro views, derated, and are estimates.
+under sign-off 1.6d by `make tile-signoff` (tile-so10, tile-so11, and tile-so12 on the tile rebuilt
+on a new machine). `sce_top` is routed to GDS in top-r03, whose final stage, views, sign-off and own
+checks all ran by make (flow 6189d66, which main reproduces: its stage inputs are the same). It was
+rebuilt from a clean build folder as top-r03b, the same design to the via (runs/top-r03.rst). It is
+not signed off: its full sign-off run by `make top-signoff` (top-so13) ends SIGNOFF OPEN, with 24
+checks passing and routing, ir, slack, clocks and electrical open, every miss on the pending list
+(`signoff/pending`). Core clock skew across both levels meets the 100 ps (98.3 ps at SS, flat). The
+RTL is frozen at commit 312cb5c (`doc/plan.rst`, section RTL freeze and outline). Figures name the
+run in `runs/` (table `runs/runs.csv`) or the sign-off run that made them; `runs/signoff.csv`
+holds the recorded sign-off figures. Placement figures are at SS with ideal clocks, scan flops,
+clock gates, 5% OCV, the macro derates and the uncertainties in the SDC; they are not sign-off.
+Register-file and RAM timing and power rest on typical-only macro views, derated, and are
+estimates.
 
 The flow for the top's next run (a new grid for IR, tie cells per load, repair of the
 `test_mode` net, slew margins, and a 320 ps transition limit in the top's SDC) is in the history
@@ -45,7 +45,7 @@ overflows (top-g13, top-g14), so that main still rebuilds top-r03.
 | RC table against OpenRCX | within 5% on M2-M7 | M2-M5 within 5% on tile-r04 (R 0.991-1.010, C 0.973-1.020); on top-r03 M3 passes, C off by 0.907 on M4, 0.942 on M5, 1.264 on M6 and 0.814 on M7, M2 too few nets | `make rc-tile`, `make rc-top` (top-r03) |
 | Top, clock tree | 1.0 GHz at SS, hold at FF | setup +45.7 ps, hold +9.2 ps after repair, 3,705 hold buffers | top-g11 (tree stage of top-r03) |
 | Top, global route | 1.0 GHz at SS, hold at FF, no overflow | setup +30.5 ps, hold +9.5 ps, no overflow | top-g11 |
-| Top, routed and signed off | SIGNOFF PASS | not signed off: routed with 0 router violations, GDS, final stage and views by make; 22 checks pass in the full run, among them equivalence, RTL and gate-level simulation, crossings, structure, power (311.2 mW), grid and timing constraints, and `drc` and `lvs` pass on re-runs; open are setup -57.1 ps at SS (one scan input into `u_tile3`), hold -7.0 ps at FF, slew on 225 pins, capacitance on 3, clock slew at TT on 14, one M4 corner-spacing marker and IR | top-r03, top-so09, top-so10, top-so11 (flow 6189d66) |
+| Top, routed and signed off | SIGNOFF PASS | SIGNOFF OPEN: routed with 0 router violations, GDS, final stage and views by make; 24 checks pass in the full run, among them equivalence, RTL and gate-level simulation, crossings, structure, levels, power (311.2 mW), grid, timing constraints, `drc` (on the 144 of 720 windows that the deck drew) and `lvs`; open are setup -57.1 ps at SS (one scan input into `u_tile3`), hold -7.0 ps at FF, slew on 225 pins, capacitance on 3, clock slew at TT on 14, one M4 corner-spacing marker and IR | top-r03 (flow 6189d66), top-so13 on top-r03b |
 | Core clock skew across both levels | 100 ps | 98.3 ps at SS and 87.8 ps at FF, flat on both netlists and SPEFs: the top's registers span 489.4 to 587.7 ps at SS, the tiles' 532.0 to 575.5 ps | `make flat-timing` on top-r03 |
 | Throughput | `bench_throughput_pct` at least 90 | 102.51 (workload), 94.52 lowest run, 98.07 on one-beat groups (floor 95) | signoff bench, tile-so09 |
 | Cells per tile | about 24,000 (limit 72,000) | 17,502 at synthesis, 23,350 placed | tile-so09 |
@@ -53,8 +53,8 @@ overflows (top-g13, top-g14), so that main still rebuilds top-r03.
 | SLVT share | at most 28% | tile 13.1% on the final database, top 5.6% at global route (`check_vt`) | tile-r04, top-g07 |
 | Top channels | at most 12 um | 11.568 um | top-p12 |
 | Outline | 5:1 strip | top 594.0 x 118.8 um, tile 96.282 x 114.480 um | top-p12, tile-so09 |
-| Coverage | 90% lines and branches | tile 100% / 100%, top 99.4% / 99.1% | tile-so11, top-so09 |
-| Mutants | 26 of 30, 14 of 20 in control | tile 30/30 and 17/20, top 28/30 and 19/20 | tile-so11, top-so09 |
+| Coverage | 90% lines and branches | tile 100% / 100%, top 99.4% / 99.1% | tile-so12, top-so13 |
+| Mutants | 26 of 30, 14 of 20 in control | tile 30/30 and 17/20, top 28/30 and 19/20 | tile-so12, top-so13 |
 | Scan | every register but the reset synchronizers | tile: 2 chains of 2,286 and 2,285 flops shift on the routed netlist, and the self-test fails a cut chain; top: all 11 chains (4,646, 4,645 and 1,585 flops of its own, and the tiles' 8) shift on the final netlist, and the self-test fails the chain with an open scan input and the tile chain with a tied one | `make scan-shift-tile`, `make scan-shift-top` on top-r03 |
 | Reset, four-state | no unknown control output after reset | none unknown over 14,536 samples | `scripts/fourstate.sh` |
 | Static IR drop, top | 2.0% of the 3% | 5.18% VDD at `u_tile1`, 8.59% VSS at `u_tile3` (311.2 mW); the next run's grid gave 1.50% and 1.55% in sign-off's IR check on top-r02's database | top-so09, top-p14 |
@@ -79,11 +79,16 @@ overflows (top-g13, top-g14), so that main still rebuilds top-r03.
   build folder that make gives it (`top_dir`, `tile_dir`), and the tile's views have a stamp.
   `make flat-timing` read top-r02's netlist against top-r03's SPEF in that run and failed on
   the annotation check; it takes the build folder's netlists since ed2ac77 and was run again.
-- The top's final stage and hand-off views are built by `make top-views` (top-r03).
+- The top's final stage and hand-off views are built by `make top-views` (top-r03, and again
+  for top-r03b).
+- A full sign-off run of the top ends SIGNOFF OPEN (top-so13, on top-r03b): every check passes
+  or fails only on a row of the pending list. The top's `levels` check needs a passing run of
+  the tile under `build/signoff` on the same GDS, so `make tile-signoff` runs before
+  `make top-signoff` on a new build folder (top-so12 failed on `levels` alone without it).
 - Top `lvs`: the top places the tile's tap type, so no n-well lacks a tap (top-so10). Top `drc`:
   the M8 straps as three 0.6 um lines keep the via stacks within M6.W.2 and V7.M7.EN.1
-  (top-so09, top-so11, on the 144 of the die's 720 windows that the deck ran on). Every scan
-  port is on a buffer (top-so09).
+  (top-so09, top-so11 and top-so13, on the 144 of the die's 720 windows that the deck ran on).
+  Every scan port is on a buffer (top-so09, top-so13).
 - Core clock skew across both levels: 98.3 ps at SS, 87.8 ps at FF (top-r03).
 - Shift mode of the top passes setup and removal: the shift constraints take the reset ports as
   asynchronous inputs, as the functional ones do, since in shift the scan enable deselects every
@@ -94,8 +99,9 @@ overflows (top-g13, top-g14), so that main still rebuilds top-r03.
 
 ### Open
 
-- `sce_top` is not signed off. The misses of top-so09, each in `signoff/pending` with its
-  figure and cause (runs/top-r03.rst), and the state of each fix:
+- `sce_top` is not signed off. The misses of top-so09, again in the full run top-so13 (SIGNOFF
+  OPEN), each in `signoff/pending` with its figure and cause (runs/top-r03.rst), and the state of
+  each fix:
   - Setup -57.1 ps at SS from `scan_in[7]` into `u_tile3/scan_in[1]`, whose net ends at
     0.757 ns of slew. The tile's timing view has no transition limit on its pins and the top's
     SDC set none for the design, so no repair saw the nets into the tiles; at global route some
@@ -131,7 +137,7 @@ overflows (top-g13, top-g14), so that main still rebuilds top-r03.
 - The skew meets its limit with 1.7 ps to spare, and the top's own tree sets all of it. Routing
   the trunk first and alone on M6-M7 (top-g10) makes its route repeatable, but the tile delay
   chains then need balancing against it, so it is not in the flow.
-- `make handoff` has not run on top-r03.
+- `make handoff` ran on top-r03b (build/handoff with its SHA256SUMS); the views are those of a design that is not signed off.
 - The clock-gate enable check runs in the project's Verilator bench (`tb/run_bench.sh`),
   whose ICG model carries it. Sign-off's bench uses its own cell models, where only the port
   checks in `sce_tb.sv` run.
