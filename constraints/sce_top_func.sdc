@@ -16,6 +16,12 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
+# SLEW LIMIT
+# The tile's timing view carries no transition limit on its pins, so the kit's 320 ps is set for
+# the whole design. Without it, repair left the nets into the tiles at up to 2.0 ns at global
+# route (top-g12).
+set_max_transition 320 [current_design]
+
 # MACRO DERATES
 # The RAM has a typical view only, so it is derated by the kit's own ratio of a flop's clock-to-Q
 # at SS and at FF against TT (1.5 and 0.7), and by 10% on the other side and at TT.

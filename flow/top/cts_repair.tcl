@@ -152,7 +152,9 @@ report_worst_slack -min
 
 # TIMING REPAIR
 lock_clock_network {core_clk noc_clk}
+unset_case_analysis [get_ports test_mode]
 repair_design
+set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin $::env(TOP_CTS_SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) -max_buffer_percent 40
 detailed_placement

@@ -29,7 +29,12 @@ report_worst_slack -min
 # Repair buffers on nets that cross the tiles land on them, up to half a tile (48 um) from the
 # nearest free row, beyond the legalizer's default reach.
 set legal_reach {60 30}
-repair_design
+
+# The margin covers the nets that the global route reads short: on top-r02, extraction put the
+# drain wires from u_tile3 27% over the slew limit where this repair had passed them.
+unset_case_analysis [get_ports test_mode]
+repair_design -slew_margin $::env(TOP_GRT_SLEW_MARGIN) -cap_margin $::env(TOP_GRT_SLEW_MARGIN)
+set_case_analysis 0 [get_ports test_mode]
 global_route -start_incremental
 detailed_placement -max_displacement $legal_reach
 global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_design.rpt

@@ -12,13 +12,13 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 1.35
 
-# Each M8 strap is three 0.6 um lines, so that a stack from M5 keeps its M6 pad within the 640 nm
-# maximum height and its end V7 cuts 11 nm inside M7, with 8 cuts per line and 24 per crossing.
-# pdngen drops lines set 1.0 um apart, so they are 1.1 um apart.
-foreach offset {1.54 3.24 4.94} {
-  add_pdn_stripe -grid core -layer M8 -width 0.6 -spacing 5.88 -pitch 12.96 -offset $offset
-}
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 12.5
+# M8 runs in VSS-VDD pairs of 0.6 um lines, 1.1 um apart, every 3.334 um. A 0.6 um line keeps a
+# stack's M6 pad within the 640 nm maximum height and its end V7 cuts inside M7. Sign-off feeds each
+# tile at the centres of its M5 pin rectangles (y 2.172, 59.4 and 116.628 um in the die), so the
+# pairs are set to straddle the middle row and to cover both end rows, which keeps the M5 between
+# a feed and its nearest stack short. pdngen drops lines set 1.0 um apart, so they are 1.1 um apart.
+add_pdn_stripe -grid core -layer M8 -width 0.6 -spacing 0.5 -pitch 3.334 -offset 1.092
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 3.0 -pitch 10.0 -offset 2.5
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 

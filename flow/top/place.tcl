@@ -26,8 +26,18 @@ source $::env(TOP_FLOW_DIR)/scan_stitch.tcl
 
 # PORT BUFFERS AND ELECTRICAL REPAIR
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
+
+# One tie cell drives each load, since a shared constant net spans the die and breaks the slew
+# limit at its far pins (41 loads on one tie-high net on top-r02).
+foreach master {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L} {
+  repair_tie_fanout -separation 0.5 $master
+}
+
+# test_mode is constant in both modes, so repair would skip its net, which spans the die.
 estimate_parasitics -placement
+unset_case_analysis [get_ports test_mode]
 repair_design
+set_case_analysis 0 [get_ports test_mode]
 detailed_placement
 
 # TIMING REPAIR

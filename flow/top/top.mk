@@ -118,6 +118,7 @@ export TOP_CTS_SETUP_MARGIN ?= 30
 export TOP_HOLD_MARGIN ?= 10
 export TOP_ROUTE_ADJUSTMENTS ?= M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25
 export TOP_GRT_SETUP_MARGIN ?= 30
+export TOP_GRT_SLEW_MARGIN ?= 25
 TOP_CLOCK := $(TOP_FLOW_DIR)/clock_procs.tcl $(TOP_FLOW_DIR)/clock_report.tcl $(TOP_FLOW_DIR)/repair_setup.tcl \
              $(TOP_FLOW_DIR)/libraries.tcl $(TECH_DIR)/cts_buffers.txt
 
@@ -148,7 +149,7 @@ do-top-cts:
 top-global-route: top-cts
 	@$(STAGE) $(TOP_DIR)/global_route.stamp \
 	  "$(TOP_DIR)/4_cts.odb $(TOP_FLOW_DIR)/global_route.tcl $(TOP_CLOCK) $(TOP_SDC) $(TOP_TECH) $(TILE_CORNER_FILES)" \
-	  "$(TOP_ROUTE_ADJUSTMENTS) $(TOP_GRT_SETUP_MARGIN) $(TOP_HOLD_MARGIN)" \
+	  "$(TOP_ROUTE_ADJUSTMENTS) $(TOP_GRT_SETUP_MARGIN) $(TOP_GRT_SLEW_MARGIN) $(TOP_HOLD_MARGIN)" \
 	  $(MAKE) --no-print-directory do-top-global-route
 
 do-top-global-route:
