@@ -66,6 +66,7 @@ clock_tree_synthesis -buf_list $buffers -root_buf [lindex $buffers end] \
 set reach [expr {50 * $dbu}]
 set moved 0
 set own 0
+set far_flops {}
 proc driver_distance {iterm net} {
   if {$net eq ""} { return inf }
   lassign [$iterm getAvgXY] -> pin_x pin_y
@@ -101,15 +102,54 @@ foreach net [$block getNets] {
       }
       set feed [nearest_leaf $iterm $trunks]
       if {$feed eq ""} { set feed $net }
-      lassign [$iterm getAvgXY] -> pin_x pin_y
-      buffer_loads clkbuf_far_flop_[incr own] [lindex $buffers 0] [expr {$pin_x - 2 * $dbu}] $pin_y \
-        $feed [list $iterm]
-      puts [format "cts: %s on a buffer of its own, %.1f um from the nearest leaf buffer, fed by %s" \
+      dict lappend far_flops [$feed getName] $iterm
+      puts [format "cts: %s far from its tree, %.1f um from the nearest leaf buffer, fed by %s" \
         [[$iterm getInst] getName] [expr {[driver_distance $iterm $target] / double($dbu)}] [$feed getName]]
     }
   }
 }
-puts "cts: $moved flops moved to a nearer leaf net, $own given buffers of their own"
+
+# The far flops of one feed net lie together (55 flops of g_wgt[1].u_wgt_reader's window gate beside
+# u_tile0, 54 um and more from their tree, in top-g15). A buffer for each loaded the feed with one
+# long wire a flop and clocked them 40 ps after the rest of their tree. They are grouped instead,
+# up to the builder's cluster size within its cluster diameter of the group's first flop, and each
+# group gets one buffer beside its centre, so the feed drives one long wire a group.
+set group_size $::env(TOP_CTS_CLUSTER_SIZE)
+set group_reach [expr {$::env(TOP_CTS_CLUSTER_DIAMETER) * $dbu}]
+dict for {feed_name iterms} $far_flops {
+  set feed [$block findNet $feed_name]
+  set left [lsort -command {apply {{a b} {
+    lassign [$a getAvgXY] -> ax ay
+    lassign [$b getAvgXY] -> bx by
+    expr {$ax != $bx ? ($ax < $bx ? -1 : 1) : ($ay < $by ? -1 : ($ay > $by ? 1 : 0))}
+  }}} $iterms]
+  while {[llength $left]} {
+    lassign [[lindex $left 0] getAvgXY] -> seed_x seed_y
+    set group {}
+    set rest {}
+    foreach iterm $left {
+      lassign [$iterm getAvgXY] -> pin_x pin_y
+      if {[llength $group] < $group_size && abs($pin_x - $seed_x) + abs($pin_y - $seed_y) <= $group_reach} {
+        lappend group $iterm
+      } else {
+        lappend rest $iterm
+      }
+    }
+    set left $rest
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $group {
+      lassign [$iterm getAvgXY] -> pin_x pin_y
+      set sum_x [expr {$sum_x + $pin_x}]
+      set sum_y [expr {$sum_y + $pin_y}]
+    }
+    set count [llength $group]
+    buffer_loads clkbuf_far_flop_[incr own] [lindex $buffers 0] \
+      [expr {$sum_x / $count - 2 * $dbu}] [expr {$sum_y / $count}] $feed $group
+    puts "cts: clkbuf_far_flop_$own for $count far flops, fed by $feed_name"
+  }
+}
+puts "cts: $moved flops moved to a nearer leaf net, $own buffers for the far flops"
 
 # RAM CLOCKS
 # Each RAM gets a buffer of its own, fed two levels above the leaf buffer nearest to it, as the

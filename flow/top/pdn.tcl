@@ -12,12 +12,19 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 1.35
 
-# M8 runs in VSS-VDD pairs of 0.6 um lines, 1.1 um apart, every 3.334 um. A 0.6 um line keeps a
+# M8 runs in VSS-VDD pairs of 0.6 um lines, 1.1 um apart, every 7.04 um. A 0.6 um line keeps a
 # stack's M6 pad within the 640 nm maximum height and its end V7 cuts inside M7. Sign-off feeds each
-# tile at the centres of its M5 pin rectangles (y 2.172, 59.4 and 116.628 um in the die), so the
-# pairs are set to straddle the middle row and to cover both end rows, which keeps the M5 between
-# a feed and its nearest stack short. pdngen drops lines set 1.0 um apart, so they are 1.1 um apart.
-add_pdn_stripe -grid core -layer M8 -width 0.6 -spacing 0.5 -pitch 3.334 -offset 1.092
+# tile at the centres of its M5 pin rectangles: the full-height straps at y 59.4 um in the die and
+# their end stubs at 2.172 and 116.628 um, on the tile's edges. The first pair lies just inside the
+# tiles' lower edge (VSS from 2.2 um), the seventeenth just inside their upper edge (VDD to
+# 116.54 um), and the ninth straddles the middle row (VSS at 58.82, VDD at 59.92 um), so every feed
+# has a stack of each net within 1.5 um of M5. A line that only overlaps a tile's edge loses its
+# stacks there (PDN-0195). Over the tiles M6 is the only free horizontal layer, and each line's
+# stacks close the M6 tracks across its band: pairs every 3.334 um took over half of them and the
+# global route overflowed there (top-g13); pairs every 7.04 um take about a quarter, as the
+# three-line straps of top-r03 did. The offset counts from the core's lower edge (0.78 um).
+# pdngen drops lines set 1.0 um apart, so they are 1.1 um apart.
+add_pdn_stripe -grid core -layer M8 -width 0.6 -spacing 0.5 -pitch 7.04 -offset 1.42
 add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 3.0 -pitch 10.0 -offset 2.5
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
