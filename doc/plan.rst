@@ -453,12 +453,14 @@ Top
 - Routing uses M1 to M7. The power mesh on M8 and M9 is joined to the tiles' M5
   straps and to the RAMs' M4 pins. The supply is fed at points on the M9 straps
   50 um apart, standing for the SoC grid above.
-- M8 runs in VSS-VDD pairs of 0.6 um lines every 3.334 um, with a pair across
-  the tiles' middle pin row and lines on their end rows. M9 has a 2.0 um strap
-  of each net every 10 um, and every M9 strap is fed at y 9.4, 59.4 and
-  109.4 um. The 0.6 um lines keep the M5-to-M8 via stacks within the deck's M6
-  height and V7 enclosure rules. Run top-p14 derives the pattern from the
-  sign-off IR check.
+- M8 runs in VSS-VDD pairs of 0.6 um lines every 7.04 um, with a pair across
+  the tiles' middle pin row and a pair just inside each of their edges. M9 has a
+  2.0 um strap of each net every 10 um, and every M9 strap is fed at y 9.4, 59.4
+  and 109.4 um. The 0.6 um lines keep the M5-to-M8 via stacks within the deck's
+  M6 height and V7 enclosure rules. Over the tiles, M6 is the only free
+  horizontal layer, and the pairs' stacks take about a quarter of it. Run top-p14
+  derives the need for stacks near the feed rows from the sign-off IR check, and
+  top-g15 the pitch from the global route.
 
 Both streams are on the west short edge at the NoC stop. Even with the clocks,
 resets and scan ports added, the edge holds about 290 pins on 112 um, one per
