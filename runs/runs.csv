@@ -95,3 +95,7 @@ top-r03b,top,top-r03 rebuilt from a clean build folder on a new machine (the sam
 top-so12,top,sign-off (full with --record via make top-signoff on top-r03b; FAIL on levels alone: no tile run under build/signoff on the new machine; tile power left out),-57.1,-57.1,-7.0,,0,9076.4,57690,ee1d2db
 tile-so12,tile,sign-off (full with --record via make tile-signoff on the rebuilt tile; SIGNOFF PASS),38.4,0.0,10.5,,0,3671.2,23350,ee1d2db (tile flow 22c65b5)
 top-so13,top,sign-off (full with --record via make top-signoff on top-r03b; SIGNOFF OPEN: 24 pass; open routing ir slack clocks electrical),-57.1,-57.1,-7.0,,0,9076.4,57690,ee1d2db
+top-g15,top,global route with M8 pairs every 7.04 um and the 320 ps transition limit (no overflow; both levels 123.4 ps),26.6,0.0,10.0,0,,,,3375435 without the far-flop groups (build/top_x01)
+top-g16,top,global route as top-g15 with the far flops grouped on one clock buffer a group (no overflow; both levels 126.1 ps),30.7,0.0,10.1,0,,,,3375435 (build/top_x02)
+top-r04,top,detailed route final stage and views by make from top-g16 (0 router violations; flat skew 74.2 ps SS; IR 1.64%/1.73% in sign-off),-39.3,-39.3,-0.4,0,0,9132.1,,25e54ce (build/top_x02)
+top-so14,top,sign-off (full with --record on top-r04; FAIL only through four pending rows that no longer failed: capacitance clock slew routing marker IR; open: slack electrical slew),-41.5,-41.5,-0.4,,0,9132.1,,25e54ce

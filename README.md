@@ -15,23 +15,26 @@ review findings and the test or run that covers each are in `doc/design_review.r
 
 `sce_tile` is signed off: SIGNOFF PASS in tile-so09, on the database of tile-r04, and again
 under sign-off 1.6d by `make tile-signoff` (tile-so10, tile-so11, and tile-so12 on the tile rebuilt
-on a new machine). `sce_top` is routed to GDS in top-r03, whose final stage, views, sign-off and own
-checks all ran by make (flow 6189d66, which main reproduces: its stage inputs are the same). It was
-rebuilt from a clean build folder as top-r03b, the same design to the via (runs/top-r03.rst). It is
-not signed off: its full sign-off run by `make top-signoff` (top-so13) ends SIGNOFF OPEN, with 24
-checks passing and routing, ir, slack, clocks and electrical open, every miss on the pending list
-(`signoff/pending`). Core clock skew across both levels meets the 100 ps (98.3 ps at SS, flat). The
-RTL is frozen at commit 312cb5c (`doc/plan.rst`, section RTL freeze and outline). Figures name the
-run in `runs/` (table `runs/runs.csv`) or the sign-off run that made them; `runs/signoff.csv`
-holds the recorded sign-off figures. Placement figures are at SS with ideal clocks, scan flops,
-clock gates, 5% OCV, the macro derates and the uncertainties in the SDC; they are not sign-off.
-Register-file and RAM timing and power rest on typical-only macro views, derated, and are
-estimates.
+on a new machine). `sce_top` is not signed off. Its current run is top-r04 (flow 25e54ce, which
+main reproduces: `make top-signoff TOP_DIR=build/top_x02` finds every stage up to date), routed
+with 0 router violations and built to GDS and views by make. Its full sign-off run (top-so14)
+passed 24 checks, `ir`, `clocks`, `routing` and `drc` among them, and failed only through rows of
+the pending list under which nothing failed any more; open are setup -41.5 ps and hold -0.4 ps on
+one endpoint each, and slew on 82 pins at SS. With the list brought up to date the full run was
+started again (top-so15), and had not ended at this commit. The run before, top-r03 (flow 6189d66), rebuilt as top-r03b, ended SIGNOFF
+OPEN in one full run (top-so13). Core clock skew across both levels meets the 100 ps (74.2 ps at
+SS, flat, on top-r04). The RTL is frozen at commit 312cb5c (`doc/plan.rst`, section RTL freeze
+and outline). Figures name the run in `runs/` (table `runs/runs.csv`) or the sign-off run that made
+them; `runs/signoff.csv` holds the recorded sign-off figures. Placement figures are at SS with
+ideal clocks, scan flops, clock gates, 5% OCV, the macro derates and the uncertainties in the SDC;
+they are not sign-off. Register-file and RAM timing and power rest on typical-only macro views,
+derated, and are estimates.
 
-The flow for the top's next run (a new grid for IR, tie cells per load, repair of the
-`test_mode` net, slew margins, and a 320 ps transition limit in the top's SDC) is in the history
-at commits acf8318 to 3d4c05b. It was backed out of main (40fe717) because its global route
-overflows (top-g13, top-g14), so that main still rebuilds top-r03.
+Against top-r03 the flow of top-r04 lays M8 in VSS-VDD pairs every 7.04 um with 2.0 um M9
+every 10 um, sets a 320 ps transition limit for the whole design in the top's SDC, gives each
+load its own tie cell, repairs the `test_mode` net, repairs at global route with a 25% slew and
+capacitance margin, and gives each group of far flops one clock buffer (runs/top-g15.rst,
+runs/top-r04.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -43,10 +46,10 @@ overflows (top-g13, top-g14), so that main still rebuilds top-r03.
 | Tile clock | part of the 100 ps across both levels | registers 276.4 to 301.8 ps at SS (flat, tile alone), skew 25.4 ps, port skew 13.6 ps | tile-so09, `make flat-timing-tile` on tile-r04 |
 | Stage margin | no endpoint that met 30 ps at global route fails after extraction | tile 0 of 19,676; top 1 of 45,844 fails (-57.2 ps, a scan input into `u_tile3`) | tile-r04; `make stage-margin-top` on top-r03 |
 | RC table against OpenRCX | within 5% on M2-M7 | M2-M5 within 5% on tile-r04 (R 0.991-1.010, C 0.973-1.020); on top-r03 M3 passes, C off by 0.907 on M4, 0.942 on M5, 1.264 on M6 and 0.814 on M7, M2 too few nets | `make rc-tile`, `make rc-top` (top-r03) |
-| Top, clock tree | 1.0 GHz at SS, hold at FF | setup +45.7 ps, hold +9.2 ps after repair, 3,705 hold buffers | top-g11 (tree stage of top-r03) |
-| Top, global route | 1.0 GHz at SS, hold at FF, no overflow | setup +30.5 ps, hold +9.5 ps, no overflow | top-g11 |
-| Top, routed and signed off | SIGNOFF PASS | SIGNOFF OPEN: routed with 0 router violations, GDS, final stage and views by make; 24 checks pass in the full run, among them equivalence, RTL and gate-level simulation, crossings, structure, levels, power (311.2 mW), grid, timing constraints, `drc` (on the 144 of 720 windows that the deck drew) and `lvs`; open are setup -57.1 ps at SS (one scan input into `u_tile3`), hold -7.0 ps at FF, slew on 225 pins, capacitance on 3, clock slew at TT on 14, one M4 corner-spacing marker and IR | top-r03 (flow 6189d66), top-so13 on top-r03b |
-| Core clock skew across both levels | 100 ps | 98.3 ps at SS and 87.8 ps at FF, flat on both netlists and SPEFs: the top's registers span 489.4 to 587.7 ps at SS, the tiles' 532.0 to 575.5 ps | `make flat-timing` on top-r03 |
+| Top, clock tree | 1.0 GHz at SS, hold at FF | setup +53.1 ps, hold +8.6 ps after repair, 3,347 hold buffers | top-g16 (tree stage of top-r04) |
+| Top, global route | 1.0 GHz at SS, hold at FF, no overflow | setup +30.7 ps, hold +10.1 ps, no overflow; 1 pin over 320 ps | top-g16 |
+| Top, routed and signed off | SIGNOFF PASS | not signed off: routed with 0 router violations, GDS, final stage and views by make; 24 checks pass in the full run, among them equivalence, RTL and gate-level simulation, crossings, structure, levels, power (311.2 mW), grid, IR, clocks, routing, timing constraints, `drc` (on the 144 of 720 windows that the deck drew) and `lvs`; open are setup -41.5 ps at SS (one scan input into `u_tile3`), hold -0.4 ps at FF (one endpoint) and slew on 82 pins at SS | top-r04 (flow 25e54ce), top-so14; top-r03: top-so13 (SIGNOFF OPEN) |
+| Core clock skew across both levels | 100 ps | 74.2 ps at SS and 87.5 ps at FF, flat on both netlists and SPEFs: all registers span 506.7 to 580.9 ps at SS, the tiles' 534.5 to 572.3 ps (top-r03: 98.3 ps) | `make flat-timing TOP_DIR=build/top_x02` on top-r04 |
 | Throughput | `bench_throughput_pct` at least 90 | 102.51 (workload), 94.52 lowest run, 98.07 on one-beat groups (floor 95) | signoff bench, tile-so09 |
 | Cells per tile | about 24,000 (limit 72,000) | 17,502 at synthesis, 23,350 placed | tile-so09 |
 | Cells in the top | about 16,000 (limit 48,000 logic cells) | 45,756 logic cells (48,720 in all) | top-s07, top-so09 |
@@ -57,7 +60,7 @@ overflows (top-g13, top-g14), so that main still rebuilds top-r03.
 | Mutants | 26 of 30, 14 of 20 in control | tile 30/30 and 17/20, top 28/30 and 19/20 | tile-so12, top-so13 |
 | Scan | every register but the reset synchronizers | tile: 2 chains of 2,286 and 2,285 flops shift on the routed netlist, and the self-test fails a cut chain; top: all 11 chains (4,646, 4,645 and 1,585 flops of its own, and the tiles' 8) shift on the final netlist, and the self-test fails the chain with an open scan input and the tile chain with a tied one | `make scan-shift-tile`, `make scan-shift-top` on top-r03 |
 | Reset, four-state | no unknown control output after reset | none unknown over 14,536 samples | `scripts/fourstate.sh` |
-| Static IR drop, top | 2.0% of the 3% | 5.18% VDD at `u_tile1`, 8.59% VSS at `u_tile3` (311.2 mW); the next run's grid gave 1.50% and 1.55% in sign-off's IR check on top-r02's database | top-so09, top-p14 |
+| Static IR drop, top | 2.0% of the 3% | 1.645% VDD and 1.735% VSS, both at `u_tile3` (311.2 mW; top-r03: 5.18% and 8.59%) | top-so14 |
 
 ### Closed
 
@@ -89,7 +92,16 @@ overflows (top-g13, top-g14), so that main still rebuilds top-r03.
   the M8 straps as three 0.6 um lines keep the via stacks within M6.W.2 and V7.M7.EN.1
   (top-so09, top-so11 and top-so13, on the 144 of the die's 720 windows that the deck ran on).
   Every scan port is on a buffer (top-so09, top-so13).
-- Core clock skew across both levels: 98.3 ps at SS, 87.8 ps at FF (top-r03).
+- Core clock skew across both levels: 74.2 ps at SS, 87.5 ps at FF (top-r04; 98.3 ps and
+  87.8 ps on top-r03).
+- Top IR drop within the 2%: 1.645% on VDD and 1.735% on VSS (top-so14), with M8 pairs every
+  7.04 um, one pair just inside each tile edge and one straddling the tiles' middle feed row,
+  and 2.0 um M9 every 10 um. Pairs every 3.334 um had closed over half of M6 over the tiles and
+  overflowed global route (top-g13); these close about a quarter and route (top-g15, top-r04).
+- Top clock slew (56.0 ps at TT against 60), capacitance (worst 13.8 fF against 23.04) and
+  routing pass on top-r04 (top-so14): the far flops share one clock buffer a group, and the
+  repair at global route has a 25% margin.
+- Top `drc` passes on top-r04 with the new M8 pairs (top-so14, on the 144 windows drawn).
 - Shift mode of the top passes setup and removal: the shift constraints take the reset ports as
   asynchronous inputs, as the functional ones do, since in shift the scan enable deselects every
   D pin that a reset reaches (`doc/plan.rst`, Modes and scan).
@@ -99,45 +111,30 @@ overflows (top-g13, top-g14), so that main still rebuilds top-r03.
 
 ### Open
 
-- `sce_top` is not signed off. The misses of top-so09, again in the full run top-so13 (SIGNOFF
-  OPEN), each in `signoff/pending` with its figure and cause (runs/top-r03.rst), and the state of
-  each fix:
-  - Setup -57.1 ps at SS from `scan_in[7]` into `u_tile3/scan_in[1]`, whose net ends at
-    0.757 ns of slew. The tile's timing view has no transition limit on its pins and the top's
-    SDC set none for the design, so no repair saw the nets into the tiles; at global route some
-    reach 2.0 ns (top-g12). This is also the stage-margin failure and the flat setup miss
-    (-199.5 ps into `u_tile3`, -119.4 ps into `u_tile2`). A 320 ps limit for the whole design
-    is in commit 716be5d, backed out with the rest of the next-run flow.
-  - Hold -7.0 ps at FF on 14 entry registers of `g_requant[2]`, whose gated clock arrives
-    83 ps after the drain registers' (flat: -14.8 ps into `u_tile1`).
-  - Slew over the limit on 225 pins at SS (the `test_mode` net and the reset synchronizers
-    behind it, and a tie-high net of 41 loads) and capacitance on 3 drivers into `u_tile3`
-    (101 fF against 92.16 fF). The next-run flow repairs `test_mode`'s net, gives each load its
-    own tie cell and repairs at global route with a 25% margin (top-g12).
-  - Clock slew of 88.0 ps against 60 ps at TT on 14 far flops of `g_wgt[1].u_wgt_reader`, one
-    long leaf wire, the same group that arrives 38 ps after every other register of the top.
-  - One M4 corner-spacing marker in sign-off's routing check, which the detailed router had
-    reported clean; not looked at yet.
-  - Static IR drop 5.18% on VDD and 8.59% on VSS against the top's 2%. Sign-off feeds each
-    tile at the centres of its M5 pin rectangles; M8 pairs across those rows and 2.0 um M9
-    every 10 um, fed every 50 um on each strap, gave 1.50% and 1.55% on top-r02's database
-    (top-p14), in the next-run flow.
-  - RC table: M4, M5, M6 and M7 outside 5% on the top; M6 and M7 still carry the platform's
-    values.
-- The next-run flow (acf8318 to 3d4c05b) routes globally without overflow without the SDC's
-  transition limit (top-g12), but its trunk then detours (both levels 174.2 ps in the flow's
-  report), and with the limit global route overflows on M6 over `u_tile0` (18, top-g13; 283
-  with less M6 reserve, top-g14).
+- `sce_top` is not signed off. The misses of top-r04 (top-so14), each in `signoff/pending`
+  with its figure and cause (runs/top-r04.rst):
+  - Setup -41.5 ps at SS from `scan_in[6]` into `u_tile3/scan_in[0]`, about 500 um through five
+    repeaters. It had +40.5 ps at global route; after extraction the clock at `u_tile3` comes
+    40.8 ps earlier and the data about 39 ps later. The trunk and the long nets run on M6 and
+    M7, whose values in the RC table are still the platform's. The same path is the flat setup
+    miss (-41.6 ps).
+  - Hold -0.4 ps at FF on one entry register of `g_requant[3]` (flat: the same).
+  - Slew over 0.32 ns on 82 pins at SS (worst 0.394 ns), on long nets that the repair at global
+    route judged below the limit on estimated parasitics.
+  - RC table: M4, M5, M6 and M7 outside 5% on the top (top-r03); fitting M6 and M7 to OpenRCX
+    is the next step for the three misses above.
+- The far flops of `g_wgt[1].u_wgt_reader`'s window gate lie 100 um from their gate, beside
+  `u_tile0`, and stay the top's latest registers at global route (641 to 656 ps at SS in
+  top-g16); keeping them near the gate, or a gate of their own, is not done.
 - An ECO stage on the routed database (`flow/top/eco.tcl`, top-e01) repairs slew, port
   buffers, tie fanout, the late leaf net, setup and hold on extracted parasitics (on the
   resizer's view: setup +23.7 ps, hold +5.1 ps), but the detailed router, started in a
   session of its own on a routed database, routed every net again over the existing wires
   (602,618 violations at 30% of its first pass). The stage is out of the chain until it runs
   inside the detailed-routing session.
-- The skew meets its limit with 1.7 ps to spare, and the top's own tree sets all of it. Routing
-  the trunk first and alone on M6-M7 (top-g10) makes its route repeatable, but the tile delay
-  chains then need balancing against it, so it is not in the flow.
-- `make handoff` ran on top-r03b (build/handoff with its SHA256SUMS); the views are those of a design that is not signed off.
+- Routing the trunk first and alone on M6-M7 (top-g10) makes its route repeatable, but the tile
+  delay chains then need balancing against it, so it is not in the flow.
+- `make handoff` ran on top-r03b (build/handoff with its SHA256SUMS), not yet on top-r04; the views are those of a design that is not signed off.
 - The clock-gate enable check runs in the project's Verilator bench (`tb/run_bench.sh`),
   whose ICG model carries it. Sign-off's bench uses its own cell models, where only the port
   checks in `sce_tb.sv` run.
