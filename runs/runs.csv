@@ -99,3 +99,4 @@ top-g15,top,global route with M8 pairs every 7.04 um and the 320 ps transition l
 top-g16,top,global route as top-g15 with the far flops grouped on one clock buffer a group (no overflow; both levels 126.1 ps),30.7,0.0,10.1,0,,,,3375435 (build/top_x02)
 top-r04,top,detailed route final stage and views by make from top-g16 (0 router violations; flat skew 74.2 ps SS; IR 1.64%/1.73% in sign-off),-39.3,-39.3,-0.4,0,0,9132.1,,25e54ce (build/top_x02)
 top-so14,top,sign-off (full with --record on top-r04; FAIL only through four pending rows that no longer failed: capacitance clock slew routing marker IR; open: slack electrical slew),-41.5,-41.5,-0.4,,0,9132.1,,25e54ce
+top-so15,top,sign-off (full with --record via make top-signoff on top-r04 with the pending list brought up to date; SIGNOFF OPEN: 27 pass; open slack electrical),-41.5,-41.5,-0.4,,0,9132.1,,c04f594

@@ -60,6 +60,46 @@ OWN_DIR=build/own_x02``:
 - Flat, on both netlists and SPEFs: the registers of both levels span 506.7 to 580.9 ps at SS, a
   skew of 74.2 ps (top-r03: 98.3 ps), and 87.5 ps at FF; the tiles' registers lie at 534.5 to
   572.3 ps at SS. Setup -41.6 ps at SS (the same scan input path, flat), hold -0.4 ps at FF.
+- Scan shift on the final netlist: all 11 chains pass, and the self-test fails the chain with an
+  open scan input (chain 8) and the tile chain with a tied one (chain 2) and passes the others.
+- Stage margin: 1 of 45,844 endpoints that met 30 ps at global route fails after extraction,
+  ``u_tile3/scan_in[0]`` (+40.5 ps, then -39.3 ps).
+- RC table (``rc_correlation.py`` on the final database and SPEF): M3 and M5 within 5%; C table
+  over OpenRCX 0.917 on M2, 0.941 on M4, 1.365 on M6 and 0.830 on M7; R within 2.5% everywhere.
+
+Setup miss, global route against extraction
+-------------------------------------------
+
+A timing session on top-r04's global-route database (``5_1_grt.odb``, the flow's libraries and
+SDC, ``estimate_parasitics -global_routing``) times the path with +46.7 ps; the flow's final report
+on the extracted parasitics gives -39.3 ps. By stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the path
+     - Global route
+     - Extracted
+   * - Launch clock (the port's budget)
+     - 579.0 ps
+     - 567.9 ps
+   * - Data, port to ``u_tile3/scan_in[0]``
+     - 432.5 ps
+     - 491.1 ps
+   * - of which the two long nets driven by BUFx3 (``wire10093`` to ``place5901`` to ``place5900``)
+     - 94.0 + 130.2 ps
+     - 129.0 + 161.8 ps
+   * - Capture clock at ``u_tile3``
+     - 324.8 ps
+     - 286.2 ps
+
+So the data is 59 ps slower and the capture clock 39 ps earlier than estimated. ``make rc-top`` on
+top-r04 gives C table over OpenRCX of 0.917
+on M2, 0.941 on M4, 1.365 on M6 and 0.830 on M7, with M3 and M5 within 5% and R within 2.5% on
+every layer. With that fit read over the table in the same session, the estimate moves only
+12.6 ps (+34.1 ps, the clock at ``u_tile3`` 345.8 against 370.4 ps), so the RC table explains a
+small part of the gap; the rest lies in how the detailed router took these long nets and the
+trunk, which is not yet looked at.
 
 Sign-off
 --------
@@ -91,5 +131,9 @@ What is left, now each a row of ``signoff/pending``:
   parasitics: drain outputs such as ``drn_data[98]`` and the scan enable of
   ``g_wgt[1].u_wgt_reader``'s registers.
 
-The pending list was brought up to date from these results, and the full run was started again
-(top-so15).
+The pending list was brought up to date from these results, and the full run was repeated by
+``make top-signoff TOP_DIR=build/top_x02`` (top-so15, 13 cores, ``--record``), which found every
+stage up to date in main after the merge. It ends SIGNOFF OPEN: 27 checks pass, and slack and
+electrical are open on the rows above, with the same figures as top-so14 (setup -0.04145 ns, hold
+-0.000395 ns, 82 slew pins at SS, IR 1.645% and 1.735%, 311.2 mW, DRC clean on the 144 windows
+drawn).

@@ -17,12 +17,13 @@ review findings and the test or run that covers each are in `doc/design_review.r
 under sign-off 1.6d by `make tile-signoff` (tile-so10, tile-so11, and tile-so12 on the tile rebuilt
 on a new machine). `sce_top` is not signed off. Its current run is top-r04 (flow 25e54ce, which
 main reproduces: `make top-signoff TOP_DIR=build/top_x02` finds every stage up to date), routed
-with 0 router violations and built to GDS and views by make. Its full sign-off run (top-so14)
-passed 24 checks, `ir`, `clocks`, `routing` and `drc` among them, and failed only through rows of
-the pending list under which nothing failed any more; open are setup -41.5 ps and hold -0.4 ps on
-one endpoint each, and slew on 82 pins at SS. With the list brought up to date the full run was
-started again (top-so15), and had not ended at this commit. The run before, top-r03 (flow 6189d66), rebuilt as top-r03b, ended SIGNOFF
-OPEN in one full run (top-so13). Core clock skew across both levels meets the 100 ps (74.2 ps at
+with 0 router violations and built to GDS and views by make. Its full sign-off run by
+`make top-signoff TOP_DIR=build/top_x02` (top-so15) ends SIGNOFF OPEN: 27 checks pass, `ir`,
+`clocks`, `routing`, `drc`, `lvs` and `levels` among them, and slack and electrical are open, every
+miss on the pending list (`signoff/pending`): setup -41.5 ps and hold -0.4 ps on one endpoint each,
+and slew on 82 pins at SS. The run before it (top-so14, the same database) failed only through
+rows of the old list under which nothing failed any more. The run before, top-r03 (flow 6189d66),
+rebuilt as top-r03b, ended SIGNOFF OPEN in one full run (top-so13). Core clock skew across both levels meets the 100 ps (74.2 ps at
 SS, flat, on top-r04). The RTL is frozen at commit 312cb5c (`doc/plan.rst`, section RTL freeze
 and outline). Figures name the run in `runs/` (table `runs/runs.csv`) or the sign-off run that made
 them; `runs/signoff.csv` holds the recorded sign-off figures. Placement figures are at SS with
@@ -44,11 +45,11 @@ runs/top-r04.rst).
 | Tile utilization | 52% | 52.0% on the final database (sign-off figure) | tile-so09 |
 | Tile static IR drop | 1.0% of the 3% | 0.74% VDD, 0.72% VSS | tile-so09 |
 | Tile clock | part of the 100 ps across both levels | registers 276.4 to 301.8 ps at SS (flat, tile alone), skew 25.4 ps, port skew 13.6 ps | tile-so09, `make flat-timing-tile` on tile-r04 |
-| Stage margin | no endpoint that met 30 ps at global route fails after extraction | tile 0 of 19,676; top 1 of 45,844 fails (-57.2 ps, a scan input into `u_tile3`) | tile-r04; `make stage-margin-top` on top-r03 |
-| RC table against OpenRCX | within 5% on M2-M7 | M2-M5 within 5% on tile-r04 (R 0.991-1.010, C 0.973-1.020); on top-r03 M3 passes, C off by 0.907 on M4, 0.942 on M5, 1.264 on M6 and 0.814 on M7, M2 too few nets | `make rc-tile`, `make rc-top` (top-r03) |
+| Stage margin | no endpoint that met 30 ps at global route fails after extraction | tile 0 of 19,676; top 1 of 45,844 fails (`u_tile3/scan_in[0]`, +40.5 ps at global route, -39.3 ps extracted) | tile-r04; `make stage-margin-top TOP_DIR=build/top_x02` on top-r04 |
+| RC table against OpenRCX | within 5% on M2-M7 | M2-M5 within 5% on tile-r04 (R 0.991-1.010, C 0.973-1.020); on top-r04 M3 and M5 pass, C off by 0.917 on M2, 0.941 on M4, 1.365 on M6 and 0.830 on M7, R within 2.5% | `make rc-tile`, `make rc-top TOP_DIR=build/top_x02` (top-r04) |
 | Top, clock tree | 1.0 GHz at SS, hold at FF | setup +53.1 ps, hold +8.6 ps after repair, 3,347 hold buffers | top-g16 (tree stage of top-r04) |
 | Top, global route | 1.0 GHz at SS, hold at FF, no overflow | setup +30.7 ps, hold +10.1 ps, no overflow; 1 pin over 320 ps | top-g16 |
-| Top, routed and signed off | SIGNOFF PASS | not signed off: routed with 0 router violations, GDS, final stage and views by make; 24 checks pass in the full run, among them equivalence, RTL and gate-level simulation, crossings, structure, levels, power (311.2 mW), grid, IR, clocks, routing, timing constraints, `drc` (on the 144 of 720 windows that the deck drew) and `lvs`; open are setup -41.5 ps at SS (one scan input into `u_tile3`), hold -0.4 ps at FF (one endpoint) and slew on 82 pins at SS | top-r04 (flow 25e54ce), top-so14; top-r03: top-so13 (SIGNOFF OPEN) |
+| Top, routed and signed off | SIGNOFF PASS | SIGNOFF OPEN: routed with 0 router violations, GDS, final stage and views by make; 27 checks pass in the full run, among them equivalence, RTL and gate-level simulation, crossings, structure, levels, power (311.2 mW), grid, IR, clocks, routing, timing constraints, `drc` (on the 144 of 720 windows that the deck drew) and `lvs`; open are setup -41.5 ps at SS (one scan input into `u_tile3`), hold -0.4 ps at FF (one endpoint) and slew on 82 pins at SS | top-r04 (flow 25e54ce), top-so15 (SIGNOFF OPEN); top-r03: top-so13 (SIGNOFF OPEN) |
 | Core clock skew across both levels | 100 ps | 74.2 ps at SS and 87.5 ps at FF, flat on both netlists and SPEFs: all registers span 506.7 to 580.9 ps at SS, the tiles' 534.5 to 572.3 ps (top-r03: 98.3 ps) | `make flat-timing TOP_DIR=build/top_x02` on top-r04 |
 | Throughput | `bench_throughput_pct` at least 90 | 102.51 (workload), 94.52 lowest run, 98.07 on one-beat groups (floor 95) | signoff bench, tile-so09 |
 | Cells per tile | about 24,000 (limit 72,000) | 17,502 at synthesis, 23,350 placed | tile-so09 |
@@ -58,7 +59,7 @@ runs/top-r04.rst).
 | Outline | 5:1 strip | top 594.0 x 118.8 um, tile 96.282 x 114.480 um | top-p12, tile-so09 |
 | Coverage | 90% lines and branches | tile 100% / 100%, top 99.4% / 99.1% | tile-so12, top-so13 |
 | Mutants | 26 of 30, 14 of 20 in control | tile 30/30 and 17/20, top 28/30 and 19/20 | tile-so12, top-so13 |
-| Scan | every register but the reset synchronizers | tile: 2 chains of 2,286 and 2,285 flops shift on the routed netlist, and the self-test fails a cut chain; top: all 11 chains (4,646, 4,645 and 1,585 flops of its own, and the tiles' 8) shift on the final netlist, and the self-test fails the chain with an open scan input and the tile chain with a tied one | `make scan-shift-tile`, `make scan-shift-top` on top-r03 |
+| Scan | every register but the reset synchronizers | tile: 2 chains of 2,286 and 2,285 flops shift on the routed netlist, and the self-test fails a cut chain; top: all 11 chains (4,646, 4,645 and 1,585 flops of its own, and the tiles' 8) shift on the final netlist, and the self-test fails the chain with an open scan input and the tile chain with a tied one | `make scan-shift-tile`, `make scan-shift-top` on top-r03 and again on top-r04 |
 | Reset, four-state | no unknown control output after reset | none unknown over 14,536 samples | `scripts/fourstate.sh` |
 | Static IR drop, top | 2.0% of the 3% | 1.645% VDD and 1.735% VSS, both at `u_tile3` (311.2 mW; top-r03: 5.18% and 8.59%) | top-so14 |
 
@@ -84,8 +85,8 @@ runs/top-r04.rst).
   the annotation check; it takes the build folder's netlists since ed2ac77 and was run again.
 - The top's final stage and hand-off views are built by `make top-views` (top-r03, and again
   for top-r03b).
-- A full sign-off run of the top ends SIGNOFF OPEN (top-so13, on top-r03b): every check passes
-  or fails only on a row of the pending list. The top's `levels` check needs a passing run of
+- A full sign-off run of the top ends SIGNOFF OPEN (top-so13 on top-r03b, top-so15 on top-r04):
+  every check passes or fails only on a row of the pending list. The top's `levels` check needs a passing run of
   the tile under `build/signoff` on the same GDS, so `make tile-signoff` runs before
   `make top-signoff` on a new build folder (top-so12 failed on `levels` alone without it).
 - Top `lvs`: the top places the tile's tap type, so no n-well lacks a tap (top-so10). Top `drc`:
@@ -111,7 +112,7 @@ runs/top-r04.rst).
 
 ### Open
 
-- `sce_top` is not signed off. The misses of top-r04 (top-so14), each in `signoff/pending`
+- `sce_top` is not signed off. The misses of top-r04 (top-so14 and top-so15), each in `signoff/pending`
   with its figure and cause (runs/top-r04.rst):
   - Setup -41.5 ps at SS from `scan_in[6]` into `u_tile3/scan_in[0]`, about 500 um through five
     repeaters. It had +40.5 ps at global route; after extraction the clock at `u_tile3` comes
@@ -121,8 +122,10 @@ runs/top-r04.rst).
   - Hold -0.4 ps at FF on one entry register of `g_requant[3]` (flat: the same).
   - Slew over 0.32 ns on 82 pins at SS (worst 0.394 ns), on long nets that the repair at global
     route judged below the limit on estimated parasitics.
-  - RC table: M4, M5, M6 and M7 outside 5% on the top (top-r03); fitting M6 and M7 to OpenRCX
-    is the next step for the three misses above.
+  - RC table: M2, M4, M6 and M7 outside 5% on the top (top-r04). Read over the table, a fit to
+    OpenRCX moves the setup path's estimate at global route by only 12.6 ps of the 86 ps between
+    global route and extraction (runs/top-r04.rst), so the long nets' and the trunk's detailed
+    routes have to be looked at as well.
 - The far flops of `g_wgt[1].u_wgt_reader`'s window gate lie 100 um from their gate, beside
   `u_tile0`, and stay the top's latest registers at global route (641 to 656 ps at SS in
   top-g16); keeping them near the gate, or a gate of their own, is not done.
