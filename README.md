@@ -137,7 +137,7 @@ runs/top-r04.rst).
   inside the detailed-routing session.
 - Routing the trunk first and alone on M6-M7 (top-g10) makes its route repeatable, but the tile
   delay chains then need balancing against it, so it is not in the flow.
-- `make handoff` ran on top-r03b (build/handoff with its SHA256SUMS), not yet on top-r04; the views are those of a design that is not signed off.
+- `make handoff TOP_DIR=build/top_x02` ran on top-r04 (build/handoff with its SHA256SUMS), as it had on top-r03b; the views are those of a design that is not signed off.
 - The clock-gate enable check runs in the project's Verilator bench (`tb/run_bench.sh`),
   whose ICG model carries it. Sign-off's bench uses its own cell models, where only the port
   checks in `sce_tb.sv` run.
