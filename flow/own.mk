@@ -6,17 +6,26 @@ FLAT_RUN := sta -no_init -exit scripts/flat_timing.tcl
 FLAT_TILE := FLAT_DESIGN=sce_tile FLAT_NETLISTS=$(TILE_DIR)/final.v FLAT_BLOCKS= FLAT_SDC=constraints/sce_tile_func.sdc \
              FLAT_REPORTS=$(OWN_DIR)/flat
 
-.PHONY: rc-tile rc-top rc-broken stage-margin-top flat-timing flat-timing-tile flat-timing-broken scan-shift-tile scan-shift-top
+.PHONY: rc-tile rc-top rc-fit rc-broken vt-final stage-margin-top flat-timing flat-timing-tile flat-timing-broken scan-shift-tile scan-shift-top
 
 rc-tile: tile-final
 	mkdir -p $(OWN_DIR)/rc
 	$(RC_CHECK) --rc $(TECH_DIR)/layer_rc.tcl $(TILE_RC) --nets-out $(OWN_DIR)/rc/tile_nets.txt \
-	  --fit-out $(OWN_DIR)/rc/tile_fit.tcl | tee $(OWN_DIR)/rc/tile.txt
+	  --fit-out $(OWN_DIR)/rc/tile_fit.tcl --fit-csv $(OWN_DIR)/rc/tile_fit.csv | tee $(OWN_DIR)/rc/tile.txt
 
 rc-top: top-final
 	mkdir -p $(OWN_DIR)/rc
 	$(RC_CHECK) --rc $(TECH_DIR)/layer_rc.tcl --odb $(TOP_DIR)/final.odb --spef $(TOP_DIR)/final_slow.spef \
-	  --nets-out $(OWN_DIR)/rc/top_nets.txt --fit-out $(OWN_DIR)/rc/top_fit.tcl | tee $(OWN_DIR)/rc/top.txt
+	  --nets-out $(OWN_DIR)/rc/top_nets.txt --fit-out $(OWN_DIR)/rc/top_fit.tcl --fit-csv $(OWN_DIR)/rc/top_fit.csv \
+	  | tee $(OWN_DIR)/rc/top.txt
+
+# A new fit of the table from both levels' routed databases, written over flow/tech/rc_fit.tcl. It runs
+# only when asked for, since every stage of both levels depends on the table.
+rc-fit:
+	rm -f $(OWN_DIR)/rc/tile_fit.csv $(OWN_DIR)/rc/top_fit.csv
+	-$(MAKE) --no-print-directory rc-tile rc-top
+	$(PYTHON) flow/tech/rc_fit.py --level tile=$(OWN_DIR)/rc/tile_fit.csv --level top=$(OWN_DIR)/rc/top_fit.csv \
+	  --out flow/tech/rc_fit.tcl
 
 # The check must fail the table with every R and C raised by 10%.
 rc-broken: tile-final
@@ -77,6 +86,12 @@ scan-shift-top: top-final tile-final
 	$(PYTHON) scripts/scan_shift.py $(SCAN_TOP)
 	$(PYTHON) scripts/scan_shift.py $(SCAN_TOP) --self-test
 
+# SLVT share on both final databases, the cap of 28% of cells
+vt-final: top-final tile-final
+	mkdir -p $(OWN_DIR)
+	TECH_DIR=$(TECH_DIR) VT_DB=$(TILE_DIR)/final.odb $(OPENROAD) flow/tech/check_vt.tcl | tee $(OWN_DIR)/vt_tile.txt
+	TECH_DIR=$(TECH_DIR) VT_DB=$(TOP_DIR)/final.odb $(OPENROAD) flow/tech/check_vt.tcl | tee $(OWN_DIR)/vt_top.txt
+
 # SIGN-OFF OF EVERY LEVEL
 # `make -k signoff` rebuilds both levels to GDS and views, runs the command on each and then the
 # project's own checks. It takes hours and runs outside CI.
@@ -87,7 +102,7 @@ top-signoff: top-views tile-views
 	signoff run signoff/sce_top.toml -j $(SIGNOFF_JOBS) -D top_dir=$(TOP_DIR) -D tile_views=$(TILE_DIR)/views -D tile_gds=$(TILE_DIR)/final.gds \
 	  $(SIGNOFF_ARGS) --out build/signoff/top
 
-own-checks: check-own rc-tile rc-top rc-broken stage-margin-top flat-timing flat-timing-broken scan-shift-tile scan-shift-top
+own-checks: check-own rc-tile rc-top rc-broken vt-final stage-margin-top flat-timing flat-timing-broken scan-shift-tile scan-shift-top
 
 signoff: tile-signoff top-signoff own-checks
 

@@ -16,6 +16,7 @@ parser.add_argument("--min-nets", type=int, default=10, help="nets a layer needs
 parser.add_argument("--tolerance", type=float, default=0.05)
 parser.add_argument("--nets-out", help="per-net figures, one line a net")
 parser.add_argument("--fit-out", help="copy of the table with each measured layer's R and C divided by its ratio")
+parser.add_argument("--fit-csv", help="measured layers only: ratios and fitted R and C, for flow/tech/rc_fit.py")
 args = parser.parse_args()
 
 try:
@@ -142,6 +143,7 @@ if set(units) != {"*C_UNIT", "*R_UNIT"} or not parasitics:
 # COMPARISON
 nets_out = open(args.nets_out, "w") if args.nets_out else None
 fitted = {}
+measured = ["layer,nets,length_um,ratio_r,ratio_c,fit_resistance,fit_capacitance"]
 unmatched = sum(name not in parasitics for name in routed)
 failed = 0
 print(f"rc_correlation: {len(routed)} routed nets, {len(parasitics)} extracted, {unmatched} routed nets not in the SPEF, "
@@ -187,6 +189,8 @@ for layer in layers:
     ratio_r = sums[0] / sums[1]
     ratio_c = sums[2] / sums[3]
     fitted[layer] = (table[layer][0] / ratio_r, table[layer][1] / ratio_c)
+    measured.append(f"{layer},{used},{length_total:.1f},{ratio_r:.5f},{ratio_c:.5f},"
+                    f"{fitted[layer][0]:.6g},{fitted[layer][1]:.6g}")
     ok = abs(ratio_r - 1) <= args.tolerance and abs(ratio_c - 1) <= args.tolerance
     failed += not ok
     print(f"{layer:<5} {used:>5} {left_out:>8} {length_total:>10.1f} {ratio_r:>11.3f} {ratio_c:>11.3f} "
@@ -203,6 +207,10 @@ if args.fit_out:
                 resistance, capacitance = fitted[match.group(1)]
                 line = f"set_layer_rc -layer {match.group(1)} -resistance {resistance:.6g} -capacitance {capacitance:.6g}\n"
             out.write(line)
+
+if args.fit_csv:
+    with open(args.fit_csv, "w") as out:
+        out.write("\n".join(measured) + "\n")
 
 print(f"rc_correlation: {len(layers) - failed} of {len(layers)} layers within {args.tolerance:.0%}")
 sys.exit(1 if failed else 0)

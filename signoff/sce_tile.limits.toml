@@ -23,3 +23,8 @@ name = ["core_clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at RTL freeze: 96.282 x 114.480 um die for 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 11022.4

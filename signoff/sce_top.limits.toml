@@ -55,3 +55,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_throughput_pct"
 min = 90
+
+# Outline at RTL freeze: 594.0 x 118.8 um die, a 5:1 strip with channels of at most 12 um
+[[goal]]
+figure = "die_area_um2"
+max = 70567.2

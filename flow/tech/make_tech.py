@@ -21,8 +21,8 @@ LEVEL_LAYERS = {
     "top": {"signal": ("M2", "M7"), "clock": ("M4", "M7"), "supply": ["M8", "M9"]},
 }
 RC_LAYERS = ["M2", "M3", "M4", "M5", "M6", "M7"]
-FITTED_LAYERS = ["M2", "M3", "M4", "M5"]
-FIT_FILE = Path(__file__).resolve().parent / "rc_fit_tile.tcl"
+FITTED_LAYERS = ["M2", "M3", "M4", "M5", "M6", "M7"]
+FIT_FILE = Path(__file__).resolve().parent / "rc_fit.tcl"
 
 # The platform gives M8 and M9 no resistance, which stops the drop analysis (PSM-0021).
 # These are the values of the extraction rules, in kohm per um.
@@ -166,11 +166,10 @@ def main():
               f"MIN_CLK_ROUTING_LAYER = {layers['clock'][0]}\n")
 
     # LAYER RC
-    # M2 to M5 take the values that scripts/rc_correlation.py fitted to OpenRCX on the routed tile
-    # (runs/rc-c01.rst). The platform's own values, from other designs, were 2% to 52% off there.
-    # M6 and M7 keep the platform's values until the top's route measures them. The wire values
-    # for each level are the mean of its signal layers, and the clock is estimated on the top
-    # clock layer because the tree is routed there.
+    # M2 to M7 take one value a layer, fitted to OpenRCX on both levels' routed databases by
+    # flow/tech/rc_fit.py (runs/rc-c02.rst). The wire values for each level are the mean of its
+    # signal layers, and the clock is estimated on the top clock layer because the tree is routed
+    # there.
     layers, vias = platform_rc()
     fitted = fitted_rc(FIT_FILE)
     sources = {layer: str(PLATFORM / "setRC.tcl") for layer in RC_LAYERS}

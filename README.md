@@ -15,7 +15,8 @@ review findings and the test or run that covers each are in `doc/design_review.r
 
 `sce_tile` is signed off: SIGNOFF PASS in tile-so09, on the database of tile-r04, and again
 under sign-off 1.6d by `make tile-signoff` (tile-so10, tile-so11, and tile-so12 on the tile rebuilt
-on a new machine). `sce_top` is not signed off. Its current run is top-r04 (flow 25e54ce, which
+on a new machine). tile-so13 passes on tile-r05, the tile rebuilt on the RC table that is now
+fitted to both levels' routed databases (runs/rc-c02.rst, runs/tile-r05.rst). `sce_top` is not signed off. Its current run is top-r04 (flow 25e54ce, which
 main reproduces: `make top-signoff TOP_DIR=build/top_x02` finds every stage up to date), routed
 with 0 router violations and built to GDS and views by make. Its full sign-off run by
 `make top-signoff TOP_DIR=build/top_x02` (top-so15) ends SIGNOFF OPEN: 27 checks pass, `ir`,
@@ -46,7 +47,7 @@ runs/top-r04.rst).
 | Tile static IR drop | 1.0% of the 3% | 0.74% VDD, 0.72% VSS | tile-so09 |
 | Tile clock | part of the 100 ps across both levels | registers 276.4 to 301.8 ps at SS (flat, tile alone), skew 25.4 ps, port skew 13.6 ps | tile-so09, `make flat-timing-tile` on tile-r04 |
 | Stage margin | no endpoint that met 30 ps at global route fails after extraction | tile 0 of 19,676; top 1 of 45,844 fails (`u_tile3/scan_in[0]`, +40.5 ps at global route, -39.3 ps extracted) | tile-r04; `make stage-margin-top TOP_DIR=build/top_x02` on top-r04 |
-| RC table against OpenRCX | within 5% on M2-M7 | M2-M5 within 5% on tile-r04 (R 0.991-1.010, C 0.973-1.020); on top-r04 M3 and M5 pass, C off by 0.917 on M2, 0.941 on M4, 1.365 on M6 and 0.830 on M7, R within 2.5% | `make rc-tile`, `make rc-top TOP_DIR=build/top_x02` (top-r04) |
+| RC table against OpenRCX | within 5% on M2-M7 | one table for both levels (rc-c02): tile-r05, routed on it, C 0.975-1.034 and R 0.997-1.002 on M2-M5; on top-r04, read against the new table, C 0.967-1.034 on M2-M7 (M6 and M7 are top layers only); the top routed on it is not yet measured | `make rc-tile` on tile-r05; runs/rc-c02.rst |
 | Top, clock tree | 1.0 GHz at SS, hold at FF | setup +53.1 ps, hold +8.6 ps after repair, 3,347 hold buffers | top-g16 (tree stage of top-r04) |
 | Top, global route | 1.0 GHz at SS, hold at FF, no overflow | setup +30.7 ps, hold +10.1 ps, no overflow; 1 pin over 320 ps | top-g16 |
 | Top, routed and signed off | SIGNOFF PASS | SIGNOFF OPEN: routed with 0 router violations, GDS, final stage and views by make; 27 checks pass in the full run, among them equivalence, RTL and gate-level simulation, crossings, structure, levels, power (311.2 mW), grid, IR, clocks, routing, timing constraints, `drc` (on the 144 of 720 windows that the deck drew) and `lvs`; open are setup -41.5 ps at SS (one scan input into `u_tile3`), hold -0.4 ps at FF (one endpoint) and slew on 82 pins at SS | top-r04 (flow 25e54ce), top-so15 (SIGNOFF OPEN); top-r03: top-so13 (SIGNOFF OPEN) |
