@@ -335,6 +335,32 @@ Each crossing is bounded with ``set_max_delay -ignore_clock_latency`` and has
 its hold check removed, with the reason written in the constraints. There is no
 clock group and no blanket false path.
 
+Clock trunk
+~~~~~~~~~~~
+
+The tiles' clock pins get a trunk of their own, outside the tree builder, so
+that the four tiles are clocked alike and the tree's balance sees them as four
+known loads.
+
+- The core clock port drives a BUFx16f at the west edge. From there BUFx16f
+  repeaters run east at the height of the tiles' clock pins, at most 110 um
+  apart and one in the channel west of each tile, 7 um from its edge. Each
+  tile's clock pin has a BUFx12f of its own, 3 um west of the tile.
+- The trunk is routed with the default rule on the clock layers (M4 to M7),
+  among the signals. Global route puts each hop on M6, the free horizontal
+  layer over the tiles (98 to 109 um of M6 for a 107 um hop in top-r04). A
+  trunk routed first and alone on M6 and M7 repeats exactly from run to run
+  (top-g10), but it is not in the flow, because the tiles' delay chains are
+  balanced against the estimate and not against a fixed route.
+- The tree stage estimates the clock on M5, which is slower per um than the
+  fitted M6. Global route and extraction use the fitted table, so the
+  estimate of the trunk holds only as far as the table's M6 value holds. With
+  the platform's M6 value (36% above OpenRCX), ``u_tile3/core_clk`` read
+  347.6 ps at global route against 306.8 ps extracted (top-r04).
+- The tiles' clock-pin arrivals at the tree stage, global route and after
+  extraction are recorded for each run in its clock report
+  (``reports/*_clock.txt``) and in the run record.
+
 Resets
 ------
 
@@ -408,6 +434,14 @@ synchronous reset.
   covers the drain. The pin registers and ``tile_ctrl`` stay on the free clock.
 - In the top, gates cover the packet decoder, the activation reader, each weight
   reader and the requantizers.
+- A gate whose registers are placed in groups more than 40 um apart, on both
+  sides of a macro, gets a copy for each far group of four or more registers,
+  at the group's centre, with the same clock, enable and test enable
+  (``TOP_GATE_GROUP_GAP``, ``TOP_GATE_GROUP_SIZE``). The copies are found from
+  the placement, after global placement. In the current floorplan this applies
+  to the window gate and the main gate of ``g_wgt[1].u_wgt_reader``, whose
+  reader sits west of ``u_tile0`` and whose window registers sit at the west
+  edge of ``u_tile1``, about 108 and 134 um away.
 
 Floorplan
 ---------
@@ -580,6 +614,69 @@ Port timing
   a flop at the west edge.
 - Inside the tile, E3 holds the macro read (about 330 ps at SS with the derate)
   and E2 must meet the 75 ps address setup.
+- The scan ports get 250 ps outside in ``func``. The chains are idle there, but
+  the tile's abstract still times ``scan_in`` against its clock, so the path from
+  ``scan_in[6]`` to ``u_tile3`` is timed like any other top-to-tile path. Of the
+  top's 650 ps, 30 ps go to uncertainty, 100 ps to skew between the levels and
+  about 270 ps to the 500 um of repeated M6 from the west edge to ``u_tile3``
+  with the port buffer (see Long nets and repeaters), which leaves 250 ps for the
+  tester side. The figure is the design's own. It stays as it is while the
+  top is closed, because the path into ``u_tile3`` is the one that shows how far
+  the estimate before routing is from extraction.
+
+Long nets and repeaters
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The broadcast to the tiles, the drain back and the scan links cross the strip
+on M6, with M7 for the vertical legs. We size their repeaters from the fitted
+RC table (section Flow) and the kit's SS Liberty, with
+``flow/top/repeater_spacing.py``. Each stage is a buffer driving a wire of length
+L into the next buffer, timed with the table's delay and slew and the wire's
+Elmore delay, at the steady-state input slew of a long chain.
+
+.. list-table:: Repeated M6 at SS, LVT (11.95 ohm/um, 0.129 fF/um)
+   :header-rows: 1
+
+   * - Buffer
+     - Input (fF)
+     - Best spacing (um)
+     - Delay (ps per 100 um)
+     - Far-end slew (ps)
+     - Spacing at 240 ps slew (um)
+   * - BUFx3
+     - 0.61
+     - 170
+     - 55.5
+     - 106
+     - 310
+   * - BUFx4f
+     - 0.98
+     - 175
+     - 49.6
+     - 93
+     - 330
+   * - BUFx6f
+     - 1.16
+     - 145
+     - 43.2
+     - 60
+     - 350
+   * - BUFx12f
+     - 2.26
+     - 140
+     - 39.2
+     - 50
+     - 350
+
+- We use BUFx6f every 145 um. BUFx12f is 9% faster per um but has twice the
+  input load and area. BUFx3, which repair chose on its own, is 28% slower.
+- M7 (12.59 ohm/um, 0.177 fF/um) gives 125 um and 53.9 ps per 100 um with
+  BUFx6f. Its legs are short, so the M6 figure sets the limit.
+- The placement and global-route stages cut every net at 145 um
+  (``TOP_MAX_WIRE_LENGTH``), and raise each buffer that drives more than half
+  that distance to BUFx6f (``TOP_REPEATER_SIZE``).
+- A 500 um link then takes about 215 ps of wire and repeaters, and the 240 ps
+  slew limit at global route (320 ps less the 25% margin) is never the bound.
 
 Clock skew and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -604,13 +701,96 @@ Flow
   28% of cells (LVT open) and the layer limits. The kit's LEF, Liberty and decks
   are not edited or copied.
 - A table of per-layer R and C for M2 to M7 is used before routing. It must be
-  within 5% of OpenRCX on this design.
+  within 5% of OpenRCX on this design, at both levels.
+- The table holds one value a layer for both levels. ``scripts/rc_correlation.py``
+  measures each level's routed database against its SPEF (nets with 90% of their
+  length on one layer), and ``flow/tech/rc_fit.py`` takes the geometric mean of
+  the two levels' fitted values, so that both levels end the same distance from
+  OpenRCX, one above and one below. On tile-r04 and top-r04 the two levels'
+  capacitance per um differed by 4% to 6% on M2 to M4, the top higher on M2 and
+  M4 and lower on M3. That leaves each level within 3% of the shared value, so
+  one table serves both. M6 and M7 carry no tile wire and are fitted on the
+  top alone. M6 came out 27% below the platform's value, because the top's M6
+  runs over the tiles with few neighbours (runs/rc-c02.rst).
 - Placement, clock tree and global route each carry a stated setup margin. The
   margins are set so that no endpoint that met its margin after global route
-  fails after extraction, and they are recorded with the runs that set them.
+  fails after extraction, and they are recorded with the runs that set them
+  (section Stage margins).
 - Constraints are kept per level and mode (func and shift).
 - The hand-off views are GDS, LEF, Liberty, netlist, SPEF and SDC for both
   levels.
+
+Stage margins
+~~~~~~~~~~~~~
+
+Each stage repairs setup to a margin that covers what its endpoints lose by the
+next stage's estimate, since the next stage repairs again on its own. We time
+every endpoint at SS in ``func`` on each stage's database as that stage saw it
+(``scripts/stage_slacks.tcl``) and compare consecutive stages
+(``scripts/stage_margins.py``). The margin is the largest loss among the
+endpoints within 100 ps of failing at the earlier stage, rounded up to 5 ps.
+
+.. list-table:: Slack loss to the next stage, tile-r04 and top-r04
+   :header-rows: 1
+
+   * - Level
+     - Stage
+     - Endpoints within 100 ps
+     - Largest loss (ps)
+     - Derived (ps)
+     - Set (ps)
+   * - top
+     - placement
+     - 0 (worst 104.4 ps)
+     - none
+     - 0
+     - 0
+   * - top
+     - clock tree
+     - 61
+     - 67.1
+     - 70
+     - 70
+   * - top
+     - global route
+     - 194
+     - 81.3
+     - 85
+     - 85
+   * - tile
+     - placement
+     - 0 (worst 174.6 ps)
+     - none
+     - 0
+     - 50
+   * - tile
+     - clock tree
+     - 95
+     - 12.3
+     - 15
+     - 30
+   * - tile
+     - global route
+     - 104
+     - 0.1
+     - 5
+     - 30
+
+- At placement the clocks are ideal, and the loss to the clock tree (median
+  26 ps at the top, 37 ps in the tile) is the change to propagated clocks,
+  which the tree stage repairs. No endpoint comes near failing there, so the
+  placement margin does no work at either level.
+- The top's global-route figure is set by ``u_tile3/scan_in[0]`` (40.5 ps in the
+  stage's own list, -39.3 ps extracted), whose long nets ran on M2, where
+  OpenRCX puts most of a long segment's coupling at its far end
+  (runs/long-nets.rst). The next largest loss is 65.1 ps.
+- The tile had already been rebuilt on the new RC table (tile-r05, then
+  tile-r06 for its clock tree) when these figures were taken from tile-r04. It
+  keeps 50, 30 and 30 ps, which cover the derived margins, and its largest
+  loss of any endpoint from global route to extraction is 19.1 ps.
+- The margins are measured again on the runs that use them, and the record of
+  each level's endpoints within its margins and their outcome after extraction
+  is kept in runs/stage-margins.rst.
 
 Verification and sign-off
 -------------------------

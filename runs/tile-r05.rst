@@ -48,5 +48,5 @@ The stage-margin check of the final stage finds 0 of 19,676 endpoints that met 3
 route and fail after extraction. The worst endpoint at SS moved from +39.7 ps at global route to
 +43.0 ps extracted.
 
-Not yet run on tile-r05: the scan shift and flat timing of the tile alone. They run with the
-top's own checks once the top is routed on these views.
+tile-r05 was superseded by tile-r06 (runs/tile-r06.rst) before its scan shift and flat timing
+were run.

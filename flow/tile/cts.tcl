@@ -102,6 +102,43 @@ foreach net [$block getNets] {
 }
 puts "cts: $moved flops moved from trunk nets to leaf nets"
 
+# A flop that the builder left on a leaf net of clock gates is clocked before the other registers
+# of its gated clock, by 67 ps for u_act_buffer.lane_row[2] in tile-r05, so it moves to the nearest
+# leaf net of the registers' tree of the same clock.
+set moved 0
+foreach net [$block getNets] {
+  set registers_root [$block findNet "[$net getName]_regs"]
+  if {$registers_root eq "NULL"} continue
+  set register_leaves {}
+  foreach entry [tree_nets $registers_root $buffers] {
+    if {[lindex $entry 1]} { lappend register_leaves [lindex $entry 0] }
+  }
+  if {![llength $register_leaves]} continue
+  foreach entry [tree_nets $net $buffers] {
+    lassign $entry leaf_net leaf
+    if {!$leaf || [lsearch -exact $register_leaves $leaf_net] >= 0} continue
+    set flops {}
+    set gates 0
+    foreach iterm [$leaf_net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[string match ICG* [$master getName]]} {
+        incr gates
+      } elseif {[$master isSequential]} {
+        lappend flops $iterm
+      }
+    }
+    if {!$gates} continue
+    foreach iterm $flops {
+      lassign [nearest_leaf $iterm $register_leaves] target distance
+      $iterm disconnect
+      $iterm connect $target
+      incr moved
+    }
+  }
+}
+puts "cts: $moved flops moved from clock gates' leaf nets to register leaf nets"
+
 # MACRO CLOCK BUFFERS
 # Each register file gets a clock buffer of its own, fed two levels above the leaf buffer nearest
 # to it, so that it is clocked with the flops. Its clock pins load 25 fF each, which slowed a

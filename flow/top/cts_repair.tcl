@@ -165,5 +165,13 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+
+# STAGE MARGIN
+set margin_file [open $::env(TOP_REPORTS)/4_cts_endpoints.txt w]
+foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -scenes slow -sort_by_slack] {
+  puts $margin_file [format "slow %s %.1f" [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+}
+close $margin_file
+
 global_connect
 write_db $top_dir/4_cts.odb

@@ -34,70 +34,18 @@ report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_3_eco_electrical_before.txt
 
-# LATE REGISTERS
-# A leaf net whose registers arrive more than TOP_ECO_CLOCK_SPREAD after the top's earliest register
-# at SS loses its driving buffer, so that its registers join the buffer's input net one stage
-# earlier. In top-r02 seven registers of one weight reader sat behind a split buffer at 598 ps,
-# against 489 ps for the earliest.
-set latest {}
-dict for {pin by_corner} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
-  set net [[sta::sta_to_db_pin $pin] getNet]
-  set time [sta::time_sta_ui [dict get $by_corner slow]]
-  if {![dict exists $latest $net] || $time > [dict get $latest $net]} { dict set latest $net $time }
+# SNAPSHOT
+# Connections and places before the repair, so that only the nets that it changes lose their wires.
+proc net_pins {net} {
+  lsort [lmap iterm [$net getITerms] {expr {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}}]
 }
-set earliest [tcl::mathfunc::min {*}[dict values $latest]]
-dict for {net time} $latest {
-  if {$time <= $earliest + $::env(TOP_ECO_CLOCK_SPREAD)} continue
-  set driver [[$net getFirstOutput] getInst]
-  if {![string match BUF* [[$driver getMaster] getName]]} continue
-  set input [[$driver findITerm A] getNet]
-  puts [format "eco: %s removed, its registers at %.1f ps (earliest %.1f ps) join %s" \
-    [$driver getName] $time $earliest [$input getName]]
-  foreach object [list $driver $net $input] { $object setDoNotTouch 0 }
-  remove_clock_buffer $driver
-  $input setDoNotTouch 1
+set pins_before {}
+foreach net [$block getNets] {
+  dict set pins_before [$net getName] [net_pins $net]
 }
-
-# PORT BUFFERS
-# A scan output that a flop drives directly takes back the idle buffer nearest to it, whose
-# output drives nothing.
-set idle_buffers {}
+set places_before {}
 foreach inst [$block getInsts] {
-  if {![string match BUF* [[$inst getMaster] getName]]} continue
-  set output [[$inst findITerm Y] getNet]
-  if {$output eq "NULL"} continue
-  if {[llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0} { lappend idle_buffers $inst }
-}
-foreach bterm [$block getBTerms] {
-  if {![string match scan_out* [$bterm getName]]} continue
-  set net [$bterm getNet]
-  set driver [$net getFirstOutput]
-  if {[string match BUF* [[[$driver getInst] getMaster] getName]]} continue
-  lassign [$bterm getFirstPinLocation] found x y
-  set nearest ""
-  foreach inst $idle_buffers {
-    lassign [$inst getLocation] buffer_x buffer_y
-    set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
-    if {$nearest eq "" || $distance < $nearest_distance} {
-      set nearest $inst
-      set nearest_distance $distance
-    }
-  }
-  if {$nearest eq ""} { error "eco: no idle buffer for [$bterm getName]" }
-  set idle_buffers [lsearch -all -inline -not -exact $idle_buffers $nearest]
-  set input [$nearest findITerm A]
-  $input disconnect
-  $input connect $net
-  $bterm disconnect
-  $bterm connect [[$nearest findITerm Y] getNet]
-  puts "eco: [$bterm getName] buffered by [$nearest getName]"
-}
-
-# TIE CELLS
-# One tie cell drives each load, since a shared constant net spans the die and breaks the slew
-# limit at its far pins.
-foreach master {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L} {
-  repair_tie_fanout -separation 0.5 $master
+  dict set places_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 
 # ELECTRICAL REPAIR
@@ -120,8 +68,42 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 detailed_placement -max_displacement {60 30}
 check_placement -verbose
 
+# CHANGED NETS
+# A net whose pins changed, or whose cells moved or were resized, loses its wires, so that the
+# router does not take its old route for a finished one.
+set changed {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    dict set changed $name 1
+  }
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set place [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  if {[dict exists $places_before $name] && [dict get $places_before $name] eq $place} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set changed [$net getName] 1 }
+  }
+}
+set rerouted 0
+foreach name [dict keys $changed] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rerouted
+  }
+}
+puts "eco: [dict size $changed] nets changed, $rerouted of them lost their wires"
+set report [open $reports/5_3_eco_nets.txt w]
+puts $report [join [lsort [dict keys $changed]] \n]
+close $report
+
 # ROUTING
-global_route -end_incremental
+global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
 detailed_route -output_drc $reports/5_3_eco_drc.rpt -verbose 1
 check_antennas -report_file $reports/5_3_eco_antennas.txt
 global_connect

@@ -7,6 +7,7 @@ source $::env(TECH_DIR)/wire_rc_top.tcl
 source $::env(TECH_DIR)/layers_top.tcl
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 source $::env(TOP_FLOW_DIR)/clock_procs.tcl
+source $::env(TOP_FLOW_DIR)/long_nets.tcl
 foreach {layer adjustment} $::env(TOP_ROUTE_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -20,7 +21,8 @@ lock_clock_network {core_clk noc_clk}
 # GLOBAL ROUTE
 # Overflow stops the stage, since detailed routing would only carry it on. Pin access is left to
 # the detailed router, since at this size it costs some 20 minutes on four threads each time.
-global_route -congestion_report_file $reports/5_1_grt_congestion.rpt -verbose
+set route_options [expr {$::env(TOP_GRT_ROUTER) eq "cugr" ? "-use_cugr" : ""}]
+global_route -congestion_report_file $reports/5_1_grt_congestion.rpt -verbose {*}$route_options
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
@@ -33,17 +35,19 @@ set legal_reach {60 30}
 # The margin covers the nets that the global route reads short: on top-r02, extraction put the
 # drain wires from u_tile3 27% over the slew limit where this repair had passed them.
 unset_case_analysis [get_ports test_mode]
-repair_design -slew_margin $::env(TOP_GRT_SLEW_MARGIN) -cap_margin $::env(TOP_GRT_SLEW_MARGIN)
+repair_design -slew_margin $::env(TOP_GRT_SLEW_MARGIN) -cap_margin $::env(TOP_GRT_SLEW_MARGIN) \
+  -max_wire_length $::env(TOP_MAX_WIRE_LENGTH)
 set_case_analysis 0 [get_ports test_mode]
+size_long_net_buffers
 global_route -start_incremental
 detailed_placement -max_displacement $legal_reach
-global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_design.rpt
+global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_design.rpt {*}$route_options
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(TOP_GRT_SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) -max_buffer_percent 40
 global_route -start_incremental
 detailed_placement -max_displacement $legal_reach
-global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_timing.rpt
+global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_timing.rpt {*}$route_options
 
 # ANTENNAS
 # Diodes may go on clock nets, and global_connect skips dont-touch cells, so the tree's dont-touch

@@ -53,6 +53,11 @@ export TOP_VT := LVT RVT SLVT
 export TOP_SETUP_MARGIN ?= 0
 export TOP_PLACE_DENSITY ?= 0.78
 export TOP_GPL_TIMING ?= 1
+# Repeaters on the strip: BUFx6f every 145 um on M6 (doc/plan.rst, Long nets and repeaters)
+export TOP_MAX_WIRE_LENGTH ?= 145
+export TOP_REPEATER_SIZE ?= 6
+export TOP_GATE_GROUP_GAP ?= 40
+export TOP_GATE_GROUP_SIZE ?= 4
 TOP_RTL := $(sort $(wildcard rtl/top/*.sv)) $(filter-out %/sram_64x64_1r1w.sv,$(sort $(wildcard rtl/lib/*.sv)))
 TOP_SDC := constraints/sce_top_func.sdc
 TOP_TECH := $(TECH_DIR)/dont_use.txt $(TECH_DIR)/wire_rc_top.tcl $(TECH_DIR)/layer_rc.tcl $(TECH_DIR)/layers_top.tcl
@@ -93,8 +98,10 @@ do-top-floorplan:
 top-place: top-floorplan
 	@$(STAGE) $(TOP_DIR)/place.stamp \
 	  "$(TOP_DIR)/2_floorplan.odb $(TOP_FLOW_DIR)/place.tcl $(TOP_FLOW_DIR)/scan_stitch.tcl $(TOP_FLOW_DIR)/report.tcl \
+	   $(TOP_FLOW_DIR)/long_nets.tcl \
 	   $(TOP_FLOW_DIR)/libraries.tcl $(TOP_SDC) $(TOP_TECH) $(TILE_VIEW_FILES)" \
-	  "$(TOP_PLACE_DENSITY) $(TOP_GPL_TIMING) $(TOP_SETUP_MARGIN)" $(MAKE) --no-print-directory do-top-place
+	  "$(TOP_PLACE_DENSITY) $(TOP_GPL_TIMING) $(TOP_SETUP_MARGIN) $(TOP_MAX_WIRE_LENGTH) $(TOP_REPEATER_SIZE) \
+	   $(TOP_GATE_GROUP_GAP) $(TOP_GATE_GROUP_SIZE)" $(MAKE) --no-print-directory do-top-place
 
 do-top-place:
 	TOP_SDC=$(TOP_SDC) $(TOP_OPENROAD) -log $(TOP_DIR)/logs/3_place.log $(TOP_FLOW_DIR)/place.tcl
@@ -114,11 +121,15 @@ export TOP_CTS_CLUSTER_DIAMETER ?= 10
 export TOP_CTS_DELAY_CELL ?= BUFx2_ASAP7_75t_L
 export TOP_CTS_DELAY_STEP ?= 15
 export TOP_CTS_LEAF_SHARE ?= 0.95
-export TOP_CTS_SETUP_MARGIN ?= 30
+# Setup margins from the largest slack loss to the next stage among the endpoints within 100 ps of
+# failing, on top-r04 (doc/plan.rst, Stage margins)
+export TOP_CTS_SETUP_MARGIN ?= 70
 export TOP_HOLD_MARGIN ?= 10
 export TOP_ROUTE_ADJUSTMENTS ?= M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25
-export TOP_GRT_SETUP_MARGIN ?= 30
+export TOP_GRT_SETUP_MARGIN ?= 85
 export TOP_GRT_SLEW_MARGIN ?= 25
+# fastroute or cugr, the router of every global route in the stage
+export TOP_GRT_ROUTER ?= fastroute
 TOP_CLOCK := $(TOP_FLOW_DIR)/clock_procs.tcl $(TOP_FLOW_DIR)/clock_report.tcl $(TOP_FLOW_DIR)/repair_setup.tcl \
              $(TOP_FLOW_DIR)/libraries.tcl $(TECH_DIR)/cts_buffers.txt
 
@@ -148,8 +159,9 @@ do-top-cts:
 # ROUTING
 top-global-route: top-cts
 	@$(STAGE) $(TOP_DIR)/global_route.stamp \
-	  "$(TOP_DIR)/4_cts.odb $(TOP_FLOW_DIR)/global_route.tcl $(TOP_CLOCK) $(TOP_SDC) $(TOP_TECH) $(TILE_CORNER_FILES)" \
-	  "$(TOP_ROUTE_ADJUSTMENTS) $(TOP_GRT_SETUP_MARGIN) $(TOP_GRT_SLEW_MARGIN) $(TOP_HOLD_MARGIN)" \
+	  "$(TOP_DIR)/4_cts.odb $(TOP_FLOW_DIR)/global_route.tcl $(TOP_FLOW_DIR)/long_nets.tcl $(TOP_CLOCK) $(TOP_SDC) $(TOP_TECH) $(TILE_CORNER_FILES)" \
+	  "$(TOP_ROUTE_ADJUSTMENTS) $(TOP_GRT_SETUP_MARGIN) $(TOP_GRT_SLEW_MARGIN) $(TOP_HOLD_MARGIN) \
+	   $(TOP_MAX_WIRE_LENGTH) $(TOP_REPEATER_SIZE) $(TOP_GRT_ROUTER)" \
 	  $(MAKE) --no-print-directory do-top-global-route
 
 do-top-global-route:
@@ -168,9 +180,10 @@ do-top-route:
 # The violations that extraction shows are repaired on the routed database. The stage is not in the
 # chain yet: the detailed router, started in a session of its own on a routed database, routed
 # every net again over the existing wires (602,618 violations at 30% of its first pass, top-e01),
-# so the final stage still takes the detailed route's database.
+# also with the changed nets' wires removed (top-e02), and with only the changed nets' guides left
+# it reached 944,431 violations at half its first pass (top-e03). The final stage therefore still
+# takes the detailed route's database.
 TOP_FINAL_FROM ?= 5_route
-export TOP_ECO_CLOCK_SPREAD ?= 90
 export TOP_ECO_SLEW_MARGIN ?= 25
 export TOP_ECO_SETUP_MARGIN ?= 10
 export TOP_ECO_HOLD_MARGIN ?= 5
@@ -178,7 +191,7 @@ export TOP_ECO_HOLD_MARGIN ?= 5
 top-eco: top-route
 	@$(STAGE) $(TOP_DIR)/eco.stamp \
 	  "$(TOP_DIR)/5_route.odb $(TOP_FLOW_DIR)/eco.tcl $(TOP_CLOCK) $(TOP_SDC) $(TOP_TECH) $(TILE_CORNER_FILES)" \
-	  "$(TOP_ROUTE_ADJUSTMENTS) $(TOP_ECO_CLOCK_SPREAD) $(TOP_ECO_SLEW_MARGIN) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN)" $(MAKE) --no-print-directory do-top-eco
+	  "$(TOP_ROUTE_ADJUSTMENTS) $(TOP_ECO_SLEW_MARGIN) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN)" $(MAKE) --no-print-directory do-top-eco
 
 do-top-eco:
 	TOP_SDC=$(TOP_SDC) TOP_CORNERS="slow fast" \

@@ -1,0 +1,253 @@
+Bangka-SCE flow baseline
+========================
+
+Bangka-SCE is built at two levels in the ASAP7 kit. The tile ``sce_tile`` is hardened once and
+placed four times in the top ``sce_top``. The design holds 38 SRAM macros and runs its core clock
+at 1.0 GHz. Both levels run the same chain, and the next NPU blocks will reuse it.
+
+Flow
+----
+
+Synthesis runs flat in OpenROAD-flow-scripts at the slow corner, with all three flavours and the
+project's don't-use list. Our Tcl stages then run in OpenROAD. The floorplan adds the scan swap and
+power grid, and placement stitches the chains, buffers the ports and repairs. The clock tree is
+built at SS and then balanced and repaired at SS and FF together in a second session. Global route
+repairs, with a session at FF alone for slew in the tile. Detailed route, the final stage
+(extraction, GDS, a report per mode and corner) and the views, one corner per session, follow.
+
+Each stage writes a database and a stamp. ``flow/run_stage.sh`` hashes the inputs, settings and
+command of a stage, so make restarts from the first stage whose inputs changed. The top's ECO stage
+(``flow/top/eco.tcl``) is out of the chain, because the detailed router, started on a routed
+database, routed every net again (top-e01). ``make own-checks`` runs the own checks on the final
+databases.
+
+Technology set-up
+-----------------
+
+``make tech`` runs ``flow/tech/make_tech.py``, and both synthesis targets depend on it. The script
+reads the installed kit in ``$FLOW_HOME/platforms/asap7``. It takes the don't-use list of
+``config.mk``, the SS Liberty of the three flavours (606 cells, 202 each), the layer and via values
+of ``setRC.tcl`` and, as a cross-check of R, ``rcx_patterns.rules``. The kit's LEF, Liberty and
+decks are read in place and never edited or copied (the plan, section Flow). The script stops if one
+of its own patterns or cells is missing from the kit's Liberty, or if ``setRC.tcl`` or
+``flow/tech/rc_fit.tcl`` has no value for a layer of M2 to M7. Its stamp covers only the script,
+``config.mk``, ``setRC.tcl`` and ``rc_fit.tcl``, so a change to the kit's Liberty or extraction
+rules alone does not rerun it.
+
+===================  ==========================================  ===================================
+File                 Content                                     Read by
+===================  ==========================================  ===================================
+dont_use.txt         9 don't-use patterns                        ORFS synthesis, repair stages
+vt.tcl               flavours, SLVT pattern, cap 0.28, 202 SLVT  tile load scripts, ``check_vt.tcl``
+layers_<level>.tcl   signal, clock, top and supply layers        floorplan and later stages
+layers_<level>.mk    the same limits as ORFS variables           no make file
+layer_rc.tcl         R and C of M2 to M7, R of M8, M9 and vias   ``wire_rc_*.tcl``, RC check,
+                                                                 ``repeater_spacing.py``
+layer_rc.csv         the same values, the rules' R, the source   no stage
+wire_rc_<level>.tcl  mean signal RC, clock on the top layer      every stage before extraction
+cts_buffers.txt      BUFx4, x8, x12f and x16f in LVT             tile and top ``cts.tcl``
+hold_cells.txt       BUFx2 and BUFx3 in RVT                      no stage
+===================  ==========================================  ===================================
+
+The set-up only restricts the kit and adds no cell, layer or rule. ``setRC.tcl`` gives M8 and M9 no
+resistance, and the drop analysis stops without it (PSM-0021), so the script gives them the
+extraction rules' values of 8.4e-3 and 8.9e-3 kohm/um. The top takes its flavours from ``TOP_VT``
+in ``flow/top/top.mk`` rather than from ``vt.tcl``.
+
+- The platform's patterns come from its ``config.mk``, whose comment gives "to ease congestion".
+  Scan flops enter only through the scan swap (``flow/tile/scan_swap.tcl``, DFFHQN to SDFHx1). The
+  clock gates are the RTL's ICGx1, which ``cts.tcl`` swaps to ICGx4 LVT.
+- Our own patterns bar DFFHQx4, which has no scan twin. The negative-edge flops and the latches
+  would escape the scan swap, which replaces DFFHQN only.
+- The clock-tree buffers are LVT, so one flavour keeps the tree scaling alike between corners.
+  The RVT ICGx1 scaled by 2.7 from SS to FF against about 1.8 for the LVT buffers, and left the
+  free registers 23 ps late at SS and 36 ps at FF (tile-c01).
+- No comment, plan or record gives the reason for the hold cells. No stage reads their list,
+  because ``repair_timing -hold`` picks from every cell not on the don't-use list.
+
+The 9 don't-use patterns match 276 cells of the SS Liberty, 92 a flavour.
+
+======================  ==========================  ======================  =====
+Family                  Pattern                     Written by              Cells
+======================  ==========================  ======================  =====
+x1p5 drives             ``*x1p*_ASAP7*``            platform ``config.mk``  6
+fractional drives       ``*xp*_ASAP7*``             platform ``config.mk``  183
+scan flops              ``SDF*``                    platform ``config.mk``  24
+clock gates             ``ICG*``                    platform ``config.mk``  30
+flop without scan twin  ``DFFHQx4_ASAP7_75t_*``     ``make_tech.py``        3
+negative-edge flops     ``DFFLQx4``, ``DFFLQN*``    ``make_tech.py``        3 + 9
+latches                 ``DHLx*``, ``DLLx*``        ``make_tech.py``        9 + 9
+======================  ==========================  ======================  =====
+
+SLVT cap
+--------
+
+At most 28% of the placed standard cells may be SLVT, with taps, fillers, spacers, end caps and
+macros not counted, and LVT is open (the plan, section Flow). ``flow/tech/check_vt.tcl`` counts the
+``*_ASAP7_75t_SL`` masters and fails above the cap, with exit code 1 on ``VT_DB`` and an error
+inside a session. ``VT_SLVT_CAP`` overrides the cap for a trial. The check runs in each level's
+placement report and in ``make vt-final`` on both final databases. CI runs it on the tile's global
+placement and on a copy where ``flow/tile/break_vt.tcl`` swaps every cell with an SLVT twin to it,
+which must fail (``check-tile-vt``, ``check-vt-broken``).
+
+We hold the share by the choice of flavour. Synthesis maps with all three for delay, with LVT
+first for the flops, ties and clock buffers and RVT for the cells that the RTL instantiates (ICGx1,
+DFFASRHQNx1). With its hierarchy kept the tile had 6% more cells and 35.6% SLVT against 21.2% flat
+(tile-s01, tile-s02). Mapping the top for area with LVT and RVT alone makes the requantizers fast
+enough but costs about 11,000 cells (top-p01). Repair after placement may choose SLVT, and no stage
+checks the share again.
+
+=================  ========  ======================
+Database           Run       SLVT share
+=================  ========  ======================
+tile, placed       tile-r04  16.7%, 2,998 of 17,920
+tile, final        tile-r05  13.1% of 23,484
+top, placed        top-r04   5.7%, 2,757 of 48,450
+top, global route  top-g07   5.6%
+=================  ========  ======================
+
+Layer limits
+------------
+
+The limits come from ``LEVEL_LAYERS`` in ``make_tech.py`` and the grids of ``flow/tile/pdn.tcl``
+and ``flow/top/pdn.tcl`` (the plan, section Floorplan). M1 holds the cell pins at both levels.
+
+===========  ===========================  ================================================
+Item         Tile                         Top
+===========  ===========================  ================================================
+Signals      M2 to M5                     M2 to M7
+Clock        M4 to M5, estimated on M5    M4 to M7, estimated on M7
+Supply       M1 and M2 rails, M5 straps   M1 and M2 rails, M5 straps every 5.4 um, M8 pairs
+             0.12 um every 5.4 um         of 0.6 um every 7.04 um, M9 2.0 um every 10 um
+Supply pins  the M5 straps                M9
+Signal pins  M4, west edge                M4 and M6 in turn, west edge
+===========  ===========================  ================================================
+
+The tile uses nothing above M5, so that the top can cross it on M6, the only horizontal layer left
+over a tile. The top keeps M6 and M7 free of supply (top-p09, top-g15). Each M8 line over a tile
+drops stacks that close M6 across its band. Pairs every 3.334 um closed over half of it and the
+global route overflowed (top-g13). Pairs every 7.04 um close about a quarter and route (top-g15).
+
+RC table
+--------
+
+One table of R and C per layer for M2 to M7 serves the stages before extraction at both levels. It
+must lie within 5% of OpenRCX on this design (the plan, section Flow). ``scripts/rc_correlation.py``
+checks a table on a routed database and its OpenRCX SPEF.
+
+- Only nets longer than 10 um with at least 90% of their routed length on one layer are used, and
+  nets with a non-default rule (the clock tree) are left out.
+- The SPEF's wire R is taken less the via cuts that the net passes, and all of its C is wire C.
+- A layer's ratio is the table's summed R or C over OpenRCX's, over its nets. A layer passes when
+  both ratios lie within 5%. A layer with fewer than 10 nets is not measured and fails.
+- The fitted value of a layer is the table's value divided by its ratio.
+- ``make rc-tile`` measures M2 to M5, and M6 and M7 are measured on the top alone (``make rc-top``).
+- ``make rc-broken`` raises every R and C by 10%, and the check must fail all four tile layers. It
+  did, with ratios of 1.07 to 1.15 (rc-c01) and 1.07 to 1.13 with the current table (rc-c02).
+
+The current table was fitted on the routed databases of tile-r04 and top-r04 (rc-c02).
+``flow/tech/rc_fit.py`` reads the CSV that ``rc_correlation.py --fit-csv`` wrote for each level
+(``runs/rc-c02/``) and takes the geometric mean of the levels' fits, so both levels end the same
+distance from OpenRCX. It writes ``flow/tech/rc_fit.tcl`` with each level's predicted ratio in the
+header, and exits with an error if one lies outside 5%. ``make rc-fit`` runs both measurements and
+the fit. We run it only when a new fit is wanted, because every stage of both levels depends on it.
+
+The fitted values and the table's C over OpenRCX's are given below. The earlier table held the
+tile-r02 fit on M2 to M5 and the platform's values on M6 and M7. The new one was read on the same
+r04 routes and on tile-r05, the tile routed on it.
+
+=====  =========  ========  ========  ========  ========  ========  ========
+Layer  R          C         tile-r04  top-r04   tile-r04  top-r04   tile-r05
+       (kohm/um)  (fF/um)   earlier   earlier   new       new       new
+=====  =========  ========  ========  ========  ========  ========  ========
+M2     0.0300093  0.177552  0.973     0.917     1.025     0.967     1.034
+M3     0.0314263  0.161396  0.990     1.050     0.975     1.034     0.975
+M4     0.0182163  0.168276  0.983     0.941     1.020     0.976     1.029
+M5     0.0190816  0.156905  1.020     1.015     1.005     0.999     0.988
+M6     0.0119453  0.129004            1.365               1.017
+M7     0.0125897  0.177141            0.830               0.979
+=====  =========  ========  ========  ========  ========  ========  ========
+
+R was within 2.5% at both levels with the earlier table. With the new one it is within 0.8% on the
+r04 routes and at 0.997 to 1.002 on tile-r05. The top has not yet been routed on the new table, so
+its ratios on its own routes are not measured.
+
+- The fitted R lies within 1.0% of the rules' minimum-width R on every layer (``layer_rc.csv``).
+- The levels' own fits differ in C by 6.1% on M2 and 6.0% on M3, so there the common value sits
+  about 3% off at each level.
+- The re-read on the r04 routes differs from the predictions in ``rc_fit.tcl`` by up to 0.021
+  (M7). A measured net can carry up to 10% of its length on other layers, whose values changed too.
+- The tile's M2 sat at the minimum of 10 nets on tile-r04 (15 on tile-r05). The top's M7 has 14
+  nets (699 um), because the top's vertical legs are short. Every other layer has 63 or more.
+- The stages' wire values are the means over each level's signal layers. They are 0.0246834
+  kohm/um and 0.166032 fF/um in the tile, and 0.0205448 kohm/um and 0.161712 fF/um at the top.
+
+On tile-r02 the platform's values were up to 52% off (R 1.515 on M2, rc-c01). On top-r04 the top's
+own fit moved the worst setup estimate at global route by only 12.6 ps of the 86 ps lost to
+extraction, so the fit alone does not close that path.
+
+Stage margins
+-------------
+
+Each stage repairs setup to a margin that covers what its endpoints lose by the next stage's
+estimate. The plan, section Stage margins, derives each margin as the largest such loss among the
+endpoints within 100 ps of failing, rounded up to 5 ps. No endpoint is that close at placement, so
+the placement margin does no work at either level. The top takes the derived margins, and the tile
+keeps its earlier settings, which cover them. Hold and slew margins are set, not derived.
+
+=====  ============  =========================  =======  =====  =================================
+Level  Stage         Setting                    Derived  Set    Applied in
+=====  ============  =========================  =======  =====  =================================
+top    placement     ``TOP_SETUP_MARGIN``       0 ps     0 ps   ``place.tcl``
+top    clock tree    ``TOP_CTS_SETUP_MARGIN``   70 ps    70 ps  ``cts_repair.tcl``
+top    global route  ``TOP_GRT_SETUP_MARGIN``   85 ps    85 ps  ``global_route.tcl``, check
+top    tree, route   ``TOP_HOLD_MARGIN``                 10 ps  ``cts_repair.tcl``, global route
+top    global route  ``TOP_GRT_SLEW_MARGIN``             25%    ``global_route.tcl``
+tile   placement     ``TILE_SETUP_MARGIN``      0 ps     50 ps  ``place.tcl``
+tile   clock tree    ``TILE_CTS_SETUP_MARGIN``  15 ps    30 ps  ``cts_repair.tcl``
+tile   global route  ``TILE_GRT_SETUP_MARGIN``  5 ps     30 ps  ``global_route.tcl``, check
+tile   tree, route   ``TILE_HOLD_MARGIN``                15 ps  ``cts_repair.tcl``, global route
+tile   global route  ``TILE_FAST_SLEW_MARGIN``           20%    ``slew_fast.tcl``, FF alone
+=====  ============  =========================  =======  =====  =================================
+
+The slew margins cover nets that the global route reads short. Extraction read 1.2 times the
+global-route slew of the one tile net that failed sign-off at FF (tile-e01), and put the drain
+wires of top-r02 from ``u_tile3`` 27% over the limit where repair had passed them. The ECO stage,
+out of the chain, repairs to 10 ps setup, 5 ps hold and 25% slew.
+
+``flow/tile/stage_margin.py`` checks that no endpoint that met the global-route margin fails after
+extraction. The tile's final stage runs it, and the top runs it as ``make stage-margin-top``. With
+30 ps, none of the 19,676 tile endpoints that met the margin failed on tile-r04 or tile-r05. On
+top-r04 1 of 45,844 failed (``u_tile3/scan_in[0]``, +40.5 ps at global route, -39.3 ps extracted).
+The top's new margins have been judged at global route only (top-g17). The stage-margin record in
+runs/ lists the endpoints within each level's margins and their outcome.
+
+What a later block takes over
+-----------------------------
+
+A new block reuses these as they stand:
+
+- ``flow/tech/make_tech.py`` and its lists, which do not depend on the level (a new level adds its
+  entry in ``LEVEL_LAYERS``)
+- the checks, ``check_vt.tcl`` with its broken copy, ``scripts/rc_correlation.py``,
+  ``flow/tech/rc_fit.py`` (any number of ``--level`` CSVs), ``flow/tile/stage_margin.py``,
+  ``scripts/check_floorplan.py`` (tile or top so far), flat timing and scan shift
+- the flow and its stage scripts as described under Flow, with endpoint slack files for the
+  margin check and the own checks outside the chain
+
+It derives these again on its own floorplan and routes:
+
+- the outline, with utilization, growth factor (1.24 from tile-r01), aspect and channel widths
+  (the tile's 6 um pin channel from a register file's 145 nets, at most 12 um in the top, as in the
+  plan, sections Floorplan and Budgets)
+- the grid, with strap widths and pitches, the M8 and M9 pitch (7.04 um from the tiles' feed rows
+  and the global route, top-g15), the feed points and the macro snap grid (0.432 x 2.16 um)
+- the RC fit, with at least 10 nets on each layer it routes, and the setup and slew margins from
+  its own slack losses between stages
+- repeater size and spacing, which ``flow/top/repeater_spacing.py`` derives from the fitted table
+  and the kit's SS Liberty (BUFx6f every 145 um on M6 for the top) and ``flow/top/long_nets.tcl``
+  applies at placement and global route through ``TOP_MAX_WIRE_LENGTH`` and ``TOP_REPEATER_SIZE``
+  (the plan, section Long nets and repeaters)
+- the clock-tree settings (cluster size and diameter, delay step, leaf share), the routing layer
+  adjustments (0.25 per layer at both levels), the placement density (0.62 in the tile, 0.78 in
+  the top), the port budgets and the IR split

@@ -13,24 +13,26 @@ review findings and the test or run that covers each are in `doc/design_review.r
 
 ## Status
 
-`sce_tile` is signed off: SIGNOFF PASS in tile-so09, on the database of tile-r04, and again
-under sign-off 1.6d by `make tile-signoff` (tile-so10, tile-so11, and tile-so12 on the tile rebuilt
-on a new machine). tile-so13 passes on tile-r05, the tile rebuilt on the RC table that is now
-fitted to both levels' routed databases (runs/rc-c02.rst, runs/tile-r05.rst). `sce_top` is not signed off. Its current run is top-r04 (flow 25e54ce, which
-main reproduces: `make top-signoff TOP_DIR=build/top_x02` finds every stage up to date), routed
-with 0 router violations and built to GDS and views by make. Its full sign-off run by
-`make top-signoff TOP_DIR=build/top_x02` (top-so15) ends SIGNOFF OPEN: 27 checks pass, `ir`,
-`clocks`, `routing`, `drc`, `lvs` and `levels` among them, and slack and electrical are open, every
-miss on the pending list (`signoff/pending`): setup -41.5 ps and hold -0.4 ps on one endpoint each,
-and slew on 82 pins at SS. The run before it (top-so14, the same database) failed only through
-rows of the old list under which nothing failed any more. The run before, top-r03 (flow 6189d66),
-rebuilt as top-r03b, ended SIGNOFF OPEN in one full run (top-so13). Core clock skew across both levels meets the 100 ps (74.2 ps at
-SS, flat, on top-r04). The RTL is frozen at commit 312cb5c (`doc/plan.rst`, section RTL freeze
-and outline). Figures name the run in `runs/` (table `runs/runs.csv`) or the sign-off run that made
-them; `runs/signoff.csv` holds the recorded sign-off figures. Placement figures are at SS with
-ideal clocks, scan flops, clock gates, 5% OCV, the macro derates and the uncertainties in the SDC;
-they are not sign-off. Register-file and RAM timing and power rest on typical-only macro views,
-derated, and are estimates.
+`sce_tile` is signed off. Its current run is tile-r06, built by `make tile-views` on the RC table
+that is now fitted to both levels' routed databases (rc-c02), and `make tile-signoff` on it
+(tile-so14) ends SIGNOFF PASS with 28 checks, the die-area goal among them: setup +48.3 ps at SS,
+hold +10.9 ps at FF (runs/tile-r06.rst). The earlier passes (tile-so09 to tile-so13) are in
+`runs/runs.csv`. Its RC table check misses on M4 (1.056) and M5 (0.950) of tile-r06, where tile-r05
+on the same table read 1.029 and 0.988.
+
+`sce_top` is not signed off. Its last routed and signed-off run is top-r04 (flow 25e54ce): 0 router
+violations, GDS and views by make, and a full sign-off run (top-so15) that ends SIGNOFF OPEN with
+27 checks passing and slack and electrical open, every miss on the pending list
+(`signoff/pending`): setup -41.5 ps and hold -0.4 ps on one endpoint each, and slew on 82 pins at
+SS. Main's flow has moved on from top-r04 and no longer reproduces it: the top now uses the fitted
+table, repeaters every 145 um on the strip, copies of clock gates for far register groups and stage
+margins derived from top-r04 (runs/top-g17.rst). top-g17 judged these at global route on tile-r05's
+views; the run on tile-r06's views (top-r05) is the next result. The RTL is frozen at commit 312cb5c
+(`doc/plan.rst`, section RTL freeze and outline). Figures name the run in `runs/` (table
+`runs/runs.csv`) or the sign-off run that made them; `runs/signoff.csv` holds the recorded sign-off
+figures. Placement figures are at SS with ideal clocks, scan flops, clock gates, 5% OCV, the macro
+derates and the uncertainties in the SDC; they are not sign-off. Register-file and RAM timing and
+power rest on typical-only macro views, derated, and are estimates.
 
 Against top-r03 the flow of top-r04 lays M8 in VSS-VDD pairs every 7.04 um with 2.0 um M9
 every 10 um, sets a 320 ps transition limit for the whole design in the top's SDC, gives each
@@ -40,8 +42,8 @@ runs/top-r04.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | tile-so09 (flow 22c65b5), tile-so11 (sign-off 1.6d) |
-| Tile setup / hold | 1.0 GHz at SS, hold at FF | setup +38.4 ps at SS, hold +10.5 ps at FF | tile-so09, tile-so11 |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks with the die-area goal | tile-so14 on tile-r06 (earlier tile-so09 to tile-so13) |
+| Tile setup / hold | 1.0 GHz at SS, hold at FF | setup +48.3 ps at SS, hold +10.9 ps at FF | tile-so14 |
 | Tile slew | Liberty limits at every corner | worst 0.272 ns at FF against 0.32 ns | tile-so09 |
 | Tile utilization | 52% | 52.0% on the final database (sign-off figure) | tile-so09 |
 | Tile static IR drop | 1.0% of the 3% | 0.74% VDD, 0.72% VSS | tile-so09 |
@@ -55,7 +57,7 @@ runs/top-r04.rst).
 | Throughput | `bench_throughput_pct` at least 90 | 102.51 (workload), 94.52 lowest run, 98.07 on one-beat groups (floor 95) | signoff bench, tile-so09 |
 | Cells per tile | about 24,000 (limit 72,000) | 17,502 at synthesis, 23,350 placed | tile-so09 |
 | Cells in the top | about 16,000 (limit 48,000 logic cells) | 45,756 logic cells (48,720 in all) | top-s07, top-so09 |
-| SLVT share | at most 28% | tile 13.1% on the final database, top 5.6% at global route (`check_vt`) | tile-r04, top-g07 |
+| SLVT share | at most 28% | tile 13.1% of 23,476 cells on tile-r06's final database, top 5.6% on top-r04's (`make vt-final`) | tile-r06, top-r04 |
 | Top channels | at most 12 um | 11.568 um | top-p12 |
 | Outline | 5:1 strip | top 594.0 x 118.8 um, tile 96.282 x 114.480 um | top-p12, tile-so09 |
 | Coverage | 90% lines and branches | tile 100% / 100%, top 99.4% / 99.1% | tile-so12, top-so13 |
