@@ -100,5 +100,7 @@ top-g16,top,global route as top-g15 with the far flops grouped on one clock buff
 top-r04,top,detailed route final stage and views by make from top-g16 (0 router violations; flat skew 74.2 ps SS; IR 1.64%/1.73% in sign-off),-39.3,-39.3,-0.4,0,0,9132.1,,25e54ce (build/top_x02)
 top-so14,top,sign-off (full with --record on top-r04; FAIL only through four pending rows that no longer failed: capacitance clock slew routing marker IR; open: slack electrical slew),-41.5,-41.5,-0.4,,0,9132.1,,25e54ce
 top-so15,top,sign-off (full with --record via make top-signoff on top-r04 with the pending list brought up to date; SIGNOFF OPEN: 27 pass; open slack electrical),-41.5,-41.5,-0.4,,0,9132.1,,c04f594
-tile-r05,tile,final stage and views by make on the RC table of rc-c02 (0 router violations; RC table M2-M5 within 3.4% of OpenRCX; SLVT 13.1% of 23484 cells on the final database),43.0,0.0,9.2,0,0,3680.1,23484,uncommitted (rc-c02 table; flow as main otherwise)
-tile-so13,tile,sign-off (full with --record via make tile-signoff on tile-r05; SIGNOFF PASS: 28 pass with the die-area goal),44.7,0.0,9.2,,0,3680.1,,uncommitted (rc-c02 table)
+tile-r05,tile,final stage and views by make on the RC table of rc-c02 (0 router violations; RC table M2-M5 within 3.4% of OpenRCX; SLVT 13.1% of 23484 cells on the final database),43.0,0.0,9.2,0,0,3680.1,23484,a4c8f0f
+tile-so13,tile,sign-off (full with --record via make tile-signoff on tile-r05; SIGNOFF PASS: 28 pass with the die-area goal),44.7,0.0,9.2,,0,3680.1,,a4c8f0f
+tile-r06,tile,final stage and views by make with one flop moved off the clock gates' leaf net (0 router violations; registers 278.1 to 301.4 ps at SS; RC table M4 1.056 and M5 0.950 of OpenRCX),46.5,0.0,10.9,0,0,3679.5,23476,945a030
+tile-so14,tile,sign-off (full with --record via make tile-signoff on tile-r06; SIGNOFF PASS: 28 pass with the die-area goal),48.3,0.0,10.9,,0,3679.5,,945a030
