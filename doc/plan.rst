@@ -790,7 +790,10 @@ endpoints within 100 ps of failing at the earlier stage, rounded up to 5 ps.
   loss of any endpoint from global route to extraction is 19.1 ps.
 - The margins are measured again on the runs that use them, and the record of
   each level's endpoints within its margins and their outcome after extraction
-  is kept in runs/stage-margins.rst.
+  is kept in runs/stage-margins.rst. On top-r05, built with 0, 70 and 85 ps on
+  the fitted table, the same rule gives 5, 10 and 50 ps, and tile-r06 gives 0,
+  20 and 0 ps. No endpoint that met the set margins fails after extraction on
+  either run.
 
 Verification and sign-off
 -------------------------

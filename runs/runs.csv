@@ -104,3 +104,11 @@ tile-r05,tile,final stage and views by make on the RC table of rc-c02 (0 router 
 tile-so13,tile,sign-off (full with --record via make tile-signoff on tile-r05; SIGNOFF PASS: 28 pass with the die-area goal),44.7,0.0,9.2,,0,3680.1,,a4c8f0f
 tile-r06,tile,final stage and views by make with one flop moved off the clock gates' leaf net (0 router violations; registers 278.1 to 301.4 ps at SS; RC table M4 1.056 and M5 0.950 of OpenRCX),46.5,0.0,10.9,0,0,3679.5,23476,945a030
 tile-so14,tile,sign-off (full with --record via make tile-signoff on tile-r06; SIGNOFF PASS: 28 pass with the die-area goal),48.3,0.0,10.9,,0,3679.5,,945a030
+top-t01,top,global route trial on top-r04's netlist and floorplan with the fitted table and repeaters every 145 um and clock-gate copies (tile-r04 views; no overflow),35.8,0.0,7.6,0,,,,uncommitted (build/top_t01)
+top-t02,top,global route trial as top-t01 with -resistance_aware (no change in layer use; no overflow),33.0,0.0,10.1,0,,,,uncommitted (build/top_t02)
+top-g17,top,global route with the stage margins of 70 and 85 ps on tile-r05 views (no overflow; both levels 138.7 ps from tile-r05's early register),66.8,0.0,9.6,0,,,,uncommitted (build/top_a)
+top-g18,top,global route as top-g17 with CUGR for every route (249 units of overflow; not taken),83.5,0.0,10.0,249,,,,uncommitted (build/top_c)
+top-e02,top,ECO on top-r04's routed database with the changed nets' wires removed (the router routed every net again; stopped),19.3,,5.1,,,,,uncommitted (build/top_e02)
+top-e03,top,ECO as top-e02 with the unchanged nets' guides cleared (944431 violations at half the first pass; stopped),19.3,,5.1,,,,,uncommitted (build/top_e02)
+top-r05,top,detailed route final stage and views by make on tile-r06 views (0 router violations; stage margin 0 of 45847 at 85 ps; flat skew 89.8 ps SS and 111.3 ps FF; RC M4 0.879 and M5 0.897),33.1,0.0,-10.5,0,0,9389.3,59830,691d1dc (build/top)
+top-so16,top,sign-off (full with --record via make top-signoff on top-r05; SIGNOFF FAIL: 26 pass; open hold at FF on 99 endpoints and clock slew at TT on 13 pins; two pending rows no longer failing),23.9,0.0,-10.5,,0,9389.3,,691d1dc

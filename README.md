@@ -20,14 +20,21 @@ hold +10.9 ps at FF (runs/tile-r06.rst). The earlier passes (tile-so09 to tile-s
 `runs/runs.csv`. Its RC table check misses on M4 (1.056) and M5 (0.950) of tile-r06, where tile-r05
 on the same table read 1.029 and 0.988.
 
-`sce_top` is not signed off. Its last routed and signed-off run is top-r04 (flow 25e54ce): 0 router
-violations, GDS and views by make, and a full sign-off run (top-so15) that ends SIGNOFF OPEN with
-27 checks passing and slack and electrical open, every miss on the pending list
-(`signoff/pending`): setup -41.5 ps and hold -0.4 ps on one endpoint each, and slew on 82 pins at
-SS. Main's flow has moved on from top-r04 and no longer reproduces it: the top now uses the fitted
-table, repeaters every 145 um on the strip, copies of clock gates for far register groups and stage
-margins derived from top-r04 (runs/top-g17.rst). top-g17 judged these at global route on tile-r05's
-views; the run on tile-r06's views (top-r05) is the next result. The RTL is frozen at commit 312cb5c
+`sce_top` is not signed off. Its current run is top-r05, built by make from an empty build folder
+on tile-r06's views with main's flow at 691d1dc: the fitted RC table, repeaters every 145 um on the
+strip, copies of clock gates for far register groups and stage margins derived from top-r04
+(runs/top-r05.rst). It routed with 0 violations. Its full sign-off run by `make top-signoff`
+(top-so16) ends SIGNOFF FAIL with 26 checks passing, `drc`, `lvs`, `ir`, `routing`, `levels` and
+the die-area goal among them. Setup now passes (+23.9 ps at SS, against -41.5 ps on top-r04) and so
+does slew (82 pins over on top-r04, none now). Open are hold at FF (-10.5 ps, 99 endpoints of the
+drain into the requantizers), clock slew at TT on 13 pins (62.7 ps against 60) and, in the
+project's own checks, the RC table on M4 and M5 and flat timing (setup -40.4 ps into `u_tile3`'s
+scan chain, skew 111.3 ps at FF). The run failed, rather than ending open, on two rows of the
+pending list under which nothing fails any more (setup and slew); the list is now up to date. A
+trunk to the tiles routed first on M6, with the tiles balanced on an M6 estimate, brings the skew
+across both levels to 67.8 ps at SS and 54.6 ps at FF at global route (top-g19, not in main's
+flow). Main's flow reproduces top-r05 (`make top-signoff` finds every stage up to date).
+The RTL is frozen at commit 312cb5c
 (`doc/plan.rst`, section RTL freeze and outline). Figures name the run in `runs/` (table
 `runs/runs.csv`) or the sign-off run that made them; `runs/signoff.csv` holds the recorded sign-off
 figures. Placement figures are at SS with ideal clocks, scan flops, clock gates, 5% OCV, the macro
@@ -48,26 +55,33 @@ runs/top-r04.rst).
 | Tile utilization | 52% | 52.0% on the final database (sign-off figure) | tile-so09 |
 | Tile static IR drop | 1.0% of the 3% | 0.74% VDD, 0.72% VSS | tile-so09 |
 | Tile clock | part of the 100 ps across both levels | registers 276.4 to 301.8 ps at SS (flat, tile alone), skew 25.4 ps, port skew 13.6 ps | tile-so09, `make flat-timing-tile` on tile-r04 |
-| Stage margin | no endpoint that met 30 ps at global route fails after extraction | tile 0 of 19,676; top 1 of 45,844 fails (`u_tile3/scan_in[0]`, +40.5 ps at global route, -39.3 ps extracted) | tile-r04; `make stage-margin-top TOP_DIR=build/top_x02` on top-r04 |
-| RC table against OpenRCX | within 5% on M2-M7 | one table for both levels (rc-c02): tile-r05, routed on it, C 0.975-1.034 and R 0.997-1.002 on M2-M5; on top-r04, read against the new table, C 0.967-1.034 on M2-M7 (M6 and M7 are top layers only); the top routed on it is not yet measured | `make rc-tile` on tile-r05; runs/rc-c02.rst |
-| Top, clock tree | 1.0 GHz at SS, hold at FF | setup +53.1 ps, hold +8.6 ps after repair, 3,347 hold buffers | top-g16 (tree stage of top-r04) |
-| Top, global route | 1.0 GHz at SS, hold at FF, no overflow | setup +30.7 ps, hold +10.1 ps, no overflow; 1 pin over 320 ps | top-g16 |
-| Top, routed and signed off | SIGNOFF PASS | SIGNOFF OPEN: routed with 0 router violations, GDS, final stage and views by make; 27 checks pass in the full run, among them equivalence, RTL and gate-level simulation, crossings, structure, levels, power (311.2 mW), grid, IR, clocks, routing, timing constraints, `drc` (on the 144 of 720 windows that the deck drew) and `lvs`; open are setup -41.5 ps at SS (one scan input into `u_tile3`), hold -0.4 ps at FF (one endpoint) and slew on 82 pins at SS | top-r04 (flow 25e54ce), top-so15 (SIGNOFF OPEN); top-r03: top-so13 (SIGNOFF OPEN) |
-| Core clock skew across both levels | 100 ps | 74.2 ps at SS and 87.5 ps at FF, flat on both netlists and SPEFs: all registers span 506.7 to 580.9 ps at SS, the tiles' 534.5 to 572.3 ps (top-r03: 98.3 ps) | `make flat-timing TOP_DIR=build/top_x02` on top-r04 |
+| Stage margin | no endpoint that met its global-route margin fails after extraction; margins derived from the slack change between stages | tile 0 of 19,676 at 30 ps (tile-r06); top 0 of 45,847 at 85 ps (top-r05; top-r04 had 1 at 30 ps); margins 0/70/85 ps at the top and 50/30/30 ps in the tile, derived from top-r04 and tile-r04 (doc/plan.rst, Stage margins) | `make stage-margin-top` on top-r05; runs/stage-margins.rst |
+| RC table against OpenRCX | within 5% on M2-M7 | one table for both levels (rc-c02): M2, M3, M6 and M7 pass at both levels, R within 1%; C off on M4 and M5: 0.879 and 0.897 on top-r05, 1.056 and 0.950 on tile-r06 (M6 and M7 are top layers only) | `make rc-top` on top-r05, `make rc-tile` on tile-r06; runs/rc-c02.rst |
+| Top, clock tree | 1.0 GHz at SS, hold at FF | setup +66.5 ps, hold +8.0 ps after repair, 4,290 hold buffers | top-r05 (tree stage) |
+| Top, global route | 1.0 GHz at SS, hold at FF, no overflow | setup +83.2 ps, hold +4.0 ps, no overflow | top-r05 (global-route stage) |
+| Top, routed and signed off | SIGNOFF PASS | SIGNOFF FAIL: routed with 0 router violations, GDS, final stage and views by make; 26 checks pass, among them equivalence, RTL and gate-level simulation, crossings, structure, levels, power (311.6 mW), grid, IR, routing, `drc` (on the 144 of 720 windows that the deck drew), `lvs` and the die-area goal; setup +23.9 ps at SS; open are hold -10.5 ps at FF (99 endpoints) and clock slew 62.7 ps at TT on 13 pins | top-r05 (flow 691d1dc), top-so16; top-r04: top-so15 (SIGNOFF OPEN) |
+| Core clock skew across both levels | 100 ps | 89.8 ps at SS and 111.3 ps at FF, flat on both netlists and SPEFs (top-r04: 74.2 and 87.5 ps); 67.8 ps at SS and 54.6 ps at FF at global route with the trunk routed first (top-g19) | `make flat-timing` on top-r05 |
 | Throughput | `bench_throughput_pct` at least 90 | 102.51 (workload), 94.52 lowest run, 98.07 on one-beat groups (floor 95) | signoff bench, tile-so09 |
 | Cells per tile | about 24,000 (limit 72,000) | 17,502 at synthesis, 23,350 placed | tile-so09 |
 | Cells in the top | about 16,000 (limit 48,000 logic cells) | 45,756 logic cells (48,720 in all) | top-s07, top-so09 |
-| SLVT share | at most 28% | tile 13.1% of 23,476 cells on tile-r06's final database, top 5.6% on top-r04's (`make vt-final`) | tile-r06, top-r04 |
+| SLVT share | at most 28% | tile 13.1% of 23,476 cells, top 5.4% of 59,830 cells, both on the final databases | `make vt-final` on tile-r06 and top-r05 |
 | Top channels | at most 12 um | 11.568 um | top-p12 |
 | Outline | 5:1 strip | top 594.0 x 118.8 um, tile 96.282 x 114.480 um | top-p12, tile-so09 |
 | Coverage | 90% lines and branches | tile 100% / 100%, top 99.4% / 99.1% | tile-so12, top-so13 |
 | Mutants | 26 of 30, 14 of 20 in control | tile 30/30 and 17/20, top 28/30 and 19/20 | tile-so12, top-so13 |
 | Scan | every register but the reset synchronizers | tile: 2 chains of 2,286 and 2,285 flops shift on the routed netlist, and the self-test fails a cut chain; top: all 11 chains (4,646, 4,645 and 1,585 flops of its own, and the tiles' 8) shift on the final netlist, and the self-test fails the chain with an open scan input and the tile chain with a tied one | `make scan-shift-tile`, `make scan-shift-top` on top-r03 and again on top-r04 |
 | Reset, four-state | no unknown control output after reset | none unknown over 14,536 samples | `scripts/fourstate.sh` |
-| Static IR drop, top | 2.0% of the 3% | 1.645% VDD and 1.735% VSS, both at `u_tile3` (311.2 mW; top-r03: 5.18% and 8.59%) | top-so14 |
+| Static IR drop, top | 2.0% of the 3% | 1.646% VDD and 1.735% VSS, both at `u_tile3` (311.6 mW) | top-so16 |
 
 ### Closed
 
+- The top's setup and slew: setup +23.9 ps at SS and no pin over the 320 ps limit on top-r05
+  (top-so16), against -41.5 ps and 82 pins on top-r04, from the fitted RC table and BUFx6f
+  repeaters every 145 um (runs/top-r05.rst). The stage-margin check passes (0 of 45,847 endpoints
+  that met 85 ps at global route fail after extraction).
+- The tile's register spread: one flop that the tree builder left on a clock gates' leaf net is
+  moved to a register leaf (tile-r06, 23.3 ps at SS against 90.1 ps on tile-r05).
+- SLVT share on both final databases: tile 13.1%, top 5.4% (`make vt-final`).
 - `sce_tile` signed off (tile-so09, and tile-so11 under sign-off 1.6d). The fast-corner slew
   miss of tile-so07 came from the repair stages, which load SS and FF together and then never
   report a slew against the fast library (tile-e01). A slew repair with FF alone now runs
@@ -96,51 +110,53 @@ runs/top-r04.rst).
   the M8 straps as three 0.6 um lines keep the via stacks within M6.W.2 and V7.M7.EN.1
   (top-so09, top-so11 and top-so13, on the 144 of the die's 720 windows that the deck ran on).
   Every scan port is on a buffer (top-so09, top-so13).
-- Core clock skew across both levels: 74.2 ps at SS, 87.5 ps at FF (top-r04; 98.3 ps and
-  87.8 ps on top-r03).
+- Core clock skew across both levels within 100 ps on top-r04 (74.2 ps at SS, 87.5 ps at FF), which
+  top-r05 lost at FF (open below).
 - Top IR drop within the 2%: 1.645% on VDD and 1.735% on VSS (top-so14), with M8 pairs every
   7.04 um, one pair just inside each tile edge and one straddling the tiles' middle feed row,
   and 2.0 um M9 every 10 um. Pairs every 3.334 um had closed over half of M6 over the tiles and
   overflowed global route (top-g13); these close about a quarter and route (top-g15, top-r04).
-- Top clock slew (56.0 ps at TT against 60), capacitance (worst 13.8 fF against 23.04) and
-  routing pass on top-r04 (top-so14): the far flops share one clock buffer a group, and the
+- Top capacitance (worst 13.8 fF against 23.04) and
+  routing pass on top-r04 (top-so14) and top-r05 (top-so16); clock slew passed on top-r04 (56.0 ps at TT) and not on top-r05 (open below): the far flops share one clock buffer a group, and the
   repair at global route has a 25% margin.
 - Top `drc` passes on top-r04 with the new M8 pairs (top-so14, on the 144 windows drawn).
 - Shift mode of the top passes setup and removal: the shift constraints take the reset ports as
   asynchronous inputs, as the functional ones do, since in shift the scan enable deselects every
   D pin that a reset reaches (`doc/plan.rst`, Modes and scan).
-- RC table fitted to OpenRCX and within 5% on M2-M5 (rc-c01, and again on tile-r04).
+- RC table fitted to OpenRCX and within 5% on M2-M5 in the tile (rc-c01, tile-r04, tile-r05).
 - Bench of 12 runs, all passing; sign-off's lock, design, bench, coverage and mutants checks
   pass at both levels.
 
 ### Open
 
-- `sce_top` is not signed off. The misses of top-r04 (top-so14 and top-so15), each in `signoff/pending`
-  with its figure and cause (runs/top-r04.rst):
-  - Setup -41.5 ps at SS from `scan_in[6]` into `u_tile3/scan_in[0]`, about 500 um through five
-    repeaters. It had +40.5 ps at global route; after extraction the clock at `u_tile3` comes
-    40.8 ps earlier and the data about 39 ps later. The trunk and the long nets run on M6 and
-    M7, whose values in the RC table are still the platform's. The same path is the flat setup
-    miss (-41.6 ps).
-  - Hold -0.4 ps at FF on one entry register of `g_requant[3]` (flat: the same).
-  - Slew over 0.32 ns on 82 pins at SS (worst 0.394 ns), on long nets that the repair at global
-    route judged below the limit on estimated parasitics.
-  - RC table: M2, M4, M6 and M7 outside 5% on the top (top-r04). Read over the table, a fit to
-    OpenRCX moves the setup path's estimate at global route by only 12.6 ps of the 86 ps between
-    global route and extraction (runs/top-r04.rst), so the long nets' and the trunk's detailed
-    routes have to be looked at as well.
-- The far flops of `g_wgt[1].u_wgt_reader`'s window gate lie 100 um from their gate, beside
-  `u_tile0`, and stay the top's latest registers at global route (641 to 656 ps at SS in
-  top-g16); keeping them near the gate, or a gate of their own, is not done.
-- An ECO stage on the routed database (`flow/top/eco.tcl`, top-e01) repairs slew, port
-  buffers, tie fanout, the late leaf net, setup and hold on extracted parasitics (on the
-  resizer's view: setup +23.7 ps, hold +5.1 ps), but the detailed router, started in a
-  session of its own on a routed database, routed every net again over the existing wires
-  (602,618 violations at 30% of its first pass). The stage is out of the chain until it runs
-  inside the detailed-routing session.
-- Routing the trunk first and alone on M6-M7 (top-g10) makes its route repeatable, but the tile
-  delay chains then need balancing against it, so it is not in the flow.
-- `make handoff TOP_DIR=build/top_x02` ran on top-r04 (build/handoff with its SHA256SUMS), as it had on top-r03b; the views are those of a design that is not signed off.
+- `sce_top` is not signed off. The misses of top-r05 (top-so16 and the own checks), each in
+  `signoff/pending` with its figure and cause (runs/top-r05.rst):
+  - Hold -10.5 ps at FF on 99 endpoints, 91 of them drain registers into the requantizers' entry
+    registers behind their clock gates. The global-route repair ended at +4.0 ps, under its 10 ps
+    margin, and extraction took another 14.5 ps.
+  - Clock slew 62.7 ps at TT against 60 on 13 pins of `g_wgt[1].u_wgt_reader`, beside `u_tile1`.
+    The copy of that reader's gate is still clocked from a leaf buffer west of `u_tile0`.
+  - RC table: C off on M4 and M5 at both levels (top-r05 0.879 and 0.897, tile-r06 1.056 and
+    0.950). The top's M4 and M5 moved by 10% once the repeaters went in, and the tile's by 3% to
+    4% between two routes on the same table, so no single M4 value serves both levels. One table
+    per level is next.
+  - Flat timing: setup -40.4 ps from `scan_in[7]` into `u_tile3`'s chain, where the top's timing
+    with the tile's view gives +33.1 ps and counts the port's 250 ps from a register mean 35.5 ps
+    earlier; skew across both levels 111.3 ps at FF (89.8 ps at SS).
+- The trunk to the tiles routes round the signals: at global route the hops to `u_tile2` and
+  `u_tile3` took 91 and 32 um of M7 beside their 107 um of M6. Routed first and alone on M6, with
+  the tiles' delay chains balanced on an M6 estimate, it runs straight and the skew across both
+  levels at global route falls to 67.8 ps at SS and 54.6 ps at FF (top-g19, runs/top-g19.rst).
+  That variant is not in main's flow yet.
+- Hold buffers: 71% of top-r04's 3,347 come from skew between the top's own gated trees, 15 to
+  18 ps nominal (runs/hold-buffers.rst); top-r05 has 4,290. Removing that skew in the tree is not
+  done.
+- The ECO stage on the routed database (`flow/top/eco.tcl`) repairs setup, hold and slew on
+  extracted parasitics, but the detailed router, started in a session of its own on a routed
+  database, either routes every net again (top-e01, top-e02) or, with only the changed nets'
+  guides left, routes them into 944,431 violations (top-e03). The stage is out of the chain.
+- `make handoff` last ran on top-r04; the views of top-r05 are built (`build/top/views`) but not
+  yet collected.
 - The clock-gate enable check runs in the project's Verilator bench (`tb/run_bench.sh`),
   whose ICG model carries it. Sign-off's bench uses its own cell models, where only the port
   checks in `sce_tb.sv` run.
