@@ -112,8 +112,10 @@ HANDOFF_DIR := build/handoff
 
 handoff: tile-views top-views
 	rm -rf $(HANDOFF_DIR)
-	mkdir -p $(HANDOFF_DIR)/sce_tile $(HANDOFF_DIR)/sce_top
+	mkdir -p $(HANDOFF_DIR)/sce_tile $(HANDOFF_DIR)/sce_top $(HANDOFF_DIR)/tech
 	cp $(TILE_DIR)/final.gds $(TILE_DIR)/views/sce_tile.lef $(TILE_DIR)/views/sce_tile_*.lib \
 	  $(TILE_DIR)/views/sce_tile.v $(TILE_DIR)/views/sce_tile_*.spef constraints/sce_tile_*.sdc $(HANDOFF_DIR)/sce_tile/
 	cp $(TOP_DIR)/final.gds $(TOP_DIR)/views/* $(HANDOFF_DIR)/sce_top/
-	cd $(HANDOFF_DIR) && sha256sum sce_tile/* sce_top/* > SHA256SUMS
+	cp $(TECH_DIR)/dont_use.txt $(TECH_DIR)/cts_buffers.txt $(TECH_DIR)/hold_cells.txt $(TECH_DIR)/vt.tcl \
+	  $(TECH_DIR)/layer_rc.tcl $(TECH_DIR)/layer_rc.csv $(HANDOFF_DIR)/tech/
+	cd $(HANDOFF_DIR) && sha256sum sce_tile/* sce_top/* tech/* > SHA256SUMS

@@ -155,8 +155,8 @@ runs/top-r04.rst).
   extracted parasitics, but the detailed router, started in a session of its own on a routed
   database, either routes every net again (top-e01, top-e02) or, with only the changed nets'
   guides left, routes them into 944,431 violations (top-e03). The stage is out of the chain.
-- `make handoff` last ran on top-r04; the views of top-r05 are built (`build/top/views`) but not
-  yet collected.
+- `make handoff` ran on top-r05 and tile-r06 (build/handoff, 28 files with their SHA256SUMS, the
+  cell lists and RC table among them); the views are those of a top that is not signed off.
 - The clock-gate enable check runs in the project's Verilator bench (`tb/run_bench.sh`),
   whose ICG model carries it. Sign-off's bench uses its own cell models, where only the port
   checks in `sce_tb.sv` run.
