@@ -1,5 +1,5 @@
 tile-r05: the tile on one RC table for both levels
-=================================================
+==================================================
 
 tile-r05 is the tile rebuilt from its floorplan by ``make tile-views NUM_CORES=8`` on the RC table
 of rc-c02, with the flow otherwise as tile-r04. Synthesis was up to date, since it does not read

@@ -1,5 +1,5 @@
 top-r05: the top on the fitted RC table with repeaters and derived margins
-=========================================================================
+==========================================================================
 
 top-r05 is the top built by ``make top-views`` from an empty ``build/top`` on tile-r06's views,
 with main's flow at 691d1dc: the RC table of rc-c02, repeaters every 145 um with BUFx6f, clock-gate
