@@ -183,8 +183,10 @@ with an early sign-off run on it.
 
 Other targets: `make tile-views` (tile to GDS and views), `make top-views` (top to GDS and
 views), `make -k signoff` (both levels, the command on each and the own checks; hours),
-`make handoff` (hand-off views of both levels in `build/handoff`), `make rc-tile`,
-`make flat-timing-tile`, `make scan-shift-tile`, `make stage-margin-top`, and
+`make handoff` (hand-off views of both levels in `build/handoff`), `make rc-tile`, `make rc-top`,
+`make rc-fit` (a new fit of the RC table from both levels' routed databases, written over
+`flow/tech/rc_fit.tcl`), `make vt-final`, `make flat-timing-tile`, `make scan-shift-tile`,
+`make stage-margin-top`, and
 `bash tb/run_bench.sh` (the twelve bench runs in Verilator). Never run `make -n` on a stage target: it runs the recursive stage
 recipes and writes their stamps.
 
@@ -205,6 +207,6 @@ Python 3.11. Only SIGNOFF PASS from `signoff` is sign-off.
 | `model/` | reference model and case generator; `tests/cases/` holds its generated cases |
 | `constraints/` | SDC by level and mode |
 | `flow/` | technology set-up with the fitted RC table, tile and top stages, own checks, CI targets |
-| `scripts/` | floorplan check, four-state run, scan shift simulation, RC correlation, flat timing |
+| `scripts/` | floorplan check, four-state run, scan shift simulation, RC correlation, flat timing, per-stage endpoint slacks and margins, long nets at global route against extraction, hold buffers by class |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `runs/` | run table and run records |
