@@ -17,9 +17,10 @@ repairs, with a session at FF alone for slew in the tile. Detailed route, the fi
 
 Each stage writes a database and a stamp. ``flow/run_stage.sh`` hashes the inputs, settings and
 command of a stage, so make restarts from the first stage whose inputs changed. The top's ECO stage
-(``flow/top/eco.tcl``) is out of the chain, because the detailed router, started on a routed
-database, routed every net again (top-e01). ``make own-checks`` runs the own checks on the final
-databases.
+(``flow/top/eco.tcl``) is out of the chain. The detailed router, started in a session of its own on
+a routed database, routes every net again (top-e01, top-e02) or, given only the changed nets'
+guides, leaves 944,431 violations at half the first pass (top-e03). ``make own-checks`` runs the own
+checks on the final databases.
 
 Technology set-up
 -----------------
@@ -100,10 +101,10 @@ checks the share again.
 =================  ========  ======================
 Database           Run       SLVT share
 =================  ========  ======================
-tile, placed       tile-r04  16.7%, 2,998 of 17,920
-tile, final        tile-r05  13.1% of 23,484
-top, placed        top-r04   5.7%, 2,757 of 48,450
-top, global route  top-g07   5.6%
+tile, placed       tile-r05  16.7%, 2,998 of 17,935
+tile, final        tile-r06  13.1%, 3,068 of 23,476
+top, placed        top-r05   5.7%, 2,757 of 48,481
+top, final         top-r05   5.4%, 3,213 of 59,830
 =================  ========  ======================
 
 Layer limits
@@ -152,48 +153,50 @@ distance from OpenRCX. It writes ``flow/tech/rc_fit.tcl`` with each level's pred
 header, and exits with an error if one lies outside 5%. ``make rc-fit`` runs both measurements and
 the fit. We run it only when a new fit is wanted, because every stage of both levels depends on it.
 
-The fitted values and the table's C over OpenRCX's are given below. The earlier table held the
-tile-r02 fit on M2 to M5 and the platform's values on M6 and M7. The new one was read on the same
-r04 routes and on tile-r05, the tile routed on it.
+The fitted values and the table's C over OpenRCX's are given below, re-read on the r04 routes and
+measured on the runs routed on the table (``make rc-tile`` and ``make rc-top``). With the earlier
+table, which held the tile-r02 fit on M2 to M5 and the platform's values on M6 and M7, the tile was
+within 3% and top-r04 read 0.917 on M2, 1.365 on M6 and 0.830 on M7.
 
 =====  =========  ========  ========  ========  ========  ========  ========
-Layer  R          C         tile-r04  top-r04   tile-r04  top-r04   tile-r05
-       (kohm/um)  (fF/um)   earlier   earlier   new       new       new
+Layer  R          C         tile-r04  top-r04   tile-r05  tile-r06  top-r05
+       (kohm/um)  (fF/um)   re-read   re-read   routed    routed    routed
 =====  =========  ========  ========  ========  ========  ========  ========
-M2     0.0300093  0.177552  0.973     0.917     1.025     0.967     1.034
-M3     0.0314263  0.161396  0.990     1.050     0.975     1.034     0.975
-M4     0.0182163  0.168276  0.983     0.941     1.020     0.976     1.029
-M5     0.0190816  0.156905  1.020     1.015     1.005     0.999     0.988
-M6     0.0119453  0.129004            1.365               1.017
-M7     0.0125897  0.177141            0.830               0.979
+M2     0.0300093  0.177552  1.025     0.967     1.034     0.990     0.960
+M3     0.0314263  0.161396  0.975     1.034     0.975     0.972     0.993
+M4     0.0182163  0.168276  1.020     0.976     1.029     1.056     0.879
+M5     0.0190816  0.156905  1.005     0.999     0.988     0.950     0.897
+M6     0.0119453  0.129004            1.017                         1.036
+M7     0.0125897  0.177141            0.979                         0.984
 =====  =========  ========  ========  ========  ========  ========  ========
 
-R was within 2.5% at both levels with the earlier table. With the new one it is within 0.8% on the
-r04 routes and at 0.997 to 1.002 on tile-r05. The top has not yet been routed on the new table, so
-its ratios on its own routes are not measured.
+R lies within 1% at both levels on their own routes (0.991 to 1.008 on top-r05, 0.999 to 1.002 on
+tile-r06), but C misses 5% on M4 and M5 at both levels. The top's M4 and M5 moved by about 10% from
+top-r04's re-read once the repeaters went in, and the tile's by 3% to 4% between tile-r05 and
+tile-r06, two routes of the same netlist on the same table. The levels' own M4 fits now lie 20%
+apart (0.1914 fF/um on top-r05, 0.1594 fF/um on tile-r06), so no single M4 value serves both
+levels. One table per level is next.
 
 - The fitted R lies within 1.0% of the rules' minimum-width R on every layer (``layer_rc.csv``).
-- The levels' own fits differ in C by 6.1% on M2 and 6.0% on M3, so there the common value sits
-  about 3% off at each level.
-- The re-read on the r04 routes differs from the predictions in ``rc_fit.tcl`` by up to 0.021
-  (M7). A measured net can carry up to 10% of its length on other layers, whose values changed too.
-- The tile's M2 sat at the minimum of 10 nets on tile-r04 (15 on tile-r05). The top's M7 has 14
-  nets (699 um), because the top's vertical legs are short. Every other layer has 63 or more.
+- The tile's M2 has 13 nets on tile-r06 (10, the minimum, on tile-r04). The top's M7 has 30 nets
+  (673 um) on top-r05, because the top's vertical legs are short. Every other layer has 43 or more.
 - The stages' wire values are the means over each level's signal layers. They are 0.0246834
   kohm/um and 0.166032 fF/um in the tile, and 0.0205448 kohm/um and 0.161712 fF/um at the top.
 
 On tile-r02 the platform's values were up to 52% off (R 1.515 on M2, rc-c01). On top-r04 the top's
 own fit moved the worst setup estimate at global route by only 12.6 ps of the 86 ps lost to
-extraction, so the fit alone does not close that path.
+extraction. With the fitted table and repeaters every 145 um, that path (``u_tile3/scan_in[0]``)
+has 105.8 ps extracted on top-r05, though it still loses 66.9 ps from global route to extraction.
 
 Stage margins
 -------------
 
 Each stage repairs setup to a margin that covers what its endpoints lose by the next stage's
-estimate. The plan, section Stage margins, derives each margin as the largest such loss among the
-endpoints within 100 ps of failing, rounded up to 5 ps. No endpoint is that close at placement, so
-the placement margin does no work at either level. The top takes the derived margins, and the tile
-keeps its earlier settings, which cover them. Hold and slew margins are set, not derived.
+estimate. The plan, section Stage margins, derives each margin from top-r04 and tile-r04 as the
+largest such loss among the endpoints within 100 ps of failing, rounded up to 5 ps. No endpoint was
+that close at placement, so the placement margin does no work at either level. The top takes the
+derived margins, and the tile keeps its earlier settings, which cover them. Hold and slew margins
+are set, not derived.
 
 =====  ============  =========================  =======  =====  =================================
 Level  Stage         Setting                    Derived  Set    Applied in
@@ -215,12 +218,22 @@ global-route slew of the one tile net that failed sign-off at FF (tile-e01), and
 wires of top-r02 from ``u_tile3`` 27% over the limit where repair had passed them. The ECO stage,
 out of the chain, repairs to 10 ps setup, 5 ps hold and 25% slew.
 
+The same rule on the runs built with these settings gives 5, 10 and 50 ps on top-r05 and 0, 20 and
+0 ps on tile-r06 (the plan, section Stage margins). The top's placement figure comes from one
+endpoint that loses 2.8 ps, and its global-route figure from ``g_requant[2].u_requant.biased[32]``
+(93.4 ps at global route, 47.2 ps extracted). The largest loss of a near-critical endpoint from
+global route to extraction fell from 81.3 ps on top-r04 to 46.2 ps. The settings are unchanged.
+The hold margin did not cover top-r05, whose global-route repair ended at +4.0 ps and lost another
+14.5 ps to extraction.
+
 ``flow/tile/stage_margin.py`` checks that no endpoint that met the global-route margin fails after
 extraction. The tile's final stage runs it, and the top runs it as ``make stage-margin-top``. With
-30 ps, none of the 19,676 tile endpoints that met the margin failed on tile-r04 or tile-r05. On
-top-r04 1 of 45,844 failed (``u_tile3/scan_in[0]``, +40.5 ps at global route, -39.3 ps extracted).
-The top's new margins have been judged at global route only (top-g17). The stage-margin record in
-runs/ lists the endpoints within each level's margins and their outcome.
+30 ps, none of the 19,676 tile endpoints that met the margin failed on tile-r04, tile-r05 or
+tile-r06. On top-r04, with the 30 ps of that flow, 1 of 45,844 failed
+(``u_tile3/scan_in[0]``, +40.5 ps at global route, -39.3 ps extracted), and on top-r05 none of the
+45,847 that met 85 ps.
+The record Stage margins: derivation and outcome lists the endpoints within each level's margins
+and their outcome.
 
 What a later block takes over
 -----------------------------

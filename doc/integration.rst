@@ -5,8 +5,9 @@ Bangka-SCE integration
 ``sce_tile`` instances (eight fakeregfile_64x64 each), six fakeram_256x64 and the stream, control
 and requantization logic. The SoC sees two 128-bit valid/ready streams on ``noc_clk``, the core
 clock, two resets and the scan ports, and every signal pin is on the west short edge. Unless
-another run is named, figures are from run top-r04 (flow 25e54ce, database ``build/top_x02``)
-and its sign-off run top-so15. The block is not signed off yet (see Open items).
+another run is named, figures are from run top-r05 (flow 691d1dc, database ``build/top``) and its
+sign-off run top-so16, built on the tile of run tile-r06 (sign-off tile-so14, SIGNOFF PASS). The
+block is not signed off yet (see Open items).
 
 Outline and placement
 ---------------------
@@ -17,7 +18,7 @@ logic block stands against the pins, followed by three RAM columns and the tiles
 ``u_tile3``.
 
 =====================  ======================================================================
-Item                   Value (``build/top_x02/final.def``, ``reports/channels.rpt``)
+Item                   Value (``build/top/final.def``, ``reports/channels.rpt``)
 =====================  ======================================================================
 Die                    594.0 x 118.8 um, DIEAREA (0 0) (594000 118800), 70,567.2 um2
 Core rows              full width, y 1.08 to 117.72 um
@@ -73,28 +74,28 @@ The stream pins are about 0.37 um apart and the test pins about 0.68 um. Both st
 ``noc_clk`` (1,250 ps). The functional SDC gives the SoC 500 ps of each cycle on each stream
 input (``in_valid``, ``in_data``, ``in_first``, ``out_ready``) and output (``in_ready``,
 ``out_valid``, ``out_data``), with a minimum of 0. These delays are counted from the mean
-arrival of ``noc_clk`` at the block's registers, which is 188.6 ps after the pin at SS (see
+arrival of ``noc_clk`` at the block's registers, which is 188.9 ps after the pin at SS (see
 Clocks), and the timing views carry this insertion in their arcs. The SDC assumes a
 BUFx2_ASAP7_75t_R driving each input and 5 fF on each output, and it holds the whole design to a
 320 ps transition. Each stream pin meets a register at the west edge.
 
-The timing views (``build/top_x02/views/sce_top_*.lib``) give these figures at the pins. Setup
-and hold are the worst bit of each port, and clock to output is interpolated to 5 fF.
+The timing views of top-r05 (``build/top/views/sce_top_*.lib``) give these figures at the pins.
+Setup and hold are the worst bit of each port, and clock to output is interpolated to 5 fF.
 
 =============  ===============  ===============  ===============  ==================
 Pins           SS setup / hold  FF setup / hold  SS clock to out  FF clock to out
 =============  ===============  ===============  ===============  ==================
-``in_data``    62.7 / 63.1 ps   5.9 / 57.9 ps
-``in_valid``   178.6 / 59.6 ps  81.0 / 53.4 ps
-``in_first``   38.8 / 46.8 ps   -6.5 / 50.8 ps
-``out_ready``  135.9 / 79.8 ps  61.2 / 61.0 ps
-``in_ready``                                     up to 478.0 ps   244.0 to 249.5 ps
-``out_valid``                                    up to 501.8 ps   255.0 to 261.9 ps
-``out_data``                                     up to 314.1 ps   163.1 to 181.7 ps
+``in_data``    70.2 / 60.0 ps   10.7 / 57.6 ps
+``in_valid``   171.2 / 60.7 ps  79.5 / 54.2 ps
+``in_first``   37.2 / 50.8 ps   -7.3 / 52.6 ps
+``out_ready``  137.7 / 81.3 ps  61.7 / 61.8 ps
+``in_ready``                                     up to 542.4 ps   277.6 to 283.8 ps
+``out_valid``                                    up to 558.1 ps   286.3 to 292.9 ps
+``out_data``                                     up to 317.1 ps   161.0 to 180.0 ps
 =============  ===============  ===============  ===============  ==================
 
-The view's input capacitance is 0.53 to 1.79 fF on the stream inputs, 5.93 fF on ``core_clk``,
-6.22 fF on ``noc_clk``, 14.9 fF on ``test_mode`` and up to 22.7 fF on ``scan_in[2]``.
+The slow view's input capacitance is 0.53 to 2.18 fF on the stream inputs, 3.08 fF on ``core_clk``,
+6.28 fF on ``noc_clk``, 14.7 fF on ``test_mode`` and up to 18.8 fF on ``scan_in[5]``.
 
 Clocks
 ------
@@ -109,19 +110,23 @@ OCV on cells and nets.
 Clock         Registers at SS, mean        Registers at FF, mean        View at SS, clock-tree
               (min to max)                 (min to max)                 path min / max (rise)
 ============  ===========================  ===========================  =======================
-``core_clk``  530.0 ps (506.7 to 580.9)    306.5 ps (287.0 to 358.1)    264.3 / 561.2 ps
-``noc_clk``   188.6 ps (181.9 to 198.7)    112.5 ps (106.0 to 123.3)    144.5 / 173.6 ps
+``core_clk``  541.0 ps (512.6 to 566.9)    319.4 ps (290.8 to 351.9)    293.8 / 329.3 ps
+``noc_clk``   188.9 ps (182.5 to 200.6)    112.4 ps (106.5 to 121.0)    144.8 / 174.5 ps
 ============  ===========================  ===========================  =======================
 
-The register columns are from ``reports/6_final_func_slow_clock.txt`` and ``_fast_`` and count
-the top's own 9,297 and 1,597 registers. The view's minimum clock-tree path of ``core_clk``
-ends at a tile's clock pin, since the view treats each tile as a macro with its own tree. The
-mean arrivals at TT are 386.8 ps and 139.3 ps (top-so15).
+The register columns are from ``build/top/reports/6_final_func_slow_clock.txt`` and ``_fast_``
+and count the top's own 9,297 and 1,597 registers. The view's minimum clock-tree path of
+``core_clk`` ends at a tile's clock pin, since the view treats each tile as a macro with its own
+tree. The mean arrivals at TT are 398.7 ps and 139.3 ps (top-so16).
 
-- Core clock skew across both levels, flat on both netlists and SPEFs, is 74.2 ps at SS and
-  87.5 ps at FF (``make flat-timing`` on top-r04), within the specification's 100 ps.
-- The 395 stream registers on ``noc_clk`` lie within 10.1 ps of the mean at SS, and the clock
-  slew is 56.0 ps at TT (top-so15).
+Note that the ``core_clk`` clock-tree paths of the top-r05 views disagree with the register
+arrivals. The maximum at SS (329.3 ps) lies below the earliest register, and the typical and fast
+views give a minimum above the maximum. The register columns are the figures to balance against.
+
+- Core clock skew across both levels, flat on both netlists and SPEFs, is 89.8 ps at SS and
+  111.3 ps at FF (``make flat-timing`` on top-r05), over the specification's 100 ps at FF.
+- The 395 stream registers on ``noc_clk`` lie within 11.7 ps of the mean at SS, and the clock
+  slew is 62.7 ps at TT on 13 pins, over the 60 ps limit (top-so16, see Open items).
 
 Resets
 ------
@@ -167,12 +172,14 @@ Chain  Ports               Clock       Flops   Registers
 =====  ==================  ==========  ======  =================================================
 
 Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. The lengths are from
-``build/top_x02/reports/scan_chains.txt`` and ``build/tile_r04/scan_chains.txt``. At 100 MHz
-the longest chain takes 46.5 us to load. The shift SDC gives each port 2 ns outside in a 10 ns
-cycle, from the mean clock arrival at the registers, and treats both reset ports as asynchronous
-inputs bounded by one shift cycle. ``make scan-shift-top`` on top-r04 shifts all 11 chains on
-the final netlist. In functional mode the scan ports still get 250 ps outside on their own
-clock, because the tiles' views time their scan pins in both modes.
+``build/top/reports/scan_chains.txt`` (top-r05, as on top-r04) and ``build/tile/scan_chains.txt``
+(tile-r06). At 100 MHz the longest chain takes 46.5 us to load. The shift SDC gives each port
+2 ns outside in a 10 ns cycle, from the mean clock arrival at the registers, and treats both
+reset ports as asynchronous inputs bounded by one shift cycle. ``make scan-shift-top`` on top-r04
+shifts all 11 chains on the final netlist. In functional mode the scan ports still get 250 ps
+outside on their own clock, because the tiles' views time their scan pins in both modes. Such a
+path is the block's worst at SS (``scan_in[7]`` into ``u_tile3``, +23.9 ps in top-so16, against
++714.8 ps in shift).
 
 Power
 -----
@@ -201,10 +208,10 @@ The specification's static IR drop limit is 3% per rail. Because the drops of th
 add, the tile gets 1.0% and the top 2.0% (the Bangka-SCE plan, section Clock skew and IR drop).
 
 ======  ============================  ===========================  ======
-Rail    Tile (tile-so09, tile-so12)   Top (top-so15)               Sum
+Rail    Tile (tile-so14)              Top (top-so16)               Sum
 ======  ============================  ===========================  ======
-VDD     0.74% (5.21 mV)               1.645% (11.5 mV at u_tile3)  2.39%
-VSS     0.72% (5.03 mV)               1.735% (12.1 mV at u_tile3)  2.45%
+VDD     0.744% (5.21 mV)              1.646% (11.5 mV at u_tile3)  2.39%
+VSS     0.718% (5.03 mV)              1.735% (12.1 mV at u_tile3)  2.45%
 ======  ============================  ===========================  ======
 
 Power at the workload case, in functional mode at TT, with activity from a run without cell
@@ -213,32 +220,32 @@ delays (glitch power is left out):
 ==========================  ========  =========================================  ===========
 Level                       Power     Of which                                   Run
 ==========================  ========  =========================================  ===========
-``sce_tile``                66.7 mW   56.4 mW in the eight register files        tile-so12
-``sce_top``, whole block    311.2 mW  266.8 mW in the four tiles,                top-so15
+``sce_tile``                66.7 mW   56.4 mW in the eight register files        tile-so14
+``sce_top``, whole block    311.6 mW  266.9 mW in the four tiles,                top-so16
                                       34.9 mW in the six RAMs,
-                                      9.4 mW in the top's own cells
+                                      9.8 mW in the top's own cells
 ==========================  ========  =========================================  ===========
 
-At 0.7 V the 311.2 mW of the block is a mean current of about 445 mA. The workload case runs
-13,402.6 ns and takes 4,170.8 nJ. top-so15 counts each tile with the 66.7 mW of its own run.
+At 0.7 V the 311.6 mW of the block is a mean current of about 445 mA. The workload case runs
+13,402.6 ns and takes 4,176.5 nJ. top-so16 counts each tile with the 66.7 mW of tile-so14.
 
 Layers over the block
 ---------------------
 
 The top routes signals on M2 to M7 and clocks on M4 to M7, and its grid uses M8 and M9
 (``LEVEL_LAYERS`` in ``flow/tech/make_tech.py``). The tiles route on M2 to M5. The top's own
-signal wire by layer in top-so15:
+signal wire by layer in top-so16:
 
 =====  ====  ==========================================  ===========
 Layer  Dir   Use in ``sce_top``                          Signal wire
 =====  ====  ==========================================  ===========
 M1     V     rails, cell pins                            none
-M2     H     signals, rails                              85,224 um
-M3     V     signals                                     133,398 um
-M4     H     signals, half the pins                      91,110 um
-M5     V     signals, supply straps                      31,540 um
-M6     H     nets across the tiles, half the pins        78,352 um
-M7     V     vertical legs of the long nets, clock       6,082 um
+M2     H     signals, rails                              84,656 um
+M3     V     signals                                     139,806 um
+M4     H     signals, half the pins                      97,967 um
+M5     V     signals, supply straps                      39,652 um
+M6     H     nets across the tiles, half the pins        84,139 um
+M7     V     vertical legs of the long nets, clock       5,982 um
 M8     H     supply pairs                                none
 M9     V     supply straps and pins                      none
 =====  ====  ==========================================  ===========
@@ -268,9 +275,10 @@ either macro, and their cells in both GDS files are empty.
 Hand-off views
 --------------
 
-``make handoff`` (``flow/own.mk``) copies the final views of both levels into
-``build/handoff`` and writes ``SHA256SUMS`` over its 22 files. It last ran on top-r04. The
-views are written by ``flow/top/views.tcl`` and ``flow/tile/views.tcl``, one corner a session.
+``make handoff`` (``flow/own.mk``) copies the final views of both levels and the technology
+files into ``build/handoff`` and writes ``SHA256SUMS`` over its 28 files. It last ran on top-r05
+and tile-r06. The views are written by ``flow/top/views.tcl`` and ``flow/tile/views.tcl``, one
+corner a session.
 
 ==========================  ===================================================================
 File in ``sce_top/``        Contents
@@ -285,7 +293,11 @@ File in ``sce_top/``        Contents
 ``sce_top_<mode>.sdc``      constraints, func and shift
 ==========================  ===================================================================
 
-``sce_tile/`` holds the same set for the tile, which the top's netlist and GDS need.
+``sce_tile/`` holds the same set for the tile, which the top's netlist and GDS need. ``tech/``
+holds what ``make tech`` generated for both levels' builds: the don't-use patterns
+(``dont_use.txt``), the clock-tree and hold buffers (``cts_buffers.txt``, ``hold_cells.txt``), the
+flavours and SLVT cap (``vt.tcl``) and the RC table of rc-c02 (``layer_rc.tcl``, and
+``layer_rc.csv`` with the extraction rules' R).
 
 - The timing models are written with ideal input drive and with ``scan_en`` and ``test_mode``
   held at 0. Those two pins therefore have no arcs, and no shift-mode view exists.
@@ -293,27 +305,38 @@ File in ``sce_top/``        Contents
   of extraction rules.
 - Both SDC files source the sign-off tool's SDC procedures (``at_mean_arrival``), and their macro
   derates take the corner from ``SIGNOFF_ROLE`` (slow by default). Another tool needs both.
-- The cell lists (``dont_use.txt``, ``hold_cells.txt``, ``cts_buffers.txt``) and the RC table
-  (``layer_rc.csv``, ``layer_rc.tcl``) are in ``build/tech``. ``make handoff`` does not copy
-  them.
+- Both levels were built on this RC table, which is outside 5% on M4 and M5 (see Open items).
+  ``layer_rc.csv`` names its source by an absolute path in the build checkout.
 
 Open items
 ----------
 
-``sce_top`` is not signed off. top-so15 on top-r04 ends SIGNOFF OPEN, with 27 checks passing
-and slack and electrical open. All misses are on the pending list (``signoff/pending``).
+``sce_top`` is not signed off. top-so16 on top-r05 ends SIGNOFF FAIL with 26 checks passing,
+on hold at FF and clock slew at TT. It also failed on two rows of the pending list
+(``signoff/pending``) with no miss left under them, and the list now holds only the misses below.
 
-- Setup -41.5 ps at SS from ``scan_in[6]`` into ``u_tile3/scan_in[0]``, about 500 um through
-  five repeaters. The path carries data only in shift, whose worst setup slack is +714 ps, but
-  the tile's view times its ``scan_in`` against ``core_clk`` in both modes. It had +40.5 ps at
-  global route.
-- Hold -0.4 ps at FF on one entry register of ``g_requant[3]``, in both modes.
-- Slew over 0.32 ns on 82 pins at SS (worst 0.394 ns), 60 at TT and 64 at FF, on long nets
-  inside the block.
-- The RC table is outside the specification's 5% of OpenRCX on M2, M4, M6 and M7 at the top
-  (``make rc-top`` on top-r04).
-- The DRC deck drew 144 of the die's 720 windows, and the others are unchecked. The contents
-  of the memories are covered by neither DRC nor LVS, since their cells are empty.
+- Hold -10.5 ps at FF on 99 of 22,773 endpoints (290.9 ps in all), in both modes. 91 are drain
+  registers into the requantizers' entry registers, whose clock gates' trees arrive after the
+  drain registers' leaf, and 8 are in the weight readers. The global-route repair ended at
+  +4.0 ps, under its 10 ps margin, and extraction took another 14.5 ps.
+- Clock slew 62.7 ps at TT against 60 ps on 13 of 10,894 clock pins, in
+  ``g_wgt[1].u_wgt_reader`` beside ``u_tile1``. The copy of that reader's clock gate is still
+  clocked from a leaf buffer west of ``u_tile0``.
+- The RC table is outside the specification's 5% of OpenRCX in C on M4 and M5 at both levels,
+  0.879 and 0.897 on top-r05 (``make rc-top``) and 1.056 and 0.950 on tile-r06
+  (``make rc-tile``). No single M4 value serves both levels, so one table per level is next.
+- Flat timing (``make flat-timing`` on top-r05) misses setup by 40.4 ps at SS from
+  ``scan_in[7]`` into ``u_tile3``'s chain, where the top's timing with the tile's view gives
+  +33.1 ps in the final stage and counts the port's 250 ps from a register mean 35.5 ps earlier.
+  The skew across both levels is 111.3 ps at FF (89.8 ps at SS). With the trunk to the tiles
+  routed first on M6 and the tiles balanced on an M6 estimate, it is 67.8 ps at SS and 54.6 ps
+  at FF at global route (top-g19), a variant that is not in the flow.
+- The ECO stage (``flow/top/eco.tcl``), which could place hold buffers on the routed database,
+  is out of the chain. The detailed router in a session of its own routes every net again
+  (top-e01, top-e02) or, given only the changed nets' guides, leaves 944,431 violations (top-e03).
 
-The top's figures in this note come from run top-r04 and its sign-off run top-so15. They will
+The DRC deck drew 144 of the die's 720 windows, and the others are unchecked. The contents of
+the memories are covered by neither DRC nor LVS, since their cells are empty.
+
+The top's figures in this note come from run top-r05 and its sign-off run top-so16. They will
 be replaced by those of the signed-off run.

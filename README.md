@@ -69,7 +69,7 @@ runs/top-r04.rst).
 | Outline | 5:1 strip | top 594.0 x 118.8 um, tile 96.282 x 114.480 um | top-p12, tile-so09 |
 | Coverage | 90% lines and branches | tile 100% / 100%, top 99.4% / 99.1% | tile-so12, top-so13 |
 | Mutants | 26 of 30, 14 of 20 in control | tile 30/30 and 17/20, top 28/30 and 19/20 | tile-so12, top-so13 |
-| Scan | every register but the reset synchronizers | tile: 2 chains of 2,286 and 2,285 flops shift on the routed netlist, and the self-test fails a cut chain; top: all 11 chains (4,646, 4,645 and 1,585 flops of its own, and the tiles' 8) shift on the final netlist, and the self-test fails the chain with an open scan input and the tile chain with a tied one | `make scan-shift-tile`, `make scan-shift-top` on top-r03 and again on top-r04 |
+| Scan | every register but the reset synchronizers | tile: 2 chains of 2,286 and 2,285 flops shift on the routed netlist, and the self-test fails a cut chain; top: all 11 chains (4,646, 4,645 and 1,585 flops of its own, and the tiles' 8) shift on the final netlist, and the self-test fails the chain with an open scan input and the tile chain with a tied one | `make scan-shift-tile`, `make scan-shift-top` on top-r03, top-r04 and top-r05 |
 | Reset, four-state | no unknown control output after reset | none unknown over 14,536 samples | `scripts/fourstate.sh` |
 | Static IR drop, top | 2.0% of the 3% | 1.646% VDD and 1.735% VSS, both at `u_tile3` (311.6 mW) | top-so16 |
 
@@ -148,6 +148,11 @@ runs/top-r04.rst).
   the tiles' delay chains balanced on an M6 estimate, it runs straight and the skew across both
   levels at global route falls to 67.8 ps at SS and 54.6 ps at FF (top-g19, runs/top-g19.rst).
   That variant is not in main's flow yet.
+- top-r05's timing views (`build/top/views/sce_top_*.lib`) carry clock-tree path arcs of
+  `core_clk` that do not fit its register arrivals: the longest at SS is 329.3 ps against
+  registers from 512.6 ps, and at TT and FF the shortest exceeds the longest. top-r04's views
+  were consistent (264.3 to 561.2 ps at SS). The cause is not found yet, so the integration
+  notes tell the SoC to take the register arrivals of the clock reports instead.
 - Hold buffers: 71% of top-r04's 3,347 come from skew between the top's own gated trees, 15 to
   18 ps nominal (runs/hold-buffers.rst); top-r05 has 4,290. Removing that skew in the tree is not
   done.
