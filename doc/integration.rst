@@ -175,7 +175,7 @@ Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. The lengths are from
 ``build/top/reports/scan_chains.txt`` (top-r05, as on top-r04) and ``build/tile/scan_chains.txt``
 (tile-r06). At 100 MHz the longest chain takes 46.5 us to load. The shift SDC gives each port
 2 ns outside in a 10 ns cycle, from the mean clock arrival at the registers, and treats both
-reset ports as asynchronous inputs bounded by one shift cycle. ``make scan-shift-top`` on top-r04
+reset ports as asynchronous inputs bounded by one shift cycle. ``make scan-shift-top`` on top-r05
 shifts all 11 chains on the final netlist. In functional mode the scan ports still get 250 ps
 outside on their own clock, because the tiles' views time their scan pins in both modes. Such a
 path is the block's worst at SS (``scan_in[7]`` into ``u_tile3``, +23.9 ps in top-so16, against
