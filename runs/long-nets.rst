@@ -505,3 +505,22 @@ Not checked
   estimated) is outside this comparison.
 - Only the slow SPEF and the func mode were used. The pin stubs from a pin to its gcell centre,
   which the estimate adds, were not measured.
+
+top-r05
+-------
+
+The same comparison on top-r05 (``scripts/net_compare.py --run-dir build/top --rc
+build/tech/layer_rc.tcl --path 'scan_in[7]' 'u_tile3/scan_in[1]'``), routed on the fitted table
+with repeaters every 145 um:
+
+- The 20 longest nets are 184 to 236 um routed, none of them on M2 for most of its length. The
+  table over the SPEF reads C at a median of 1.156 (0.794 to 1.467) on the routed lengths and 1.234
+  on the guides, and R within 0.6%. The table is fitted on nets with 90% of their length on one
+  layer, and these long nets mix M6 with M7 and M3 legs, where it reads high.
+- Detours stay small (median 0.984 of the guide), except ``net5245`` and the trunk hop
+  ``clkbuf_tile_trunk_3_net`` (0.773 and 0.877), whose guides held jogs that the router dropped.
+- The path from ``scan_in[7]`` into ``u_tile3`` still runs two of its segments on M2:
+  ``net11193`` (80% M2, 136 um) and ``net11192`` (71% M2, 137 um), both driven by BUFx12f. Their
+  extracted networks delay the far end 1.48 and 1.46 times as much as an evenly spread line
+  (84.7 and 82.3 ps Elmore), the lumping found on top-r04. The repeater rule caps the wire's
+  length but not its layer.
