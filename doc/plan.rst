@@ -350,8 +350,12 @@ known loads.
   among the signals. Global route puts each hop on M6, the free horizontal
   layer over the tiles (98 to 109 um of M6 for a 107 um hop in top-r04). A
   trunk routed first and alone on M6 and M7 repeats exactly from run to run
-  (top-g10), but it is not in the flow, because the tiles' delay chains are
-  balanced against the estimate and not against a fixed route.
+  (top-g10), but it is not in the flow yet, because the tiles' delay chains
+  are balanced against the tree stage's estimate. top-g19 routes the trunk
+  first and balances the chains with the clock estimated on M6 for the tiles'
+  arrivals, which brings the tiles' pins within 15 ps of each other and the
+  skew across both levels to 67.8 ps at SS at global route, against 109.6 ps
+  with the trunk among the signals (top-r05).
 - The tree stage estimates the clock on M5, which is slower per um than the
   fitted M6. Global route and extraction use the fitted table, so the
   estimate of the trunk holds only as far as the table's M6 value holds. With
