@@ -183,3 +183,27 @@ Not checked
   pairs and their setup.
 - ``final.odb`` was timed at FF only, under the repair settings rather than the signoff view.
   top-c01 (12,414 buffers) was not analysed.
+
+top-r05
+-------
+
+The same script on top-r05's tree stage (``HOLD_DB=build/top/4_cts.odb``, the fitted table), which
+repaired setup to 70 ps and inserted 4,290 hold buffers:
+
+.. code-block:: text
+
+   class                    buffers endpoints <margin worst_ps   med_ps  skew_ps   reg_ps   nom_ps   skew  mixed  short   met
+   scan links                  1385      1145    1097    -69.1      1.5     45.5     45.5     14.3    691    682      7     5
+   output FIFO                    4        33       4      8.1      8.7     58.7     58.7     27.2      3      0      0     1
+   requantizers                 193       533     409    -14.9      3.6     54.1     54.1     22.9    183      8      0     2
+   other: g_wgt                 328       488     278    -14.2      3.4     47.2     47.2     15.2    228     57     43     0
+   other: u_act_reader           65        86      46    -14.1     -0.7     47.8     47.8     16.8     62      2      0     1
+   other: u_act_store           133       274      95    -14.3      0.9     30.2     30.2     -0.7      1     67     64     1
+   other: u_noc_rx              516       258     258    -38.6    -19.0     37.6     37.6     21.7      0    516      0     0
+   other: u_pkt_decoder         549       549     484    -12.6      5.5     43.7     43.7     12.5    519      5      0    25
+   other: u_sce_ctrl           1115       846     830    -20.2      2.5     44.8     44.8     14.1   1077     24      0    14
+
+The classes and their causes are those of top-r04. Against it, the scan links gained 215 buffers
+and the requantizers 120, and the requantizers' nominal skew rose from 17.1 to 22.9 ps. These
+are the endpoints that miss hold after extraction on top-r05 (the drain into the entry
+registers). No change to the tree's balance of the gated branches has been made yet.
