@@ -110,3 +110,9 @@ extraction took another 14.5 ps. top-r04 had ended global route at +10.1 ps and 
 
 Not changed by this run and still open: the ECO stage (runs/top-e03.rst), which could have placed
 the hold buffers on the routed database.
+
+A global-route stage rerun on top-r05's tree database with a 25 ps hold margin, the loss from the
+repair's end to extraction rounded up (+10.0 ps at the repair, -10.5 ps extracted), found 12,048
+endpoints under that margin against 200 under 10 ps, and its hold repair had not ended after
+30 minutes, so it was stopped. A larger margin for every endpoint is not the fix for a miss that
+sits on the requantizers' gated branches.
