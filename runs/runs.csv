@@ -112,3 +112,4 @@ top-e02,top,ECO on top-r04's routed database with the changed nets' wires remove
 top-e03,top,ECO as top-e02 with the unchanged nets' guides cleared (944431 violations at half the first pass; stopped),19.3,,5.1,,,,,uncommitted (build/top_e02)
 top-r05,top,detailed route final stage and views by make on tile-r06 views (0 router violations; stage margin 0 of 45847 at 85 ps; flat skew 89.8 ps SS and 111.3 ps FF; RC M4 0.879 and M5 0.897),33.1,0.0,-10.5,0,0,9389.3,59830,691d1dc (build/top)
 top-so16,top,sign-off (full with --record via make top-signoff on top-r05; SIGNOFF FAIL: 26 pass; open hold at FF on 99 endpoints and clock slew at TT on 13 pins; two pending rows no longer failing),23.9,0.0,-10.5,,0,9389.3,,691d1dc
+top-g19,top,tree repair and global route with the trunk routed first on M6 and the tiles balanced on an M6 estimate then detailed route and final stage with those scripts (runs/top-g19.patch; 0 router violations; flat skew 92.4 ps SS and 89.9 ps FF; flat setup +10.9 ps; flat hold -18.9 ps),31.5,0.0,-8.8,0,0,,,691d1dc with runs/top-g19.patch (build/top_tf2)

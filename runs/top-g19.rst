@@ -52,5 +52,44 @@ M6 estimate in the tree stage the tiles then come early (277.7 ps at ``u_tile3``
 worse at SS, as top-g10 found; with it, the four pins lie within 15 ps and the top's registers
 within 64 ps.
 
-The detailed route of top-g19 is the check of this at extraction. It was started on five threads
-beside the sign-off of top-r05; its outcome is added here when it ends.
+The scripts of top-g19 are kept as a patch against main's stage scripts at 691d1dc
+(``runs/top-g19.patch``: ``flow/top/global_route.tcl`` and ``flow/top/cts_repair.tcl``), so main
+still reproduces top-r05.
+
+Routed and extracted
+--------------------
+
+top-g19 was then routed on five threads (0 violations, about two hours) and taken through the final
+stage by ``make do-top-route do-top-final`` with the patched scripts, and the flat check was run on
+it as ``make flat-timing`` runs it. No sign-off run was made on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-r05
+     - top-g19
+   * - tile clock pins at SS, extracted (ps)
+     - 328.1, 317.9, 333.6, 342.2
+     - 296.9, 305.2, 287.5, 292.9
+   * - flat skew at SS / FF
+     - 89.8 / 111.3 ps (FF fails)
+     - 92.4 / 89.9 ps (both pass)
+   * - flat setup at SS
+     - -40.4 ps (``scan_in[7]`` into ``u_tile3``)
+     - +10.9 ps
+   * - setup at SS, final stage
+     - +33.1 ps
+     - +31.5 ps
+   * - hold at FF, final stage / flat
+     - -10.5 / -10.5 ps
+     - -8.8 ps (TNS -98.7 ps) / -18.9 ps (TNS -306.9 ps)
+   * - slew over 320 ps at SS, final stage
+     - none
+     - 3 pins (worst 334.5 ps at ``u_tile3/act_value[14]``)
+
+The trunk routed first holds its estimate: the tiles' pins come within 18 ps of each other after
+extraction, and the skew across both levels passes at both corners. Flat setup passes too, since
+the tiles' registers no longer come late against the reference of the port budgets. Hold at FF
+stays open on the same class as top-r05 (the requantizers), deeper in the flat check, and three
+pins exceed the slew limit.

@@ -31,9 +31,9 @@ drain into the requantizers), clock slew at TT on 13 pins (62.7 ps against 60) a
 project's own checks, the RC table on M4 and M5 and flat timing (setup -40.4 ps into `u_tile3`'s
 scan chain, skew 111.3 ps at FF). The run failed, rather than ending open, on two rows of the
 pending list under which nothing fails any more (setup and slew); the list is now up to date. A
-trunk to the tiles routed first on M6, with the tiles balanced on an M6 estimate, brings the skew
-across both levels to 67.8 ps at SS and 54.6 ps at FF at global route (top-g19, not in main's
-flow). Main's flow reproduces top-r05 (`make top-signoff` finds every stage up to date).
+trunk to the tiles routed first on M6, with the tiles balanced on an M6 estimate (top-g19, kept as
+`runs/top-g19.patch`, not in main's flow), routed and extracted, passes the flat skew (92.4 ps at
+SS, 89.9 ps at FF) and the flat setup (+10.9 ps), while hold at FF stays open (-8.8 ps). Main's flow reproduces top-r05 (`make top-signoff` finds every stage up to date).
 The RTL is frozen at commit 312cb5c
 (`doc/plan.rst`, section RTL freeze and outline). Figures name the run in `runs/` (table
 `runs/runs.csv`) or the sign-off run that made them; `runs/signoff.csv` holds the recorded sign-off
@@ -60,7 +60,7 @@ runs/top-r04.rst).
 | Top, clock tree | 1.0 GHz at SS, hold at FF | setup +66.5 ps, hold +8.0 ps after repair, 4,290 hold buffers | top-r05 (tree stage) |
 | Top, global route | 1.0 GHz at SS, hold at FF, no overflow | setup +83.2 ps, hold +4.0 ps, no overflow | top-r05 (global-route stage) |
 | Top, routed and signed off | SIGNOFF PASS | SIGNOFF FAIL: routed with 0 router violations, GDS, final stage and views by make; 26 checks pass, among them equivalence, RTL and gate-level simulation, crossings, structure, levels, power (311.6 mW), grid, IR, routing, `drc` (on the 144 of 720 windows that the deck drew), `lvs` and the die-area goal; setup +23.9 ps at SS; open are hold -10.5 ps at FF (99 endpoints) and clock slew 62.7 ps at TT on 13 pins | top-r05 (flow 691d1dc), top-so16; top-r04: top-so15 (SIGNOFF OPEN) |
-| Core clock skew across both levels | 100 ps | 89.8 ps at SS and 111.3 ps at FF, flat on both netlists and SPEFs (top-r04: 74.2 and 87.5 ps); 67.8 ps at SS and 54.6 ps at FF at global route with the trunk routed first (top-g19) | `make flat-timing` on top-r05 |
+| Core clock skew across both levels | 100 ps | 89.8 ps at SS and 111.3 ps at FF, flat on both netlists and SPEFs (top-r04: 74.2 and 87.5 ps); 92.4 ps at SS and 89.9 ps at FF with the trunk routed first (top-g19, not in main's flow) | `make flat-timing` on top-r05 |
 | Throughput | `bench_throughput_pct` at least 90 | 102.51 (workload), 94.52 lowest run, 98.07 on one-beat groups (floor 95) | signoff bench, tile-so09 |
 | Cells per tile | about 24,000 (limit 72,000) | 17,502 at synthesis, 23,350 placed | tile-so09 |
 | Cells in the top | about 16,000 (limit 48,000 logic cells) | 45,756 logic cells (48,720 in all) | top-s07, top-so09 |
@@ -145,9 +145,10 @@ runs/top-r04.rst).
     earlier; skew across both levels 111.3 ps at FF (89.8 ps at SS).
 - The trunk to the tiles routes round the signals: at global route the hops to `u_tile2` and
   `u_tile3` took 91 and 32 um of M7 beside their 107 um of M6. Routed first and alone on M6, with
-  the tiles' delay chains balanced on an M6 estimate, it runs straight and the skew across both
-  levels at global route falls to 67.8 ps at SS and 54.6 ps at FF (top-g19, runs/top-g19.rst).
-  That variant is not in main's flow yet.
+  the tiles' delay chains balanced on an M6 estimate, it runs straight: routed and extracted, the
+  flat skew is 92.4 ps at SS and 89.9 ps at FF and flat setup +10.9 ps, with hold at FF -8.8 ps
+  and 3 pins over the slew limit (top-g19, runs/top-g19.rst). Its scripts are kept as
+  `runs/top-g19.patch` against 691d1dc and are not in main's flow yet.
 - top-r05's timing views (`build/top/views/sce_top_*.lib`) carry clock-tree path arcs of
   `core_clk` that do not fit its register arrivals: the longest at SS is 329.3 ps against
   registers from 512.6 ps, and at TT and FF the shortest exceeds the longest. top-r04's views
