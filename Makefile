@@ -22,9 +22,9 @@ all: tile
 # TECHNOLOGY
 TECH_INPUTS := flow/tech/make_tech.py \
                $(FLOW_HOME)/platforms/asap7/config.mk \
-               $(FLOW_HOME)/platforms/asap7/setRC.tcl flow/tech/rc_fit.tcl
+               $(FLOW_HOME)/platforms/asap7/setRC.tcl flow/tech/rc_fit_tile.tcl flow/tech/rc_fit_top.tcl
 TECH_FILES := $(TECH_DIR)/dont_use.txt $(TECH_DIR)/vt.tcl $(TECH_DIR)/layers_tile.tcl \
-              $(TECH_DIR)/wire_rc_tile.tcl $(TECH_DIR)/layer_rc.tcl
+              $(TECH_DIR)/wire_rc_tile.tcl $(TECH_DIR)/layer_rc_tile.tcl
 
 tech:
 	@$(STAGE) $(TECH_DIR)/tech.stamp "$(TECH_INPUTS)" "" \

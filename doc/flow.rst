@@ -31,8 +31,8 @@ reads the installed kit in ``$FLOW_HOME/platforms/asap7``. It takes the don't-us
 of ``setRC.tcl`` and, as a cross-check of R, ``rcx_patterns.rules``. The kit's LEF, Liberty and
 decks are read in place and never edited or copied (the plan, section Flow). The script stops if one
 of its own patterns or cells is missing from the kit's Liberty, or if ``setRC.tcl`` or
-``flow/tech/rc_fit.tcl`` has no value for a layer of M2 to M7. Its stamp covers only the script,
-``config.mk``, ``setRC.tcl`` and ``rc_fit.tcl``, so a change to the kit's Liberty or extraction
+a level's ``flow/tech/rc_fit_<level>.tcl`` has no value for one of its signal layers. Its stamp
+covers only the script, ``config.mk``, ``setRC.tcl`` and the two fit files, so a change to the kit's Liberty or extraction
 rules alone does not rerun it.
 
 ===================  ==========================================  ===================================
@@ -42,9 +42,9 @@ dont_use.txt         9 don't-use patterns                        ORFS synthesis,
 vt.tcl               flavours, SLVT pattern, cap 0.28, 202 SLVT  tile load scripts, ``check_vt.tcl``
 layers_<level>.tcl   signal, clock, top and supply layers        floorplan and later stages
 layers_<level>.mk    the same limits as ORFS variables           no make file
-layer_rc.tcl         R and C of M2 to M7, R of M8, M9 and vias   ``wire_rc_*.tcl``, RC check,
-                                                                 ``repeater_spacing.py``
-layer_rc.csv         the same values, the rules' R, the source   no stage
+layer_rc_<level>.tcl R and C of M2 to M7, R of M8, M9 and vias   ``wire_rc_<level>.tcl``, RC check,
+                                                                 ``repeater_spacing.py`` (top)
+layer_rc_<level>.csv the same values, the rules' R, the source   no stage
 wire_rc_<level>.tcl  mean signal RC, clock on the top layer      every stage before extraction
 cts_buffers.txt      BUFx4, x8, x12f and x16f in LVT             tile and top ``cts.tcl``
 hold_cells.txt       BUFx2 and BUFx3 in RVT                      no stage
@@ -132,8 +132,8 @@ global route overflowed (top-g13). Pairs every 7.04 um close about a quarter and
 RC table
 --------
 
-One table of R and C per layer for M2 to M7 serves the stages before extraction at both levels. It
-must lie within 5% of OpenRCX on this design (the plan, section Flow). ``scripts/rc_correlation.py``
+Each level has its own table of R and C per layer, used by its stages before extraction. It must
+lie within 5% of OpenRCX on this design (the plan, section Flow). ``scripts/rc_correlation.py``
 checks a table on a routed database and its OpenRCX SPEF.
 
 - Only nets longer than 10 um with at least 90% of their routed length on one layer are used, and
@@ -142,51 +142,48 @@ checks a table on a routed database and its OpenRCX SPEF.
 - A layer's ratio is the table's summed R or C over OpenRCX's, over its nets. A layer passes when
   both ratios lie within 5%. A layer with fewer than 10 nets is not measured and fails.
 - The fitted value of a layer is the table's value divided by its ratio.
-- ``make rc-tile`` measures M2 to M5, and M6 and M7 are measured on the top alone (``make rc-top``).
-- ``make rc-broken`` raises every R and C by 10%, and the check must fail all four tile layers. It
-  did, with ratios of 1.07 to 1.15 (rc-c01) and 1.07 to 1.13 with the current table (rc-c02).
+- ``make rc-tile`` measures M2 to M5 on the tile against ``layer_rc_tile.tcl``, and ``make rc-top``
+  measures M2 to M7 on the top against ``layer_rc_top.tcl``.
+- ``make rc-broken`` raises every R and C of the tile's table by 10%, and the check must fail all
+  four tile layers. It did, with ratios of 1.07 to 1.15 (rc-c01) and 1.07 to 1.13 (rc-c02).
 
-The current table was fitted on the routed databases of tile-r04 and top-r04 (rc-c02).
-``flow/tech/rc_fit.py`` reads the CSV that ``rc_correlation.py --fit-csv`` wrote for each level
-(``runs/rc-c02/``) and takes the geometric mean of the levels' fits, so both levels end the same
-distance from OpenRCX. It writes ``flow/tech/rc_fit.tcl`` with each level's predicted ratio in the
-header, and exits with an error if one lies outside 5%. ``make rc-fit`` runs both measurements and
-the fit. We run it only when a new fit is wanted, because every stage of both levels depends on it.
+``flow/tech/rc_fit.py`` reads the CSV that ``rc_correlation.py --fit-csv`` wrote for each level and
+writes ``flow/tech/rc_fit_tile.tcl`` and ``flow/tech/rc_fit_top.tcl``, each with the ratios of the
+run that it was fitted on in its header. ``flow/tech/make_tech.py`` takes the signal layers of each
+level from its file and the other layers from the platform. ``make rc-fit`` runs both measurements
+and the fit. We run it only when a new fit is wanted, because every stage of a level depends on its
+table.
 
-The fitted values and the table's C over OpenRCX's are given below, re-read on the r04 routes and
-measured on the runs routed on the table (``make rc-tile`` and ``make rc-top``). With the earlier
-table, which held the tile-r02 fit on M2 to M5 and the platform's values on M6 and M7, the tile was
-within 3% and top-r04 read 0.917 on M2, 1.365 on M6 and 0.830 on M7.
+Until top-r05 one table served both levels (rc-c02, the geometric mean of tile-r04's and top-r04's
+fits). Routed on it, top-r05 and tile-r06 missed 5% on M4 and M5 at both levels, and the levels'
+own M4 fits lay 20% apart, so each level now has its own table (rc-c03, fitted on tile-r06 and
+top-r05). The columns give the table's C over OpenRCX's.
 
-=====  =========  ========  ========  ========  ========  ========  ========
-Layer  R          C         tile-r04  top-r04   tile-r05  tile-r06  top-r05
-       (kohm/um)  (fF/um)   re-read   re-read   routed    routed    routed
-=====  =========  ========  ========  ========  ========  ========  ========
-M2     0.0300093  0.177552  1.025     0.967     1.034     0.990     0.960
-M3     0.0314263  0.161396  0.975     1.034     0.975     0.972     0.993
-M4     0.0182163  0.168276  1.020     0.976     1.029     1.056     0.879
-M5     0.0190816  0.156905  1.005     0.999     0.988     0.950     0.897
-M6     0.0119453  0.129004            1.017                         1.036
-M7     0.0125897  0.177141            0.979                         0.984
-=====  =========  ========  ========  ========  ========  ========  ========
+=====  ===========  ==========  ===========  ==========  ==========  ==========
+Layer  tile C       top C       shared C     tile-r06 on top-r05 on  top/tile
+       (fF/um)      (fF/um)     (fF/um)      shared      shared      fit
+=====  ===========  ==========  ===========  ==========  ==========  ==========
+M2     0.179336     0.184993    0.177552     0.990       0.960       1.032
+M3     0.166120     0.162501    0.161396     0.972       0.993       0.978
+M4     0.159360     0.191378    0.168276     1.056       0.879       1.201
+M5     0.165210     0.174889    0.156905     0.950       0.897       1.059
+M6                  0.124563    0.129004                 1.036
+M7                  0.179937    0.177141                 0.984
+=====  ===========  ==========  ===========  ==========  ==========  ==========
 
-R lies within 1% at both levels on their own routes (0.991 to 1.008 on top-r05, 0.999 to 1.002 on
-tile-r06), but C misses 5% on M4 and M5 at both levels. The top's M4 and M5 moved by about 10% from
-top-r04's re-read once the repeaters went in, and the tile's by 3% to 4% between tile-r05 and
-tile-r06, two routes of the same netlist on the same table. The levels' own M4 fits now lie 20%
-apart (0.1914 fF/um on top-r05, 0.1594 fF/um on tile-r06), so no single M4 value serves both
-levels. One table per level is next.
-
-- The fitted R lies within 1.0% of the rules' minimum-width R on every layer (``layer_rc.csv``).
+- R lies within 1% at both levels (0.991 to 1.008 on top-r05, 0.999 to 1.002 on tile-r06), and the
+  fitted R lies within 1.0% of the rules' minimum-width R on every layer (``layer_rc_LEVEL.csv``).
 - The tile's M2 has 13 nets on tile-r06 (10, the minimum, on tile-r04). The top's M7 has 30 nets
   (673 um) on top-r05, because the top's vertical legs are short. Every other layer has 43 or more.
-- The stages' wire values are the means over each level's signal layers. They are 0.0246834
-  kohm/um and 0.166032 fF/um in the tile, and 0.0205448 kohm/um and 0.161712 fF/um at the top.
+- The stages' wire values are the means over each level's signal layers: 0.0246806 kohm/um and
+  0.167506 fF/um in the tile, and 0.0205476 kohm/um and 0.16971 fF/um at the top.
+- A table fitted on a level's own route is exact for that route. The next route of the level is
+  placed and repaired on the new values, so its check is the measure of the table.
 
 On tile-r02 the platform's values were up to 52% off (R 1.515 on M2, rc-c01). On top-r04 the top's
 own fit moved the worst setup estimate at global route by only 12.6 ps of the 86 ps lost to
-extraction. With the fitted table and repeaters every 145 um, that path (``u_tile3/scan_in[0]``)
-has 105.8 ps extracted on top-r05, though it still loses 66.9 ps from global route to extraction.
+extraction. With the shared table and repeaters every 145 um, that path (``u_tile3/scan_in[0]``)
+had 105.8 ps extracted on top-r05, though it still lost 66.9 ps from global route to extraction.
 
 Stage margins
 -------------

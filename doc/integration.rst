@@ -296,8 +296,8 @@ File in ``sce_top/``        Contents
 ``sce_tile/`` holds the same set for the tile, which the top's netlist and GDS need. ``tech/``
 holds what ``make tech`` generated for both levels' builds: the don't-use patterns
 (``dont_use.txt``), the clock-tree and hold buffers (``cts_buffers.txt``, ``hold_cells.txt``), the
-flavours and SLVT cap (``vt.tcl``) and the RC table of rc-c02 (``layer_rc.tcl``, and
-``layer_rc.csv`` with the extraction rules' R).
+flavours and SLVT cap (``vt.tcl``) and each level's RC table (``layer_rc_tile.tcl`` and
+``layer_rc_top.tcl``, and the CSV files with the extraction rules' R).
 
 - The timing models are written with ideal input drive and with ``scan_en`` and ``test_mode``
   held at 0. Those two pins therefore have no arcs, and no shift-mode view exists.

@@ -346,16 +346,18 @@ known loads.
   repeaters run east at the height of the tiles' clock pins, at most 110 um
   apart and one in the channel west of each tile, 7 um from its edge. Each
   tile's clock pin has a BUFx12f of its own, 3 um west of the tile.
-- The trunk is routed with the default rule on the clock layers (M4 to M7),
-  among the signals. Global route puts each hop on M6, the free horizontal
-  layer over the tiles (98 to 109 um of M6 for a 107 um hop in top-r04). A
-  trunk routed first and alone on M6 and M7 repeats exactly from run to run
-  (top-g10), but it is not in the flow yet, because the tiles' delay chains
-  are balanced against the tree stage's estimate. top-g19 routes the trunk
-  first and balances the chains with the clock estimated on M6 for the tiles'
-  arrivals, which brings the tiles' pins within 15 ps of each other and the
-  skew across both levels to 67.8 ps at SS at global route, against 109.6 ps
-  with the trunk among the signals (top-r05).
+- The trunk is routed first, alone, on M6 and M7 with the default rule. For
+  that route every other net is cut to one pin, so the router skips it, and the
+  pins are joined again inside an incremental route of the rest. Each hop then
+  gets a straight run of M6, the free horizontal layer over the tiles (107 um
+  for a 107 um hop). Routed among the signals, one hop took 91 um of M7 on
+  top-r05, and the tiles' pins came 50 to 60 ps later than the tree stage had
+  estimated.
+- The tree stage balances the tiles' delay chains with the clock estimated on
+  M6 for the tiles' arrivals and on M5 for the top's own registers, whose trees
+  stay on M4 and M5. In top-g19, the trial of both changes, the tiles' pins lay
+  within 18 ps of each other after extraction, and the skew across both levels
+  was 92.4 ps at SS and 89.9 ps at FF, against 89.8 and 111.3 ps on top-r05.
 - The tree stage estimates the clock on M5, which is slower per um than the
   fitted M6. Global route and extraction use the fitted table, so the
   estimate of the trunk holds only as far as the table's M6 value holds. With
@@ -638,7 +640,7 @@ RC table (section Flow) and the kit's SS Liberty, with
 L into the next buffer, timed with the table's delay and slew and the wire's
 Elmore delay, at the steady-state input slew of a long chain.
 
-.. list-table:: Repeated M6 at SS, LVT (11.95 ohm/um, 0.129 fF/um)
+.. list-table:: Repeated M6 at SS, LVT (11.94 ohm/um, 0.1246 fF/um)
    :header-rows: 1
 
    * - Buffer
@@ -650,37 +652,40 @@ Elmore delay, at the steady-state input slew of a long chain.
    * - BUFx3
      - 0.61
      - 170
-     - 55.5
-     - 106
-     - 310
+     - 54.1
+     - 103
+     - 320
    * - BUFx4f
      - 0.98
      - 175
-     - 49.6
-     - 93
-     - 330
+     - 48.5
+     - 90
+     - 340
    * - BUFx6f
      - 1.16
-     - 145
-     - 43.2
-     - 60
-     - 350
+     - 150
+     - 42.3
+     - 61
+     - 355
    * - BUFx12f
      - 2.26
-     - 140
-     - 39.2
-     - 50
-     - 350
+     - 145
+     - 38.5
+     - 51
+     - 355
 
-- We use BUFx6f every 145 um. BUFx12f is 9% faster per um but has twice the
+- We use BUFx6f every 150 um. BUFx12f is 9% faster per um but has twice the
   input load and area. BUFx3, which repair chose on its own, is 28% slower.
-- M7 (12.59 ohm/um, 0.177 fF/um) gives 125 um and 53.9 ps per 100 um with
+- M7 (12.70 ohm/um, 0.180 fF/um) gives 120 um and 54.6 ps per 100 um with
   BUFx6f. Its legs are short, so the M6 figure sets the limit.
-- The placement and global-route stages cut every net at 145 um
+- The placement and global-route stages cut every net at 150 um
   (``TOP_MAX_WIRE_LENGTH``), and raise each buffer that drives more than half
   that distance to BUFx6f (``TOP_REPEATER_SIZE``).
-- A 500 um link then takes about 215 ps of wire and repeaters, and the 240 ps
+- A 500 um link then takes about 210 ps of wire and repeaters, and the 240 ps
   slew limit at global route (320 ps less the 25% margin) is never the bound.
+- The figures above come from the top's own table, fitted on top-r05. On the
+  earlier table, fitted on both levels at once (0.129 fF/um on M6), the best
+  spacing was 145 um, which top-r05 used.
 
 Clock skew and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -706,15 +711,20 @@ Flow
   are not edited or copied.
 - A table of per-layer R and C for M2 to M7 is used before routing. It must be
   within 5% of OpenRCX on this design, at both levels.
-- The table holds one value a layer for both levels. ``scripts/rc_correlation.py``
-  measures each level's routed database against its SPEF (nets with 90% of their
-  length on one layer), and ``flow/tech/rc_fit.py`` takes the geometric mean of
-  the two levels' fitted values, so that both levels end the same distance from
-  OpenRCX, one above and one below. On tile-r04 and top-r04 the two levels'
-  capacitance per um differed by 4% to 6% on M2 to M4, the top higher on M2 and
-  M4 and lower on M3. That leaves each level within 3% of the shared value, so
-  one table serves both. M6 and M7 carry no tile wire and are fitted on the
-  top alone. M6 came out 27% below the platform's value, because the top's M6
+- Each level has its own table. ``scripts/rc_correlation.py`` measures a
+  level's routed database against its SPEF (nets with 90% of their length on
+  one layer), and ``flow/tech/rc_fit.py`` writes that level's fitted values.
+  A layer that a level does not route keeps the platform's values.
+- One table for both levels served until the top gained its repeaters. On
+  tile-r04 and top-r04 the levels' capacitance per um lay within 6% of each
+  other on M2 to M4, and their geometric mean left both levels within 3%. On
+  top-r05 and tile-r06, both routed on that shared table, the top's M4 read
+  0.879 of OpenRCX and the tile's 1.056. The levels' own M4 fits are 0.1914 and
+  0.1594 fF/um, 20% apart, so no single value is within 5% at both. The top's
+  M4 and M5 are now mostly short legs between repeaters and tile pins in
+  crowded channels, while the tile's M4 runs between macro pins with sparse
+  neighbours, and the coupling per um differs accordingly.
+- M6 came out 27% below the platform's value on the top, because the top's M6
   runs over the tiles with few neighbours (runs/rc-c02.rst).
 - Placement, clock tree and global route each carry a stated setup margin. The
   margins are set so that no endpoint that met its margin after global route

@@ -10,28 +10,28 @@ FLAT_TILE := FLAT_DESIGN=sce_tile FLAT_NETLISTS=$(TILE_DIR)/final.v FLAT_BLOCKS=
 
 rc-tile: tile-final
 	mkdir -p $(OWN_DIR)/rc
-	$(RC_CHECK) --rc $(TECH_DIR)/layer_rc.tcl $(TILE_RC) --nets-out $(OWN_DIR)/rc/tile_nets.txt \
+	$(RC_CHECK) --rc $(TECH_DIR)/layer_rc_tile.tcl $(TILE_RC) --nets-out $(OWN_DIR)/rc/tile_nets.txt \
 	  --fit-out $(OWN_DIR)/rc/tile_fit.tcl --fit-csv $(OWN_DIR)/rc/tile_fit.csv | tee $(OWN_DIR)/rc/tile.txt
 
 rc-top: top-final
 	mkdir -p $(OWN_DIR)/rc
-	$(RC_CHECK) --rc $(TECH_DIR)/layer_rc.tcl --odb $(TOP_DIR)/final.odb --spef $(TOP_DIR)/final_slow.spef \
+	$(RC_CHECK) --rc $(TECH_DIR)/layer_rc_top.tcl --odb $(TOP_DIR)/final.odb --spef $(TOP_DIR)/final_slow.spef \
 	  --nets-out $(OWN_DIR)/rc/top_nets.txt --fit-out $(OWN_DIR)/rc/top_fit.tcl --fit-csv $(OWN_DIR)/rc/top_fit.csv \
 	  | tee $(OWN_DIR)/rc/top.txt
 
-# A new fit of the table from both levels' routed databases, written over flow/tech/rc_fit.tcl. It runs
-# only when asked for, since every stage of both levels depends on the table.
+# A new fit of each level's table from its routed database, written over flow/tech/rc_fit_LEVEL.tcl.
+# It runs only when asked for, since every stage of the level depends on its table.
 rc-fit:
 	rm -f $(OWN_DIR)/rc/tile_fit.csv $(OWN_DIR)/rc/top_fit.csv
 	-$(MAKE) --no-print-directory rc-tile rc-top
 	$(PYTHON) flow/tech/rc_fit.py --level tile=$(OWN_DIR)/rc/tile_fit.csv --level top=$(OWN_DIR)/rc/top_fit.csv \
-	  --out flow/tech/rc_fit.tcl
+	  --out-dir flow/tech
 
 # The check must fail the table with every R and C raised by 10%.
 rc-broken: tile-final
 	mkdir -p $(OWN_DIR)/rc
 	awk '$$1 == "set_layer_rc" && $$2 == "-layer" { for (i = 3; i < NF; i++) if ($$i == "-resistance" || $$i == "-capacitance") $$(i + 1) *= 1.1 } { print }' \
-	  $(TECH_DIR)/layer_rc.tcl > $(OWN_DIR)/rc/scaled.tcl
+	  $(TECH_DIR)/layer_rc_tile.tcl > $(OWN_DIR)/rc/scaled.tcl
 	if $(RC_CHECK) --rc $(OWN_DIR)/rc/scaled.tcl $(TILE_RC) > $(OWN_DIR)/rc/broken.txt; then \
 	  echo "rc_correlation passed a table scaled by 1.1"; exit 1; fi
 	grep -c "FAIL" $(OWN_DIR)/rc/broken.txt
@@ -117,5 +117,5 @@ handoff: tile-views top-views
 	  $(TILE_DIR)/views/sce_tile.v $(TILE_DIR)/views/sce_tile_*.spef constraints/sce_tile_*.sdc $(HANDOFF_DIR)/sce_tile/
 	cp $(TOP_DIR)/final.gds $(TOP_DIR)/views/* $(HANDOFF_DIR)/sce_top/
 	cp $(TECH_DIR)/dont_use.txt $(TECH_DIR)/cts_buffers.txt $(TECH_DIR)/hold_cells.txt $(TECH_DIR)/vt.tcl \
-	  $(TECH_DIR)/layer_rc.tcl $(TECH_DIR)/layer_rc.csv $(HANDOFF_DIR)/tech/
+	  $(TECH_DIR)/layer_rc_*.tcl $(TECH_DIR)/layer_rc_*.csv $(HANDOFF_DIR)/tech/
 	cd $(HANDOFF_DIR) && sha256sum sce_tile/* sce_top/* tech/* > SHA256SUMS

@@ -11,7 +11,7 @@ parser.add_argument("--grt-odb", help="global-route database")
 parser.add_argument("--guide", help="route guides written at global route")
 parser.add_argument("--odb", help="routed database")
 parser.add_argument("--spef", help="OpenRCX parasitics of the routed database")
-parser.add_argument("--rc", default="build/tech/layer_rc.tcl", help="set_layer_rc table")
+parser.add_argument("--rc", required=True, help="set_layer_rc table")
 parser.add_argument("--count", type=int, default=20, help="longest routed signal nets to compare")
 parser.add_argument("--net", action="append", default=[], help="further net by name, may repeat")
 parser.add_argument("--path", nargs=2, action="append", default=[], metavar=("FROM", "TO"),

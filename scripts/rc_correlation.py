@@ -8,7 +8,7 @@ import sys
 parser = argparse.ArgumentParser()
 parser.add_argument("--odb", required=True, help="routed database")
 parser.add_argument("--spef", required=True, help="OpenRCX parasitics of that database")
-parser.add_argument("--rc", default="build/tech/layer_rc.tcl", help="set_layer_rc table used before routing")
+parser.add_argument("--rc", required=True, help="set_layer_rc table used before routing")
 parser.add_argument("--layers", default="M2 M3 M4 M5 M6 M7")
 parser.add_argument("--share", type=float, default=0.9, help="least share of a net's length on its layer")
 parser.add_argument("--min-length", type=float, default=10.0, help="least routed length of a net in um")

@@ -21,8 +21,7 @@ LEVEL_LAYERS = {
     "top": {"signal": ("M2", "M7"), "clock": ("M4", "M7"), "supply": ["M8", "M9"]},
 }
 RC_LAYERS = ["M2", "M3", "M4", "M5", "M6", "M7"]
-FITTED_LAYERS = ["M2", "M3", "M4", "M5", "M6", "M7"]
-FIT_FILE = Path(__file__).resolve().parent / "rc_fit.tcl"
+FIT_DIR = Path(__file__).resolve().parent
 
 # The platform gives M8 and M9 no resistance, which stops the drop analysis (PSM-0021).
 # These are the values of the extraction rules, in kohm per um.
@@ -82,14 +81,14 @@ def platform_rc():
     return layers, vias
 
 
-def fitted_rc(path):
+def fitted_rc(path, needed):
     """Per-layer values fitted to OpenRCX by scripts/rc_correlation.py on a routed block."""
     layers = {}
     for line in path.read_text().splitlines():
         match = re.match(r"\s*set_layer_rc\s+-layer\s+(\S+)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)", line)
         if match:
             layers[match.group(1)] = (float(match.group(2)), float(match.group(3)))
-    missing = [layer for layer in FITTED_LAYERS if layer not in layers]
+    missing = [layer for layer in needed if layer not in layers]
     if missing:
         sys.exit(f"make_tech: {path} has no values for {missing}")
     return layers
@@ -166,38 +165,40 @@ def main():
               f"MIN_CLK_ROUTING_LAYER = {layers['clock'][0]}\n")
 
     # LAYER RC
-    # M2 to M7 take one value a layer, fitted to OpenRCX on both levels' routed databases by
-    # flow/tech/rc_fit.py (runs/rc-c02.rst). The wire values for each level are the mean of its
-    # signal layers, and the clock is estimated on the top clock layer because the tree is routed
-    # there.
-    layers, vias = platform_rc()
-    fitted = fitted_rc(FIT_FILE)
-    sources = {layer: str(PLATFORM / "setRC.tcl") for layer in RC_LAYERS}
-    for layer in FITTED_LAYERS:
-        layers[layer] = fitted[layer]
-        sources[layer] = str(FIT_FILE)
+    # Each level has its own table (runs/rc-c03.rst): the signal layers that it routes take the
+    # values fitted to OpenRCX on its own routed database by flow/tech/rc_fit.py, and the other
+    # layers keep the platform's. The wire values for each level are the mean of its signal
+    # layers, and the clock is estimated on the top clock layer because the tree is routed there.
+    platform_layers, vias = platform_rc()
     rules = rules_resistance()
-    table = ["layer,resistance_kohm_per_um,capacitance_ff_per_um,rules_resistance_kohm_per_um,source"]
-    lines = []
-    for layer in RC_LAYERS:
-        resistance, capacitance = layers[layer]
-        table.append(f"{layer},{resistance:.6g},{capacitance:.6g},{rules.get(layer, float('nan')):.6g},"
-                     f"{sources[layer]}")
-        lines.append(f"set_layer_rc -layer {layer} -resistance {resistance:.6g} -capacitance {capacitance:.6g}")
-    for layer, resistance in UPPER_RESISTANCE.items():
-        lines.append(f"set_layer_rc -layer {layer} -resistance {resistance:.6g}")
-    for via, resistance in sorted(vias.items()):
-        lines.append(f"set_layer_rc -via {via} -resistance {resistance:.6g}")
-    write(out / "layer_rc.csv", "\n".join(table) + "\n")
-    write(out / "layer_rc.tcl", "\n".join(lines) + "\n")
     for level, limits in LEVEL_LAYERS.items():
         first, last = (int(name[1:]) for name in limits["signal"])
         used = [f"M{index}" for index in range(first, last + 1)]
+        fit_file = FIT_DIR / f"rc_fit_{level}.tcl"
+        fitted = fitted_rc(fit_file, used)
+        layers = dict(platform_layers)
+        sources = {layer: str(PLATFORM / "setRC.tcl") for layer in RC_LAYERS}
+        for layer in used:
+            layers[layer] = fitted[layer]
+            sources[layer] = str(fit_file)
+        table = ["layer,resistance_kohm_per_um,capacitance_ff_per_um,rules_resistance_kohm_per_um,source"]
+        lines = []
+        for layer in RC_LAYERS:
+            resistance, capacitance = layers[layer]
+            table.append(f"{layer},{resistance:.6g},{capacitance:.6g},{rules.get(layer, float('nan')):.6g},"
+                         f"{sources[layer]}")
+            lines.append(f"set_layer_rc -layer {layer} -resistance {resistance:.6g} -capacitance {capacitance:.6g}")
+        for layer, resistance in UPPER_RESISTANCE.items():
+            lines.append(f"set_layer_rc -layer {layer} -resistance {resistance:.6g}")
+        for via, resistance in sorted(vias.items()):
+            lines.append(f"set_layer_rc -via {via} -resistance {resistance:.6g}")
+        write(out / f"layer_rc_{level}.csv", "\n".join(table) + "\n")
+        write(out / f"layer_rc_{level}.tcl", "\n".join(lines) + "\n")
         resistance = sum(layers[name][0] for name in used) / len(used)
         capacitance = sum(layers[name][1] for name in used) / len(used)
         clock = limits["clock"][1]
         write(out / f"wire_rc_{level}.tcl",
-              f"source [file join [file dirname [info script]] layer_rc.tcl]\n"
+              f"source [file join [file dirname [info script]] layer_rc_{level}.tcl]\n"
               f"set_wire_rc -signal -resistance {resistance:.6g} -capacitance {capacitance:.6g}\n"
               f"set_wire_rc -clock -layer {clock}\n")
 

@@ -62,8 +62,12 @@ clock_tree_synthesis -buf_list $buffers -root_buf [lindex $buffers end] \
 # 70 ps late on global-route parasitics and slowed the flops beside that buffer (top-x01). Either
 # moves to the nearest leaf net of its own tree when that leaf's buffer is within 50 um, and
 # otherwise gets a buffer of its own beside it, fed by the nearest trunk net of the tree, which the
-# leaf balance below delays. The builder's own leaf nets reach up to 40 um from their buffer.
-set reach [expr {50 * $dbu}]
+# leaf balance below delays. The builder's own leaf nets reach up to 40 um from their buffer, and
+# a 23-register leaf of g_wgt[1].u_wgt_reader that reached 40 um gave 62.7 ps of clock slew at TT
+# against 60 (top-so16), so the reach is 25 um. Clock gates on leaf nets count as well: two window
+# gates hung 107 and 112 um from their leaf buffer on top-r05. Gates on trunk nets stay, since their
+# branches are the late ones.
+set reach [expr {25 * $dbu}]
 set moved 0
 set own 0
 set far_flops {}
@@ -91,7 +95,7 @@ foreach net [$block getNets] {
     lassign $entry tree_net leaf
     foreach iterm [$tree_net getITerms] {
       if {![$iterm isInputSignal] || ![[[$iterm getInst] getMaster] isSequential]} continue
-      if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} continue
+      if {!$leaf && [string match ICG* [[[$iterm getInst] getMaster] getName]]} continue
       if {$leaf && [driver_distance $iterm $tree_net] <= $reach} continue
       set target [nearest_leaf $iterm $leaves]
       if {[driver_distance $iterm $target] <= $reach} {

@@ -38,9 +38,15 @@ proc worst {errors} {
   tcl::mathfunc::max {*}[lmap {corner error} $errors {expr {abs($error)}}]
 }
 
+# The trunk is routed first and straight on M6 at global route, so the tiles' arrivals are estimated
+# with the clock on M6 and the top's registers, on their M4 and M5 trees, with the clock on M5.
 proc tile_arrivals {drivers} {
+  set_wire_rc -clock -layer M6
   estimate_parasitics -placement
-  lmap {driver pin} $drivers {pin_arrival $pin core_clk}
+  set arrivals [lmap {driver pin} $drivers {pin_arrival $pin core_clk}]
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  return $arrivals
 }
 
 # The count of buffers, from -5 to 20, that brings the errors nearest to zero at the worse corner.

@@ -13,8 +13,8 @@ lock_clock_network {core_clk noc_clk}
 set block [ord::get_db_block]
 
 # INCREMENTAL ROUTING
-# The global router follows every change from here on, so that only the changed nets are routed
-# again.
+# The global router follows every change from here on, so that the unchanged nets keep their guides
+# and only the changed nets get new ones.
 foreach {layer adjustment} $::env(TOP_ROUTE_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -32,10 +32,12 @@ foreach corner {slow fast} {
 est::set_parasitics_src placement
 report_worst_slack -max
 report_worst_slack -min
+report_tns
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_3_eco_electrical_before.txt
 
 # SNAPSHOT
-# Connections and places before the repair, so that only the nets that it changes lose their wires.
+# Connections, masters and places before the repair, to count the nets that it changes and to
+# keep every cell that it leaves alone where it stands.
 proc net_pins {net} {
   lsort [lmap iterm [$net getITerms] {expr {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}}]
 }
@@ -49,28 +51,38 @@ foreach inst [$block getInsts] {
 }
 
 # ELECTRICAL REPAIR
-# test_mode is free here, so that its own net, which spans the die, is repaired as well. The margin
-# covers the estimate of the nets that the repair buffers: on top-r02 extraction put slews 27%
-# above the limit on nets that repair at global route had passed.
+# test_mode is free here, so that its own net, which spans the die, is repaired as well.
 unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin $::env(TOP_ECO_SLEW_MARGIN) -cap_margin $::env(TOP_ECO_SLEW_MARGIN)
 set_case_analysis 0 [get_ports test_mode]
 
 # TIMING REPAIR
+# The margins cover the second detailed route, which moves the slack of a block by up to 7 ps.
 repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN)
 report_worst_slack -max
 report_worst_slack -min
+report_tns
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_3_eco_electrical_after.txt
 
 # LEGALIZATION
-# New cells stand where the repair put them, so the legalizer moves them into free sites nearby.
+# Only the new and the resized cells may move. Every other placed cell is locked for the legalizer
+# and placed again afterwards.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $places_before $name]} continue
+  if {[lindex [dict get $places_before $name] 0] ne [[$inst getMaster] getName]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
 detailed_placement -max_displacement {60 30}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # CHANGED NETS
-# A net whose pins changed, or whose cells moved or were resized, loses its wires, so that the
-# router does not take its old route for a finished one.
 set changed {}
 foreach net [$block getNets] {
   set name [$net getName]
@@ -87,24 +99,27 @@ foreach inst [$block getInsts] {
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set changed [$net getName] 1 }
   }
 }
-set rerouted 0
-foreach name [dict keys $changed] {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr rerouted
-  }
-}
-puts "eco: [dict size $changed] nets changed, $rerouted of them lost their wires"
 set report [open $reports/5_3_eco_nets.txt w]
 puts $report [join [lsort [dict keys $changed]] \n]
 close $report
 
 # ROUTING
+# The detailed router has no incremental mode here: on a routed database it routes every net again,
+# over the old wires (top-e01) or against them (top-e02, top-e03). Every signal wire is therefore
+# removed, and the router routes the die again inside the guides, which are those of global route
+# for every net that the repair left alone.
 global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
-detailed_route -output_drc $reports/5_3_eco_drc.rpt -verbose 1
+set removed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr removed
+  }
+}
+puts "eco: [dict size $changed] nets changed by the repair, $removed nets routed again"
+detailed_route -output_drc $reports/5_3_eco_drc.rpt -output_maze $top_dir/logs/5_3_eco_maze.log -verbose 1
 check_antennas -report_file $reports/5_3_eco_antennas.txt
 global_connect
 write_db $top_dir/5_eco.odb

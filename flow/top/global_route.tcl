@@ -22,7 +22,59 @@ lock_clock_network {core_clk noc_clk}
 # Overflow stops the stage, since detailed routing would only carry it on. Pin access is left to
 # the detailed router, since at this size it costs some 20 minutes on four threads each time.
 set route_options [expr {$::env(TOP_GRT_ROUTER) eq "cugr" ? "-use_cugr" : ""}]
-global_route -congestion_report_file $reports/5_1_grt_congestion.rpt -verbose {*}$route_options
+
+# TRUNK FIRST
+# The tile trunk is routed alone on M6 and M7 before any other net, so that each hop gets a straight
+# run of M6. Routed among the signals it took what was left: 91 um of M7 on one 108 um hop (top-r05).
+# Every other net is cut to one pin for that route, which the router skips, and joined again before
+# an incremental route of the rest.
+set block [ord::get_db_block]
+set trunk {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {$name eq "clkbuf_tile_root" || [string match clkbuf_tile_trunk_* $name] || [regexp {^clkbuf_u_tile\d$} $name]} {
+    dict set trunk [[[$inst findITerm Y] getNet] getName] 1
+  }
+}
+set cut {}
+set locked {}
+set locked_insts {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend locked_insts $inst
+  }
+}
+foreach net [$block getNets] {
+  if {[dict exists $trunk [$net getName]] || [$net getSigType] in {POWER GROUND}} continue
+  if {[$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+    lappend locked $net
+  }
+  set iterms [$net getITerms]
+  set keep [expr {[llength [$net getBTerms]] ? 0 : 1}]
+  if {[llength $iterms] <= $keep} continue
+  foreach iterm [lrange $iterms $keep end] {
+    $iterm disconnect
+    lappend cut $iterm $net
+  }
+}
+puts "global_route: [dict size $trunk] trunk nets routed first, [expr {[llength $cut] / 2}] pins cut"
+set_routing_layers -signal M2-M7 -clock M6-M7
+global_route -congestion_report_file $reports/5_1_grt_congestion_trunk.rpt
+global_route -start_incremental
+foreach {iterm net} $cut {
+  $iterm connect $net
+}
+foreach net $locked {
+  $net setDoNotTouch 1
+}
+foreach inst $locked_insts {
+  $inst setDoNotTouch 1
+}
+estimate_parasitics -placement
+source $::env(TECH_DIR)/layers_top.tcl
+global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min

@@ -8,7 +8,7 @@ from bisect import bisect_left
 from pathlib import Path
 
 parser = argparse.ArgumentParser()
-parser.add_argument("--rc", default="build/tech/layer_rc.tcl")
+parser.add_argument("--rc", default="build/tech/layer_rc_top.tcl")
 parser.add_argument("--layers", default="M6 M7")
 parser.add_argument("--vt", default="L")
 parser.add_argument("--corner", default="SS")

@@ -53,14 +53,14 @@ export TOP_VT := LVT RVT SLVT
 export TOP_SETUP_MARGIN ?= 0
 export TOP_PLACE_DENSITY ?= 0.78
 export TOP_GPL_TIMING ?= 1
-# Repeaters on the strip: BUFx6f every 145 um on M6 (doc/plan.rst, Long nets and repeaters)
-export TOP_MAX_WIRE_LENGTH ?= 145
+# Repeaters on the strip: BUFx6f every 150 um on M6 (doc/plan.rst, Long nets and repeaters)
+export TOP_MAX_WIRE_LENGTH ?= 150
 export TOP_REPEATER_SIZE ?= 6
 export TOP_GATE_GROUP_GAP ?= 40
 export TOP_GATE_GROUP_SIZE ?= 4
 TOP_RTL := $(sort $(wildcard rtl/top/*.sv)) $(filter-out %/sram_64x64_1r1w.sv,$(sort $(wildcard rtl/lib/*.sv)))
 TOP_SDC := constraints/sce_top_func.sdc
-TOP_TECH := $(TECH_DIR)/dont_use.txt $(TECH_DIR)/wire_rc_top.tcl $(TECH_DIR)/layer_rc.tcl $(TECH_DIR)/layers_top.tcl
+TOP_TECH := $(TECH_DIR)/dont_use.txt $(TECH_DIR)/wire_rc_top.tcl $(TECH_DIR)/layer_rc_top.tcl $(TECH_DIR)/layers_top.tcl
 TOP_ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
             DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk WORK_HOME=$(CURDIR)/$(TOP_DIR)/orfs \
             NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$$(cat $(CURDIR)/$(TECH_DIR)/dont_use.txt)" \
@@ -177,16 +177,13 @@ do-top-route:
 	$(TOP_OPENROAD) -log $(TOP_DIR)/logs/5_route.log $(TOP_FLOW_DIR)/detail_route.tcl
 
 # ECO
-# The violations that extraction shows are repaired on the routed database. The stage is not in the
-# chain yet: the detailed router, started in a session of its own on a routed database, routed
-# every net again over the existing wires (602,618 violations at 30% of its first pass, top-e01),
-# also with the changed nets' wires removed (top-e02), and with only the changed nets' guides left
-# it reached 944,431 violations at half its first pass (top-e03). The final stage therefore still
-# takes the detailed route's database.
-TOP_FINAL_FROM ?= 5_route
+# The violations that extraction shows are repaired on the routed database. The detailed router has
+# no incremental mode, so the stage routes every net again inside the guides, which global route
+# keeps for every net that the repair leaves alone (flow/top/eco.tcl, runs/top-e04.rst).
+TOP_FINAL_FROM ?= 5_eco
 export TOP_ECO_SLEW_MARGIN ?= 25
 export TOP_ECO_SETUP_MARGIN ?= 10
-export TOP_ECO_HOLD_MARGIN ?= 5
+export TOP_ECO_HOLD_MARGIN ?= 10
 
 top-eco: top-route
 	@$(STAGE) $(TOP_DIR)/eco.stamp \

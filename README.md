@@ -190,8 +190,8 @@ with an early sign-off run on it.
 Other targets: `make tile-views` (tile to GDS and views), `make top-views` (top to GDS and
 views), `make -k signoff` (both levels, the command on each and the own checks; hours),
 `make handoff` (hand-off views of both levels in `build/handoff`), `make rc-tile`, `make rc-top`,
-`make rc-fit` (a new fit of the RC table from both levels' routed databases, written over
-`flow/tech/rc_fit.tcl`), `make vt-final`, `make flat-timing-tile`, `make scan-shift-tile`,
+`make rc-fit` (a new fit of each level's RC table from its routed database, written over
+`flow/tech/rc_fit_tile.tcl` and `flow/tech/rc_fit_top.tcl`), `make vt-final`, `make flat-timing-tile`, `make scan-shift-tile`,
 `make stage-margin-top`, and
 `bash tb/run_bench.sh` (the twelve bench runs in Verilator). Never run `make -n` on a stage target: it runs the recursive stage
 recipes and writes their stamps.
