@@ -53,8 +53,8 @@ worse at SS, as top-g10 found; with it, the four pins lie within 15 ps and the t
 within 64 ps.
 
 The scripts of top-g19 are kept as a patch against main's stage scripts at 691d1dc
-(``runs/top-g19.patch``: ``flow/top/global_route.tcl`` and ``flow/top/cts_repair.tcl``), so main
-still reproduces top-r05.
+(``runs/top-g19.patch``: ``flow/top/global_route.tcl`` and ``flow/top/cts_repair.tcl``). The patch
+was applied to main's flow for top-r06.
 
 Routed and extracted
 --------------------

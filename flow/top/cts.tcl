@@ -60,17 +60,16 @@ clock_tree_synthesis -buf_list $buffers -root_buf [lindex $buffers end] \
 # A flop that the builder leaves on a trunk net is clocked early, and one that it hangs on a leaf
 # buffer far from it is clocked late on routed wire: one flop 160 um from its leaf buffer came out
 # 70 ps late on global-route parasitics and slowed the flops beside that buffer (top-x01). Either
-# moves to the nearest leaf net of its own tree when that leaf's buffer is within 50 um, and
+# moves to the nearest leaf net of its own tree when that leaf's buffer is within reach, and
 # otherwise gets a buffer of its own beside it, fed by the nearest trunk net of the tree, which the
 # leaf balance below delays. The builder's own leaf nets reach up to 40 um from their buffer, and
 # a 23-register leaf of g_wgt[1].u_wgt_reader that reached 40 um gave 62.7 ps of clock slew at TT
-# against 60 (top-so16), so the reach is 25 um. Clock gates on leaf nets count as well: two window
-# gates hung 107 and 112 um from their leaf buffer on top-r05. Gates on trunk nets stay, since their
-# branches are the late ones.
+# against 60 (top-so16), so the reach is 25 um. Clock gates are handled apart, below.
 set reach [expr {25 * $dbu}]
 set moved 0
 set own 0
 set far_flops {}
+set far_gates {}
 proc driver_distance {iterm net} {
   if {$net eq ""} { return inf }
   lassign [$iterm getAvgXY] -> pin_x pin_y
@@ -95,7 +94,10 @@ foreach net [$block getNets] {
     lassign $entry tree_net leaf
     foreach iterm [$tree_net getITerms] {
       if {![$iterm isInputSignal] || ![[[$iterm getInst] getMaster] isSequential]} continue
-      if {!$leaf && [string match ICG* [[[$iterm getInst] getMaster] getName]]} continue
+      if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        if {$leaf && [driver_distance $iterm $tree_net] > $reach} { lappend far_gates $iterm }
+        continue
+      }
       if {$leaf && [driver_distance $iterm $tree_net] <= $reach} continue
       set target [nearest_leaf $iterm $leaves]
       if {[driver_distance $iterm $target] <= $reach} {
@@ -154,6 +156,24 @@ dict for {feed_name iterms} $far_flops {
   }
 }
 puts "cts: $moved flops moved to a nearer leaf net, $own buffers for the far flops"
+
+# A clock gate stays at the depth where the builder put it, since the builder set the delay above
+# it for its gated branch: moved to the nearest leaf, the gates came up to 80 ps late (top-t03). A
+# gate far from its leaf buffer gets a copy of that buffer beside it, fed by the same net, so that
+# the long wire is driven from one level up. Two window gates hung 107 and 112 um from their leaf
+# buffer on top-r05, and their registers were the latest of the top.
+set gate_buffers 0
+foreach iterm $far_gates {
+  set leaf_net [$iterm getNet]
+  if {![is_tree_buffer [$leaf_net getFirstOutput] $buffers]} continue
+  set leaf_driver [[$leaf_net getFirstOutput] getInst]
+  set distance [expr {[driver_distance $iterm $leaf_net] / double($dbu)}]
+  lassign [$iterm getAvgXY] -> pin_x pin_y
+  buffer_loads clkbuf_far_gate_[incr gate_buffers] [[$leaf_driver getMaster] getName] \
+    [expr {$pin_x - 2 * $dbu}] $pin_y [[$leaf_driver findITerm A] getNet] [list $iterm]
+  puts [format "cts: %s %.1f um from its leaf buffer %s, which is copied beside it" \
+    [[$iterm getInst] getName] $distance [$leaf_driver getName]]
+}
 
 # RAM CLOCKS
 # Each RAM gets a buffer of its own, fed two levels above the leaf buffer nearest to it, as the
