@@ -17,9 +17,13 @@ repairs, with a session at FF alone for slew in the tile. Detailed route, the fi
 
 Each stage writes a database and a stamp. ``flow/run_stage.sh`` hashes the inputs, settings and
 command of a stage, so make restarts from the first stage whose inputs changed. The top's ECO stage
-(``flow/top/eco.tcl``) is out of the chain. The detailed router, started in a session of its own on
-a routed database, routes every net again (top-e01, top-e02) or, given only the changed nets'
-guides, leaves 944,431 violations at half the first pass (top-e03). ``make own-checks`` runs the own
+(``flow/top/eco.tcl``) follows detailed route. It repairs slew, setup and hold on the routed
+database's own extraction, legalizes only the new and resized cells, and lets global route give new
+guides to the changed nets alone. The detailed router has no incremental mode: in a session of its
+own on a routed database it routes every net again, over the old wires (top-e01) or against them
+(top-e02, top-e03), and a second call inside the routing session did the same on the flow's gcd example.
+The stage therefore removes every signal wire and routes the die again inside the kept guides
+(top-e04). ``make own-checks`` runs the own
 checks on the final databases.
 
 Technology set-up
@@ -212,8 +216,8 @@ tile   global route  ``TILE_FAST_SLEW_MARGIN``           20%    ``slew_fast.tcl`
 
 The slew margins cover nets that the global route reads short. Extraction read 1.2 times the
 global-route slew of the one tile net that failed sign-off at FF (tile-e01), and put the drain
-wires of top-r02 from ``u_tile3`` 27% over the limit where repair had passed them. The ECO stage,
-out of the chain, repairs to 10 ps setup, 5 ps hold and 25% slew.
+wires of top-r02 from ``u_tile3`` 27% over the limit where repair had passed them. The ECO stage
+repairs to 10 ps setup, 10 ps hold and 25% slew on extracted parasitics.
 
 The same rule on the runs built with these settings gives 5, 10 and 50 ps on top-r05 and 0, 20 and
 0 ps on tile-r06 (the plan, section Stage margins). The top's placement figure comes from one

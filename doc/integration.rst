@@ -5,9 +5,10 @@ Bangka-SCE integration
 ``sce_tile`` instances (eight fakeregfile_64x64 each), six fakeram_256x64 and the stream, control
 and requantization logic. The SoC sees two 128-bit valid/ready streams on ``noc_clk``, the core
 clock, two resets and the scan ports, and every signal pin is on the west short edge. Unless
-another run is named, figures are from run top-r05 (flow 691d1dc, database ``build/top``) and its
-sign-off run top-so16, built on the tile of run tile-r06 (sign-off tile-so14, SIGNOFF PASS). The
-block is not signed off yet (see Open items).
+another run is named, figures are from run top-r05 (flow 691d1dc) and its sign-off run top-so16,
+built on the tile of run tile-r06 (sign-off tile-so14, SIGNOFF PASS). The block is not signed off
+yet. Its current run is top-r06 on tile-r07, whose state is given under Open items, and the
+hand-off views in ``build/handoff`` are now that run's.
 
 Outline and placement
 ---------------------
@@ -276,8 +277,8 @@ Hand-off views
 --------------
 
 ``make handoff`` (``flow/own.mk``) copies the final views of both levels and the technology
-files into ``build/handoff`` and writes ``SHA256SUMS`` over its 28 files. It last ran on top-r05
-and tile-r06. The views are written by ``flow/top/views.tcl`` and ``flow/tile/views.tcl``, one
+files into ``build/handoff`` and writes ``SHA256SUMS`` over its 30 files. It last ran on top-r06
+and tile-r07. The views are written by ``flow/top/views.tcl`` and ``flow/tile/views.tcl``, one
 corner a session.
 
 ==========================  ===================================================================
@@ -311,32 +312,24 @@ flavours and SLVT cap (``vt.tcl``) and each level's RC table (``layer_rc_tile.tc
 Open items
 ----------
 
-``sce_top`` is not signed off. top-so16 on top-r05 ends SIGNOFF FAIL with 26 checks passing,
-on hold at FF and clock slew at TT. It also failed on two rows of the pending list
-(``signoff/pending``) with no miss left under them, and the list now holds only the misses below.
+``sce_top`` is not signed off. Its current run is top-r06 (flow 9cd216a) on tile-r07 (tile-so16,
+SIGNOFF PASS). Against top-r05 it routes the tile trunk first on M6, uses the top's own RC table,
+and repairs on the routed database's extraction in an ECO stage. Its sign-off run top-so17 passes
+setup (+52.9 ps at SS), hold at FF (+8.5 ps), the clock slew at TT (40.6 ps) and IR (1.645% VDD,
+1.735% VSS) among 26 checks. Open are:
 
-- Hold -10.5 ps at FF on 99 of 22,773 endpoints (290.9 ps in all), in both modes. 91 are drain
-  registers into the requantizers' entry registers, whose clock gates' trees arrive after the
-  drain registers' leaf, and 8 are in the weight readers. The global-route repair ended at
-  +4.0 ps, under its 10 ps margin, and extraction took another 14.5 ps.
-- Clock slew 62.7 ps at TT against 60 ps on 13 of 10,894 clock pins, in
-  ``g_wgt[1].u_wgt_reader`` beside ``u_tile1``. The copy of that reader's clock gate is still
-  clocked from a leaf buffer west of ``u_tile0``.
-- The RC table is outside the specification's 5% of OpenRCX in C on M4 and M5 at both levels,
-  0.879 and 0.897 on top-r05 (``make rc-top``) and 1.056 and 0.950 on tile-r06
-  (``make rc-tile``). No single M4 value serves both levels, so one table per level is next.
-- Flat timing (``make flat-timing`` on top-r05) misses setup by 40.4 ps at SS from
-  ``scan_in[7]`` into ``u_tile3``'s chain, where the top's timing with the tile's view gives
-  +33.1 ps in the final stage and counts the port's 250 ps from a register mean 35.5 ps earlier.
-  The skew across both levels is 111.3 ps at FF (89.8 ps at SS). With the trunk to the tiles
-  routed first on M6 and the tiles balanced on an M6 estimate, it is 67.8 ps at SS and 54.6 ps
-  at FF at global route (top-g19), a variant that is not in the flow.
-- The ECO stage (``flow/top/eco.tcl``), which could place hold buffers on the routed database,
-  is out of the chain. The detailed router in a session of its own routes every net again
-  (top-e01, top-e02) or, given only the changed nets' guides, leaves 944,431 violations (top-e03).
+- Slew over 0.32 ns on 24 pins at SS and 54 at FF, 0.398 ns at worst, on the input net of a leaf
+  buffer of the gates' tree whose copies drive four far clock gates of the weight readers, and
+  0.356 ns on the scan enable of ``g_wgt[1].u_wgt_reader``'s window registers.
+- The RC table reads 1.054 of OpenRCX in C on the top's M5 (``make rc-top`` on top-r06). The
+  tile's table is within 5% on every layer (``make rc-tile`` on tile-r07).
+- Flat timing (``make flat-timing`` on top-r06): skew across both levels 123.8 ps at SS and
+  100.0 ps at FF, and hold -4.9 ps at FF into ``u_tile0/rst_n_q``. The tiles' registers come
+  about 30 ps later than the tree stage counts them from the tile's view. Flat setup passes
+  (+24.3 ps).
 
 The DRC deck drew 144 of the die's 720 windows, and the others are unchecked. The contents of
 the memories are covered by neither DRC nor LVS, since their cells are empty.
 
-The top's figures in this note come from run top-r05 and its sign-off run top-so16. They will
-be replaced by those of the signed-off run.
+The top's figures in the sections above come from run top-r05 and its sign-off run top-so16. They
+will be replaced by those of the signed-off run.

@@ -113,3 +113,10 @@ top-e03,top,ECO as top-e02 with the unchanged nets' guides cleared (944431 viola
 top-r05,top,detailed route final stage and views by make on tile-r06 views (0 router violations; stage margin 0 of 45847 at 85 ps; flat skew 89.8 ps SS and 111.3 ps FF; RC M4 0.879 and M5 0.897),33.1,0.0,-10.5,0,0,9389.3,59830,691d1dc (build/top)
 top-so16,top,sign-off (full with --record via make top-signoff on top-r05; SIGNOFF FAIL: 26 pass; open hold at FF on 99 endpoints and clock slew at TT on 13 pins; two pending rows no longer failing),23.9,0.0,-10.5,,0,9389.3,,691d1dc
 top-g19,top,tree repair and global route with the trunk routed first on M6 and the tiles balanced on an M6 estimate then detailed route and final stage with those scripts (runs/top-g19.patch; 0 router violations; flat skew 92.4 ps SS and 89.9 ps FF; flat setup +10.9 ps; flat hold -18.9 ps),31.5,0.0,-8.8,0,0,,,691d1dc with runs/top-g19.patch (build/top_tf2)
+tile-r07,tile,final stage and views by make on the tile's own RC table rc-c03 (0 router violations; RC M2-M5 within 5% with M5 1.047; registers 278.4 to 307.6 ps at SS; stage margin 0 of 19676 at 30 ps),64.7,0.0,6.2,0,0,3670.0,23335,fcc53eb
+tile-so15,tile,sign-off (full via make tile-signoff on tile-r07; SIGNOFF FAIL on record alone: setup moved 20.3 ps from tile-so14),68.6,0.0,6.2,,0,3670.0,,fcc53eb
+tile-so16,tile,sign-off (full with --record via make tile-signoff on tile-r07; SIGNOFF PASS: 28 pass with the die-area goal),68.6,0.0,6.2,,0,3670.0,,fcc53eb
+top-t03,top,tree stage with far clock gates moved to the nearest leaf (leaf means 444.5 to 542.3 ps; core_clk spread 97.4 ps at SS; stopped in global route; slack after the tree repair),70.3,,8.3,,,,,fcc53eb
+top-e04,top,ECO stage on a copy of top-r05's routed database (210 hold and 50 slew buffers; 594 nets changed; every net routed again inside the kept guides with 0 violations) then final stage; sign-off --only timing setup +28.1 ps hold +3.5 ps,36.1,0.0,3.5,,0,,,fcc53eb (build/top_e04)
+top-r06,top,ECO final stage and views by make on tile-r07 views (own RC table; trunk routed first; far sinks within 25 um; ECO 186 hold and 49 slew buffers with every net routed again; 0 router violations; stage margin 0 of 45843 at 85 ps; flat setup +24.3 ps; flat skew 123.8 ps SS and 100.0 ps FF; flat hold -4.9 ps; RC M5 1.054),52.9,0.0,8.5,0,0,9384.1,59409,9cd216a (build/top)
+top-so17,top,sign-off (full via make top-signoff on top-r06; SIGNOFF FAIL: 26 pass; hold at FF and clock slew at TT pass under pending rows; slew over 0.32 ns on 24 pins at SS and 54 at FF; record),52.9,0.0,8.5,,0,9384.1,,9cd216a
