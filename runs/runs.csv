@@ -120,3 +120,5 @@ top-t03,top,tree stage with far clock gates moved to the nearest leaf (leaf mean
 top-e04,top,ECO stage on a copy of top-r05's routed database (210 hold and 50 slew buffers; 594 nets changed; every net routed again inside the kept guides with 0 violations) then final stage; sign-off --only timing setup +28.1 ps hold +3.5 ps,36.1,0.0,3.5,,0,,,fcc53eb (build/top_e04)
 top-r06,top,ECO final stage and views by make on tile-r07 views (own RC table; trunk routed first; far sinks within 25 um; ECO 186 hold and 49 slew buffers with every net routed again; 0 router violations; stage margin 0 of 45843 at 85 ps; flat setup +24.3 ps; flat skew 123.8 ps SS and 100.0 ps FF; flat hold -4.9 ps; RC M5 1.054),52.9,0.0,8.5,0,0,9384.1,59409,9cd216a (build/top)
 top-so17,top,sign-off (full via make top-signoff on top-r06; SIGNOFF FAIL: 26 pass; hold at FF and clock slew at TT pass under pending rows; slew over 0.32 ns on 24 pins at SS and 54 at FF; record),52.9,0.0,8.5,,0,9384.1,,9cd216a
+top-t04,top,tree and global route as top-r06 with each far gate's leaf-buffer copy beside the original leaf buffer (copies of the stage scripts; feed-net slew 193 ps at SS on the placement estimate against 186.5 on top-r06; not routed),85.0,0.0,9.9,0,,,,054b5d8 with copied scripts (build/top_t04)
+top-so18,top,sign-off (full with --record via make top-signoff on top-r06 with the pending list up to date; SIGNOFF OPEN: 28 pass; open: electrical),52.9,0.0,8.5,,0,9384.1,,054b5d8

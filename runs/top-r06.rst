@@ -90,7 +90,9 @@ Sign-off
   hung on the leaf buffer, with its four gates, and passed. The scan enable of
   g_wgt[1].u_wgt_reader's window registers reads 0.356 ns. The rest are within 2 ps of the limit.
 
-The list was brought up to date and the run repeated with ``--record`` (top-so18, below).
+The list was brought up to date and the run repeated with ``--record`` (top-so18)::
+
+    SIGNOFF OPEN sce_top (not signed off): 28 passed; open: electrical; not applicable: frozen, antenna, rebuilt, faults, record
 
 Own checks
 ----------
@@ -142,4 +144,30 @@ and the balance cannot see it. The flat hold miss is the same offset, on a top-t
 the top's timing, through the view, passes. Taking the insertion from the tile's own register
 arrivals rather than from the view's arcs is the next change to the tree stage.
 
-The scan chains and their self-test, and the figures of top-so18, are in the README.
+``make scan-shift-top`` on top-r06 shifted all 11 chains (11 passed, 0 failed), and its self-test
+failed the two broken chains as expected.
+
+The routed top is drawn in ``runs/top-r06.png`` (from the final DEF, so the tiles show as their abstracts), and the tile of
+tile-r07 in ``runs/tile-r07.png``.
+
+A first try at the slew miss
+----------------------------
+
+top-t04 repeated top-r06's tree and global route (``build/top_t04``, a copy of the stage scripts
+outside the flow) with each far gate's copy placed beside the original leaf buffer instead of
+beside the gate, so that the long wire hangs on the copy's output. Global route came out better
+(setup +85.0 ps, hold +9.9 ps after legalization, against +66.4 and +0.7 ps), but the slew at the
+feed net did not fall. With the placement estimate, at SS:
+
+==============================  =========  =========
+Pin                             top-r06    top-t04
+==============================  =========  =========
+``clkbuf_leaf_13_core_clk/A``   186.5 ps   193.3 ps
+``clkbuf_far_gate_2/A``         176.7 ps   193.4 ps
+``clkbuf_far_gate_3/A``         180.2 ps   193.2 ps
+==============================  =========  =========
+
+So the long wires are not the cause. The feed net was already slow, and four more BUFx16f inputs
+(2.3 fF each) beside the leaf buffer's own load take it over the limit once extracted. The next
+try gives the copies the smallest tree buffer, or feeds them from one level higher. top-t04 was
+not routed.

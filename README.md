@@ -28,7 +28,7 @@ at SS) and the clock slew at TT (40.6 ps against 60), and 26 checks with `drc`, 
 `routing`, `levels` and the die-area goal. It fails `electrical` on slew, which this run brought
 in: copies of one leaf buffer beside four far clock gates load that buffer's input net with some
 400 um of wire (0.398 ns against 0.32 at SS, 24 pins at SS and 54 at FF). The rerun with the list
-brought up to date and `--record` is top-so18 (SIGNOFF_SO18). In the project's own checks the top's
+brought up to date and `--record` is top-so18, which ends SIGNOFF OPEN with 28 checks passing and only `electrical` open. In the project's own checks the top's
 RC table reads 1.054 on M5 and flat timing fails on skew (123.8 ps at SS) and hold (-4.9 ps at FF),
 because the tree stage counts each tile's insertion from its view's arcs, about 30 ps short of
 where flat timing puts the tiles' registers. Flat setup now passes (+24.3 ps, against -40.4 ps).
