@@ -319,7 +319,8 @@ setup (+52.9 ps at SS), hold at FF (+8.5 ps), the clock slew at TT (40.6 ps) and
 1.735% VSS) among 26 checks. Open are:
 
 - Slew over 0.32 ns on 24 pins at SS and 54 at FF, 0.398 ns at worst, on the input net of a leaf
-  buffer of the gates' tree whose copies drive four far clock gates of the weight readers, and
+  buffer of the gates' tree, which also feeds four copies of that buffer for far clock gates of
+  the weight readers, and
   0.356 ns on the scan enable of ``g_wgt[1].u_wgt_reader``'s window registers.
 - The RC table reads 1.054 of OpenRCX in C on the top's M5 (``make rc-top`` on top-r06). The
   tile's table is within 5% on every layer (``make rc-tile`` on tile-r07).

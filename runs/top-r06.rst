@@ -83,11 +83,12 @@ Sign-off
       fail slew/func/SS: 24 pins over; worst clkbuf_far_gate_2/A 0.3983 ns (at most 0.32)
       fail slew/func/FF: 54 pins over; worst clkbuf_far_gate_2/A 0.4037 ns (at most 0.32)
 
-  The copies of ``clkbuf_leaf_13_core_clk`` that the tree stage put beside four far gates of the
-  weight readers each hang 82 to 115 um of wire on that buffer's input net, so the net carries
-  some 400 um and its slew reaches 0.40 ns at the copies and 0.38 ns at the leaf buffer. The
-  tree's nets are locked for every repair after the tree stage. Before the copies the same wire
-  hung on the leaf buffer, with its four gates, and passed. The scan enable of
+  The tree stage put four BUFx16f copies of ``clkbuf_leaf_13_core_clk`` beside far gates of the
+  weight readers, fed from that buffer's input net, 82 to 115 um away. The net's slew reaches
+  0.40 ns at the copies and 0.38 ns at the leaf buffer. The tree's nets are locked for every
+  repair after the tree stage. Before the copies the long wires hung on the leaf buffer itself,
+  and the net passed. top-t04 (below) shows that the copies' inputs, not their wires, are what
+  the net cannot carry. The scan enable of
   g_wgt[1].u_wgt_reader's window registers reads 0.356 ns. The rest are within 2 ps of the limit.
 
 The list was brought up to date and the run repeated with ``--record`` (top-so18)::

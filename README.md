@@ -26,8 +26,8 @@ kept guides (runs/top-r06.rst, runs/top-e04.rst). Both routes ended with 0 viola
 sign-off run (top-so17) passes hold at FF (+8.5 ps, against -10.5 ps on top-r05), setup (+52.9 ps
 at SS) and the clock slew at TT (40.6 ps against 60), and 26 checks with `drc`, `lvs`, `ir`,
 `routing`, `levels` and the die-area goal. It fails `electrical` on slew, which this run brought
-in: copies of one leaf buffer beside four far clock gates load that buffer's input net with some
-400 um of wire (0.398 ns against 0.32 at SS, 24 pins at SS and 54 at FF). The rerun with the list
+in: copies of one leaf buffer for four far clock gates, fed from that buffer's input net, take the
+net to 0.398 ns against 0.32 at SS (24 pins at SS and 54 at FF). The rerun with the list
 brought up to date and `--record` is top-so18, which ends SIGNOFF OPEN with 28 checks passing and only `electrical` open. In the project's own checks the top's
 RC table reads 1.054 on M5 and flat timing fails on skew (123.8 ps at SS) and hold (-4.9 ps at FF),
 because the tree stage counts each tile's insertion from its view's arcs, about 30 ps short of
@@ -51,7 +51,7 @@ power rest on typical-only macro views, derated, and are estimates.
 | RC table against OpenRCX | within 5% on M2-M7 | one table per level (rc-c03); tile-r07 passes on M2-M5 (1.036, 1.011, 0.988, 1.047); top-r06 passes on M2-M4, M6 and M7 (1.005, 1.012, 1.037, 0.970, 0.971) and misses on M5 (1.054); R within 1% everywhere | `make rc-tile` on tile-r07, `make rc-top` on top-r06; runs/rc-c03.rst |
 | Top, clock tree | 1.0 GHz at SS, hold at FF | setup +70.3 ps, hold +7.8 ps after repair, 3,932 hold buffers | top-r06 (tree stage) |
 | Top, global route | 1.0 GHz at SS, hold at FF, no overflow | setup +66.4 ps, hold +0.7 ps, no overflow; skew across both levels 73.1 ps at SS, 76.2 ps at FF | top-r06 (global-route stage) |
-| Top, routed and signed off | SIGNOFF PASS | SIGNOFF FAIL: routed with 0 router violations, ECO stage (186 hold and 49 slew buffers, every net routed again with 0 violations), GDS, final stage and views by make; 26 checks pass, among them equivalence, RTL and gate-level simulation, crossings, structure, levels, power (311.6 mW), grid, IR, routing, `drc` (on the windows that the deck drew), `lvs` and the die-area goal; setup +52.9 ps at SS, hold +8.5 ps at FF, clock slew 40.6 ps at TT; open is slew on 24 pins at SS and 54 at FF (0.398 ns against 0.32) | top-r06 (flow 9cd216a), top-so17, top-so18; top-r05: top-so16 |
+| Top, routed and signed off | SIGNOFF PASS | SIGNOFF OPEN (top-so18; top-so17 failed on the pending rows that no longer had misses): routed with 0 router violations, ECO stage (186 hold and 49 slew buffers, every net routed again with 0 violations), GDS, final stage and views by make; 28 checks pass, among them equivalence, RTL and gate-level simulation, crossings, structure, levels, power (311.6 mW), grid, IR, routing, `drc` (on the windows that the deck drew), `lvs` and the die-area goal; setup +52.9 ps at SS, hold +8.5 ps at FF, clock slew 40.6 ps at TT; open is slew on 24 pins at SS and 54 at FF (0.398 ns against 0.32) | top-r06 (flow 9cd216a), top-so17, top-so18; top-r05: top-so16 |
 | Core clock skew across both levels | 100 ps | 123.8 ps at SS and 100.0 ps at FF, flat on both netlists and SPEFs: the tiles' registers come about 30 ps later than the tree stage counts them (top-r05: 89.8 and 111.3 ps) | `make flat-timing` on top-r06 |
 | Throughput | `bench_throughput_pct` at least 90 | 102.51 (workload), 94.52 lowest run, 98.07 on one-beat groups (floor 95) | signoff bench, tile-so09 |
 | Cells per tile | about 24,000 (limit 72,000) | 17,502 at synthesis, 23,350 placed | tile-so09 |
@@ -137,9 +137,10 @@ power rest on typical-only macro views, derated, and are estimates.
   in `signoff/pending` with its figure and cause (runs/top-r06.rst):
   - Slew over 0.32 ns on 24 pins at SS and 54 at FF (0.398 ns at `clkbuf_far_gate_2/A`). The tree
     stage puts a copy of a far clock gate's leaf buffer beside the gate, fed by that buffer's input
-    net, and four such copies load one net with some 400 um of wire, which no later repair may
-    touch. A buffer that drives each far gate's wire alone from beside the original leaf buffer is
-    the next change. The scan enable of `g_wgt[1].u_wgt_reader`'s window registers reads 0.356 ns.
+    net, which no later repair may touch. Four such BUFx16f copies on one already slow net take it
+    over the limit. Placed beside the leaf buffer instead, they left the slew as it was (top-t04),
+    so the next try gives them the smallest tree buffer or a feed one level up. The scan enable of
+    `g_wgt[1].u_wgt_reader`'s window registers reads 0.356 ns.
   - RC table: M5 of the top reads 1.054 on top-r06 against the top's table fitted on top-r05. A
     fit is exact on its own route and moved by up to 5.4% on the next one, so the next fit takes
     each level's two latest routes.
