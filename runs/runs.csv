@@ -122,3 +122,4 @@ top-r06,top,ECO final stage and views by make on tile-r07 views (own RC table; t
 top-so17,top,sign-off (full via make top-signoff on top-r06; SIGNOFF FAIL: 26 pass; hold at FF and clock slew at TT pass under pending rows; slew over 0.32 ns on 24 pins at SS and 54 at FF; record),52.9,0.0,8.5,,0,9384.1,,9cd216a
 top-t04,top,tree and global route as top-r06 with each far gate's leaf-buffer copy beside the original leaf buffer (copies of the stage scripts; feed-net slew 193 ps at SS on the placement estimate against 186.5 on top-r06; not routed),85.0,0.0,9.9,0,,,,054b5d8 with copied scripts (build/top_t04)
 top-so18,top,sign-off (full with --record via make top-signoff on top-r06 with the pending list up to date; SIGNOFF OPEN: 28 pass; open: electrical),52.9,0.0,8.5,,0,9384.1,,054b5d8
+top-t05,top,tree stage alone as top-r06 with BUFx4 copies for the far gates (feed-net slew 162.6 ps at SS on the placement estimate against 186.5 on top-r06),,,,,,,,b582081 with copied scripts (build/top_t05)

@@ -168,7 +168,11 @@ Pin                             top-r06    top-t04
 ``clkbuf_far_gate_3/A``         180.2 ps   193.2 ps
 ==============================  =========  =========
 
-So the long wires are not the cause. The feed net was already slow, and four more BUFx16f inputs
-(2.3 fF each) beside the leaf buffer's own load take it over the limit once extracted. The next
-try gives the copies the smallest tree buffer, or feeds them from one level higher. top-t04 was
-not routed.
+So the long wires are not the cause. top-t05 ran the tree stage alone with BUFx4 copies, whose
+inputs are a quarter of a BUFx16f's, and the feed net read 162.6 ps at ``clkbuf_leaf_13_core_clk/A``
+and 156.1 ps at the worst copy. On top-r06 the extracted slew was about 2.1 times the placement
+estimate on these pins, so that is still near the limit. The feed net is the builder's own
+level-one net of the gates' tree (``clknet_1_1_0_core_clk``): its driver stands at x = 132 um and
+``clkbuf_leaf_13_core_clk`` 200 um east of it, so it was slow before any copy. The next try
+repeats that net, or lets the builder repair clock nets against a tighter slew, rather than
+changing the copies. Neither top-t04 nor top-t05 was routed.
