@@ -259,7 +259,7 @@ It derives these again on its own floorplan and routes:
 - the RC fit, with at least 10 nets on each layer it routes, and the setup and slew margins from
   its own slack losses between stages
 - repeater size and spacing, which ``flow/top/repeater_spacing.py`` derives from the fitted table
-  and the kit's SS Liberty (BUFx6f every 145 um on M6 for the top) and ``flow/top/long_nets.tcl``
+  and the kit's SS Liberty (BUFx6f every 150 um on M6 for the top) and ``flow/top/long_nets.tcl``
   applies at placement and global route through ``TOP_MAX_WIRE_LENGTH`` and ``TOP_REPEATER_SIZE``
   (the plan, section Long nets and repeaters)
 - the clock-tree settings (cluster size and diameter, delay step, leaf share), the routing layer
