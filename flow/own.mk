@@ -19,13 +19,14 @@ rc-top: top-final
 	  --nets-out $(OWN_DIR)/rc/top_nets.txt --fit-out $(OWN_DIR)/rc/top_fit.tcl --fit-csv $(OWN_DIR)/rc/top_fit.csv \
 	  | tee $(OWN_DIR)/rc/top.txt
 
-# A new fit of each level's table from its routed database, written over flow/tech/rc_fit_LEVEL.tcl.
+# A new fit of each level's table, written over flow/tech/rc_fit_LEVEL.tcl from the fit CSVs that
+# rc-tile and rc-top write (kept in runs/). Each level takes its latest routes, and the table is their
+# geometric mean, since one route's fit moved by up to 5.4% on the next route (runs/top-r06.rst).
 # It runs only when asked for, since every stage of the level depends on its table.
+RC_FIT_TILE ?= runs/rc-c03/tile-r06.csv
+RC_FIT_TOP ?= runs/rc-c04/top-r05.csv,runs/rc-c04/top-r06.csv
 rc-fit:
-	rm -f $(OWN_DIR)/rc/tile_fit.csv $(OWN_DIR)/rc/top_fit.csv
-	-$(MAKE) --no-print-directory rc-tile rc-top
-	$(PYTHON) flow/tech/rc_fit.py --level tile=$(OWN_DIR)/rc/tile_fit.csv --level top=$(OWN_DIR)/rc/top_fit.csv \
-	  --out-dir flow/tech
+	$(PYTHON) flow/tech/rc_fit.py --level tile=$(RC_FIT_TILE) --level top=$(RC_FIT_TOP) --out-dir flow/tech
 
 # The check must fail the table with every R and C raised by 10%.
 rc-broken: tile-final

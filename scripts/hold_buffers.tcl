@@ -58,8 +58,7 @@ set early_derate 0.95
 set late_derate 1.05
 set tile_insertion {}
 foreach corner $corners {
-  lassign [tile_insertion $::env([dict get $tile_libs $corner])] tile_min tile_max
-  dict set tile_insertion $corner [expr {($tile_min + $tile_max) / 2.0}]
+  dict set tile_insertion $corner [lindex [tile_insertion $::env([dict get $tile_libs $corner])] 0]
 }
 
 # PIN HELPERS
@@ -463,7 +462,7 @@ set summary [open $out_dir/${run_name}_summary.txt w]
 puts $summary "Hold buffers of $database at [join $corners " and "], [llength $records] buffers"
 puts $summary "Buffers: cells named hold<N> with a BUF master[expr {$listing ne "" ? ", as listed in $listing" : ""}]"
 puts $summary "Timing: $parasitics, $timing_note; scan enable free, test_mode 0, RAM early derate 0.7"
-puts $summary "Tile insertion: [join [lmap {corner time} $tile_insertion {format "%.1f ps at %s" $time $corner}] ", "] (mean of the view's clock tree path arcs)"
+puts $summary "Tile insertion: [join [lmap {corner time} $tile_insertion {format "%.1f ps at %s" $time $corner}] ", "] (mean of the tile's register arrivals after its pin)"
 puts $summary "Hold margin: $margin ps; endpoints not found in this database: $missing"
 puts $summary $design_line
 puts $summary ""

@@ -106,27 +106,23 @@ proc register_arrivals {clock} {
   return $found
 }
 
-# The tile's own insertion from its clock pin, earliest and latest, in ps, from the clock tree path arcs
-# of its Liberty view.
+# The tile's own insertion from its clock pin, in ps: the mean, earliest and latest arrival at its
+# registers, from the file that the tile's view session writes beside each Liberty view. The view's
+# clock tree path arcs give only the earliest and latest sink, which is no measure of where the
+# registers lie between them.
 proc tile_insertion {liberty} {
-  set file [open $liberty]
-  set scale 1.0
-  set type ""
+  set path [file rootname $liberty]_insertion.txt
+  if {![file isfile $path]} { error "$path is missing, so the tile's insertion is unknown" }
+  set file [open $path]
   set found {}
   while {[gets $file line] >= 0} {
-    if {[regexp {time_unit\s*:\s*"1ns"} $line]} { set scale 1000.0 }
-    if {[regexp {timing_type\s*:\s*(\w+)\s*;} $line -> type]} continue
-    if {$type ni {min_clock_tree_path max_clock_tree_path} || [dict exists $found $type]} continue
-    if {[regexp {values\s*\(\s*"([^"]*)"} $line -> values]} {
-      set numbers [regexp -all -inline {[-\d.eE+]+} $values]
-      dict set found $type [expr {$scale * [tcl::mathop::+ {*}$numbers] / [llength $numbers]}]
+    if {[regexp {^core_clk registers (\d+) mean_ps ([-\d.]+) min_ps ([-\d.]+) max_ps ([-\d.]+)$} $line -> count mean earliest latest]} {
+      set found [list $mean $earliest $latest]
     }
   }
   close $file
-  foreach type {min_clock_tree_path max_clock_tree_path} {
-    if {![dict exists $found $type]} { error "$liberty has no $type arc, so the tile's insertion is unknown" }
-  }
-  return [list [dict get $found min_clock_tree_path] [dict get $found max_clock_tree_path]]
+  if {![llength $found]} { error "$path has no core_clk line, so the tile's insertion is unknown" }
+  return $found
 }
 
 # CLOCK NETWORK LOCK

@@ -1,5 +1,6 @@
 # Arrivals at the top's registers, the RAMs' and the tiles' clock pins, and the tiles' registers taken
-# as their pin's arrival plus the insertion in the tile's Liberty view. The caller sets clock_stage.
+# as their pin's arrival plus the tile's register insertion, which its view session writes beside
+# each Liberty view. The caller sets clock_stage.
 set clock_file [open $::env(TOP_REPORTS)/${clock_stage}_clock.txt w]
 set tile_libraries {slow TILE_LIB_SLOW fast TILE_LIB_FAST}
 
@@ -17,7 +18,7 @@ foreach master [::clock_arrival::macros] {
     dict for {corner time} [pin_arrival $pin core_clk] {
       puts $clock_file [format "%s %s %s arrival_ps %.1f" $corner $master [get_full_name $pin] $time]
       if {$master eq "sce_tile"} {
-        lassign [tile_insertion $::env([dict get $tile_libraries $corner])] earliest latest
+        lassign [tile_insertion $::env([dict get $tile_libraries $corner])] mean earliest latest
         dict lappend tile_registers $corner [expr {$time + $earliest}] [expr {$time + $latest}]
       }
     }

@@ -192,6 +192,52 @@ foreach entry $ram_pins {
   puts "cts: [[$iterm getInst] getName] clocked from [$feed getName]"
 }
 
+# LONG TREE NETS
+# The builder's level-one net of the core clock's gate tree ran 200 um from its driver to
+# clkbuf_leaf_13_core_clk, over 255 um of M4 and M5. With the far gates' copies on it, it reached
+# 0.40 ns of slew at SS against the limit of 0.32 (top-r06), and neither moving the copies (top-t04)
+# nor shrinking them (top-t05) brought it down: the wire is the cause. The same limit as for signal
+# wires holds here: a tree net whose farthest load lies more than TOP_MAX_WIRE_LENGTH from its driver
+# gets a repeater of the driver's size halfway between the driver and the centre of its loads beyond
+# half that length, and those loads move to it. The tile trunk is left alone: it has its own
+# repeaters and runs on M6.
+set net_reach [expr {$::env(TOP_MAX_WIRE_LENGTH) * $dbu}]
+set repeaters 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {![is_tree_buffer $driver $buffers]} continue
+  set driver_inst [$driver getInst]
+  if {[string match clkbuf_tile_* [$driver_inst getName]]} continue
+  lassign [$driver getAvgXY] -> x y
+  set far {}
+  set span 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] -> pin_x pin_y
+    set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+    set span [expr {max($span, $distance)}]
+    if {$distance > $net_reach / 2} { lappend far $iterm }
+  }
+  if {$span <= $net_reach} continue
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $far {
+    lassign [$iterm getAvgXY] -> pin_x pin_y
+    set sum_x [expr {$sum_x + $pin_x}]
+    set sum_y [expr {$sum_y + $pin_y}]
+  }
+  set count [llength $far]
+  set repeater_x [expr {($x + $sum_x / $count) / 2}]
+  set repeater_y [expr {($y + $sum_y / $count) / 2}]
+  buffer_loads clkbuf_repeat_[incr repeaters] [[$driver_inst getMaster] getName] $repeater_x $repeater_y \
+    $net $far
+  puts [format "cts: %s reaches %.1f um from %s; clkbuf_repeat_%d at (%.1f, %.1f) takes its %d loads beyond %.1f um" \
+    [$net getName] [expr {$span / double($dbu)}] [$driver_inst getName] $repeaters \
+    [expr {$repeater_x / double($dbu)}] [expr {$repeater_y / double($dbu)}] $count [expr {$net_reach / 2.0 / $dbu}]]
+}
+puts "cts: $repeaters repeaters on long tree nets"
+
 # LEAF BALANCE
 # The builder leaves the top's leaf nets about 100 ps apart at SS, gated against free branches and
 # near against far ones. Every leaf driver, and every RAM's buffer, whose registers are early gets

@@ -99,10 +99,11 @@ puts [format "cts: one delay buffer ahead of a tile driver adds %.1f ps at SS an
 # The tiles' registers, at their pins' arrival plus the tile's own insertion at that corner, are
 # brought to the mean of the top's registers. Delay buffers go ahead of the trunk if the tiles are
 # early, and ahead of the top's trees if they are late.
+# The insertion is the mean of the tile's register arrivals after its pin. The mean of the view's
+# earliest and latest clock tree path put the tiles about 30 ps late in flat timing (top-r06).
 set insertions {}
 foreach {corner variable} {slow TILE_LIB_SLOW fast TILE_LIB_FAST} {
-  lassign [tile_insertion $::env($variable)] earliest_path latest_path
-  dict set insertions $corner [expr {($earliest_path + $latest_path) / 2}]
+  dict set insertions $corner [lindex [tile_insertion $::env($variable)] 0]
 }
 
 proc balance_errors {arrivals insertions} {

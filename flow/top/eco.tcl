@@ -108,7 +108,8 @@ close $report
 # over the old wires (top-e01) or against them (top-e02, top-e03). Every signal wire is therefore
 # removed, and the router routes the die again inside the guides, which are those of global route
 # for every net that the repair left alone.
-global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
+# The changed nets get their layers as in global route (flow/top/global_route.tcl).
+global_route -resistance_aware -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
 set removed 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue

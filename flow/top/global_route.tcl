@@ -23,6 +23,17 @@ lock_clock_network {core_clk noc_clk}
 # the detailed router, since at this size it costs some 20 minutes on four threads each time.
 set route_options [expr {$::env(TOP_GRT_ROUTER) eq "cugr" ? "-use_cugr" : ""}]
 
+# LAYERS OF LONG NETS
+# Left to itself the router put a long net wherever it found room: on top-r06, 288 of the 926 nets
+# that reach more than 75 um from their driver had over 30% of their guides on M2 and M3 (25,879 um
+# on M2), where R is 2.5 times that of M6, and the worst signal slews of the top were such nets (a
+# 190 um run on M2 and M3 into u_tile3, 0.330 ns at SS). The router's resistance-aware layer
+# assignment left 93 such nets and 8,631 um on M2, and put 86,472 um on M6 against 57,935, with
+# setup +81.2 ps and hold +9.0 ps at the end of the stage against +66.4 and +0.7 ps (top-t06a,
+# runs/top-r07.rst). Setting the layers of the long nets in an incremental round changed nothing
+# (top-t06b): the router keeps the layer range of its first route.
+set route_layers -resistance_aware
+
 # TRUNK FIRST
 # The tile trunk is routed alone on M6 and M7 before any other net, so that each hop gets a straight
 # run of M6. Routed among the signals it took what was left: 91 um of M7 on one 108 um hop (top-r05).
@@ -61,7 +72,7 @@ foreach net [$block getNets] {
 }
 puts "global_route: [dict size $trunk] trunk nets routed first, [expr {[llength $cut] / 2}] pins cut"
 set_routing_layers -signal M2-M7 -clock M6-M7
-global_route -congestion_report_file $reports/5_1_grt_congestion_trunk.rpt
+global_route $route_layers -congestion_report_file $reports/5_1_grt_congestion_trunk.rpt
 global_route -start_incremental
 foreach {iterm net} $cut {
   $iterm connect $net
@@ -74,7 +85,7 @@ foreach inst $locked_insts {
 }
 estimate_parasitics -placement
 source $::env(TECH_DIR)/layers_top.tcl
-global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion.rpt
+global_route $route_layers -end_incremental -congestion_report_file $reports/5_1_grt_congestion.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
@@ -93,13 +104,13 @@ set_case_analysis 0 [get_ports test_mode]
 size_long_net_buffers
 global_route -start_incremental
 detailed_placement -max_displacement $legal_reach
-global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_design.rpt {*}$route_options
+global_route $route_layers -end_incremental -congestion_report_file $reports/5_1_grt_congestion_design.rpt {*}$route_options
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(TOP_GRT_SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) -max_buffer_percent 40
 global_route -start_incremental
 detailed_placement -max_displacement $legal_reach
-global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_timing.rpt {*}$route_options
+global_route $route_layers -end_incremental -congestion_report_file $reports/5_1_grt_congestion_timing.rpt {*}$route_options
 
 # ANTENNAS
 # Diodes may go on clock nets, and global_connect skips dont-touch cells, so the tree's dont-touch

@@ -22,7 +22,8 @@ export TILE_LIB_SLOW := $(TILE_VIEWS)/sce_tile_slow.lib
 export TILE_LIB_TYPICAL := $(TILE_VIEWS)/sce_tile_typical.lib
 export TILE_LIB_FAST := $(TILE_VIEWS)/sce_tile_fast.lib
 TILE_VIEW_FILES := $(TILE_LEF) $(TILE_LIB_SLOW)
-TILE_CORNER_FILES := $(TILE_VIEW_FILES) $(TILE_LIB_TYPICAL) $(TILE_LIB_FAST)
+TILE_CORNER_FILES := $(TILE_VIEW_FILES) $(TILE_LIB_TYPICAL) $(TILE_LIB_FAST) \
+                     $(foreach corner,slow typical fast,$(TILE_VIEWS)/sce_tile_$(corner)_insertion.txt)
 
 # The stand-in has no layout, so the top's GDS then holds an empty tile cell.
 ifeq ($(TILE_STANDIN),1)
@@ -140,7 +141,7 @@ top-cts-tree: top-place
 	@$(STAGE) $(TOP_DIR)/cts_tree.stamp \
 	  "$(TOP_DIR)/3_place.odb $(TOP_FLOW_DIR)/cts.tcl $(TOP_CLOCK) $(TOP_SDC) $(TOP_TECH) $(TILE_VIEW_FILES)" \
 	  "$(TOP_CTS_GATE_CELL) $(TOP_CTS_CLUSTER_SIZE) $(TOP_CTS_CLUSTER_DIAMETER) $(TOP_CTS_DELAY_CELL) \
-	   $(TOP_CTS_DELAY_STEP) $(TOP_CTS_LEAF_SHARE)" \
+	   $(TOP_CTS_DELAY_STEP) $(TOP_CTS_LEAF_SHARE) $(TOP_MAX_WIRE_LENGTH)" \
 	  $(MAKE) --no-print-directory do-top-cts-tree
 
 do-top-cts-tree:
