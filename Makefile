@@ -4,7 +4,7 @@ SHELL := /bin/bash
 export FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 PYTHON_EXE ?= $(PYTHON)
-NUM_CORES ?= 8
+NUM_CORES ?= 12
 OPENROAD := openroad -exit -no_init -threads $(NUM_CORES)
 STAGE := flow/run_stage.sh
 

@@ -15,6 +15,14 @@ built at SS and then balanced and repaired at SS and FF together in a second ses
 repairs, with a session at FF alone for slew in the tile. Detailed route, the final stage
 (extraction, GDS, a report per mode and corner) and the views, one corner per session, follow.
 
+A view session extracts the routed block, writes the SPEF and reads it back before it writes the
+Liberty model: OpenRCX does not annotate the timer by itself, and until tile-r07 the tile's views
+were written without any wire (its registers 192.0 ps after the clock pin at SS instead of
+240.2 ps). The session reads the SDC without its driving cells, since the model would count them
+into every arc, and writes the registers' clock arrivals after the pin beside each Liberty view
+(``sce_tile_CORNER_insertion.txt``). The top balances its tree against that file; the view's clock
+tree path arcs give only the earliest and latest sink.
+
 Each stage writes a database and a stamp. ``flow/run_stage.sh`` hashes the inputs, settings and
 command of a stage, so make restarts from the first stage whose inputs changed. The top's ECO stage
 (``flow/top/eco.tcl``) follows detailed route. It repairs slew, setup and hold on the routed
@@ -151,12 +159,22 @@ checks a table on a routed database and its OpenRCX SPEF.
 - ``make rc-broken`` raises every R and C of the tile's table by 10%, and the check must fail all
   four tile layers. It did, with ratios of 1.07 to 1.15 (rc-c01) and 1.07 to 1.13 (rc-c02).
 
-``flow/tech/rc_fit.py`` reads the CSV that ``rc_correlation.py --fit-csv`` wrote for each level and
-writes ``flow/tech/rc_fit_tile.tcl`` and ``flow/tech/rc_fit_top.tcl``, each with the ratios of the
-run that it was fitted on in its header. ``flow/tech/make_tech.py`` takes the signal layers of each
-level from its file and the other layers from the platform. ``make rc-fit`` runs both measurements
-and the fit. We run it only when a new fit is wanted, because every stage of a level depends on its
-table.
+``flow/tech/rc_fit.py`` reads the CSVs that ``rc_correlation.py --fit-csv`` wrote for each level
+(``--level LEVEL=CSV[,CSV...]``) and writes ``flow/tech/rc_fit_tile.tcl`` and
+``flow/tech/rc_fit_top.tcl``, each with the ratios of the runs that it was fitted on in its header.
+With several routes of a level, each layer takes the geometric mean of the routes' fitted R and C.
+``flow/tech/make_tech.py`` takes the signal layers of each level from its file and the other layers
+from the platform. ``make rc-fit`` fits both files from the CSVs kept in ``runs/`` (``RC_FIT_TILE``,
+``RC_FIT_TOP``); ``make rc-tile`` and ``make rc-top`` write a new CSV of each level's latest route
+under ``build/own/rc``. We run the fit only when a new one is wanted, because every stage of a level
+depends on its table.
+
+A table fitted on one route is exact for that route, and the next route of the same level moved by
+up to 5.4% (the top's M5 read 1.054 on top-r06 against a table fitted on top-r05, and the tile's M5
+moved by 4.7% from tile-r06 to tile-r07). The top's table is therefore the geometric mean of top-r05
+and top-r06 (rc-c04, ``runs/rc-c04``), which lies within 2.7% of both routes' fits on every layer
+(M5: 0.974 of top-r05's fit and 1.027 of top-r06's). The tile's table stays fitted on tile-r06
+(rc-c03): it is within 5% on tile-r07, and a new table would rebuild the tile.
 
 Until top-r05 one table served both levels (rc-c02, the geometric mean of tile-r04's and top-r04's
 fits). Routed on it, top-r05 and tile-r06 missed 5% on M4 and M5 at both levels, and the levels'

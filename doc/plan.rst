@@ -715,6 +715,10 @@ Flow
   level's routed database against its SPEF (nets with 90% of their length on
   one layer), and ``flow/tech/rc_fit.py`` writes that level's fitted values.
   A layer that a level does not route keeps the platform's values.
+- A fit on one route is exact for that route only: the next route of the same
+  level moved by up to 5.4% on a layer. A level's table is therefore the
+  geometric mean of the fits of its latest routes, so that it lies between
+  them (the top's from top-r05 and top-r06, within 2.7% of both).
 - One table for both levels served until the top gained its repeaters. On
   tile-r04 and top-r04 the levels' capacitance per um lay within 6% of each
   other on M2 to M4, and their geometric mean left both levels within 3%. On

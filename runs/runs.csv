@@ -123,3 +123,6 @@ top-so17,top,sign-off (full via make top-signoff on top-r06; SIGNOFF FAIL: 26 pa
 top-t04,top,tree and global route as top-r06 with each far gate's leaf-buffer copy beside the original leaf buffer (copies of the stage scripts; feed-net slew 193 ps at SS on the placement estimate against 186.5 on top-r06; not routed),85.0,0.0,9.9,0,,,,054b5d8 with copied scripts (build/top_t04)
 top-so18,top,sign-off (full with --record via make top-signoff on top-r06 with the pending list up to date; SIGNOFF OPEN: 28 pass; open: electrical),52.9,0.0,8.5,,0,9384.1,,054b5d8
 top-t05,top,tree stage alone as top-r06 with BUFx4 copies for the far gates (feed-net slew 162.6 ps at SS on the placement estimate against 186.5 on top-r06),,,,,,,,b582081 with copied scripts (build/top_t05)
+top-t06a,top,global route alone as top-r06 with -resistance_aware on every route of the stage (long nets over 30% on M2 and M3 288 to 93; copies of the stage scripts; not routed),81.2,0.0,9.0,0,,,,11f48cd with copied scripts (build/top_t06a)
+top-t06b,top,global route alone as top-r06 with long nets rerouted in a last incremental route on M6 and M7 only (guides unchanged; copies of the stage scripts; not routed),66.4,0.0,0.7,0,,,,11f48cd with copied scripts (build/top_t06b)
+top-r07,top,ECO final stage and views by make from synthesis on tile-r07 views written again with their SPEF (insertion from register arrivals; long clock net repeater; resistance-aware layers; RC table rc-c04; 0 router violations; 0 electrical violations in the final reports; clock skew across both levels 92.1 ps at SS; build folder lost before sign-off and own checks),31.2,0.0,8.4,0,0,,,11f48cd (build/top)
