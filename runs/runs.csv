@@ -126,3 +126,6 @@ top-t05,top,tree stage alone as top-r06 with BUFx4 copies for the far gates (fee
 top-t06a,top,global route alone as top-r06 with -resistance_aware on every route of the stage (long nets over 30% on M2 and M3 288 to 93; copies of the stage scripts; not routed),81.2,0.0,9.0,0,,,,11f48cd with copied scripts (build/top_t06a)
 top-t06b,top,global route alone as top-r06 with long nets rerouted in a last incremental route on M6 and M7 only (guides unchanged; copies of the stage scripts; not routed),66.4,0.0,0.7,0,,,,11f48cd with copied scripts (build/top_t06b)
 top-r07,top,ECO final stage and views by make from synthesis on tile-r07 views written again with their SPEF (insertion from register arrivals; long clock net repeater; resistance-aware layers; RC table rc-c04; 0 router violations; 0 electrical violations in the final reports; clock skew across both levels 92.1 ps at SS; build folder lost before sign-off and own checks),31.2,0.0,8.4,0,0,,,11f48cd (build/top)
+tile-r08,tile,views by make from an empty build folder (twelve threads; identical figures to tile-r07),68.6,0.0,6.2,0,0,3670.0,23335,0223a4d (build/tile)
+tile-so17,tile,sign-off (full with --record via make signoff on tile-r08; SIGNOFF PASS; 28 pass),68.6,0.0,6.2,,0,3670.0,23335,0223a4d
+top-r08,top,build from an empty folder through the ECO stage (identical to top-r07 at placement, global route, detailed route and the ECO's 413 nets; final stage and sign-off not reached in the session),104.3,0.0,11.8,0,0,,,0223a4d (build/top)

@@ -13,6 +13,8 @@ review findings and the test or run that covers each are in `doc/design_review.r
 
 ## Status
 
+Latest: a build of both levels from an empty build folder at 0223a4d (runs/top-r08.rst) gave tile-r08 and its sign-off tile-so17, SIGNOFF PASS with every figure equal to tile-r07's, and carried the top (top-r08) to its ECO stage with top-r07's figures; its sign-off did not run. top-r07 (runs/top-r07.rst), built with the tiles' views timed with their SPEF, reached its final stage with setup +31.2 ps at SS, hold +8.4 ps at FF, 0 electrical violations in the final reports and a clock skew of 92.1 ps across both levels at SS (final clock report), but its build folder was lost before its sign-off run; the slew row left the pending list on that evidence and awaits a sign-off run to confirm it.
+
 `sce_tile` is signed off. Its current run is tile-r07, built by `make tile-views` on the tile's own
 RC table (rc-c03), and `make tile-signoff` on it (tile-so16, with `--record`) ends SIGNOFF PASS with
 28 checks, the die-area goal among them: setup +68.6 ps at SS, hold +6.2 ps at FF
