@@ -16,6 +16,23 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
+# TILE BOUNDARY OCV
+# The tile's timing views are nominal: write_timing_model leaves set_timing_derate out (tile-r09's
+# fast view written with and without the derates is the same file), while the top's derates reach
+# only the views' arcs. The checks at a tile's pins therefore miss the 5% of the tile's own clock and
+# data paths, which flat timing counts: into u_tile1/wgt_value_q[0] the view gave +9.7 ps of hold
+# at FF and flat timing -1.5 ps on top-r09 (runs/top-r09.rst). That 5% is added as uncertainty on
+# the tiles' clock pins, from the views of tile-r09: hold at FF 0.05 x (165.9 ps, the latest
+# register after the pin, + 86 ps, the longest data path behind an input with a hold arc) = 12.6 ps,
+# rounded up to 13; setup at SS 0.05 x (257.5 + 210) = 23.4 ps, rounded up to 24. A pin's
+# uncertainty replaces the clock's, so the clock's own figure is added. Flat timing reads the tile
+# as a module with its own derates, and leaves this out.
+if {[llength [get_lib_cells -quiet */sce_tile]]} {
+  set tile_clock_pins [get_pins u_tile*/core_clk]
+  set_clock_uncertainty -setup [expr {30 + 24}] $tile_clock_pins
+  set_clock_uncertainty -hold [expr {8 + 13}] $tile_clock_pins
+}
+
 # SLEW LIMIT
 # The tile's timing view carries no transition limit on its pins, so the kit's 320 ps is set for
 # the whole design. Without it, repair left the nets into the tiles at up to 2.0 ns at global

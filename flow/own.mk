@@ -120,3 +120,10 @@ handoff: tile-views top-views
 	cp $(TECH_DIR)/dont_use.txt $(TECH_DIR)/cts_buffers.txt $(TECH_DIR)/hold_cells.txt $(TECH_DIR)/vt.tcl \
 	  $(TECH_DIR)/layer_rc_*.tcl $(TECH_DIR)/layer_rc_*.csv $(HANDOFF_DIR)/tech/
 	cd $(HANDOFF_DIR) && sha256sum sce_tile/* sce_top/* tech/* > SHA256SUMS
+
+# LAYOUT PICTURES FROM THE MERGED GDS
+# flow/gds_image.py draws each level's final GDS, the tiles' contents included at the top.
+.PHONY: gds-images
+gds-images: top-final tile-final
+	$(PYTHON_EXE) flow/gds_image.py --gds $(TILE_DIR)/final.gds --out $(TILE_DIR)/reports/6_final_gds.png --width 800
+	$(PYTHON_EXE) flow/gds_image.py --gds $(TOP_DIR)/final.gds --out $(TOP_REPORTS)/6_final_gds.png --width 1600
