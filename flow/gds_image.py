@@ -3,8 +3,8 @@
 
 Reads the stream that the final stage writes (standard cells and, at the top, the four tiles
 merged in), so the picture shows what was streamed out, not the DEF. The register files and RAMs
-are empty cells in the kit's GDS and show as blank areas. Layers: M2 to M7 in
-their own colours, M8 and M9 (the power grid) as outlines only, so that they do not hide the rest.
+are empty cells in the kit's GDS and show as blank areas. Layers: M2 to M5 filled
+in their own colours, M6 and M7 as outlines; the power grid on M8 and M9 is left out.
 """
 import argparse
 
@@ -31,16 +31,16 @@ view = lay.LayoutView()
 view.load_layout(args.gds, True)
 view.max_hier()
 view.clear_layers()
-# (GDS layer, colour, dither pattern; -1 draws the outline only)
+# (GDS layer, colour, dither pattern; -1 draws the outline only). M6 and M7 carry the top's long
+# nets in bundles over the tiles and are drawn as outlines, so that the tiles' contents show; M8 and
+# M9, the power grid, are left out.
 for source, colour, pattern in (
     ("20/0", 0x9090d0, 1),   # M2
     ("30/0", 0x60a060, 1),   # M3
     ("40/0", 0xd0a040, 1),   # M4
     ("50/0", 0x4060c0, 1),   # M5
-    ("60/0", 0xc04040, 1),   # M6
-    ("70/0", 0x804080, 1),   # M7
-    ("80/0", 0x606060, -1),  # M8
-    ("90/0", 0x303030, -1),  # M9
+    ("60/0", 0xc04040, -1),  # M6
+    ("70/0", 0x804080, -1),  # M7
 ):
     node = lay.LayerPropertiesNode()
     node.source = f"{source}@1"

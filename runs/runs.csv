@@ -129,3 +129,7 @@ top-r07,top,ECO final stage and views by make from synthesis on tile-r07 views w
 tile-r08,tile,views by make from an empty build folder (twelve threads; identical figures to tile-r07),68.6,0.0,6.2,0,0,3670.0,23335,0223a4d (build/tile)
 tile-so17,tile,sign-off (full with --record via make signoff on tile-r08; SIGNOFF PASS; 28 pass),68.6,0.0,6.2,,0,3670.0,23335,0223a4d
 top-r08,top,build from an empty folder through the ECO stage (identical to top-r07 at placement, global route, detailed route and the ECO's 413 nets; final stage and sign-off not reached in the session),104.3,0.0,11.8,0,0,,,0223a4d (build/top)
+tile-r09,tile,views by make from an empty build folder at 3462acb (twelve threads; identical figures to tile-r07 and tile-r08),68.6,0.0,6.2,0,0,3670.0,23335,3462acb (build/tile)
+tile-so18,tile,sign-off (full with --record via make signoff on tile-r09; SIGNOFF PASS; 28 pass; tile-so19 repeated it in make -k),68.6,0.0,6.2,,0,3670.0,23335,3462acb
+top-r09,top,views by make from an empty build folder at 3462acb on tile-r09 (identical to top-r07 and top-r08; ECO 413 nets; 0 router and 0 electrical violations; own checks: rc-top and flat-timing hold -1.5 ps fail),31.2,0.0,8.4,0,0,9226.4,59145,3462acb (build/top)
+top-so19,top,sign-off (full with --record via make signoff on top-r09; SIGNOFF PASS; 29 pass),31.2,0.0,8.4,,0,9226.4,59145,3462acb

@@ -9,11 +9,11 @@ nonzero activation of an input channel with every nonzero weight of that channel
 second 128-bit stream. The specification is `doc/plan.rst` with `doc/interface.rst`; the
 review findings and the test or run that covers each are in `doc/design_review.rst`.
 
-![Routed tile, 96.3 x 114.5 um: eight register files east, logic west and in the middle band (run tile-r04)](runs/tile-r04.png)
+![sce_top, 594.0 x 118.8 um, drawn from its merged GDS by flow/gds_image.py (run top-r09): the top's logic and RAM columns west, the four tiles east with their register files as blank columns; M2 to M5 filled, M6 and M7 as outlines, the M8/M9 grid left out](runs/top-r09.png)
 
 ## Status
 
-Latest: a build of both levels from an empty build folder at 0223a4d (runs/top-r08.rst) gave tile-r08 and its sign-off tile-so17, SIGNOFF PASS with every figure equal to tile-r07's, and carried the top (top-r08) to its ECO stage with top-r07's figures; its sign-off did not run. top-r07 (runs/top-r07.rst), built with the tiles' views timed with their SPEF, reached its final stage with setup +31.2 ps at SS, hold +8.4 ps at FF, 0 electrical violations in the final reports and a clock skew of 92.1 ps across both levels at SS (final clock report), but its build folder was lost before its sign-off run; the slew row left the pending list on that evidence and awaits a sign-off run to confirm it.
+Latest: `make signoff` from an empty build folder at 3462acb (runs/top-r09.rst) gave **SIGNOFF PASS for both levels**: tile-so18 on tile-r09 (28 checks) and top-so19 on top-r09 (29 checks, `levels`, `drc`, `lvs`, `ir` and the die-area goal among them; setup +31.2 ps at SS, hold +8.4 ps at FF). Two of the project's own checks fail on that build and keep their rows in `signoff/pending`: flat timing (hold -1.5 ps at FF into `u_tile1`, because the tile's views are nominal: `write_timing_model` leaves the OCV derates out) and the top's RC table (C off by up to 12% on M6 and 26% on M2's 17 nets, M7 not measurable). Commit f6d6a7f adds the tiles' own OCV at their clock pins to the top's SDC; a build of it from an empty folder is the release candidate. The figures in the table below are from earlier runs where they name them.
 
 `sce_tile` is signed off. Its current run is tile-r07, built by `make tile-views` on the tile's own
 RC table (rc-c03), and `make tile-signoff` on it (tile-so16, with `--record`) ends SIGNOFF PASS with
@@ -53,8 +53,8 @@ power rest on typical-only macro views, derated, and are estimates.
 | RC table against OpenRCX | within 5% on M2-M7 | one table per level (rc-c03); tile-r07 passes on M2-M5 (1.036, 1.011, 0.988, 1.047); top-r06 passes on M2-M4, M6 and M7 (1.005, 1.012, 1.037, 0.970, 0.971) and misses on M5 (1.054); R within 1% everywhere | `make rc-tile` on tile-r07, `make rc-top` on top-r06; runs/rc-c03.rst |
 | Top, clock tree | 1.0 GHz at SS, hold at FF | setup +70.3 ps, hold +7.8 ps after repair, 3,932 hold buffers | top-r06 (tree stage) |
 | Top, global route | 1.0 GHz at SS, hold at FF, no overflow | setup +66.4 ps, hold +0.7 ps, no overflow; skew across both levels 73.1 ps at SS, 76.2 ps at FF | top-r06 (global-route stage) |
-| Top, routed and signed off | SIGNOFF PASS | SIGNOFF OPEN (top-so18; top-so17 failed on the pending rows that no longer had misses): routed with 0 router violations, ECO stage (186 hold and 49 slew buffers, every net routed again with 0 violations), GDS, final stage and views by make; 28 checks pass, among them equivalence, RTL and gate-level simulation, crossings, structure, levels, power (311.6 mW), grid, IR, routing, `drc` (on the windows that the deck drew), `lvs` and the die-area goal; setup +52.9 ps at SS, hold +8.5 ps at FF, clock slew 40.6 ps at TT; open is slew on 24 pins at SS and 54 at FF (0.398 ns against 0.32) | top-r06 (flow 9cd216a), top-so17, top-so18; top-r05: top-so16 |
-| Core clock skew across both levels | 100 ps | 123.8 ps at SS and 100.0 ps at FF, flat on both netlists and SPEFs: the tiles' registers come about 30 ps later than the tree stage counts them (top-r05: 89.8 and 111.3 ps) | `make flat-timing` on top-r06 |
+| Top, routed and signed off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (levels, drc, lvs, ir, electrical, the die-area goal among them): setup +31.2 ps at SS, hold +8.4 ps at FF, 0 electrical violations, 0 router and 0 DRC violations, power 311.2 mW, IR 1.735% | top-so19 on top-r09 (3462acb); earlier top-so18 (SIGNOFF OPEN, slew) on top-r06 |
+| Core clock skew across both levels | 100 ps | 95.5 ps at SS and 85.8 ps at FF, flat on both netlists and SPEFs (flat hold -1.5 ps at FF into `u_tile1`, see Open) | `make flat-timing` on top-r09 |
 | Throughput | `bench_throughput_pct` at least 90 | 102.51 (workload), 94.52 lowest run, 98.07 on one-beat groups (floor 95) | signoff bench, tile-so09 |
 | Cells per tile | about 24,000 (limit 72,000) | 17,502 at synthesis, 23,350 placed | tile-so09 |
 | Cells in the top | about 16,000 (limit 48,000 logic cells) | 45,756 logic cells (48,720 in all) | top-s07, top-so09 |
