@@ -23,6 +23,17 @@ into every arc, and writes the registers' clock arrivals after the pin beside ea
 (``sce_tile_CORNER_insertion.txt``). The top balances its tree against that file; the view's clock
 tree path arcs give only the earliest and latest sink.
 
+The views are nominal: ``write_timing_model`` leaves ``set_timing_derate`` out (the tile's fast
+view of tile-r09 written with and without the derates is the same file), and its checks are single
+values with no slew table. At the top, the 5% OCV of the SDC reaches the views' arcs but not the
+tile's own clock and data paths behind a check, which flat timing derates. On top-r09 this put a
+hold path into ``u_tile1`` at +9.7 ps through the view and -1.5 ps flat (runs/top-r09.rst). The
+top's SDCs therefore carry the tile's own OCV as uncertainty on the tiles' clock pins, derived from
+the views' figures: hold 8 + 13 ps (0.05 x (165.9 ps latest register after the pin at FF + 86 ps
+longest data path behind an input)), setup 30 + 24 ps (0.05 x (257.5 + 210) ps at SS). The block is
+guarded by the presence of the tile's Liberty cell, so flat timing, which reads the tile as a
+module, leaves it out. A later block with its own views derives both figures again from them.
+
 Each stage writes a database and a stamp. ``flow/run_stage.sh`` hashes the inputs, settings and
 command of a stage, so make restarts from the first stage whose inputs changed. The top's ECO stage
 (``flow/top/eco.tcl``) follows detailed route. It repairs slew, setup and hold on the routed
@@ -175,6 +186,15 @@ moved by 4.7% from tile-r06 to tile-r07). The top's table is therefore the geome
 and top-r06 (rc-c04, ``runs/rc-c04``), which lies within 2.7% of both routes' fits on every layer
 (M5: 0.974 of top-r05's fit and 1.027 of top-r06's). The tile's table stays fitted on tile-r06
 (rc-c03): it is within 5% on tile-r07, and a new table would rebuild the tile.
+
+The top's table no longer holds on top-r07 to top-r09, which route the long nets with the global
+router's resistance-aware layer assignment. On top-r09 (``make rc-top``) 637 nets and 63.2 mm count
+as M6 nets against 340 nets and 21.0 mm on top-r06, and the table's C reads 0.883 of OpenRCX's on
+M6, 0.932 on M3, 0.931 on M5 and 1.261 on M2, whose nets fell to 17 (330 um); M4 passes (1.010) and
+R lies within 0.5%. M7 keeps only 8 nets, under the check's 10, and is not measured. That route's
+fit is kept in ``runs/rc-c05/top-r09.csv`` but not applied: ``rc_fit.py`` takes a layer only when
+every route measured it, so a table from top-r09 would return M7 to the platform's value. The top's
+RC correlation is open (``signoff/pending``).
 
 Until top-r05 one table served both levels (rc-c02, the geometric mean of tile-r04's and top-r04's
 fits). Routed on it, top-r05 and tile-r06 missed 5% on M4 and M5 at both levels, and the levels'
