@@ -133,3 +133,7 @@ tile-r09,tile,views by make from an empty build folder at 3462acb (twelve thread
 tile-so18,tile,sign-off (full with --record via make signoff on tile-r09; SIGNOFF PASS; 28 pass; tile-so19 repeated it in make -k),68.6,0.0,6.2,,0,3670.0,23335,3462acb
 top-r09,top,views by make from an empty build folder at 3462acb on tile-r09 (identical to top-r07 and top-r08; ECO 413 nets; 0 router and 0 electrical violations; own checks: rc-top and flat-timing hold -1.5 ps fail),31.2,0.0,8.4,0,0,9226.4,59145,3462acb (build/top)
 top-so19,top,sign-off (full with --record via make signoff on top-r09; SIGNOFF PASS; 29 pass),31.2,0.0,8.4,,0,9226.4,59145,3462acb
+tile-r10,tile,views by make signoff from an empty build folder in a new clone of f6d6a7f (release 1.0; identical figures to tile-r07 to tile-r09),68.6,0.0,6.2,0,0,3670.0,23335,f6d6a7f (release build)
+tile-so20,tile,sign-off (full with --record via make signoff on tile-r10; SIGNOFF PASS; 28 pass; release 1.0),68.6,0.0,6.2,,0,3670.0,23335,f6d6a7f
+top-r10,top,views by make signoff from an empty build folder in a new clone of f6d6a7f on tile-r10 (release 1.0; tiles' own OCV at their clock pins; 4186 hold buffers at the tree; ECO 453 nets; 0 router and 0 electrical violations; own checks pass except rc-top),36.6,0.0,8.2,0,0,9234.7,59221,f6d6a7f (release build)
+top-so20,top,sign-off (full with --record via make top-signoff on top-r10; SIGNOFF PASS; 29 pass; release 1.0),36.6,0.0,8.2,,0,9234.7,59221,f6d6a7f

@@ -9,66 +9,62 @@ nonzero activation of an input channel with every nonzero weight of that channel
 second 128-bit stream. The specification is `doc/plan.rst` with `doc/interface.rst`; the
 review findings and the test or run that covers each are in `doc/design_review.rst`.
 
-![sce_top, 594.0 x 118.8 um, drawn from its merged GDS by flow/gds_image.py (run top-r09): the top's logic and RAM columns west, the four tiles east with their register files as blank columns; M2 to M5 filled, M6 and M7 as outlines, the M8/M9 grid left out](runs/top-r09.png)
+![sce_top, 594.0 x 118.8 um, drawn from its merged GDS by flow/gds_image.py (run top-r10, release 1.0): the top's logic and RAM columns west, the four tiles east with their register files as blank columns; M2 to M5 filled, M6 and M7 as outlines, the M8/M9 grid left out](runs/top-r10.png)
 
 ## Status
 
-Latest: `make signoff` from an empty build folder at 3462acb (runs/top-r09.rst) gave **SIGNOFF PASS for both levels**: tile-so18 on tile-r09 (28 checks) and top-so19 on top-r09 (29 checks, `levels`, `drc`, `lvs`, `ir` and the die-area goal among them; setup +31.2 ps at SS, hold +8.4 ps at FF). Two of the project's own checks fail on that build and keep their rows in `signoff/pending`: flat timing (hold -1.5 ps at FF into `u_tile1`, because the tile's views are nominal: `write_timing_model` leaves the OCV derates out) and the top's RC table (C off by up to 12% on M6 and 26% on M2's 17 nets, M7 not measurable). Commit f6d6a7f adds the tiles' own OCV at their clock pins to the top's SDC; a build of it from an empty folder is the release candidate. The figures in the table below are from earlier runs where they name them.
+**Release 1.0** is commit f6d6a7f, tagged `v1.0`. `make signoff` from an empty build folder in a
+new clone of that commit (runs/release-1.0.rst) gives **SIGNOFF PASS for `sce_tile` and
+`sce_top`** (tile-so20 on tile-r10, top-so20 on top-r10). The project's own checks on that build
+pass, except the top's RC table, which stays open in `signoff/pending` (see Open). Every figure in
+the table below is from that build unless the row names another run. The commits after f6d6a7f
+add records, documents and the figure collector only; the flow, constraints and RTL are those of
+f6d6a7f.
 
-`sce_tile` is signed off. Its current run is tile-r07, built by `make tile-views` on the tile's own
-RC table (rc-c03), and `make tile-signoff` on it (tile-so16, with `--record`) ends SIGNOFF PASS with
-28 checks, the die-area goal among them: setup +68.6 ps at SS, hold +6.2 ps at FF
-(runs/tile-r07.rst). Its RC table is within 5% on M2 to M5 (M5 at 1.047 is the closest).
-
-`sce_top` is not signed off. Its current run is top-r06, built by make from the floorplan on
-tile-r07's views with main's flow at 9cd216a: its own RC table, repeaters every 150 um, the tile
-trunk routed first on M6, far clock sinks within 25 um of their leaf buffer, and the ECO stage in
-the chain, which repairs on the routed database's extraction and routes every net again inside the
-kept guides (runs/top-r06.rst, runs/top-e04.rst). Both routes ended with 0 violations. Its full
-sign-off run (top-so17) passes hold at FF (+8.5 ps, against -10.5 ps on top-r05), setup (+52.9 ps
-at SS) and the clock slew at TT (40.6 ps against 60), and 26 checks with `drc`, `lvs`, `ir`,
-`routing`, `levels` and the die-area goal. It fails `electrical` on slew, which this run brought
-in: copies of one leaf buffer for four far clock gates, fed from that buffer's input net, take the
-net to 0.398 ns against 0.32 at SS (24 pins at SS and 54 at FF). The rerun with the list
-brought up to date and `--record` is top-so18, which ends SIGNOFF OPEN with 28 checks passing and only `electrical` open. In the project's own checks the top's
-RC table reads 1.054 on M5 and flat timing fails on skew (123.8 ps at SS) and hold (-4.9 ps at FF),
-because the tree stage counts each tile's insertion from its view's arcs, about 30 ps short of
-where flat timing puts the tiles' registers. Flat setup now passes (+24.3 ps, against -40.4 ps).
-The RTL is frozen at commit 312cb5c
-(`doc/plan.rst`, section RTL freeze and outline). Figures name the run in `runs/` (table
-`runs/runs.csv`) or the sign-off run that made them; `runs/signoff.csv` holds the recorded sign-off
-figures. Placement figures are at SS with ideal clocks, scan flops, clock gates, 5% OCV, the macro
-derates and the uncertainties in the SDC; they are not sign-off. Register-file and RAM timing and
-power rest on typical-only macro views, derated, and are estimates.
+The RTL is frozen at commit 312cb5c (`doc/plan.rst`, section RTL freeze and outline). Register-file
+and RAM timing and power rest on typical-only macro views, derated, and are estimates. Figures name
+the run in `runs/` (table `runs/runs.csv`) or the sign-off run that made them; `runs/signoff.csv`
+holds the figures that sign-off records and compares.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks with the die-area goal | tile-so16 on tile-r07 (earlier tile-so09 to tile-so14) |
-| Tile setup / hold | 1.0 GHz at SS, hold at FF | setup +68.6 ps at SS, hold +6.2 ps at FF | tile-so16 |
-| Tile slew | Liberty limits at every corner | worst 0.272 ns at FF against 0.32 ns | tile-so09 |
-| Tile utilization | 52% | 52.0% on the final database (sign-off figure) | tile-so16 |
-| Tile static IR drop | 1.0% of the 3% | 0.744% | tile-so16 |
-| Tile clock | part of the 100 ps across both levels | registers 278.4 to 307.6 ps at SS in the tile alone, flat skew 29.1 ps at SS and 24.7 ps at FF | tile-r07, `make flat-timing-tile` on tile-r07 |
-| Stage margin | no endpoint that met its global-route margin fails after extraction; margins derived from the slack change between stages | tile 0 of 19,676 at 30 ps (tile-r07); top 0 of 45,843 at 85 ps (top-r06); margins 0/70/85 ps at the top and 50/30/30 ps in the tile, derived from top-r04 and tile-r04 (doc/plan.rst, Stage margins) | `make stage-margin-top` on top-r06; runs/stage-margins.rst |
-| RC table against OpenRCX | within 5% on M2-M7 | one table per level (rc-c03); tile-r07 passes on M2-M5 (1.036, 1.011, 0.988, 1.047); top-r06 passes on M2-M4, M6 and M7 (1.005, 1.012, 1.037, 0.970, 0.971) and misses on M5 (1.054); R within 1% everywhere | `make rc-tile` on tile-r07, `make rc-top` on top-r06; runs/rc-c03.rst |
-| Top, clock tree | 1.0 GHz at SS, hold at FF | setup +70.3 ps, hold +7.8 ps after repair, 3,932 hold buffers | top-r06 (tree stage) |
-| Top, global route | 1.0 GHz at SS, hold at FF, no overflow | setup +66.4 ps, hold +0.7 ps, no overflow; skew across both levels 73.1 ps at SS, 76.2 ps at FF | top-r06 (global-route stage) |
-| Top, routed and signed off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (levels, drc, lvs, ir, electrical, the die-area goal among them): setup +31.2 ps at SS, hold +8.4 ps at FF, 0 electrical violations, 0 router and 0 DRC violations, power 311.2 mW, IR 1.735% | top-so19 on top-r09 (3462acb); earlier top-so18 (SIGNOFF OPEN, slew) on top-r06 |
-| Core clock skew across both levels | 100 ps | 95.5 ps at SS and 85.8 ps at FF, flat on both netlists and SPEFs (flat hold -1.5 ps at FF into `u_tile1`, see Open) | `make flat-timing` on top-r09 |
-| Throughput | `bench_throughput_pct` at least 90 | 102.51 (workload), 94.52 lowest run, 98.07 on one-beat groups (floor 95) | signoff bench, tile-so09 |
-| Cells per tile | about 24,000 (limit 72,000) | 17,502 at synthesis, 23,350 placed | tile-so09 |
-| Cells in the top | about 16,000 (limit 48,000 logic cells) | 45,756 logic cells (48,720 in all) | top-s07, top-so09 |
-| SLVT share | at most 28% | tile 13.2% of 23,335 cells, top 5.4% of 59,409 cells, both on the final databases | `make vt-final` on tile-r07 and top-r06 |
-| Top channels | at most 12 um | 11.568 um | top-p12 |
-| Outline | 5:1 strip | top 594.0 x 118.8 um, tile 96.282 x 114.480 um | top-p12, tile-so09 |
-| Coverage | 90% lines and branches | tile 100% / 100%, top 99.4% / 99.1% | tile-so12, top-so13 |
-| Mutants | 26 of 30, 14 of 20 in control | tile 30/30 and 17/20, top 28/30 and 19/20 | tile-so12, top-so13 |
-| Scan | every register but the reset synchronizers | tile: 2 chains of 2,286 and 2,285 flops shift on the routed netlist, and the self-test fails a cut chain; top: all 11 chains (4,646, 4,645 and 1,585 flops of its own, and the tiles' 8) shift on the final netlist, and the self-test fails the chain with an open scan input and the tile chain with a tied one | `make scan-shift-tile`, `make scan-shift-top` on top-r03 to top-r06 |
-| Reset, four-state | no unknown control output after reset | none unknown over 14,536 samples | `scripts/fourstate.sh` |
-| Static IR drop, top | 2.0% of the 3% | 1.645% VDD and 1.735% VSS, both at `u_tile3` (311.6 mW) | top-so17 |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, the die-area goal among them | tile-so20 on tile-r10 |
+| Tile setup / hold | 1.0 GHz at SS, hold at FF | setup +68.6 ps at SS, hold +6.2 ps at FF | tile-so20 |
+| Tile utilization | 52% | 52.0% of the core on the final database | tile-so20 |
+| Tile static IR drop | 1.0% of the 3% | 0.744% | tile-so20 |
+| Tile clock | part of the 100 ps across both levels | skew 29.1 ps, clock slew 18.9 ps, latency 288.7 ps at SS | tile-so20 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (levels, drc, lvs, ir, electrical, equivalence, crossings and the die-area goal among them), 0 router and 0 DRC violations | top-so20 on top-r10 |
+| Top setup / hold | 1.0 GHz at SS, hold at FF in both modes | setup +36.6 ps at SS, hold +8.2 ps at FF in func and in shift, no pin over the slew or capacitance limits (worst 0.268 ns against 0.32) | top-so20 |
+| Top static IR drop | 2.0% of the 3% | 1.645% on VDD and 1.735% on VSS, both at `u_tile3` | top-so20 |
+| Power at the workload | estimate from the macros' typical views | tile 66.7 mW, top 311.2 mW (301.8 mW of it in the tiles and RAMs) | tile-so20, top-so20 |
+| Core clock skew across both levels | 100 ps | 74.7 ps at SS and 69.9 ps at FF, flat on both netlists and SPEFs; flat setup +36.6 ps at SS, flat hold +8.2 ps at FF | `make flat-timing` on top-r10 |
+| Stage margin | 0 endpoints that met the global-route margin fail after extraction | top 0 of 45,848 at 85 ps; tile 0 of 19,676 at 30 ps | `make stage-margin-top`, the tile's final stage, on top-r10 and tile-r10 |
+| RC table against OpenRCX | within 5% on M2-M7 at both levels | tile passes on M2-M5 (C 1.036, 1.011, 0.988, 1.047); top passes on M4 (0.980) and M7 (0.955) and misses on M2 (1.227, 16 nets), M3 (0.936), M5 (0.922) and M6 (0.881); R within 0.7% everywhere | `make rc-tile`, `make rc-top` on tile-r10 and top-r10 |
+| SLVT share | at most 28% | tile 13.2% of 23,335 cells, top 5.5% of 59,221 cells, on the final databases | `make vt-final` on tile-r10 and top-r10 |
+| Top channels | at most 12 um | 11.792 um at most (RAM columns), 11.718 um east of `u_tile3` | `build/top/reports/channels.rpt`, top-r10 |
+| Outline | 5:1 strip, die-area goals | top 594.0 x 118.8 um (70,567.2 um2), tile 96.282 x 114.480 um (11,022.4 um2) | top-so20, tile-so20 |
+| Throughput | `bench_throughput_pct` at least 90 | 102.51 on the workload, 94.52 on the slowest run | tile-so20, top-so20 |
+| Cells per tile | about 24,000 (limit 72,000) | 17,502 at synthesis, 23,335 placed | tile-so20 |
+| Cells in the top | about 16,000 (limit 48,000 logic cells) | 45,756 logic cells (48,720 at synthesis), 59,221 placed | top-so20 |
+| Coverage | 90% lines and branches | tile 100% / 100%, top 99.4% / 99.1% | tile-so20, top-so20 |
+| Mutants | 26 of 30, 14 of 20 in control | tile 100% and 85% in control, top 93.3% and 95.0% in control | tile-so20, top-so20 |
+| Scan | every register but the reset synchronizers | all 11 chains shift on the final netlist (4,646, 4,645 and 1,585 flops of the top's own and the tiles' 2,286 and 2,285 each); the self-tests fail the cut chains | `make scan-shift-top`, `make scan-shift-tile` on top-r10 and tile-r10 |
+| Reset, four-state | no unknown control output after reset | none unknown over 14,536 samples | `scripts/fourstate.sh` in the same build |
 
 ### Closed
 
+- `sce_top` signed off: top-so19 on top-r09 was the first SIGNOFF PASS of the top (29 checks), and
+  top-so20 on top-r10 is the release's. The slew misses of top-r06 are gone since top-r07 put a
+  repeater on every clock tree net longer than 150 um and ran the long nets with resistance-aware
+  layer assignment (0 electrical violations in the final reports of top-r07 to top-r10).
+- Flat timing across both levels passes on top-r10: skew 74.7 ps at SS and 69.9 ps at FF, setup
+  +36.6 ps, hold +8.2 ps. The tile's views had been written without their SPEF until tile-r07
+  (runs/top-r07.rst), and they carry no OCV, which the top's SDCs now add at the tiles' clock
+  pins (runs/top-r09.rst).
+- The stage-margin check passes at both levels on the release build, and SLVT stays at 13.2%
+  (tile) and 5.5% (top).
+- Release 1.0: `make signoff` from an empty build folder, the `--release` runs and `make handoff`
+  on its databases (runs/release-1.0.rst).
 - The top's hold at FF, by the ECO stage now in the chain: it repairs on the routed database's own
   extraction and then routes every net again inside the guides that global route kept for the nets
   it left alone, since the detailed router has no incremental mode (runs/top-e04.rst). On
@@ -108,16 +104,10 @@ power rest on typical-only macro views, derated, and are estimates.
   the annotation check; it takes the build folder's netlists since ed2ac77 and was run again.
 - The top's final stage and hand-off views are built by `make top-views` (top-r03, and again
   for top-r03b).
-- A full sign-off run of the top ends SIGNOFF OPEN (top-so13 on top-r03b, top-so15 on top-r04):
-  every check passes or fails only on a row of the pending list. The top's `levels` check needs a passing run of
-  the tile under `build/signoff` on the same GDS, so `make tile-signoff` runs before
-  `make top-signoff` on a new build folder (top-so12 failed on `levels` alone without it).
 - Top `lvs`: the top places the tile's tap type, so no n-well lacks a tap (top-so10). Top `drc`:
   the M8 straps as three 0.6 um lines keep the via stacks within M6.W.2 and V7.M7.EN.1
   (top-so09, top-so11 and top-so13, on the 144 of the die's 720 windows that the deck ran on).
   Every scan port is on a buffer (top-so09, top-so13).
-- Core clock skew across both levels within 100 ps on top-r04 (74.2 ps at SS, 87.5 ps at FF), which
-  top-r05 lost at FF and top-r06 at SS (open below).
 - Top IR drop within the 2%: 1.645% on VDD and 1.735% on VSS (top-so14), with M8 pairs every
   7.04 um, one pair just inside each tile edge and one straddling the tiles' middle feed row,
   and 2.0 um M9 every 10 um. Pairs every 3.334 um had closed over half of M6 over the tiles and
@@ -135,39 +125,33 @@ power rest on typical-only macro views, derated, and are estimates.
 
 ### Open
 
-- `sce_top` is not signed off. The misses of top-r06 (top-so17, top-so18 and the own checks), each
-  in `signoff/pending` with its figure and cause (runs/top-r06.rst):
-  - Slew over 0.32 ns on 24 pins at SS and 54 at FF (0.398 ns at `clkbuf_far_gate_2/A`). The tree
-    stage puts a copy of a far clock gate's leaf buffer beside the gate, fed by that buffer's input
-    net, which no later repair may touch. Four such BUFx16f copies on one already slow net take it
-    over the limit. Placed beside the leaf buffer instead, they left the slew as it was (top-t04),
-    so the next try gives them the smallest tree buffer or a feed one level up. The scan enable of
-    `g_wgt[1].u_wgt_reader`'s window registers reads 0.356 ns.
-  - RC table: M5 of the top reads 1.054 on top-r06 against the top's table fitted on top-r05. A
-    fit is exact on its own route and moved by up to 5.4% on the next one, so the next fit takes
-    each level's two latest routes.
-  - Flat timing: skew across both levels 123.8 ps at SS (100.0 ps at FF) and hold -4.9 ps at FF
-    into `u_tile0/rst_n_q`. The tree stage balances the tiles by the mean of their view's
-    clock-tree arcs (205.0 ps at SS, 123.7 ps at FF), while flat timing puts the tiles' registers
-    217 to 245 ps and 145 to 169 ps after their pins, so the tiles come about 30 ps late. Taking
-    the tile's insertion from its own register arrivals is the next change.
-- top-r06's timing views (`build/top/views/sce_top_*.lib`) carry consistent rising clock-tree
-  path arcs of `core_clk` (400.0 to 505.7 ps at SS, 236.8 to 340.3 ps at FF), but the falling
-  arcs at SS still put the longest (295.8 ps) below the shortest (417.4 ps). top-r05's were out
-  on rising arcs too. The integration notes tell the SoC to take the register arrivals of the
-  clock reports.
-- Hold buffers: 71% of top-r04's 3,347 come from skew between the top's own gated trees, 15 to
-  18 ps nominal (runs/hold-buffers.rst); top-r06 has 3,932 at the tree stage and 221 more at global
-  route. Removing that skew in the tree is not done.
-- The ECO stage routes every net again (about an hour on ten threads), because the detailed router
-  has no incremental mode. Only the changed nets get new guides (467 on top-r06).
-- `make handoff` ran on top-r06 and tile-r07 (build/handoff, 30 files with their
-  SHA256SUMS, the cell lists and both levels' RC tables among them); the views are those of a top
-  that is not signed off.
-- The clock-gate enable check runs in the project's Verilator bench (`tb/run_bench.sh`),
-  whose ICG model carries it. Sign-off's bench uses its own cell models, where only the port
-  checks in `sce_tb.sv` run.
-- Mutant survivors, each listed in the signoff mutants report: the tile's clock-gate enable
+- The top's RC table (`rc_correlation` in `signoff/pending`). On top-r10 the table's C reads
+  1.227 of OpenRCX on M2 (16 nets, 294 um), 0.936 on M3, 0.922 on M5 and 0.881 on M6, and passes
+  on M4 (0.980) and M7 (0.955); R lies within 0.7% on every layer. Since top-r07 the global
+  router's resistance-aware layer assignment runs the long nets on M6 in bundles (642 nets and
+  64.2 mm against 340 nets and 21.0 mm on top-r06), which the table fitted on top-r05 and top-r06
+  (rc-c04) does not describe. Three tables have missed at the top so far: one shared by both levels
+  (rc-c02, top-r05 off on M4 and M5), one fitted on the level's last route (rc-c03, top-r06 off on
+  M5 at 1.054) and the mean of two routes (rc-c04, top-r09 and top-r10 as above). The fit of
+  top-r10 is the first to measure all six layers (`runs/rc-c05/top-r10.csv`), and a build on it is
+  the next step. The tile's table passes.
+- Hold buffers: the top's clock-tree stage inserts 4,186 (top-r10; 3,897 on top-r09), and on
+  top-r09 2,559 of them serve endpoints that would meet the margin with no nominal skew
+  (runs/top-r09.rst). They sit between the top's own gated trees, one after another in the
+  settings pipeline of `u_pkt_decoder` and `u_sce_ctrl` and on the scan links of the same
+  branches. The leaf balance steps by one delay buffer (15 ps at SS) and leaves the groups above
+  its target. Hold passes in both modes, so they cost area and power only. A finer balance is not
+  done.
+- The tile's Liberty views are nominal, because `write_timing_model` leaves the OCV derates out.
+  The top's SDCs add the tile's own OCV at the tiles' clock pins, derived from the views (hold
+  8 + 13 ps, setup 30 + 24 ps), which closed flat hold (from -1.5 ps on top-r09 to +8.2 ps on
+  top-r10). A user of the views at another level needs the same terms.
+- The ECO stage routes every net again (about 40 minutes on twelve threads), because the detailed
+  router has no incremental mode. Only the changed nets get new guides (453 on top-r10).
+- The clock-gate enable check runs in the project's Verilator bench (`tb/run_bench.sh`), whose
+  ICG model carries it. Sign-off's bench uses its own cell models, where only the port checks in
+  `sce_tb.sv` run.
+- Mutant survivors, each listed in the sign-off mutants report: the tile's clock-gate enable
   terms (`tile_ctrl.sv` busy counter), which change only when the clock runs;
   `tile_drain.sv` read enable of an idle macro, whose data is not selected;
   `wgt_reader.sv` position advance, which changes `wgt_last` only while `wgt_valid` is 0,
@@ -176,6 +160,8 @@ power rest on typical-only macro views, derated, and are estimates.
   is flushed by the 64-cycle clear before the check window and is not seen.
 - The top's own logic is 45,756 cells against the plan's estimate of 16,000, under the
   limit of 48,000; `doc/plan.rst` states why.
+- The DRC deck draws only part of the top's die (see the integration notes, section Open
+  items), and the memories' layouts are empty, so neither DRC nor LVS covers their contents.
 
 ## Running
 
