@@ -4,11 +4,15 @@ Bangka-SCE integration
 ``sce_top`` is a hard block of 594.0 x 118.8 um in the ASAP7 kit. It contains four placed
 ``sce_tile`` instances (eight fakeregfile_64x64 each), six fakeram_256x64 and the stream, control
 and requantization logic. The SoC sees two 128-bit valid/ready streams on ``noc_clk``, the core
-clock, two resets and the scan ports, and every signal pin is on the west short edge. Unless
-another run is named, figures are from run top-r05 (flow 691d1dc) and its sign-off run top-so16,
-built on the tile of run tile-r06 (sign-off tile-so14, SIGNOFF PASS). The block is not signed off
-yet. Its current run is top-r06 on tile-r07, whose state is given under Open items, and the
-hand-off views in ``build/handoff`` are now that run's.
+clock, two resets and the scan ports, and every signal pin is on the west short edge.
+
+The figures in these notes come from the release build, which ``make signoff`` made from an empty
+build folder at commit f6d6a7f. Its top run is top-r10 and its tile run tile-r10, and their
+sign-off runs are top-so20 and tile-so20. tile-so20 gives SIGNOFF PASS with 28 checks passing.
+top-so20 gives SIGNOFF PASS with 29 checks passing, the tile's verdict (``levels``) among them.
+The top first passed sign-off with top-so19 on top-r09, an earlier build of the same flow at
+commit 3462acb (SIGNOFF PASS, 29 checks). Against that build, f6d6a7f adds the tiles' own OCV to
+the top's SDC (see Clocks). A figure from another run names that run.
 
 Outline and placement
 ---------------------
@@ -19,7 +23,7 @@ logic block stands against the pins, followed by three RAM columns and the tiles
 ``u_tile3``.
 
 =====================  ======================================================================
-Item                   Value (``build/top/final.def``, ``reports/channels.rpt``)
+Item                   Value (top-r10, ``build/top/final.def``, ``reports/channels.rpt``)
 =====================  ======================================================================
 Die                    594.0 x 118.8 um, DIEAREA (0 0) (594000 118800), 70,567.2 um2
 Core rows              full width, y 1.08 to 117.72 um
@@ -37,7 +41,7 @@ Gaps                   10.8 to 12.0 um around the RAMs, 11.3 to 11.8 um between 
   keep the directions but have not been checked.
 - The pins sit on the M4 (48 nm) and M6 (64 nm) tracks counted from the block's origin, so the
   origin must lie on the SoC's track grid of both layers (a multiple of 0.192 um in y).
-- No internal keep-out reaches the SoC. The abstract obstructs all metals over the whole
+- No internal keep-out reaches the SoC. The abstract obstructs all metals over nearly the whole
   outline (see Layers over the block), so the SoC needs room west of the block to fan out
   289 pins on M4 and M6.
 
@@ -49,7 +53,7 @@ The input stream (``in_ready`` with it) is in the south, the output stream (``ou
 it) in the north, and the clocks, resets and test ports are between them. Each bus is in bit
 order from south to north. Neighbouring pins alternate between M4 (0.24 x 0.024 um) and M6
 (0.24 x 0.032 um), and each layer carries every second pin. The functions are in the Bangka-SCE
-interface, section Top-level ports.
+interface, section Top-level ports. The positions below are those of top-r10's ``final.def``.
 
 ==================  =====  ===  =====================================  ====================
 Port                Width  Dir  Layer                                  y (um)
@@ -75,28 +79,31 @@ The stream pins are about 0.37 um apart and the test pins about 0.68 um. Both st
 ``noc_clk`` (1,250 ps). The functional SDC gives the SoC 500 ps of each cycle on each stream
 input (``in_valid``, ``in_data``, ``in_first``, ``out_ready``) and output (``in_ready``,
 ``out_valid``, ``out_data``), with a minimum of 0. These delays are counted from the mean
-arrival of ``noc_clk`` at the block's registers, which is 188.9 ps after the pin at SS (see
-Clocks), and the timing views carry this insertion in their arcs. The SDC assumes a
+arrival of ``noc_clk`` at the block's registers, which is 189.2 ps after the pin at SS on top-r10
+(see Clocks), and the timing views carry this insertion in their arcs. The SDC assumes a
 BUFx2_ASAP7_75t_R driving each input and 5 fF on each output, and it holds the whole design to a
 320 ps transition. Each stream pin meets a register at the west edge.
 
-The timing views of top-r05 (``build/top/views/sce_top_*.lib``) give these figures at the pins.
-Setup and hold are the worst bit of each port, and clock to output is interpolated to 5 fF.
+The timing views of top-r10 (``build/top/views/sce_top_*.lib``) give these figures at the pins.
+Setup and hold are the worst bit and edge of each port, and clock to output is interpolated to
+5 fF. The figures leave out the top's own OCV if these views are nominal like the tile's (see
+Clocks).
 
-=============  ===============  ===============  ===============  ==================
-Pins           SS setup / hold  FF setup / hold  SS clock to out  FF clock to out
-=============  ===============  ===============  ===============  ==================
-``in_data``    70.2 / 60.0 ps   10.7 / 57.6 ps
-``in_valid``   171.2 / 60.7 ps  79.5 / 54.2 ps
-``in_first``   37.2 / 50.8 ps   -7.3 / 52.6 ps
-``out_ready``  137.7 / 81.3 ps  61.7 / 61.8 ps
-``in_ready``                                     up to 542.4 ps   277.6 to 283.8 ps
-``out_valid``                                    up to 558.1 ps   286.3 to 292.9 ps
-``out_data``                                     up to 317.1 ps   161.0 to 180.0 ps
-=============  ===============  ===============  ===============  ==================
+=============  ===============  ================  ===============  ==================
+Pins           SS setup / hold  FF setup / hold   SS clock to out  FF clock to out
+=============  ===============  ================  ===============  ==================
+``in_data``    63.0 / 71.2 ps   5.8 / 63.6 ps
+``in_valid``   198.5 / 45.2 ps  89.1 / 47.5 ps
+``in_first``   33.1 / 53.3 ps   -10.4 / 54.8 ps
+``out_ready``  131.3 / 80.6 ps  55.4 / 62.2 ps
+``in_ready``                                      up to 544.2 ps   278.1 to 282.7 ps
+``out_valid``                                     up to 563.0 ps   288.3 to 293.4 ps
+``out_data``                                      up to 327.2 ps   166.5 to 188.7 ps
+=============  ===============  ================  ===============  ==================
 
-The slow view's input capacitance is 0.53 to 2.18 fF on the stream inputs, 3.08 fF on ``core_clk``,
-6.28 fF on ``noc_clk``, 14.7 fF on ``test_mode`` and up to 18.8 fF on ``scan_in[5]``.
+The slow view's input capacitance is 0.54 to 2.05 fF on the stream inputs, 5.30 fF on
+``core_clk``, 6.17 fF on ``noc_clk``, 2.66 fF on ``test_mode`` and up to 18.5 fF on
+``scan_in[2]``.
 
 Clocks
 ------
@@ -111,23 +118,45 @@ OCV on cells and nets.
 Clock         Registers at SS, mean        Registers at FF, mean        View at SS, clock-tree
               (min to max)                 (min to max)                 path min / max (rise)
 ============  ===========================  ===========================  =======================
-``core_clk``  541.0 ps (512.6 to 566.9)    319.4 ps (290.8 to 351.9)    293.8 / 329.3 ps
-``noc_clk``   188.9 ps (182.5 to 200.6)    112.4 ps (106.5 to 121.0)    144.8 / 174.5 ps
+``core_clk``  489.8 ps (458.1 to 518.5)    284.2 ps (271.8 to 310.1)    419.2 / 247.7 ps
+``noc_clk``   189.2 ps (180.7 to 202.3)    113.2 ps (105.2 to 122.9)    143.6 / 177.1 ps
 ============  ===========================  ===========================  =======================
 
-The register columns are from ``build/top/reports/6_final_func_slow_clock.txt`` and ``_fast_``
-and count the top's own 9,297 and 1,597 registers. The view's minimum clock-tree path of
-``core_clk`` ends at a tile's clock pin, since the view treats each tile as a macro with its own
-tree. The mean arrivals at TT are 398.7 ps and 139.3 ps (top-so16).
+The register columns are from top-r10's ``build/top/reports/6_final_func_slow_clock.txt`` and
+``_fast_`` and count the top's own 9,297 and 1,597 registers. The same reports put the tiles'
+clock pins at 257.0 to 271.9 ps at SS and 152.8 to 173.7 ps at FF. The mean
+arrivals at TT are 357.8 ps and 139.9 ps (top-so20).
 
-Note that the ``core_clk`` clock-tree paths of the top-r05 views disagree with the register
-arrivals. The maximum at SS (329.3 ps) lies below the earliest register, and the typical and fast
-views give a minimum above the maximum. The register columns are the figures to balance against.
+Note that the ``core_clk`` clock-tree arcs of the top-r10 views still disagree with the register
+arrivals. In all three views the minimum lies above the maximum. At SS both lie below the
+earliest register (458.1 ps), and the maximum (247.7 ps) lies even below the tiles' clock pins.
+The ``noc_clk`` arcs are in order, but their maximum (177.1 ps) lies below the earliest register
+(180.7 ps). The register columns are the figures to balance against.
 
-- Core clock skew across both levels, flat on both netlists and SPEFs, is 89.8 ps at SS and
-  111.3 ps at FF (``make flat-timing`` on top-r05), over the specification's 100 ps at FF.
-- The 395 stream registers on ``noc_clk`` lie within 11.7 ps of the mean at SS, and the clock
-  slew is 62.7 ps at TT on 13 pins, over the 60 ps limit (top-so16, see Open items).
+The tile's Liberty views are nominal, because ``write_timing_model`` leaves ``set_timing_derate``
+out (the Bangka-SCE flow baseline, section Flow). The top's 5% OCV reaches the arcs of a view but
+not the tile's own clock and data paths behind a check at its pins. The top's SDCs therefore set
+the uncertainty on the tiles' clock pins (``u_tile*/core_clk``) to the clock's figure plus the
+tile's own OCV, 8 + 13 ps for hold and 30 + 24 ps for setup. This setting applies only when the
+tile is read as its Liberty cell, so flat timing, which reads the tile's netlist, leaves it out.
+For the SoC integrator this means:
+
+- A design that times ``sce_tile`` from its views must add the same margin at the tile's clock
+  pin.
+- The top's views are written by the same command, so we expect them to be nominal as well,
+  although this has not been checked on them. The pin figures under Pins then leave out the top's
+  own OCV, and an SoC that times ``sce_top`` from its views should add a margin at the block's
+  clock pins in the same way. We have not derived that margin for the top.
+
+Two more results concern the clocks:
+
+- Core clock skew across both levels, timed flat on both netlists and SPEFs, is 74.7 ps at SS
+  and 69.9 ps at FF (``make flat-timing`` on top-r10), within the specification's 100 ps. Flat
+  timing derates the tiles' own paths and passes hold at FF (+8.2 ps, and +10.7 ps on the worst
+  path into a tile, at ``u_tile1``) and setup at SS (+36.6 ps).
+- The 395 stream registers on ``noc_clk`` lie within 13.1 ps of the mean at SS, and the
+  clock slew at TT is at most 25.8 ps on all 10,894 register clock pins, under the 60 ps limit
+  (top-so20).
 
 Resets
 ------
@@ -172,15 +201,19 @@ Chain  Ports               Clock       Flops   Registers
 10     ``scan_in[10]``     noc_clk     1,585   top registers
 =====  ==================  ==========  ======  =================================================
 
-Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. The lengths are from
-``build/top/reports/scan_chains.txt`` (top-r05, as on top-r04) and ``build/tile/scan_chains.txt``
-(tile-r06). At 100 MHz the longest chain takes 46.5 us to load. The shift SDC gives each port
-2 ns outside in a 10 ns cycle, from the mean clock arrival at the registers, and treats both
-reset ports as asynchronous inputs bounded by one shift cycle. ``make scan-shift-top`` on top-r05
-shifts all 11 chains on the final netlist. In functional mode the scan ports still get 250 ps
-outside on their own clock, because the tiles' views time their scan pins in both modes. Such a
-path is the block's worst at SS (``scan_in[7]`` into ``u_tile3``, +23.9 ps in top-so16, against
-+714.8 ps in shift).
+Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. The lengths are from top-r10's
+``build/top/reports/scan_chains.txt`` (``scan_chains_cts.txt`` holds the order after the clock
+tree, with the same lengths) and tile-r10's ``build/tile/scan_chains.txt``. At 100 MHz the longest
+chain takes 46.5 us to load. The shift SDC gives each port 2 ns outside in a 10 ns cycle, from the
+mean clock arrival at the registers, and treats both reset ports as asynchronous inputs bounded by
+one shift cycle. ``make scan-shift-tile`` shifts both chains on tile-r10's routed netlist, and
+``make scan-shift-top`` shifts all 11 chains on top-r10's final netlist. Both self-tests fail the
+chains they break, chain 0 in the tile and chains 2 and 8 at the top.
+
+In functional mode the scan ports still get 250 ps outside on their own clock, because the tiles'
+views time their scan pins in both modes. On top-r10 the worst of these paths at SS runs from
+``scan_in[6]`` into ``u_tile3`` with +156.7 ps in the final report, against +7,410.5 ps in shift
+mode. The block's worst setup path at SS lies inside a requantizer (+36.6 ps).
 
 Power
 -----
@@ -209,9 +242,9 @@ The specification's static IR drop limit is 3% per rail. Because the drops of th
 add, the tile gets 1.0% and the top 2.0% (the Bangka-SCE plan, section Clock skew and IR drop).
 
 ======  ============================  ===========================  ======
-Rail    Tile (tile-so14)              Top (top-so16)               Sum
+Rail    Tile (tile-so20)              Top (top-so20)               Sum
 ======  ============================  ===========================  ======
-VDD     0.744% (5.21 mV)              1.646% (11.5 mV at u_tile3)  2.39%
+VDD     0.744% (5.21 mV)              1.645% (11.5 mV at u_tile3)  2.39%
 VSS     0.718% (5.03 mV)              1.735% (12.1 mV at u_tile3)  2.45%
 ======  ============================  ===========================  ======
 
@@ -221,38 +254,40 @@ delays (glitch power is left out):
 ==========================  ========  =========================================  ===========
 Level                       Power     Of which                                   Run
 ==========================  ========  =========================================  ===========
-``sce_tile``                66.7 mW   56.4 mW in the eight register files        tile-so14
-``sce_top``, whole block    311.6 mW  266.9 mW in the four tiles,                top-so16
+``sce_tile``                66.7 mW   56.4 mW in the eight register files        tile-so20
+``sce_top``, whole block    311.2 mW  266.9 mW in the four tiles,                top-so20
                                       34.9 mW in the six RAMs,
-                                      9.8 mW in the top's own cells
+                                      9.4 mW in the top's own cells
 ==========================  ========  =========================================  ===========
 
-At 0.7 V the 311.6 mW of the block is a mean current of about 445 mA. The workload case runs
-13,402.6 ns and takes 4,176.5 nJ. top-so16 counts each tile with the 66.7 mW of tile-so14.
+At 0.7 V the 311.2 mW of the block is a mean current of about 445 mA. The workload case runs
+13,402.6 ns and takes 4,170.4 nJ. top-so20 counts each tile with the 66.7 mW of tile-so20. The
+split of the top's figure is derived from its total and its macro power (301.8 mW, the tiles and
+RAMs together).
 
 Layers over the block
 ---------------------
 
 The top routes signals on M2 to M7 and clocks on M4 to M7, and its grid uses M8 and M9
 (``LEVEL_LAYERS`` in ``flow/tech/make_tech.py``). The tiles route on M2 to M5. The top's own
-signal wire by layer in top-so16:
+signal wire by layer in top-so20, 426.5 mm in all:
 
 =====  ====  ==========================================  ===========
 Layer  Dir   Use in ``sce_top``                          Signal wire
 =====  ====  ==========================================  ===========
 M1     V     rails, cell pins                            none
-M2     H     signals, rails                              84,656 um
-M3     V     signals                                     139,806 um
-M4     H     signals, half the pins                      97,967 um
-M5     V     signals, supply straps                      39,652 um
-M6     H     nets across the tiles, half the pins        84,139 um
-M7     V     vertical legs of the long nets, clock       5,982 um
+M2     H     signals, rails                              65,051 um
+M3     V     signals                                     125,311 um
+M4     H     signals, half the pins                      84,116 um
+M5     V     signals, supply straps                      26,852 um
+M6     H     nets across the tiles, half the pins        122,059 um
+M7     V     vertical legs of the long nets, clock       3,121 um
 M8     H     supply pairs                                none
 M9     V     supply straps and pins                      none
 =====  ====  ==========================================  ===========
 
-The abstract (``sce_top.lef``, written with ``-bloat_occupied_layers``) obstructs M1 to M9 over
-y 0.085 to 118.589 um across the full width. The SoC can therefore route no signal over the
+The abstract (``sce_top.lef`` of top-r10, written with ``-bloat_occupied_layers``) obstructs M1 to
+M9 over y 1.051 to 117.743 um across the full width. The SoC can therefore route no signal over the
 block, and only the kit's Pad layer above M9 remains free. M8 has about 5.3 um open in each
 7.04 um pitch and M9 3.0 um between straps, but the abstract does not offer them, and foreign
 wires there have been analysed neither for coupling nor for their effect on the grid.
@@ -268,18 +303,19 @@ plan, section Memories). The late derate is 1.5 on delays and checks at SS and t
 
 Every figure that rests on these views is an estimate. This covers the macro read paths (the
 register file's 218 ps read becomes about 327 ps at SS), the RAM and register-file power above
-(34.9 mW and 4 x 56.4 mW), and the IR drop, whose worst points in the tile lie at register
-files. The power and IR analysis adds 3.0 mW per RAM and 2.5 mW per register file to what their
-views give (the Bangka-SCE plan, section Clock skew and IR drop). The kit has no layout of
+(34.9 mW and 4 x 56.4 mW), and the IR drop, whose worst points in the tile lie at register files
+(tile-so20). The power and IR analysis adds 3.0 mW per RAM and 2.5 mW per register file to what
+their views give (the Bangka-SCE plan, section Clock skew and IR drop). The kit has no layout of
 either macro, and their cells in both GDS files are empty.
 
 Hand-off views
 --------------
 
 ``make handoff`` (``flow/own.mk``) copies the final views of both levels and the technology
-files into ``build/handoff`` and writes ``SHA256SUMS`` over its 30 files. It last ran on top-r06
-and tile-r07. The views are written by ``flow/top/views.tcl`` and ``flow/tile/views.tcl``, one
-corner a session.
+files into ``build/handoff`` and writes ``SHA256SUMS`` over its 30 files. The views are written
+by ``flow/top/views.tcl`` and ``flow/tile/views.tcl``, one corner a session. Release 1.0's
+hand-off was made from the release build (top-r10 and tile-r10), and its checksums are kept in
+``runs/release-1.0/SHA256SUMS``.
 
 ==========================  ===================================================================
 File in ``sce_top/``        Contents
@@ -306,31 +342,33 @@ flavours and SLVT cap (``vt.tcl``) and each level's RC table (``layer_rc_tile.tc
   of extraction rules.
 - Both SDC files source the sign-off tool's SDC procedures (``at_mean_arrival``), and their macro
   derates take the corner from ``SIGNOFF_ROLE`` (slow by default). Another tool needs both.
-- Both levels were built on this RC table, which is outside 5% on M4 and M5 (see Open items).
-  ``layer_rc.csv`` names its source by an absolute path in the build checkout.
+- Each level was built on its own RC table. The tile's is within 5% of OpenRCX on every layer of
+  tile-r10, and the top's is not (see Open items). ``layer_rc_tile.csv`` and ``layer_rc_top.csv``
+  name their source by an absolute path in the build checkout.
 
 Open items
 ----------
 
-``sce_top`` is not signed off. Its current run is top-r06 (flow 9cd216a) on tile-r07 (tile-so16,
-SIGNOFF PASS). Against top-r05 it routes the tile trunk first on M6, uses the top's own RC table,
-and repairs on the routed database's extraction in an ECO stage. Its sign-off run top-so17 passes
-setup (+52.9 ps at SS), hold at FF (+8.5 ps), the clock slew at TT (40.6 ps) and IR (1.645% VDD,
-1.735% VSS) among 26 checks. Open are:
+``sce_top`` passes sign-off on top-r10 (top-so20). Of the project's own checks on the release
+build, all pass except the top's RC table. Flat timing, which failed on top-r09 with -1.5 ps of
+hold at FF into ``u_tile1``, passes on top-r10, the first build with the tile-pin uncertainty in
+the SDC (see Clocks). These items remain open:
 
-- Slew over 0.32 ns on 24 pins at SS and 54 at FF, 0.398 ns at worst, on the input net of a leaf
-  buffer of the gates' tree, which also feeds four copies of that buffer for far clock gates of
-  the weight readers, and
-  0.356 ns on the scan enable of ``g_wgt[1].u_wgt_reader``'s window registers.
-- The RC table reads 1.054 of OpenRCX in C on the top's M5 (``make rc-top`` on top-r06). The
-  tile's table is within 5% on every layer (``make rc-tile`` on tile-r07).
-- Flat timing (``make flat-timing`` on top-r06): skew across both levels 123.8 ps at SS and
-  100.0 ps at FF, and hold -4.9 ps at FF into ``u_tile0/rst_n_q``. The tiles' registers come
-  about 30 ps later than the tree stage counts them from the tile's view. Flat setup passes
-  (+24.3 ps).
-
-The DRC deck drew 144 of the die's 720 windows, and the others are unchecked. The contents of
-the memories are covered by neither DRC nor LVS, since their cells are empty.
-
-The top's figures in the sections above come from run top-r05 and its sign-off run top-so16. They
-will be replaced by those of the signed-off run.
+- RC table at the top. ``make rc-top`` on top-r10 finds the table's C outside 5% of OpenRCX on four
+  of the six layers: 1.227 on M2 (16 nets, 294 um), 0.936 on M3, 0.922 on M5 and 0.881 on M6
+  (642 nets, 64.2 mm). M4 (0.980) and M7 (0.955, 14 nets) are within 5%, and R is within 0.6% on
+  every layer. On top-r09 the table's C was 0.883 of OpenRCX's on M6, and M7 could not be measured.
+  The table serves the flow's estimates before extraction, and the timing figures in these notes
+  are from the extracted SPEF. On top-r10 none of the 45,848 endpoints that met 85 ps at global
+  route fails after extraction (``make stage-margin-top``). The tile's table is within 5% on M2 to
+  M5 (``make rc-tile`` on tile-r10, C 1.036, 1.011, 0.988 and 1.047 of OpenRCX).
+- Hold buffers. The top's clock-tree stage inserted 4,186 hold buffers for 3,292 endpoints on
+  top-r10 (``4_cts.log``). Sorted by class on top-r09 (3,897 buffers), most of them serve
+  endpoints whose miss comes from skew between the top's own gated trees, and 2,559 serve
+  endpoints that would meet the margin with no nominal skew. The classes have not been counted
+  again on top-r10. Hold passes (+8.2 ps at FF in both modes, top-so20), so these buffers cost
+  area and power but not timing.
+- The DRC deck drew 144 of the die's 720 windows at the top (top-so20) and 36 of 120 in the
+  tile (tile-so20), and the others are unchecked.
+- The contents of the memories are covered by neither DRC nor LVS, because their cells are empty
+  and both checks take them as black boxes with their LEF pins.

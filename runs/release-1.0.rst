@@ -104,7 +104,9 @@ Check                       Result  Figures
 ``make flat-timing``        PASS    skew 74.7 ps at SS and 69.9 ps at FF (limit 100), setup
                                     +36.6 ps at SS, hold +8.2 ps at FF (top-r09: -1.5 ps)
 ``make stage-margin-top``   PASS    45,848 endpoints met 85 ps at global route, 0 fail after
-                                    extraction (the tile's final stage: 0 of 19,676 at 30 ps)
+                                    extraction; the tile's final stage: 0 of 19,676 at 30 ps,
+                                    9,210 scan enable pins not timed after
+                                    extraction, as since tile-r02
 ``make scan-shift-top``     PASS    all 11 chains shift on the final netlist; the self-test fails
                                     chains 2 and 8 as expected
 ``make scan-shift-tile``    PASS    both chains; the self-test fails chain 0 as expected
@@ -124,4 +126,21 @@ The top's RC table stays in ``signoff/pending``. Its cause is in runs/top-r09.rs
 Release runs
 ------------
 
-Filled in below once the ``--release`` runs have ended.
+Commit ccc57d1 adds this record, the README's table and the recorded sign-off figures
+(``runs/signoff.csv``) to f6d6a7f. In a new clone of ccc57d1 with the release build folder linked
+in, ``make tile-views top-views`` reported every stage of both levels up to date, so the build's
+inputs are the same by content. On that clone and build:
+
+- ``signoff run signoff/sce_tile.toml --release`` (tile-so21): **SIGNOFF PASS**, 29 checks passing,
+  ``record`` among them (every main figure within 2% of ``runs/signoff.csv``), not applicable
+  antenna, faults, frozen, levels and rebuilt; release bars set.
+- ``signoff run signoff/sce_top.toml --release`` (top-so21): **SIGNOFF PASS**, 30 checks passing,
+  ``record`` and ``levels`` among them, not applicable antenna, faults, frozen and rebuilt; release
+  bars set.
+- ``make handoff`` wrote the 30 hand-off files, whose checksums are ``runs/release-1.0/SHA256SUMS``
+  (written by that target).
+
+The README of ccc57d1 named f6d6a7f as the release commit, so the release runs were made again
+on the commit that adds this section, the integration notes and the README's wording, and that
+commit is tagged ``v1.0`` (results in the next section). The README's table was compared with
+this record figure by figure before the tag.

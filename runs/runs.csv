@@ -137,3 +137,5 @@ tile-r10,tile,views by make signoff from an empty build folder in a new clone of
 tile-so20,tile,sign-off (full with --record via make signoff on tile-r10; SIGNOFF PASS; 28 pass; release 1.0),68.6,0.0,6.2,,0,3670.0,23335,f6d6a7f
 top-r10,top,views by make signoff from an empty build folder in a new clone of f6d6a7f on tile-r10 (release 1.0; tiles' own OCV at their clock pins; 4186 hold buffers at the tree; ECO 453 nets; 0 router and 0 electrical violations; own checks pass except rc-top),36.6,0.0,8.2,0,0,9234.7,59221,f6d6a7f (release build)
 top-so20,top,sign-off (full with --record via make top-signoff on top-r10; SIGNOFF PASS; 29 pass; release 1.0),36.6,0.0,8.2,,0,9234.7,59221,f6d6a7f
+tile-so21,tile,sign-off --release at ccc57d1 on tile-r10 (SIGNOFF PASS; 29 pass with record; release 1.0),68.6,0.0,6.2,,0,3670.0,23335,ccc57d1 (release build)
+top-so21,top,sign-off --release at ccc57d1 on top-r10 (SIGNOFF PASS; 30 pass with record and levels; release 1.0),36.6,0.0,8.2,,0,9234.7,59221,ccc57d1 (release build)

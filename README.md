@@ -13,13 +13,14 @@ review findings and the test or run that covers each are in `doc/design_review.r
 
 ## Status
 
-**Release 1.0** is commit f6d6a7f, tagged `v1.0`. `make signoff` from an empty build folder in a
-new clone of that commit (runs/release-1.0.rst) gives **SIGNOFF PASS for `sce_tile` and
-`sce_top`** (tile-so20 on tile-r10, top-so20 on top-r10). The project's own checks on that build
-pass, except the top's RC table, which stays open in `signoff/pending` (see Open). Every figure in
-the table below is from that build unless the row names another run. The commits after f6d6a7f
-add records, documents and the figure collector only; the flow, constraints and RTL are those of
-f6d6a7f.
+**Release 1.0** is the commit tagged `v1.0`. Its build is `make signoff` from an empty build
+folder in a new clone of commit f6d6a7f (runs/release-1.0.rst), which gives **SIGNOFF PASS for
+`sce_tile` and `sce_top`** (tile-so20 on tile-r10, top-so20 on top-r10). The project's own checks
+on that build pass, except the top's RC table, which stays open in `signoff/pending` (see Open).
+The tagged commit adds this record, the documents and the recorded sign-off figures to f6d6a7f,
+and every stage of both levels is up to date on it, so the build's inputs are the same; the
+`--release` runs of both levels pass on it. Every figure in the table below is from that build
+unless the row names another run.
 
 The RTL is frozen at commit 312cb5c (`doc/plan.rst`, section RTL freeze and outline). Register-file
 and RAM timing and power rest on typical-only macro views, derated, and are estimates. Figures name
@@ -163,6 +164,20 @@ holds the figures that sign-off records and compares.
 - The DRC deck draws only part of the top's die (see the integration notes, section Open
   items), and the memories' layouts are empty, so neither DRC nor LVS covers their contents.
 
+## Hand-off views
+
+`make handoff` copies the final views of both levels and the technology set-up into
+`build/handoff` and writes `SHA256SUMS` over them. Release 1.0's 30 files come from the release
+build of commit f6d6a7f (top-r10, tile-r10), and their checksums are in
+`runs/release-1.0/SHA256SUMS`, written by that target. The integration notes (`doc/integration.rst`)
+describe each file.
+
+| Folder | Files |
+|---|---|
+| `sce_top/` | `final.gds` (merged, with the tiles' GDS), `sce_top.lef`, `sce_top.v`, `sce_top_{slow,typical,fast}.lib`, `sce_top_{slow,typical,fast}.spef`, `sce_top_{func,shift}.sdc` |
+| `sce_tile/` | the same set for the tile, which the top's netlist and GDS need |
+| `tech/` | `dont_use.txt`, `cts_buffers.txt`, `hold_cells.txt`, `vt.tcl`, `layer_rc_{tile,top}.tcl` and `.csv` (the RC tables) |
+
 ## Running
 
 The test command, which CI runs on every landing:
@@ -176,7 +191,7 @@ with an early sign-off run on it.
 
 Other targets: `make tile-views` (tile to GDS and views), `make top-views` (top to GDS and
 views), `make -k signoff` (both levels, the command on each and the own checks; hours),
-`make handoff` (hand-off views of both levels in `build/handoff`), `make rc-tile`, `make rc-top`,
+`make handoff` (hand-off views of both levels in `build/handoff`), `make gds-images` (pictures of both levels from their merged GDS), `make rc-tile`, `make rc-top`,
 `make rc-fit` (a new fit of each level's RC table from its routed database, written over
 `flow/tech/rc_fit_tile.tcl` and `flow/tech/rc_fit_top.tcl`), `make vt-final`, `make flat-timing-tile`, `make scan-shift-tile`,
 `make stage-margin-top`, and
