@@ -144,3 +144,17 @@ The README of ccc57d1 named f6d6a7f as the release commit, so the release runs w
 on the commit that adds this section, the integration notes and the README's wording, and that
 commit is tagged ``v1.0`` (results in the next section). The README's table was compared with
 this record figure by figure before the tag.
+
+Release runs at the tagged commit
+---------------------------------
+
+In a new clone of a8ff54e with the release build folder linked in, ``make tile-views top-views``
+again reported every stage up to date. On that clone and build:
+
+- ``signoff run signoff/sce_tile.toml --release`` (tile-so22): **SIGNOFF PASS**, 29 checks
+  passing, release bars set; setup +68.6 ps at SS, hold +6.2 ps at FF.
+- ``signoff run signoff/sce_top.toml --release`` (top-so22): **SIGNOFF PASS**, 30 checks passing,
+  release bars set; setup +36.6 ps at SS, hold +8.2 ps at FF.
+- CI's test command on a clean clone of a8ff54e with an empty HOME: 6 targets passed, 0 failed.
+
+Commit a8ff54e is tagged ``v1.0``.

@@ -139,3 +139,5 @@ top-r10,top,views by make signoff from an empty build folder in a new clone of f
 top-so20,top,sign-off (full with --record via make top-signoff on top-r10; SIGNOFF PASS; 29 pass; release 1.0),36.6,0.0,8.2,,0,9234.7,59221,f6d6a7f
 tile-so21,tile,sign-off --release at ccc57d1 on tile-r10 (SIGNOFF PASS; 29 pass with record; release 1.0),68.6,0.0,6.2,,0,3670.0,23335,ccc57d1 (release build)
 top-so21,top,sign-off --release at ccc57d1 on top-r10 (SIGNOFF PASS; 30 pass with record and levels; release 1.0),36.6,0.0,8.2,,0,9234.7,59221,ccc57d1 (release build)
+tile-so22,tile,sign-off --release at a8ff54e (tag v1.0) on tile-r10 (SIGNOFF PASS; 29 pass),68.6,0.0,6.2,,0,3670.0,23335,a8ff54e (release build)
+top-so22,top,sign-off --release at a8ff54e (tag v1.0) on top-r10 (SIGNOFF PASS; 30 pass),36.6,0.0,8.2,,0,9234.7,59221,a8ff54e (release build)
