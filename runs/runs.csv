@@ -141,3 +141,4 @@ tile-so21,tile,sign-off --release at ccc57d1 on tile-r10 (SIGNOFF PASS; 29 pass 
 top-so21,top,sign-off --release at ccc57d1 on top-r10 (SIGNOFF PASS; 30 pass with record and levels; release 1.0),36.6,0.0,8.2,,0,9234.7,59221,ccc57d1 (release build)
 tile-so22,tile,sign-off --release at a8ff54e (tag v1.0) on tile-r10 (SIGNOFF PASS; 29 pass),68.6,0.0,6.2,,0,3670.0,23335,a8ff54e (release build)
 top-so22,top,sign-off --release at a8ff54e (tag v1.0) on top-r10 (SIGNOFF PASS; 30 pass),36.6,0.0,8.2,,0,9234.7,59221,a8ff54e (release build)
+top-t07,top,global route on an RC table fitted on top-r10 alone (rc-c05; separate clone of a8ff54e; eight threads; M6 C +13.5%; GRT skew 83.8 ps against 57.4; not routed in the session),84.8,0.0,8.8,0,,,,a8ff54e with flow/tech/rc_fit_top.tcl refitted (uncommitted)

@@ -13,7 +13,7 @@ review findings and the test or run that covers each are in `doc/design_review.r
 
 ## Status
 
-**Release 1.0** is the commit tagged `v1.0`. Its build is `make signoff` from an empty build
+**Release 1.0** is the commit tagged `v1.0` (a8ff54e). Its build is `make signoff` from an empty build
 folder in a new clone of commit f6d6a7f (runs/release-1.0.rst), which gives **SIGNOFF PASS for
 `sce_tile` and `sce_top`** (tile-so20 on tile-r10, top-so20 on top-r10). The project's own checks
 on that build pass, except the top's RC table, which stays open in `signoff/pending` (see Open).
@@ -134,8 +134,10 @@ holds the figures that sign-off records and compares.
   (rc-c04) does not describe. Three tables have missed at the top so far: one shared by both levels
   (rc-c02, top-r05 off on M4 and M5), one fitted on the level's last route (rc-c03, top-r06 off on
   M5 at 1.054) and the mean of two routes (rc-c04, top-r09 and top-r10 as above). The fit of
-  top-r10 is the first to measure all six layers (`runs/rc-c05/top-r10.csv`), and a build on it is
-  the next step. The tile's table passes.
+  top-r10 is the first to measure all six layers (`runs/rc-c05/top-r10.csv`). A build on it
+  (top-t07) kept setup and hold at global route but raised the skew across both levels from 57.4
+  to 83.8 ps there, because the tile trunk runs on M6, so the trunk's balance must follow the new
+  table before it is committed (runs/top-t07.rst). The tile's table passes.
 - Hold buffers: the top's clock-tree stage inserts 4,186 (top-r10; 3,897 on top-r09), and on
   top-r09 2,559 of them serve endpoints that would meet the margin with no nominal skew
   (runs/top-r09.rst). They sit between the top's own gated trees, one after another in the
