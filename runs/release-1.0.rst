@@ -89,6 +89,12 @@ mutants, all / control          100% / 85%                             93.3% / 9
 throughput (workload, lowest)   102.51 / 94.52                         102.51 / 94.52
 ==============================  =====================================  ==================================
 
+At the top, the worst slew is 0.268 ns against 0.32 (``electrical``, top-so20), the die is 594.0 x
+118.8 um and the tile 96.282 x 114.480 um (sign-off figures), the widest channel is 11.792 um at
+the RAM columns and 11.718 um east of ``u_tile3`` (``build/top/reports/channels.rpt``), and the
+chains hold 4,646, 4,645 and 1,585 of the top's flops and 2,286 and 2,285 of each tile's
+(``scan_chains.txt`` of both levels, shifted by ``make scan-shift-top``).
+
 The top's final reports give setup +36.6 ps at SS and hold +8.2 ps at FF in func, hold +12.8 ps at
 FF in shift and 0 electrical violations in all four reports. The clock reaches the registers of
 both levels between 458.1 and 529.4 ps at SS. The top's tree stage inserted 4,186 hold buffers
