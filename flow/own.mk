@@ -24,7 +24,9 @@ rc-top: top-final
 # geometric mean, since one route's fit moved by up to 5.4% on the next route (runs/top-r06.rst).
 # It runs only when asked for, since every stage of the level depends on its table.
 RC_FIT_TILE ?= runs/rc-c03/tile-r06.csv
-RC_FIT_TOP ?= runs/rc-c04/top-r05.csv,runs/rc-c04/top-r06.csv
+# The top's table is fitted on top-r10 alone: the routes before top-r07 ran without the resistance-aware
+# layer assignment that bundles the long nets on M6, and on top-r09 M7 had too few nets to measure.
+RC_FIT_TOP ?= runs/rc-c05/top-r10.csv
 rc-fit:
 	$(PYTHON) flow/tech/rc_fit.py --level tile=$(RC_FIT_TILE) --level top=$(RC_FIT_TOP) --out-dir flow/tech
 

@@ -15,7 +15,10 @@ foreach clock {core_clk noc_clk} {
 set tile_registers {}
 foreach master [::clock_arrival::macros] {
   foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $master" *] -filter "is_clock == 1"] {
-    dict for {corner time} [pin_arrival $pin core_clk] {
+    # The tree stage estimates the tile trunk apart (::tile_pin_arrivals, from cts_repair.tcl).
+    set by_corner [expr {[info exists ::tile_pin_arrivals] && [dict exists $::tile_pin_arrivals [get_full_name $pin]] ?
+      [dict get $::tile_pin_arrivals [get_full_name $pin]] : [pin_arrival $pin core_clk]}]
+    dict for {corner time} $by_corner {
       puts $clock_file [format "%s %s %s arrival_ps %.1f" $corner $master [get_full_name $pin] $time]
       if {$master eq "sce_tile"} {
         lassign [tile_insertion $::env([dict get $tile_libraries $corner])] mean earliest latest

@@ -5,7 +5,14 @@ set_dont_use $::env(DONT_USE_CELLS)
 source $::env(TECH_DIR)/wire_rc_top.tcl
 source $::env(TECH_DIR)/layers_top.tcl
 source $::env(TOP_FLOW_DIR)/clock_procs.tcl
-set_wire_rc -clock -layer M5
+# The clock is estimated with the wire fitted on extraction (TOP_CLOCK_TREE_RC in flow/top/top.mk):
+# on M5's figures the top's registers read 25.8 ps late at SS and the level balance put the tiles
+# late by as much again (top-r10, top-t07).
+proc tree_wire_rc {} {
+  lassign $::env(TOP_CLOCK_TREE_RC) resistance capacitance
+  set_wire_rc -clock -resistance $resistance -capacitance $capacitance
+}
+tree_wire_rc
 estimate_parasitics -placement
 
 # The port budgets count from the registers' mean clock arrival once the tree is built.
@@ -38,13 +45,15 @@ proc worst {errors} {
   tcl::mathfunc::max {*}[lmap {corner error} $errors {expr {abs($error)}}]
 }
 
-# The trunk is routed first and straight on M6 at global route, so the tiles' arrivals are estimated
-# with the clock on M6 and the top's registers, on their M4 and M5 trees, with the clock on M5.
+# The trunk is routed first and straight on M6 at global route, with a via stack at each buffer, so
+# the tiles' arrivals are estimated with the trunk's fitted wire (TOP_CLOCK_TRUNK_RC), M6's C with
+# more R: M6's own figures read the pins 8.7 ps early at SS and at FF on top-r10.
 proc tile_arrivals {drivers} {
-  set_wire_rc -clock -layer M6
+  lassign $::env(TOP_CLOCK_TRUNK_RC) resistance capacitance
+  set_wire_rc -clock -resistance $resistance -capacitance $capacitance
   estimate_parasitics -placement
   set arrivals [lmap {driver pin} $drivers {pin_arrival $pin core_clk}]
-  set_wire_rc -clock -layer M5
+  tree_wire_rc
   estimate_parasitics -placement
   return $arrivals
 }
@@ -148,6 +157,10 @@ foreach round {1 2} {
 }
 
 # CLOCK TREE FIGURES
+set ::tile_pin_arrivals {}
+foreach arrival [tile_arrivals $drivers] {driver pin} $drivers {
+  dict set ::tile_pin_arrivals [get_full_name $pin] $arrival
+}
 set clock_stage 4_cts
 source $::env(TOP_FLOW_DIR)/clock_report.tcl
 report_worst_slack -max

@@ -122,6 +122,15 @@ export TOP_CTS_CLUSTER_DIAMETER ?= 10
 export TOP_CTS_DELAY_CELL ?= BUFx2_ASAP7_75t_L
 export TOP_CTS_DELAY_STEP ?= 15
 export TOP_CTS_LEAF_SHARE ?= 0.95
+# The clock wire per um with which the level balance estimates the top's trees and the tile trunk
+# (kohm/um, fF/um). Fitted on top-r10's final database, whose clock network the flow's estimate
+# reads unchanged from the tree stage: with the extracted SPEF the top's registers came at a mean
+# of 489.8 ps (SS) and 284.2 ps (FF) and the tiles' clock pins at 263.2 and 164.9 ps. The platform
+# figures of M5 read the trees 25.8 and 14.1 ps late, those of M6 read the trunk 8.7 ps early at
+# both corners; these values read the trees within 1.7 ps and the pins within 1.3 ps at both
+# corners (scripts/clock_rc_probe.tcl, runs/top-r11.rst).
+export TOP_CLOCK_TREE_RC ?= 0.0155 0.148
+export TOP_CLOCK_TRUNK_RC ?= 0.0152 0.126
 # Setup margins from the largest slack loss to the next stage among the endpoints within 100 ps of
 # failing, on top-r04 (doc/plan.rst, Stage margins)
 export TOP_CTS_SETUP_MARGIN ?= 70
@@ -150,7 +159,7 @@ do-top-cts-tree:
 top-cts: top-cts-tree
 	@$(STAGE) $(TOP_DIR)/cts.stamp \
 	  "$(TOP_DIR)/4_1_cts.odb $(TOP_FLOW_DIR)/cts_repair.tcl $(TOP_FLOW_DIR)/scan_reorder.tcl $(TOP_REPORTS)/scan_chains.txt $(TOP_CLOCK) $(TOP_SDC) $(TOP_TECH) $(TILE_CORNER_FILES)" \
-	  "$(TOP_CTS_DELAY_CELL) $(TOP_CTS_SETUP_MARGIN) $(TOP_HOLD_MARGIN)" \
+	  "$(TOP_CTS_DELAY_CELL) $(TOP_CTS_SETUP_MARGIN) $(TOP_HOLD_MARGIN) $(TOP_CLOCK_TREE_RC) $(TOP_CLOCK_TRUNK_RC)" \
 	  $(MAKE) --no-print-directory do-top-cts
 
 do-top-cts:
