@@ -36,10 +36,16 @@ set wire_rc [expr {[info exists ::env(HOLD_WIRE_RC)] ? $::env(HOLD_WIRE_RC) : "$
 source $wire_rc
 source $::env(TECH_DIR)/layers_top.tcl
 
-# Without a SPEF the tree is estimated on M5, as the clock-tree stages do.
+# Without a SPEF the tree is estimated as the tree stage's repair does: on the clock wire of
+# TOP_CLOCK_TREE_RC where it is set, on M5 otherwise (the flow before top-r11).
 if {$spef ne ""} {
   read_spef -corner [lindex $corners 0] $spef
   set parasitics "SPEF $spef"
+} elseif {[info exists ::env(TOP_CLOCK_TREE_RC)] && $::env(TOP_CLOCK_TREE_RC) ne ""} {
+  lassign $::env(TOP_CLOCK_TREE_RC) resistance capacitance
+  set_wire_rc -clock -resistance $resistance -capacitance $capacitance
+  estimate_parasitics -placement
+  set parasitics "placement estimate, [file tail $wire_rc], clock wire R $resistance C $capacitance"
 } else {
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
