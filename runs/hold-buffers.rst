@@ -207,3 +207,52 @@ The classes and their causes are those of top-r04. Against it, the scan links ga
 and the requantizers 120, and the requantizers' nominal skew rose from 17.1 to 22.9 ps. These
 are the endpoints that miss hold after extraction on top-r05 (the drain into the entry
 registers). No change to the tree's balance of the gated branches has been made yet.
+
+Nominal skew without derates (top-r11, top-t10, top-t11)
+---------------------------------------------------------
+
+Until top-t09 the script took the nominal skew as the derated capture latency over 1.05 less the
+derated launch latency over 0.95. That does not undo the derates: OpenSTA propagates early and
+late slews apart, so the early and late arrivals at one pin differ by more than 5% each way. On
+top-t10's tree stage a scan link inside one leaf net (``u_sce_ctrl.active_bias[440]`` into
+``[147]``, one leaf buffer) reads 282.9 ps early and 328.5 ps late at FF, which that formula
+turns into 15.1 ps of nominal skew where there is none. Every nominal skew above, and the
+counts of skew-driven buffers and of buffers cleared at R ps, carry that offset of about 15 ps,
+so they overstate what a balanced tree can remove.
+
+The script now takes the derates off in the same session (``unset_timing_derate``) once the
+derated paths are read, and reads the clock arrival at the launch and capture pins of each
+endpoint's worst path at that path's corner; a port's latency comes from the worst path to the
+endpoint at that corner without derates. The scan links within the output FIFO rows' trees now read
+0.0 ps (median of 104). Run on top-r11's ``4_cts.odb`` (``runs/hold-buffers/top-r11-4_cts.txt``;
+top-r11 repeats top-t08's tree stage exactly) and on top-t11's
+(``runs/hold-buffers/top-t11-4_cts.txt``):
+
+====================  ========  =======  ========  ========  =======  ========
+Class                 top-r11   nominal  skew      top-t11   nominal  skew
+                      buffers   (med.)   driven    buffers   (med.)   driven
+====================  ========  =======  ========  ========  =======  ========
+scan links            1,256     0.5      31        935       0.1      21
+top to tile           4         20.0     4         5         19.4     4
+requantizers          117       7.3      35        143       7.6      64
+other: g_wgt          131       -4.5     4         130       -5.4     4
+other: u_act_reader   30        4.5      5         31        4.5      5
+other: u_act_store    160       -5.4     0         162       -5.4     0
+other: u_noc_rx       460       11.3     0         460       11.3     0
+other: u_noc_tx       1         3.2      0         1         3.2      0
+other: u_pkt_decoder  485       0.4      11        181       -2.2     2
+other: u_sce_ctrl     936       4.6      72        34        0.9      11
+total                 3,580              162       2,082              111
+====================  ========  =======  ========  ========  =======  ========
+
+Nominal skew in ps, median over the endpoints under the margin. On top-r11 a tree that left no
+nominal skew at the worst endpoint of each buffer would have cleared 162 of the 3,580 buffers
+(4 at 10 ps), not the 2,510 that the old measure gave. The skew term with the derates is 45 to
+52 ps in the large classes, and CRPR returns only the shared part of the clock path, so the
+buffers come from the OCV on the clock paths that launch and capture do not share, with the 8 ps
+hold uncertainty and the 10 ps margin, against data paths of 30 to 40 ps. The tree removes them
+only where the capture clock may come earlier than the launch: top-t11 sets the settings
+pipeline's capture trees 10 ps early (runs/top-t10.rst), which takes u_sce_ctrl from 936 to 34
+buffers and u_pkt_decoder from 485 to 181. The u_noc_rx buffers are the NoC input ports' budget
+(minimum input delay 0 from the mean noc_clk register) against captures 8.7 ps (main) and 14.6 ps
+(skid) after that mean; they are a matter of the port budget, not of the tree.

@@ -4,10 +4,13 @@ top-t09: scan links ordered by clock arrival, judged at the tree stage
 On top-t08's tree stage 1,256 of the 3,580 hold buffers sat on scan links (runs/top-t08.rst).
 The scan reorder of the tree stage (flow/top/scan_reorder.tcl) runs each chain through every
 leaf group's flops together, so that a link inside a group shares its clock path, but it kept the
-groups in the order of each group's first flop. The links between groups then met a capture clock
-14.7 ps (median, nominal) after their launch at FF, and 944 of the 1,256 scan-link buffers were
-there for that skew alone: the nominal skew at their worst endpoint covered the shortfall to the
-10 ps hold margin (scripts/hold_buffers.tcl on top-t08's ``4_cts.odb``, both corners).
+groups in the order of each group's first flop. By the hold analysis as it stood
+(``scripts/hold_buffers.tcl`` on top-t08's ``4_cts.odb``, both corners), the links between groups
+met a capture clock 14.7 ps (median, nominal) after their launch at FF, and 944 of the 1,256
+scan-link buffers were there for that skew alone. That nominal skew was the derated skew divided by
+the derates, which reads 15 ps even for a link inside one leaf net; timed without derates, the
+same database (top-r11 repeats top-t08 exactly) gives a median nominal skew of 0.5 ps at the
+scan links under the margin, and 31 of the 1,256 buffers skew-driven (runs/hold-buffers.rst).
 
 top-t09 orders the groups greedily from the chain's first flop: the next group is the unvisited
 one that is nearest once each ps by which its clock (mean FF arrival of its flops on the tree
@@ -30,4 +33,5 @@ The order costs 2,215 um of scan wire over the three chains and removes 219 hold
 fewer than the 944 counted as skew-driven: most of the scan-link shortfall is OCV on the clock path
 that launch and capture do not share, not the difference of the groups' mean arrivals. The global
 route of top-t09 and the hold analysis of its tree stage were running when the machine they ran
-on was shut down, and neither result exists. The change was not taken into the release build.
+on was shut down, and neither result exists. The change was not in top-r11; it went into top-r12
+with the useful skew of top-t11 (runs/top-t10.rst).

@@ -207,7 +207,7 @@ proc path_facts {path_end} {
 
 # Facts of the worst hold path to each endpoint, by endpoint name. They are read at once,
 # because the next search frees the path ends of this one.
-proc worst_paths {names} {
+proc worst_paths {names {corner ""}} {
   set pins {}
   foreach name $names {
     set pin [pin_object $name]
@@ -215,7 +215,8 @@ proc worst_paths {names} {
   }
   set found {}
   if {![llength $pins]} { return $found }
-  foreach path_end [find_timing_paths -path_delay min -to $pins -group_path_count 1000000 -endpoint_path_count 1] {
+  set scope [expr {$corner eq "" ? {} : [list -scenes $corner]}]
+  foreach path_end [find_timing_paths -path_delay min -to $pins -group_path_count 1000000 -endpoint_path_count 1 {*}$scope] {
     dict set found [get_full_name [get_property $path_end endpoint]] [path_facts $path_end]
   }
   return $found
@@ -389,12 +390,67 @@ set missing [llength [lmap name $endpoint_names {expr {[pin_object $name] eq "" 
 set paths [worst_paths $endpoint_names]
 if {![dict size $paths]} { error "hold_buffers: none of the [llength $endpoint_names] endpoints has a hold path in $database" }
 
+# NOMINAL SKEW
+# The part of the skew that a balanced tree can remove is the capture clock's arrival less the
+# launch clock's with no OCV derate, read at each endpoint's worst corner in the same session with
+# the derates taken off. Dividing the derated latencies by the derates does not give it: OpenSTA
+# propagates early and late slews apart, and one leaf net's own launch and capture then read 15 ps
+# apart at FF that way (top-t10). A port's launch latency is read from the worst path to the
+# endpoint without derates, since it has no clock pin, and so is an output port's capture latency.
+proc port_side {name} {
+  if {$name eq ""} { return 1 }
+  set pin [pin_object $name]
+  expr {$pin eq "" || [$pin is_top_level_port]}
+}
+unset_timing_derate
+# Each at the corner where the derated path was worst.
+set port_paths {}
+foreach corner $corners {
+  set port_paths [dict merge $port_paths [worst_paths [lmap {name facts} $paths {
+    expr {([port_side [dict get $facts launch_pin]] || [port_side [dict get $facts capture_pin]]) \
+      && [dict get $facts corner] eq $corner ? $name : [continue]}
+  }] $corner]]
+}
+proc port_latency {name side} {
+  global port_paths
+  if {![dict exists $port_paths $name]} { error "hold_buffers: no hold path to $name without derates" }
+  dict get $port_paths $name ${side}_latency
+}
+set arrival_cache {}
+proc nominal_arrival {name clock corner} {
+  global arrival_cache
+  set key [list $name $clock]
+  if {![dict exists $arrival_cache $key]} {
+    set pin [pin_object $name]
+    if {$pin eq ""} { error "hold_buffers: clock pin $name not found" }
+    if {[catch {pin_arrival $pin $clock} times]} { error "hold_buffers: no $clock arrival at $name: $times" }
+    dict set arrival_cache $key $times
+  }
+  set times [dict get $arrival_cache $key]
+  if {![dict exists $times $corner]} { error "hold_buffers: no $clock arrival at $name at $corner" }
+  dict get $times $corner
+}
+set nominal_skews {}
+dict for {name facts} $paths {
+  set corner [dict get $facts corner]
+  if {[port_side [dict get $facts capture_pin]]} {
+    set capture [expr {[dict get $facts capture_edge] + [port_latency $name capture]}]
+  } else {
+    set capture [expr {[dict get $facts capture_edge] + [nominal_arrival [dict get $facts capture_pin] [dict get $facts capture_clock] $corner]}]
+  }
+  if {[port_side [dict get $facts launch_pin]]} {
+    set launch [expr {[dict get $facts launch_edge] + [port_latency $name launch]}]
+  } else {
+    set launch [expr {[dict get $facts launch_edge] + [nominal_arrival [dict get $facts launch_pin] [dict get $facts launch_clock] $corner]}]
+  }
+  dict set nominal_skews $name [expr {$capture - $launch}]
+}
+
 set endpoint_facts {}
 dict for {name facts} $paths {
   set skew [expr {[dict get $facts capture_edge] + [dict get $facts capture_latency] \
     - [dict get $facts launch_edge] - [dict get $facts launch_latency]}]
-  set nominal [expr {[dict get $facts capture_edge] + [dict get $facts capture_latency] / $late_derate \
-    - [dict get $facts launch_edge] - [dict get $facts launch_latency] / $early_derate}]
+  set nominal [dict get $nominal_skews $name]
 
   # The tile's registers sit its own insertion behind its clock pin.
   set insertion [dict get $tile_insertion [dict get $facts corner]]
@@ -477,7 +533,7 @@ foreach {class rule} $class_rules { puts $summary [format "  %-14s %s" $class $r
 puts $summary ""
 puts $summary "Skew is the capture clock arrival minus the launch clock arrival at the pins, as STA reports it."
 puts $summary "Register skew adds the tile insertion on a tile's side. Nominal skew is the register skew"
-puts $summary "without the OCV derates ([expr {$early_derate}] early, [expr {$late_derate}] late), which is the part a"
+puts $summary "timed again with the OCV derates ([expr {$early_derate}] early, [expr {$late_derate}] late) taken off, which is the part a"
 puts $summary "balanced tree can remove. Cause: skew if the nominal skew covers the shortfall to the margin,"
 puts $summary "mixed if it covers part of it, short path if it is zero or negative."
 puts $summary ""
