@@ -140,7 +140,8 @@ and ``flow/top/pdn.tcl`` (the plan, section Floorplan). M1 holds the cell pins a
 Item         Tile                         Top
 ===========  ===========================  ================================================
 Signals      M2 to M5                     M2 to M7
-Clock        M4 to M5, estimated on M5    M4 to M7, estimated on M7
+Clock        M4 to M5, estimated on M5    M2 to M6, trunk on M6; estimated on clock wire
+                                          fitted to extraction (the plan, Clock trunk)
 Supply       M1 and M2 rails, M5 straps   M1 and M2 rails, M5 straps every 5.4 um, M8 pairs
              0.12 um every 5.4 um         of 0.6 um every 7.04 um, M9 2.0 um every 10 um
 Supply pins  the M5 straps                M9
@@ -195,6 +196,13 @@ R lies within 0.5%. M7 keeps only 8 nets, under the check's 10, and is not measu
 fit is kept in ``runs/rc-c05/top-r09.csv`` but not applied: ``rc_fit.py`` takes a layer only when
 every route measured it, so a table from top-r09 would return M7 to the platform's value. The top's
 RC correlation is open (``signoff/pending``).
+
+The fit of top-r10's route, the first to measure all six layers, became the top's table (rc-c05,
+``RC_FIT_TOP`` = ``runs/rc-c05/top-r10.csv``). On top-r11, routed on it, M3, M4 and M6 pass (C 0.992,
+1.044 and 0.985), M5 reads 1.063 on 37 nets (1,061 um), and M2 and M7 keep 9 and 7 single-layer
+nets, under the check's 10 (runs/top-r11.rst). The top's long nets run on M6 with short vertical
+legs, so M2, M5 and M7 carry few nets that lie 90% on one layer, and their ratios follow the few
+that qualify on each route. Four tables have now missed at the top.
 
 Until top-r05 one table served both levels (rc-c02, the geometric mean of tile-r04's and top-r04's
 fits). Routed on it, top-r05 and tile-r06 missed 5% on M4 and M5 at both levels, and the levels'

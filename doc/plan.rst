@@ -353,16 +353,22 @@ known loads.
   for a 107 um hop). Routed among the signals, one hop took 91 um of M7 on
   top-r05, and the tiles' pins came 50 to 60 ps later than the tree stage had
   estimated.
-- The tree stage balances the tiles' delay chains with the clock estimated on
-  M6 for the tiles' arrivals and on M5 for the top's own registers, whose trees
-  stay on M4 and M5. In top-g19, the trial of both changes, the tiles' pins lay
-  within 18 ps of each other after extraction, and the skew across both levels
-  was 92.4 ps at SS and 89.9 ps at FF, against 89.8 and 111.3 ps on top-r05.
-- The tree stage estimates the clock on M5, which is slower per um than the
-  fitted M6. Global route and extraction use the fitted table, so the
-  estimate of the trunk holds only as far as the table's M6 value holds. With
-  the platform's M6 value (36% above OpenRCX), ``u_tile3/core_clk`` read
-  347.6 ps at global route against 306.8 ps extracted (top-r04).
+- The tree stage estimates the clock on wire fitted to extraction
+  (``TOP_CLOCK_TREE_RC`` and ``TOP_CLOCK_TRUNK_RC``): the top's trees on R 0.0155
+  kohm/um and C 0.148 fF/um, and the trunk on 0.0152 and 0.126, M6's C with the
+  R of the via stacks at each buffer. On top-r10's final database these read
+  the top's registers within 1.7 ps and the tiles' pins within 1.3 ps of its
+  SPEF at SS and FF, where M5's figures read the trees 25.8 ps late and M6's
+  the trunk 8.7 ps early (``scripts/clock_rc_probe.tcl``). On top-r11 the tree
+  stage read the top's registers at 528.8 ps mean at SS against 526.0 ps after
+  extraction, and the tiles' pins 8.1 ps early on their mean.
+- Until top-r10 the tree stage estimated the trees on M5 and the trunk on M6.
+  In top-g19, the trial of the trunk route and the M6 estimate, the tiles' pins
+  lay within 18 ps of each other after extraction, and the skew across both
+  levels was 92.4 ps at SS and 89.9 ps at FF, against 89.8 and 111.3 ps on
+  top-r05. With the platform's M6 value (36% above OpenRCX),
+  ``u_tile3/core_clk`` read 347.6 ps at global route against 306.8 ps
+  extracted (top-r04).
 - The tiles' clock-pin arrivals at the tree stage, global route and after
   extraction are recorded for each run in its clock report
   (``reports/*_clock.txt``) and in the run record.

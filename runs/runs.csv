@@ -142,3 +142,11 @@ top-so21,top,sign-off --release at ccc57d1 on top-r10 (SIGNOFF PASS; 30 pass wit
 tile-so22,tile,sign-off --release at a8ff54e (tag v1.0) on tile-r10 (SIGNOFF PASS; 29 pass),68.6,0.0,6.2,,0,3670.0,23335,a8ff54e (release build)
 top-so22,top,sign-off --release at a8ff54e (tag v1.0) on top-r10 (SIGNOFF PASS; 30 pass),36.6,0.0,8.2,,0,9234.7,59221,a8ff54e (release build)
 top-t07,top,global route on an RC table fitted on top-r10 alone (rc-c05; separate clone of a8ff54e; eight threads; M6 C +13.5%; GRT skew 83.8 ps against 57.4; not routed in the session),84.8,0.0,8.8,0,,,,a8ff54e with flow/tech/rc_fit_top.tcl refitted (uncommitted)
+top-t08,top,global route from the tree stage with the clock wire fitted to top-r10's extraction (top-t07's folder; eight threads; 3580 hold buffers at the tree; skew across both levels 65.2/45.4 ps; not routed),65.5,0.0,10.0,0,,,,542cec3 (flow before commit)
+top-t09,top,tree stage only with scan groups ordered by clock arrival (top-t08's folder; 3361 hold buffers; global route lost when the machine was shut down),72.0,0.0,7.45,,,,,runs/top-t09.patch on 542cec3
+tile-r11,tile,views by make signoff from an empty build folder in a new clone of 542cec3 (release 1.1; same figures as tile-r10),68.6,0.0,6.2,0,0,3670.0,23335,542cec3 (release build)
+tile-so23,tile,sign-off (full with --record via make signoff on tile-r11; SIGNOFF PASS; 28 pass; release 1.1),68.6,0.0,6.2,,0,3670.0,23335,542cec3
+top-r11,top,views by make signoff from an empty build folder in a new clone of 542cec3 on tile-r11 (release 1.1; table rc-c05; fitted clock wire; 3580 hold buffers at the tree; ECO 383 nets; own checks pass except rc-top),51.0,0.0,6.9,0,0,9193.1,58583,542cec3 (release build)
+top-so23,top,sign-off (full with --record via make signoff on top-r11; SIGNOFF PASS; 29 pass; release 1.1),51.0,0.0,6.9,,0,9193.1,58583,542cec3
+top-t10,top,tree stage only from top-r11's tree with every leaf group trimmed to the median (four threads; 3513 hold buffers),76.0,0.0,8.8,,,,,flow/top/leaf_trim.tcl (uncommitted trial)
+top-t11,top,global route from top-r11's tree with useful skew on the settings pipeline's copies (four threads; 2082 hold buffers at the tree and 276 at global route; skew across both levels 73.2/44.6 ps; not routed),84.7,0.0,9.7,0,,,,9d972ad (branch hold-skew)

@@ -9,18 +9,18 @@ nonzero activation of an input channel with every nonzero weight of that channel
 second 128-bit stream. The specification is `doc/plan.rst` with `doc/interface.rst`; the
 review findings and the test or run that covers each are in `doc/design_review.rst`.
 
-![sce_top, 594.0 x 118.8 um, drawn from its merged GDS by flow/gds_image.py (run top-r10, release 1.0): the top's logic and RAM columns west, the four tiles east with their register files as blank columns; M2 to M5 filled, M6 and M7 as outlines, the M8/M9 grid left out](runs/top-r10.png)
+![sce_top, 594.0 x 118.8 um, drawn from its merged GDS by flow/gds_image.py (run top-r11, release 1.1): the top's logic and RAM columns west, the four tiles east with their register files as blank columns; M2 to M5 filled, M6 and M7 as outlines, the M8/M9 grid left out](runs/top-r11.png)
 
 ## Status
 
-**Release 1.0** is the commit tagged `v1.0` (a8ff54e). Its build is `make signoff` from an empty build
-folder in a new clone of commit f6d6a7f (runs/release-1.0.rst), which gives **SIGNOFF PASS for
-`sce_tile` and `sce_top`** (tile-so20 on tile-r10, top-so20 on top-r10). The project's own checks
-on that build pass, except the top's RC table, which stays open in `signoff/pending` (see Open).
-The tagged commit adds this record, the documents and the recorded sign-off figures to f6d6a7f,
-and every stage of both levels is up to date on it, so the build's inputs are the same; the
-`--release` runs of both levels pass on it. Every figure in the table below is from that build
-unless the row names another run.
+**Release 1.1** is the commit tagged `v1.1`. Its build is `make signoff` from an empty build folder
+in a new clone of commit 542cec3 (runs/release-1.1.rst), which gives **SIGNOFF PASS for `sce_tile`
+and `sce_top`** (tile-so23 on tile-r11, top-so23 on top-r11). The project's own checks on that build
+pass, except the top's RC table, which stays open in `signoff/pending` (see Open). The tagged commit
+adds the records, the documents and the recorded sign-off figures to 542cec3; no input of a stage
+changes, and the `--release` runs of both levels pass on it. Every figure in the table below is from
+that build unless the row names another run. Release 1.0 (tag `v1.0`, top-r10) is recorded in
+runs/release-1.0.rst.
 
 The RTL is frozen at commit 312cb5c (`doc/plan.rst`, section RTL freeze and outline). Register-file
 and RAM timing and power rest on typical-only macro views, derated, and are estimates. Figures name
@@ -29,31 +29,37 @@ holds the figures that sign-off records and compares.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, the die-area goal among them | tile-so20 on tile-r10 |
-| Tile setup / hold | 1.0 GHz at SS, hold at FF | setup +68.6 ps at SS, hold +6.2 ps at FF | tile-so20 |
-| Tile utilization | 52% | 52.0% of the core on the final database | tile-so20 |
-| Tile static IR drop | 1.0% of the 3% | 0.744% | tile-so20 |
-| Tile clock | part of the 100 ps across both levels | skew 29.1 ps, clock slew 18.9 ps, latency 288.7 ps at SS | tile-so20 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (levels, drc, lvs, ir, electrical, equivalence, crossings and the die-area goal among them), 0 router and 0 DRC violations | top-so20 on top-r10 |
-| Top setup / hold | 1.0 GHz at SS, hold at FF in both modes | setup +36.6 ps at SS, hold +8.2 ps at FF in func and in shift, no pin over the slew or capacitance limits (worst 0.268 ns against 0.32) | top-so20 |
-| Top static IR drop | 2.0% of the 3% | 1.645% on VDD and 1.735% on VSS, both at `u_tile3` | top-so20 |
-| Power at the workload | estimate from the macros' typical views | tile 66.7 mW, top 311.2 mW (301.8 mW of it in the tiles and RAMs) | tile-so20, top-so20 |
-| Core clock skew across both levels | 100 ps | 74.7 ps at SS and 69.9 ps at FF, flat on both netlists and SPEFs; flat setup +36.6 ps at SS, flat hold +8.2 ps at FF | `make flat-timing` on top-r10 |
-| Stage margin | 0 endpoints that met the global-route margin fail after extraction | top 0 of 45,848 at 85 ps; tile 0 of 19,676 at 30 ps | `make stage-margin-top`, the tile's final stage, on top-r10 and tile-r10 |
-| RC table against OpenRCX | within 5% on M2-M7 at both levels | tile passes on M2-M5 (C 1.036, 1.011, 0.988, 1.047); top passes on M4 (0.980) and M7 (0.955) and misses on M2 (1.227, 16 nets), M3 (0.936), M5 (0.922) and M6 (0.881); R within 0.7% everywhere | `make rc-tile`, `make rc-top` on tile-r10 and top-r10 |
-| SLVT share | at most 28% | tile 13.2% of 23,335 cells, top 5.5% of 59,221 cells, on the final databases | `make vt-final` on tile-r10 and top-r10 |
-| Top channels | at most 12 um | 11.792 um at most (RAM columns), 11.718 um east of `u_tile3` | `build/top/reports/channels.rpt`, top-r10 |
-| Outline | 5:1 strip, die-area goals | top 594.0 x 118.8 um (70,567.2 um2), tile 96.282 x 114.480 um (11,022.4 um2) | top-so20, tile-so20 |
-| Throughput | `bench_throughput_pct` at least 90 | 102.51 on the workload, 94.52 on the slowest run | tile-so20, top-so20 |
-| Cells per tile | about 24,000 (limit 72,000) | 17,502 at synthesis, 23,335 placed | tile-so20 |
-| Cells in the top | about 16,000 (limit 48,000 logic cells) | 45,756 logic cells (48,720 at synthesis), 59,221 placed | top-so20 |
-| Coverage | 90% lines and branches | tile 100% / 100%, top 99.4% / 99.1% | tile-so20, top-so20 |
-| Mutants | 26 of 30, 14 of 20 in control | tile 100% and 85% in control, top 93.3% and 95.0% in control | tile-so20, top-so20 |
-| Scan | every register but the reset synchronizers | all 11 chains shift on the final netlist (4,646, 4,645 and 1,585 flops of the top's own and the tiles' 2,286 and 2,285 each); the self-tests fail the cut chains | `make scan-shift-top`, `make scan-shift-tile` on top-r10 and tile-r10 |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, the die-area goal among them | tile-so23 on tile-r11 |
+| Tile setup / hold | 1.0 GHz at SS, hold at FF | setup +68.6 ps at SS, hold +6.2 ps at FF | tile-so23 |
+| Tile utilization | 52% | 52.0% of the core on the final database | tile-so23 |
+| Tile static IR drop | 1.0% of the 3% | 0.744% | tile-so23 |
+| Tile clock | part of the 100 ps across both levels | skew 29.1 ps, clock slew 18.9 ps, latency 288.7 ps at SS | tile-so23 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (levels, drc, lvs, ir, electrical, equivalence, crossings and the die-area goal among them), 0 router and 0 DRC violations | top-so23 on top-r11 |
+| Top setup / hold | 1.0 GHz at SS, hold at FF in both modes | setup +51.0 ps at SS, hold +6.9 ps at FF in func and in shift, no pin over the slew or capacitance limits (worst 0.304 ns at FF against 0.32) | top-so23 |
+| Top static IR drop | 2.0% of the 3% | 1.645% on VDD and 1.735% on VSS, both at `u_tile3` | top-so23 |
+| Power at the workload | estimate from the macros' typical views | tile 66.7 mW, top 311.2 mW (301.8 mW of it in the tiles and RAMs) | tile-so23, top-so23 |
+| Core clock skew across both levels | 100 ps | 58.6 ps at SS and 71.4 ps at FF, flat on both netlists and SPEFs; flat setup +51.0 ps at SS, flat hold +4.5 ps at FF | `make flat-timing` on top-r11 |
+| Stage margin | 0 endpoints that met the global-route margin fail after extraction | top 0 of 45,846 at 85 ps; tile 0 of 19,676 at 30 ps | `make stage-margin-top`, the tile's final stage, on top-r11 and tile-r11 |
+| RC table against OpenRCX | within 5% on M2-M7 at both levels | tile passes on M2-M5 (C 1.036, 1.011, 0.988, 1.047); top passes on M3 (0.992), M4 (1.044) and M6 (0.985), misses on M5 (1.063, 37 nets), and M2 (9 nets) and M7 (7 nets) have too few single-layer nets to be measured; R within 0.2% | `make rc-tile`, `make rc-top` on tile-r11 and top-r11 |
+| SLVT share | at most 28% | tile 13.2% of 23,335 cells, top 5.6% of 58,583 cells, on the final databases | `make vt-final` on tile-r11 and top-r11 |
+| Top channels | at most 12 um | 11.792 um at most (RAM columns), 11.718 um east of `u_tile3` | `build/top/reports/channels.rpt`, top-r11 |
+| Outline | 5:1 strip, die-area goals | top 594.0 x 118.8 um (70,567.2 um2), tile 96.282 x 114.480 um (11,022.4 um2) | top-so23, tile-so23 |
+| Throughput | `bench_throughput_pct` at least 90 | 102.51 on the workload, 94.52 on the slowest run | tile-so23, top-so23 |
+| Cells per tile | about 24,000 (limit 72,000) | 17,502 at synthesis, 23,335 placed | tile-so23 |
+| Cells in the top | about 16,000 (limit 48,000 logic cells) | 45,756 logic cells (48,720 at synthesis), 58,583 placed | top-so23 |
+| Coverage | 90% lines and branches | tile 100% / 100%, top 99.4% / 99.1% | tile-so23, top-so23 |
+| Mutants | 26 of 30, 14 of 20 in control | tile 100% and 85% in control, top 93.3% and 95.0% in control | tile-so23, top-so23 |
+| Scan | every register but the reset synchronizers | all 11 chains shift on the final netlist (4,646, 4,645 and 1,585 flops of the top's own and the tiles' 2,286 and 2,285 each); the self-tests fail the cut chains | `make scan-shift-top`, `make scan-shift-tile` on top-r11 and tile-r11 |
 | Reset, four-state | no unknown control output after reset | none unknown over 14,536 samples | `scripts/fourstate.sh` in the same build |
 
 ### Closed
 
+- Release 1.1: `make signoff` from an empty build folder at 542cec3 gives SIGNOFF PASS at both
+  levels (tile-so23, top-so23), and every own check passes but the top's RC table. Against
+  release 1.0 the top's setup rose from +36.6 to +51.0 ps, the skew across both levels fell from
+  74.7 to 58.6 ps at SS (71.4 ps at FF against 69.9), and the tree stage's hold buffers fell from
+  4,186 to 3,580, because the tree stage now estimates the clock on wire fitted to extraction
+  (runs/top-r11.rst, runs/top-t08.rst).
 - `sce_top` signed off: top-so19 on top-r09 was the first SIGNOFF PASS of the top (29 checks), and
   top-so20 on top-r10 is the release's. The slew misses of top-r06 are gone since top-r07 put a
   repeater on every clock tree net longer than 150 um and ran the long nets with resistance-aware
@@ -126,25 +132,27 @@ holds the figures that sign-off records and compares.
 
 ### Open
 
-- The top's RC table (`rc_correlation` in `signoff/pending`). On top-r10 the table's C reads
-  1.227 of OpenRCX on M2 (16 nets, 294 um), 0.936 on M3, 0.922 on M5 and 0.881 on M6, and passes
-  on M4 (0.980) and M7 (0.955); R lies within 0.7% on every layer. Since top-r07 the global
-  router's resistance-aware layer assignment runs the long nets on M6 in bundles (642 nets and
-  64.2 mm against 340 nets and 21.0 mm on top-r06), which the table fitted on top-r05 and top-r06
-  (rc-c04) does not describe. Three tables have missed at the top so far: one shared by both levels
-  (rc-c02, top-r05 off on M4 and M5), one fitted on the level's last route (rc-c03, top-r06 off on
-  M5 at 1.054) and the mean of two routes (rc-c04, top-r09 and top-r10 as above). The fit of
-  top-r10 is the first to measure all six layers (`runs/rc-c05/top-r10.csv`). A build on it
-  (top-t07) kept setup and hold at global route but raised the skew across both levels from 57.4
-  to 83.8 ps there, because the tile trunk runs on M6, so the trunk's balance must follow the new
-  table before it is committed (runs/top-t07.rst). The tile's table passes.
-- Hold buffers: the top's clock-tree stage inserts 4,186 (top-r10; 3,897 on top-r09), and on
-  top-r09 2,559 of them serve endpoints that would meet the margin with no nominal skew
-  (runs/top-r09.rst). They sit between the top's own gated trees, one after another in the
-  settings pipeline of `u_pkt_decoder` and `u_sce_ctrl` and on the scan links of the same
-  branches. The leaf balance steps by one delay buffer (15 ps at SS) and leaves the groups above
-  its target. Hold passes in both modes, so they cost area and power only. A finer balance is not
-  done.
+- The top's RC table (`rc_correlation` in `signoff/pending`), after four tables. On top-r11, built
+  on the table fitted on top-r10's route (rc-c05), the table's C reads 0.992 of OpenRCX on M3,
+  1.044 on M4 and 0.985 on M6, which pass, and 1.063 on M5 (37 nets, 1,061 um), which misses; M2
+  (9 nets) and M7 (7 nets) have fewer than the check's 10 single-layer nets and count as failed.
+  R lies within 0.2%. The earlier tables: one shared by both levels (rc-c02, top-r05 off on M4 and
+  M5), one fitted on the level's last route (rc-c03, top-r06 M5 1.054) and the mean of two routes
+  (rc-c04, top-r10 M2 1.227, M3 0.936, M5 0.922, M6 0.881). The top's long nets run on M6 with short
+  vertical legs, so M2, M5 and M7 hold few nets that lie 90% on one layer, and their ratios follow
+  whichever nets qualify on a route; each table was exact for the route it was fitted on
+  (runs/top-r11.rst). The tile's table passes.
+- Hold buffers: the top's tree stage inserts 3,580 (top-r11; 4,186 on top-r10, where the level
+  balance read the top's trees on M5). Timed without derates, 162 of them come from nominal skew
+  that a balanced tree can remove (runs/hold-buffers.rst; the earlier figure of 2,559 on top-r09
+  divided the derated latencies by the derates, which reads 15 ps on one leaf net). The rest come
+  from the OCV on the clock path that launch and capture do not share, against data paths of 30 to
+  40 ps, three quarters of them on scan links and on the register copies of the settings pipeline
+  of `u_pkt_decoder` and `u_sce_ctrl`. Trimming every leaf group to the median does not remove
+  them (top-t10, 3,513); useful skew on the copies does: top-t11 sets the capture trees 10 ps early
+  and inserts 2,082 at the tree stage, with setup at global route +84.7 ps against +65.5
+  (runs/top-t10.rst). That change is not in release 1.1; it is built as top-r12. Hold passes in
+  both modes, so the buffers cost area and power only.
 - The tile's Liberty views are nominal, because `write_timing_model` leaves the OCV derates out.
   The top's SDCs add the tile's own OCV at the tiles' clock pins, derived from the views (hold
   8 + 13 ps, setup 30 + 24 ps), which closed flat hold (from -1.5 ps on top-r09 to +8.2 ps on
@@ -169,9 +177,9 @@ holds the figures that sign-off records and compares.
 ## Hand-off views
 
 `make handoff` copies the final views of both levels and the technology set-up into
-`build/handoff` and writes `SHA256SUMS` over them. Release 1.0's 30 files come from the release
-build of commit f6d6a7f (top-r10, tile-r10), and their checksums are in
-`runs/release-1.0/SHA256SUMS`, written by that target. The integration notes (`doc/integration.rst`)
+`build/handoff` and writes `SHA256SUMS` over them. Release 1.1's files come from the release
+build of commit 542cec3 (top-r11, tile-r11), and their checksums are in
+`runs/release-1.1/SHA256SUMS`, written by that target (release 1.0's in `runs/release-1.0/`). The integration notes (`doc/integration.rst`)
 describe each file.
 
 | Folder | Files |
