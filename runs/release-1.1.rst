@@ -117,6 +117,16 @@ checksums are ``runs/release-1.1/SHA256SUMS`` (written by that target).
 Release runs
 ------------
 
-The ``--release`` runs of both levels are made on a new clone of the commit that adds this record,
-with the release build folder linked in, once ``make tile-views top-views`` reports every stage up
-to date there; their results are recorded in the commit after it.
+In a new clone of b766765, the commit that adds this record, with the release build folder linked
+in, ``make tile-views top-views`` reported all 20 stages of both levels up to date, so the build's
+inputs are the same by content. On that clone and build:
+
+- ``signoff run signoff/sce_tile.toml --release`` (tile-so24): **SIGNOFF PASS**, 29 checks passing,
+  ``record`` among them (15 figures compared with ``runs/signoff.csv``), not applicable antenna,
+  faults, frozen, levels and rebuilt; release bars set.
+- ``signoff run signoff/sce_top.toml --release`` (top-so24): **SIGNOFF PASS**, 30 checks passing,
+  ``record`` and ``levels`` among them (16 figures compared), not applicable antenna, faults,
+  frozen and rebuilt; release bars set; setup +51.0 ps at SS, hold +6.9 ps at FF.
+- CI's test command on a clean clone of b766765 with an empty HOME: 6 targets passed, 0 failed.
+
+Commit b766765 is tagged ``v1.1``.

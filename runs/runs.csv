@@ -150,3 +150,5 @@ top-r11,top,views by make signoff from an empty build folder in a new clone of 5
 top-so23,top,sign-off (full with --record via make signoff on top-r11; SIGNOFF PASS; 29 pass; release 1.1),51.0,0.0,6.9,,0,9193.1,58583,542cec3
 top-t10,top,tree stage only from top-r11's tree with every leaf group trimmed to the median (four threads; 3513 hold buffers),76.0,0.0,8.8,,,,,flow/top/leaf_trim.tcl (uncommitted trial)
 top-t11,top,global route from top-r11's tree with useful skew on the settings pipeline's copies (four threads; 2082 hold buffers at the tree and 276 at global route; skew across both levels 73.2/44.6 ps; not routed),84.7,0.0,9.7,0,,,,9d972ad (branch hold-skew)
+tile-so24,tile,sign-off --release at b766765 (tag v1.1) on tile-r11 (SIGNOFF PASS; 29 pass with record),68.6,0.0,6.2,,0,3670.0,23335,b766765 (release build)
+top-so24,top,sign-off --release at b766765 (tag v1.1) on top-r11 (SIGNOFF PASS; 30 pass with record and levels),51.0,0.0,6.9,,0,9193.1,58583,b766765 (release build)

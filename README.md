@@ -13,7 +13,7 @@ review findings and the test or run that covers each are in `doc/design_review.r
 
 ## Status
 
-**Release 1.1** is the commit tagged `v1.1`. Its build is `make signoff` from an empty build folder
+**Release 1.1** is the commit tagged `v1.1` (b766765). Its build is `make signoff` from an empty build folder
 in a new clone of commit 542cec3 (runs/release-1.1.rst), which gives **SIGNOFF PASS for `sce_tile`
 and `sce_top`** (tile-so23 on tile-r11, top-so23 on top-r11). The project's own checks on that build
 pass, except the top's RC table, which stays open in `signoff/pending` (see Open). The tagged commit
