@@ -20,6 +20,8 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 source $::env(TOP_FLOW_DIR)/repair_setup.tcl
 
+source $::env(TOP_FLOW_DIR)/leaf_trim.tcl
+
 # LEVEL BALANCE
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

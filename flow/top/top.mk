@@ -131,6 +131,15 @@ export TOP_CTS_LEAF_SHARE ?= 0.95
 # corners (scripts/clock_rc_probe.tcl, runs/top-r11.rst).
 export TOP_CLOCK_TREE_RC ?= 0.0155 0.148
 export TOP_CLOCK_TRUNK_RC ?= 0.0152 0.126
+# The scan reorder at the tree stage charges a link between leaf groups whose capture clock comes
+# after its launch at FF this many um of distance a ps (flow/top/scan_reorder.tcl).
+export TOP_SCAN_SKEW_WEIGHT ?= 10
+# Useful skew on the register-copy hops of the settings pipeline, ps at FF from the median register
+# (flow/top/leaf_trim.tcl, runs/top-t10.rst): the capture trees come earlier than the launch trees.
+# Only these gates' leaf groups are trimmed, and an FF error weighs twice an SS error.
+export TOP_CTS_TRIM_OFFSETS ?= u_pkt_decoder.g_staged* 10 u_sce_ctrl.u_settings_clock_gate* -10
+export TOP_CTS_TRIM_ONLY_OFFSETS ?= 1
+export TOP_CTS_TRIM_FF_WEIGHT ?= 2
 # Setup margins from the largest slack loss to the next stage among the endpoints within 100 ps of
 # failing, on top-r04 (doc/plan.rst, Stage margins)
 export TOP_CTS_SETUP_MARGIN ?= 70
@@ -158,8 +167,9 @@ do-top-cts-tree:
 
 top-cts: top-cts-tree
 	@$(STAGE) $(TOP_DIR)/cts.stamp \
-	  "$(TOP_DIR)/4_1_cts.odb $(TOP_FLOW_DIR)/cts_repair.tcl $(TOP_FLOW_DIR)/scan_reorder.tcl $(TOP_REPORTS)/scan_chains.txt $(TOP_CLOCK) $(TOP_SDC) $(TOP_TECH) $(TILE_CORNER_FILES)" \
-	  "$(TOP_CTS_DELAY_CELL) $(TOP_CTS_SETUP_MARGIN) $(TOP_HOLD_MARGIN) $(TOP_CLOCK_TREE_RC) $(TOP_CLOCK_TRUNK_RC)" \
+	  "$(TOP_DIR)/4_1_cts.odb $(TOP_FLOW_DIR)/cts_repair.tcl $(TOP_FLOW_DIR)/leaf_trim.tcl $(TOP_FLOW_DIR)/scan_reorder.tcl $(TOP_REPORTS)/scan_chains.txt $(TOP_CLOCK) $(TOP_SDC) $(TOP_TECH) $(TILE_CORNER_FILES)" \
+	  "$(TOP_CTS_DELAY_CELL) $(TOP_CTS_SETUP_MARGIN) $(TOP_HOLD_MARGIN) $(TOP_CLOCK_TREE_RC) $(TOP_CLOCK_TRUNK_RC) $(TOP_SCAN_SKEW_WEIGHT) \
+	   $(TOP_CTS_TRIM_OFFSETS) $(TOP_CTS_TRIM_ONLY_OFFSETS) $(TOP_CTS_TRIM_FF_WEIGHT)" \
 	  $(MAKE) --no-print-directory do-top-cts
 
 do-top-cts:
