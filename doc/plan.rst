@@ -373,6 +373,45 @@ known loads.
   extraction are recorded for each run in its clock report
   (``reports/*_clock.txt``) and in the run record.
 
+Hold and useful skew
+~~~~~~~~~~~~~~~~~~~~
+
+The top's hold buffers come from the OCV on the clock path that launch and
+capture do not share, not from skew that a better balanced tree removes. On
+top-r11's tree stage, timed again without derates, 162 of the 3,580 buffers
+serve endpoints whose nominal skew covers their shortfall; the skew term with
+the derates is 45 to 52 ps in the large classes, of which CRPR returns only
+the shared part, against data paths of 30 to 40 ps (runs/hold-buffers.rst).
+Trimming every leaf group to the median arrival halves the spread of the
+registers and leaves the count as it was (top-t10).
+
+Three quarters of the buffers sit on scan links and on the register copies of
+the settings pipeline: ``u_pkt_decoder``'s staged registers into pending
+(485 buffers) and pending into ``u_sce_ctrl``'s settings registers (936).
+Each hop copies a register under its own enable, with 30 to 40 ps of data path
+against the 1 ns cycle, and the endpoints missed the 10 ps margin by 3.6 and 6.3 ps
+(medians). So the tree stage sets these capture trees early against their launch
+trees:
+
+- The leaf groups under the staged registers' gates are set 10 ps after the
+  core clock's median register arrival at FF, and those under the settings
+  gate 10 ps before it (``TOP_CTS_TRIM_OFFSETS``); at SS the offset is scaled
+  by the ratio of the medians, about 1.74. Pending stays at the median.
+- A group moves without moving a cell: its delay buffers and its driver
+  change threshold flavour (LVT to RVT adds 7.5 ps at SS and 2.4 ps at FF to a
+  delay buffer, SLVT takes 4.3 and 1.5 ps off) and delay buffers come out
+  (-18.3 and -10.2 ps), steps measured on the design at each run
+  (``flow/top/leaf_trim.tcl``). The choice weighs an FF error twice an SS one.
+- On top-t11 the tree stage then inserted 2,082 hold buffers (u_sce_ctrl 34,
+  u_pkt_decoder 181), and setup at global route rose from +65.5 to +84.7 ps,
+  since the copies no longer carry hold buffers. The settings registers launch
+  10 ps earlier into the requantizers' gated trees, which added 26 buffers
+  there, and the staged registers, now the top's latest, raise the skew across
+  both levels at global route from 65.2 to 73.2 ps at SS.
+- The scan reorder orders each chain's leaf groups by clock arrival as well as
+  distance (10 um a ps of capture after launch at FF), which took 219 buffers
+  off on top-t09.
+
 Resets
 ------
 

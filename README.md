@@ -22,6 +22,12 @@ changes, and the `--release` runs of both levels pass on it. Every figure in the
 that build unless the row names another run. Release 1.0 (tag `v1.0`, top-r10) is recorded in
 runs/release-1.0.rst.
 
+Main has moved on from release 1.1 at the top's tree stage only: useful skew on the settings
+pipeline's register copies and scan groups ordered by clock arrival (`flow/top/leaf_trim.tcl`,
+`flow/top/scan_reorder.tcl`; `doc/plan.rst`, section Hold and useful skew), judged at global route
+on top-t11 (runs/top-t10.rst) and built from an empty folder as top-r12, which is not signed off
+yet (see Open).
+
 The RTL is frozen at commit 312cb5c (`doc/plan.rst`, section RTL freeze and outline). Register-file
 and RAM timing and power rest on typical-only macro views, derated, and are estimates. Figures name
 the run in `runs/` (table `runs/runs.csv`) or the sign-off run that made them; `runs/signoff.csv`
