@@ -25,8 +25,9 @@ runs/release-1.0.rst.
 Main has moved on from release 1.1 at the top's tree stage only: useful skew on the settings
 pipeline's register copies and scan groups ordered by clock arrival (`flow/top/leaf_trim.tcl`,
 `flow/top/scan_reorder.tcl`; `doc/plan.rst`, section Hold and useful skew), judged at global route
-on top-t11 (runs/top-t10.rst) and built from an empty folder as top-r12, which is not signed off
-yet (see Open).
+on top-t11 (runs/top-t10.rst). Its build from an empty folder, top-r12, repeated top-t11 up to global
+route and routed with 0 violations, but stopped in the ECO stage when the session ended; it is not
+signed off (runs/top-r12.rst).
 
 The RTL is frozen at commit 312cb5c (`doc/plan.rst`, section RTL freeze and outline). Register-file
 and RAM timing and power rest on typical-only macro views, derated, and are estimates. Figures name
@@ -157,8 +158,11 @@ holds the figures that sign-off records and compares.
   of `u_pkt_decoder` and `u_sce_ctrl`. Trimming every leaf group to the median does not remove
   them (top-t10, 3,513); useful skew on the copies does: top-t11 sets the capture trees 10 ps early
   and inserts 2,082 at the tree stage, with setup at global route +84.7 ps against +65.5
-  (runs/top-t10.rst). That change is not in release 1.1; it is built as top-r12. Hold passes in
-  both modes, so the buffers cost area and power only.
+  (runs/top-t10.rst). That change is on main but not in release 1.1. Its build, top-r12, is not
+  finished: as routed, setup read +14.1 ps on `g_requant[2].u_requant.biased[32]` (+95.2 ps at
+  global route), a high-fanout net's wire and slew in the requantizer, and the ECO's repair took it
+  to +39.2 ps before the session ended (runs/top-r12.rst). Hold passes in both modes, so the
+  buffers cost area and power only.
 - The tile's Liberty views are nominal, because `write_timing_model` leaves the OCV derates out.
   The top's SDCs add the tile's own OCV at the tiles' clock pins, derived from the views (hold
   8 + 13 ps, setup 30 + 24 ps), which closed flat hold (from -1.5 ps on top-r09 to +8.2 ps on
