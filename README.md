@@ -167,8 +167,8 @@ holds the figures that sign-off records and compares.
   The top's SDCs add the tile's own OCV at the tiles' clock pins, derived from the views (hold
   8 + 13 ps, setup 30 + 24 ps), which closed flat hold (from -1.5 ps on top-r09 to +8.2 ps on
   top-r10). A user of the views at another level needs the same terms.
-- The ECO stage routes every net again (about 40 minutes on twelve threads), because the detailed
-  router has no incremental mode. Only the changed nets get new guides (453 on top-r10).
+- The ECO stage routes every net again (42 minutes on twelve threads on top-r10, 66 minutes on top-r11 beside another build), because the detailed
+  router has no incremental mode. Only the changed nets get new guides (383 on top-r11, 453 on top-r10).
 - The clock-gate enable check runs in the project's Verilator bench (`tb/run_bench.sh`), whose
   ICG model carries it. Sign-off's bench uses its own cell models, where only the port checks in
   `sce_tb.sv` run.
