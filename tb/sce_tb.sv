@@ -28,6 +28,7 @@ module sce_tb;
   localparam logic [7:0] EXP_TRAILER = 8'h01;
   localparam logic [7:0] EXP_MARKER = 8'h02;
   localparam logic [7:0] EXP_THROUGHPUT = 8'h03;
+  localparam logic [7:0] EXP_CYCLES = 8'h04;
   localparam logic [7:0] LINE_END = 8'hff;
 
   // PORTS
@@ -73,7 +74,6 @@ module sce_tb;
   int stim_lines = 0;
   int exp_lines = 0;
   int exp_total = 0;
-  int throughput_floor = -1;
   real watchdog_ns = 0.0;
 
   // OUTPUT BOOKKEEPING
@@ -85,6 +85,10 @@ module sce_tb;
   int trailers_received = 0;
   longint cost_sum = 0;
   longint active_sum = 0;
+  longint scope_cost = 0;           // trailers since the last requirement line
+  longint scope_active = 0;
+  int scope_trailers = 0;
+  int requirements_met = 0;
   bit hold_pending = 1'b0;
   logic [127:0] hold_data = '0;
 
@@ -232,14 +236,12 @@ module sce_tb;
     while (expected[exp_lines][135:128] != LINE_END) begin
       kind = expected[exp_lines][135:128];
       data_before[exp_lines] = exp_total;
-      if (kind > EXP_THROUGHPUT)
+      if (kind > EXP_CYCLES)
         fail($sformatf("expected line %0d has unknown kind %h", exp_lines, kind));
       if (kind == EXP_RESULT || kind == EXP_TRAILER)
         exp_total++;
       if (kind == EXP_TRAILER)
         cost_total += real'(expected[exp_lines][127:64]);
-      if (kind == EXP_THROUGHPUT && int'(expected[exp_lines][15:0]) > throughput_floor)
-        throughput_floor = int'(expected[exp_lines][15:0]);
       exp_lines++;
       if (exp_lines == LINES)
         fail("expected file has no end line");
@@ -256,24 +258,57 @@ module sce_tb;
   endtask
 
   // EXPECTED OUTPUT
-  function automatic int skip_to_reset(input int reset_number);
-    int skipped;
+  // A requirement line judges the trailers received since the previous one: 03 a throughput floor
+  // in percent, 04 a most number of active cycles.
+  task automatic check_requirement(input logic [135:0] entry);
+    real achieved;
+    if (scope_trailers == 0)
+      fail($sformatf("requirement %h judges no trailer", entry));
+    achieved = 100.0 * real'(scope_cost) / real'(scope_active);
+    if (entry[135:128] == EXP_THROUGHPUT) begin
+      if (achieved < real'(entry[15:0]))
+        fail($sformatf("throughput %0.2f%% below the required %0d%% over %0d stripes", achieved, entry[15:0],
+                       scope_trailers));
+      $display("- requirement met: throughput %0.2f%% over %0d stripes, at least %0d%% required", achieved,
+               scope_trailers, entry[15:0]);
+    end else begin
+      if (scope_active > longint'(entry[31:0]))
+        fail($sformatf("%0d active cycles over %0d stripes, at most %0d allowed", scope_active, scope_trailers,
+                       entry[31:0]));
+      $display("- requirement met: %0d active cycles over %0d stripes (throughput %0.2f%%), at most %0d allowed",
+               scope_active, scope_trailers, achieved, entry[31:0]);
+    end
+    scope_cost = 0;
+    scope_active = 0;
+    scope_trailers = 0;
+    requirements_met++;
+  endtask
+
+  task automatic skip_to_reset(input int reset_number, output int skipped);
+    skipped = 0;
     for (int i = exp_index; expected[i][135:128] != LINE_END; i++) begin
+      // A requirement whose trailers have all arrived is judged; one that the reset cuts fails
+      if (expected[i][135:128] == EXP_THROUGHPUT || expected[i][135:128] == EXP_CYCLES) begin
+        if (data_before[i] != data_before[exp_index])
+          fail($sformatf("reset %0d gives up the requirement on expected line %0d", reset_number, i));
+        check_requirement(expected[i]);
+      end
       if (expected[i][135:128] == EXP_MARKER && int'(expected[i][7:0]) == reset_number) begin
         skipped = data_before[i] - data_before[exp_index];
         exp_index = i + 1;
-        return skipped;
+        return;
       end
     end
-    return 0;
-  endfunction
+  endtask
 
   task automatic take_beat(input logic [127:0] data);
     logic [135:0] entry;
     forever begin
       entry = expected[exp_index];
-      if (entry[135:128] == EXP_THROUGHPUT)
+      if (entry[135:128] == EXP_THROUGHPUT || entry[135:128] == EXP_CYCLES) begin
+        check_requirement(entry);
         exp_index++;
+      end
       else if (entry[135:128] == EXP_MARKER && int'(entry[7:0]) < resets_closed)
         exp_index++;
       else
@@ -298,6 +333,9 @@ module sce_tb;
                          place(exp_index), data[31:0], entry[127:64]));
         cost_sum += longint'(entry[127:64]);
         active_sum += longint'(data[31:0]);
+        scope_cost += longint'(entry[127:64]);
+        scope_active += longint'(data[31:0]);
+        scope_trailers++;
         trailers_received++;
       end
       EXP_MARKER: begin
@@ -513,7 +551,7 @@ module sce_tb;
         repeat (CLOSE_EDGES) @(posedge noc_clk);
         #(SETTLE);
         check_ports_quiet(which, $sformatf("%0d noc_clk edges after the assertion", CLOSE_EDGES));
-        skipped = skip_to_reset(number);
+        skip_to_reset(number, skipped);
         skipped_total += skipped;
         resets_closed = number + 1;
         closing = 1'b0;
@@ -611,8 +649,6 @@ module sce_tb;
 
   // RUN
   initial begin
-    real floor_pct;
-    real achieved;
     longint seed;
 
     if ($value$plusargs("period_ns=%f", core_period) == 0)
@@ -673,13 +709,12 @@ module sce_tb;
         fail($sformatf("extra output beat %h after the last expected entry", out_data));
     end
 
-    achieved = throughput();
-    if (throughput_floor >= 0) begin
-      floor_pct = real'(throughput_floor);
-      if (trailers_received == 0)
-        fail($sformatf("throughput of %0d%% required but no trailer received", throughput_floor));
-      if (achieved < floor_pct)
-        fail($sformatf("throughput %0.2f%% below the required %0d%%", achieved, throughput_floor));
+    // Requirement lines after the last trailer
+    for (; expected[exp_index][135:128] != LINE_END; exp_index++) begin
+      if (expected[exp_index][135:128] == EXP_THROUGHPUT || expected[exp_index][135:128] == EXP_CYCLES)
+        check_requirement(expected[exp_index]);
+      else if (expected[exp_index][135:128] != EXP_MARKER)
+        fail($sformatf("expected line %0d was never reached, %s", exp_index, status()));
     end
 
     $display("%0d beats sent, %0d received (%0d trailers), %0d resets, %0d expected entries given up, %0d beats sent on release, %0.1f ns",

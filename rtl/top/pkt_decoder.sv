@@ -39,7 +39,11 @@ module pkt_decoder (
   output logic                act_write_bank,
   output logic [3:0]          wgt_write_en,
   output logic [7:0]          write_addr,
-  output logic [63:0]         write_data
+  output logic [63:0]         write_data,
+
+  // Weight macro arbitration
+  input  logic                write_hold,      // a weight macro read wins over the write in its register
+  output logic [9:0]          load_cycles      // cycles until the channel packet is written
 );
 
   localparam logic [3:0] TYPE_CONFIG = 4'd1;
@@ -96,6 +100,9 @@ module pkt_decoder (
   logic         accept_end;
   logic         config_done;
   logic         payload_write;
+  logic         payload_beat_done;
+  logic [8:0]   header_payload;
+  logic [8:0]   beats_left;
   logic         part_done;
   logic [5:0]   later_parts;
   logic         more_parts;
@@ -167,8 +174,9 @@ module pkt_decoder (
   assign accept_end = state == STATE_HEADER && beat_valid && !discard && beat_type == TYPE_END
                    && !queue_full;
   assign config_done = state == STATE_CONFIG && beat_valid && config_index == 3'd7;
-  assign payload_write = state == STATE_PAYLOAD && beat_valid;
-  assign part_done = payload_write && beat_phase && beat_index == part_last_beat[part];
+  assign payload_write = state == STATE_PAYLOAD && beat_valid && !write_hold;
+  assign payload_beat_done = payload_write && beat_phase;
+  assign part_done = payload_beat_done && beat_index == part_last_beat[part];
 
   always_comb begin
     for (int p = 0; p < 6; p++) begin
@@ -206,7 +214,7 @@ module pkt_decoder (
           consume = 1'b1;
         end
         default: begin
-          consume = beat_phase;
+          consume = beat_phase && !write_hold;
         end
       endcase
     end
@@ -319,12 +327,13 @@ module pkt_decoder (
   end
 
   // MEMORY WRITES
+  // A held write stays in its register, and the decoder stands still, until its weight macro takes it
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       act_write_en <= 1'b0;
       act_write_bank <= 1'b0;
       wgt_write_en <= '0;
-    end else begin
+    end else if (!write_hold) begin
       act_write_en <= payload_write && part[2];
       act_write_bank <= write_half;
       for (int t = 0; t < 4; t++) begin
@@ -335,13 +344,37 @@ module pkt_decoder (
 
   // Address and data carry no reset, since the write enables guard them
   always_ff @(posedge gated_clk) begin
-    if (part[2]) begin
-      write_addr <= {part[0], beat_index, beat_phase};
-    end else begin
-      write_addr <= {write_half, beat_index, beat_phase};
+    if (!write_hold) begin
+      if (part[2]) begin
+        write_addr <= {part[0], beat_index, beat_phase};
+      end else begin
+        write_addr <= {write_half, beat_index, beat_phase};
+      end
+      write_data <= beat_phase ? beat[127:64] : beat[63:0];
     end
-    write_data <= beat_phase ? beat[127:64] : beat[63:0];
   end
+
+  // LOAD TIME
+  // Payload beats of the channel packet still to be written. At one word a cycle they take twice as
+  // many cycles, which the weight readers weigh against the work left in their current channel.
+  always_comb begin
+    header_payload = 9'd0;
+    for (int p = 0; p < 6; p++) begin
+      header_payload = header_payload + 9'(header_beats[p]);
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      beats_left <= 9'd0;
+    end else if (accept_channel) begin
+      beats_left <= header_payload;
+    end else if (payload_beat_done) begin
+      beats_left <= beats_left - 9'd1;
+    end
+  end
+
+  assign load_cycles = {beats_left, 1'b0};
 
   // HALVES AND STRIPES
   assign desc_push_end = accept_end;

@@ -149,6 +149,8 @@ module sce_top (
   logic              act_write_en;
   logic              act_write_bank;
   logic [3:0]        wgt_write_en;
+  logic [3:0]        wgt_write_refused;
+  logic [9:0]        load_cycles;
   logic [7:0]        write_addr;
   logic [63:0]       write_data;
 
@@ -327,7 +329,9 @@ module sce_top (
     .act_write_bank    (act_write_bank),
     .wgt_write_en      (wgt_write_en),
     .write_addr        (write_addr),
-    .write_data        (write_data)
+    .write_data        (write_data),
+    .write_hold        (|wgt_write_refused),
+    .load_cycles       (load_cycles)
   );
 
   sce_ctrl u_sce_ctrl (
@@ -431,6 +435,7 @@ module sce_top (
   // WEIGHTS
   for (genvar t = 0; t < 4; t++) begin : g_wgt
     logic        read_en;
+    logic        read_first;
     logic [7:0]  read_addr;
     logic        read_granted;
     logic [63:0] read_data;
@@ -441,8 +446,10 @@ module sce_top (
       .write_addr  (write_addr),
       .write_data  (write_data),
       .read_en     (read_en),
+      .read_first  (read_first),
       .read_addr   (read_addr),
       .read_granted(read_granted),
+      .write_refused(wgt_write_refused[t]),
       .read_data   (read_data)
     );
 
@@ -454,16 +461,18 @@ module sce_top (
       .job_valid    (job_valid),
       .job_half     (job_half),
       .job_wgt_count(job_wgt_count[t]),
-      .job_last_group(job_last_beat[8:3]),
+      .job_last_beat(job_last_beat),
       .job_ready    (wgt_job_ready[t]),
       .done         (wgt_done[t]),
       .done_half    (wgt_done_half[t]),
       .idle         (wgt_idle[t]),
       .credits_home (wgt_credits_home[t]),
       .read_en      (read_en),
+      .read_first   (read_first),
       .read_addr    (read_addr),
       .read_granted (read_granted),
       .read_data    (read_data),
+      .load_cycles  (load_cycles),
       .credit_return(wgt_credit[t]),
       .wgt_valid    (wgt_valid[t]),
       .wgt_last     (wgt_last[t]),

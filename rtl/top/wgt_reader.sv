@@ -9,7 +9,7 @@ module wgt_reader (
   input  logic         job_valid,
   input  logic         job_half,
   input  logic [6:0]   job_wgt_count,
-  input  logic [5:0]   job_last_group,
+  input  logic [8:0]   job_last_beat,
   output logic         job_ready,
   output logic         done,
   output logic         done_half,
@@ -18,9 +18,11 @@ module wgt_reader (
 
   // Weight memory
   output logic         read_en,
+  output logic         read_first,      // the read should win over the decoder's write
   output logic [7:0]   read_addr,
   input  logic         read_granted,
   input  logic [63:0]  read_data,
+  input  logic [9:0]   load_cycles,     // cycles until the decoder has written its channel packet
 
   // Tile
   input  logic         credit_return,
@@ -33,6 +35,12 @@ module wgt_reader (
 );
 
   localparam int DEPTH = 3;
+  // Windows waiting for the tile, in its queue and in the window buffer, at or below which the
+  // reader asks for the port ahead of the decoder
+  localparam int LOW_WINDOWS = 2;
+  // Cycles from the decoder's last write of a channel packet to the first window that the packet
+  // can give the tile: descriptor, job issue, read request, read and window buffer
+  localparam int LOAD_LATENCY = 16;
 
   logic        gated_clk;
   logic        clock_enable;
@@ -45,6 +53,10 @@ module wgt_reader (
   logic [1:0]      job_store_half;
   logic [1:0][6:0] job_store_count;
   logic [1:0][5:0] job_store_last_group;
+  logic [1:0][3:0] job_store_last_beats;
+  logic [1:0][15:0] job_store_work;
+  logic [6:0]      job_windows;
+  logic [15:0]     job_work;
   logic            job_head;
   logic [1:0]      job_count;
   logic            job_pop;
@@ -90,6 +102,12 @@ module wgt_reader (
   // Credits
   logic [3:0]  credit_count;
 
+  // Port arbitration
+  logic [3:0]  group_beats;
+  logic [15:0] work_left;
+  logic [15:0] work_after;
+  logic [4:0]  windows_waiting;
+
   // CLOCK GATE
   assign clock_enable = !rst_n || job_valid || !idle || credit_return;
 
@@ -106,12 +124,18 @@ module wgt_reader (
   // JOB QUEUE
   assign job_ready = job_count != 2'd2;
 
+  // A job's work is its cycles in the tile: windows (one null window without any) times beats
+  assign job_windows = job_wgt_count == 7'd0 ? 7'd1 : job_wgt_count;
+  assign job_work = 16'(job_windows) * 16'(10'(job_last_beat) + 10'd1);
+
   // Entries carry no reset, since job_count guards them
   always_ff @(posedge gated_clk) begin
     if (job_valid) begin
       job_store_half[job_head ^ job_count[0]] <= job_half;
       job_store_count[job_head ^ job_count[0]] <= job_wgt_count;
-      job_store_last_group[job_head ^ job_count[0]] <= job_last_group;
+      job_store_last_group[job_head ^ job_count[0]] <= job_last_beat[8:3];
+      job_store_last_beats[job_head ^ job_count[0]] <= 4'(job_last_beat[2:0]) + 4'd1;
+      job_store_work[job_head ^ job_count[0]] <= job_work;
     end
   end
 
@@ -178,6 +202,33 @@ module wgt_reader (
     rdv_first <= req_first;
     rdv_last <= req_last;
     done_half <= req_half;
+  end
+
+  // PORT ARBITRATION
+  // The weight macro has one port, which this reader's reads of the current channel share with the
+  // decoder's writes of the next one. The decoder's write wins unless both of these hold:
+  // - the tile is about to run dry: at most LOW_WINDOWS windows wait in its queue and the buffer;
+  // - the decoder has time to spare: the current channel's work not yet read in this tile exceeds
+  //   the cycles that the decoder needs to finish its packet plus LOAD_LATENCY. The channel then
+  //   runs on after the packet is written, so a cycle lent to the read costs the next channel
+  //   nothing, since its windows could not start before this channel ends.
+  // work_left counts the cycles of the head job's windows not yet requested: eight beats a window in
+  // every group but the last, which has the job's last_beats.
+  assign group_beats = group == job_store_last_group[job_head] ? job_store_last_beats[job_head] : 4'd8;
+  assign work_after = (window == 7'd0 && group == 6'd0 ? job_store_work[job_head] : work_left) - 16'(group_beats);
+  assign windows_waiting = 5'(4'd8 - credit_count) + 5'(buffer_count);
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      work_left <= 16'd0;
+      read_first <= 1'b0;
+    end else begin
+      if (load) begin
+        work_left <= work_after;
+      end
+      read_first <= windows_waiting <= 5'(LOW_WINDOWS)
+                 && work_left > 16'(load_cycles) + 16'(LOAD_LATENCY);
+    end
   end
 
   // WINDOW BUFFER
