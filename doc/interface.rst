@@ -95,6 +95,9 @@ Top-level ports
      -
      - scan chain outputs
 
+Either clock may run at any frequency up to its rated one, in any ratio to the
+other.
+
 Both streams follow the usual valid/ready rules. Once ``out_valid`` is 1 it
 stays 1, with ``out_data`` unchanged, until the beat is taken. ``in_valid`` may
 be raised and lowered by the sender at any time, and ``in_ready`` may fall
@@ -192,7 +195,8 @@ beat that is dropped.
 
 A stripe is a sequence of channel packets closed by an end packet. A
 configuration packet is sent between an end packet and the next stripe's first
-channel packet, or first after reset.
+channel packet, or first after reset. One sent between two channel packets of a
+stripe applies to the next stripe, and the current stripe keeps its settings.
 
 The sender sets ``in_first`` on the first beat of each stripe: the header of
 its configuration packet if it has one, or else the header of its first channel
@@ -320,7 +324,7 @@ in bits [8n+7:8n] as a signed INT8.
    * - [31:0]
      - active cycles of the stripe (core cycles, see Cost model)
    * - [47:32]
-     - number of channel packets in the stripe
+     - number of channel packets in the stripe, modulo 2^16
    * - [127:48]
      - 0
 
@@ -365,6 +369,14 @@ groups, so a tile with fewer windows can run up to two groups ahead of the
 slowest one and start the next channel early, and ``throughput_pct`` can exceed
 100. A stripe with no channel packet has no activation beat and reports 0
 active cycles.
+
+The cost model holds while the next channel loads in the time that the current
+one computes. A tile's weight macro has one port, which the reads of the current
+channel and the decoder's writes of the next one share, so a channel of
+one-beat groups costs at least its window count plus the next channel's window
+count in that tile. The decoder writes one 64-bit word a core cycle (two a
+beat), so a channel also lasts at least as long as the decoder takes to write
+the next channel's packet.
 
 Settings
 --------
@@ -419,7 +431,9 @@ n+1.
    * - ``sts_idle``
      - out
      - 1
-     - no group, window, update, drain or clear in the tile
+     - 1 when no product is in the pipeline, no drain or clear runs and no
+       complete group has a window ready. Windows and beats waiting in the
+       queues leave it at 1.
    * - ``act_valid``
      - in
      - 1
@@ -508,8 +522,11 @@ n+1.
 Tile operation
 ~~~~~~~~~~~~~~
 
-After ``rst_n`` is released the tile writes zero to every word of its eight
-accumulator macros, which takes 64 cycles, and then raises ``sts_idle``.
+From the first ``core_clk`` edge that takes ``rst_n`` at 1, the tile writes
+zero to every word of its eight accumulator macros for 64 cycles, and
+``sts_idle`` rises at the pin 73 cycles after that edge. A group beat or window
+driven in the cycle in which ``rst_n`` rises is dropped. From the next cycle on,
+group beats and windows are kept and wait for the clear.
 
 The tile has three group slots, each holding up to eight beats of both lanes,
 and a queue of eight windows. After reset the top holds 3 activation credits
@@ -524,7 +541,8 @@ removed, and a weight credit sent, after the group's last cycle. When that
 window carried ``wgt_last``, the group is removed too and an activation credit
 sent. The tile starts the next window, or the next group with its first window,
 in the following cycle, so a channel with all groups and windows in hand runs
-with no idle cycle.
+with no idle cycle. Entries of a group may come in any order and may repeat a
+position. Every product is added.
 
 Each (lane, channel) product goes through the read-modify-write pipeline of one
 of the eight accumulator macros. Channel c has a macro for even output columns
@@ -534,14 +552,15 @@ product goes to the macro of parity s[0] XOR P[0] and lane 1's to the other, so
 every macro takes at most one update a cycle.
 
 On ``cmd_drain``, which the top sends only while ``sts_idle`` is 1, the tile
-sends its sums in output order (row, then column, then channel 0 to 3), one per
-beat, 16 W beats in all. It holds 8 drain credits after reset, spends one per
+sends its sums in output order (row, then column, then channel 0 to
+``CHANNELS`` - 1), one per beat, 4 W x ``CHANNELS`` beats in all. It holds 8 drain credits after reset, spends one per
 beat and regains one per ``drn_credit`` pulse. A word is written to zero after
 its last in-range half has been read: half 1, or half 0 when column 4j+p+2 is
 not below W.
 
 ``cfg_kernel`` and ``cfg_width`` are changed by the top only while the tile is
 idle, at least two cycles before the first activation beat that uses them.
+Windows may arrive before the change.
 
 The top issues ``cmd_drain`` only after every activation and weight credit of
 the stripe has returned and ``sts_idle`` has since been seen at 1. The tile
@@ -571,14 +590,24 @@ Where requests meet
    * - Drain against compute
      - They never overlap: the drain starts only when the tile is idle, and the
        tile starts no product while it drains or clears. Groups and windows of
-       the next stripe may arrive during the drain and wait.
+       the next stripe may arrive from the cycle of ``cmd_drain`` on, and
+       windows also before it once the stripe's own windows have all been
+       sent. They wait.
    * - Clear against drain read
      - A word is cleared only after its last in-range half has been read.
    * - Weight memory read against write
      - The single-port weight macro of a tile is written by the decoder (the
        next channel's half) and read by the weight reader (the current half).
-       The write wins. The read is repeated in the next cycle, and the tile's
-       eight-window queue hides the delay.
+       The write wins, and the read is repeated in the next cycle, unless the
+       reader asks for the port first. It does so while at most two windows
+       wait for the tile (in its queue and the reader's buffer) and the cycles
+       of the current channel's windows that it has not yet read exceed, by
+       more than 16, the cycles that the decoder needs to write the rest of its
+       channel packet. The read then wins, and the decoder holds the write and
+       its beat for the cycle. A read is thus let ahead only while the packet
+       can still be written before the current channel ends. With one-beat
+       groups the port is busy in every cycle, and the bound in Cost model
+       applies.
    * - Activation memory read against write
      - The two activation macros are ping-pong by channel, so the decoder and
        the reader never use the same macro at once.
@@ -594,7 +623,8 @@ Where requests meet
    * - Configuration packet and NoC reset
      - A configuration packet still in the input FIFO or the decoder when the
        NoC reset is asserted is lost, and the pending copy keeps its earlier
-       contents. The host sends it again after the reset.
+       contents. After a NoC reset the host sends the next stripe's
+       configuration again.
    * - Beat in flight at a reset
      - A beat that the NoC holds with ``in_valid`` at 1 through a reset is
        accepted once ``in_ready`` rises, and discarded unless it carries

@@ -115,9 +115,21 @@ Two features keep the array busy at the short end of the model:
   (window removed, credit register in the tile, credit mask register in the top,
   credit count, window register, input register in the tile), measured in the
   bench by stepping the queue depth: with 4 slots the windows of one-beat groups
-  run 4 in 6 cycles, with 6 or more back to back. Eight slots leave two for the
-  cycles in which a decoder write to the weight macro delays a read. The case
-  ``single_groups`` measures this loop.
+  run 4 in 6 cycles, with 6 or more back to back. The part ``single_groups`` of
+  the case of that name measures this loop, with the next channel's windows
+  loaded during the channel's eight-beat groups.
+- A read of the weight macro ahead of the decoder's write where that costs the
+  next channel nothing. Each tile's weight macro has one port for the reads of
+  the current channel and the writes of the next one, and the decoder's write
+  wins unless the tile is about to run dry while the current channel has more
+  work left than the decoder needs to finish its packet (interface, Where
+  requests meet). Groups of three or more beats then get their reads beside the
+  writes: the part ``heavy_groups`` of ``short_groups`` requires 90% for each of
+  3 to 6 beats a group with one tile of 60 to 127 windows, and the part
+  ``loaded_tiles``, bound by the decoder, no more active cycles than before
+  the arbitration. One-beat groups need a port cycle for every read and every
+  write, and the part ``one_beat_load`` of ``single_groups`` requires the bound
+  that the interface's Cost model states.
 
 Flow control between the top and the tiles uses credits, and no ready signal
 crosses the strip combinationally. The broadcast of a group waits until every
@@ -633,11 +645,14 @@ The estimates above were replaced by the synthesized counts (run records in
 RTL freeze and outline
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The RTL is frozen at commit 312cb5c, after the reset chain, ``in_first``, the
-staged configuration and the requantizer's carry-save multiply. A later RTL
-change needs a reason from a report, a review or a failing test. Coverage
-stands at 100% of lines and branches in the tile and 99.4% and 99.1% in the
-top, and CI runs it on every landing.
+The RTL is frozen at commit 5505262. It differs from the freeze at commit
+312cb5c, after the reset chain, ``in_first``, the staged configuration and the
+requantizer's carry-save multiply, only in the top's weight-macro arbitration
+(decoder, weight readers and weight stores; section Cost model and throughput),
+and the outline below was derived at 312cb5c. A later RTL change needs a
+reason from a report, a review or a failing test. Coverage stands at 100% of
+lines and branches in the tile and 99.5% and 99.1% in the top, and CI runs it
+on every landing.
 
 The outline follows from 52% utilization, 12 um channels and the 5:1 strip:
 
@@ -898,7 +913,9 @@ configuration checks it where it stands in the top's bench (``dut.u_tile0``).
    * - parity
      - K = 3 and 7, sums checked at every column parity
    * - short_groups
-     - last groups of one and two beats with several windows, throughput goal
+     - last groups of one and two beats with several windows, throughput goal;
+       groups of 3 to 6 beats in one heavy tile, 90% for each stripe; a stripe
+       bound by the decoder, at most the active cycles of release 1.1
    * - backpressure
      - a long output stall during a drain
    * - random
@@ -906,7 +923,9 @@ configuration checks it where it stands in the top's bench (``dut.u_tile0``).
    * - empty_lists
      - tiles with no window in a channel, over more groups than slots
    * - single_groups
-     - K = 7, 49 windows, last groups of one beat, 95% throughput floor
+     - K = 7, 49 windows, last groups of one beat, 95% throughput floor;
+       one-beat groups in one heavy tile, at most the bound of window count
+       plus next channel's window count
 
 Every run also checks that ``in_ready``, ``out_valid`` and, in the project's
 own Verilator runs, every clock gate's enable change only on their clock's
