@@ -600,10 +600,10 @@ Where requests meet
        next channel's half) and read by the weight reader (the current half).
        The write wins, and the read is repeated in the next cycle, unless the
        reader asks for the port first. It does so while at most two windows
-       wait for the tile (in its queue and the reader's buffer) and the cycles
-       of the current channel's windows that it has not yet read exceed, by
-       more than 16, the cycles that the decoder needs to write the rest of its
-       channel packet. The read then wins, and the decoder holds the write and
+       wait for the tile (sent to it and not yet freed, or in the reader's
+       buffer) and the cycles of the current channel's windows that it has not
+       yet asked for exceed, by more than 16, the cycles that the decoder needs
+       to write the rest of its channel packet. The read then wins, and the decoder holds the write and
        its beat for the cycle. A read is thus let ahead only while the packet
        can still be written before the current channel ends. With one-beat
        groups the port is busy in every cycle, and the bound in Cost model
