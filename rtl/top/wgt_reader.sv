@@ -53,10 +53,8 @@ module wgt_reader (
   logic [1:0]      job_store_half;
   logic [1:0][6:0] job_store_count;
   logic [1:0][5:0] job_store_last_group;
-  logic [1:0][3:0] job_store_last_beats;
-  logic [1:0][15:0] job_store_work;
-  logic [6:0]      job_windows;
-  logic [15:0]     job_work;
+  logic [1:0][1:0] job_store_last_shift;
+  logic [3:0]      job_last_beats;
   logic            job_head;
   logic [1:0]      job_count;
   logic            job_pop;
@@ -103,9 +101,9 @@ module wgt_reader (
   logic [3:0]  credit_count;
 
   // Port arbitration
-  logic [3:0]  group_beats;
-  logic [15:0] work_left;
-  logic [15:0] work_after;
+  logic [6:0]  windows;
+  logic [6:0]  windows_left;
+  logic [10:0] work_left;
   logic [4:0]  windows_waiting;
 
   // CLOCK GATE
@@ -124,9 +122,8 @@ module wgt_reader (
   // JOB QUEUE
   assign job_ready = job_count != 2'd2;
 
-  // A job's work is its cycles in the tile: windows (one null window without any) times beats
-  assign job_windows = job_wgt_count == 7'd0 ? 7'd1 : job_wgt_count;
-  assign job_work = 16'(job_windows) * 16'(10'(job_last_beat) + 10'd1);
+  // Beats of the job's last group rounded down to a power of two, as a shift
+  assign job_last_beats = 4'(job_last_beat[2:0]) + 4'd1;
 
   // Entries carry no reset, since job_count guards them
   always_ff @(posedge gated_clk) begin
@@ -134,8 +131,10 @@ module wgt_reader (
       job_store_half[job_head ^ job_count[0]] <= job_half;
       job_store_count[job_head ^ job_count[0]] <= job_wgt_count;
       job_store_last_group[job_head ^ job_count[0]] <= job_last_beat[8:3];
-      job_store_last_beats[job_head ^ job_count[0]] <= 4'(job_last_beat[2:0]) + 4'd1;
-      job_store_work[job_head ^ job_count[0]] <= job_work;
+      job_store_last_shift[job_head ^ job_count[0]] <= job_last_beats[3] ? 2'd3
+                                                     : job_last_beats[2] ? 2'd2
+                                                     : job_last_beats[1] ? 2'd1
+                                                     : 2'd0;
     end
   end
 
@@ -212,22 +211,22 @@ module wgt_reader (
   //   the cycles that the decoder needs to finish its packet plus LOAD_LATENCY. The channel then
   //   runs on after the packet is written, so a cycle lent to the read costs the next channel
   //   nothing, since its windows could not start before this channel ends.
-  // work_left counts the cycles of the head job's windows not yet requested: eight beats a window in
-  // every group but the last, which has the job's last_beats.
-  assign group_beats = group == job_store_last_group[job_head] ? job_store_last_beats[job_head] : 4'd8;
-  assign work_after = (window == 7'd0 && group == 6'd0 ? job_store_work[job_head] : work_left) - 16'(group_beats);
+  // work_left is a lower bound, without a multiplier, on the cycles of the head job's windows not
+  // yet requested. In a group before the last, whose windows last eight beats, it counts the group's
+  // windows left and one more group. In the last group it counts the windows left times the group's
+  // beats rounded down to a power of two.
+  assign windows = job_store_count[job_head] == 7'd0 ? 7'd1 : job_store_count[job_head];
+  assign windows_left = windows - window;
+  assign work_left = group == job_store_last_group[job_head] ? 11'(windows_left) << job_store_last_shift[job_head]
+                   : (11'(windows_left) + 11'(windows)) << 3;
   assign windows_waiting = 5'(4'd8 - credit_count) + 5'(buffer_count);
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
-      work_left <= 16'd0;
       read_first <= 1'b0;
     end else begin
-      if (load) begin
-        work_left <= work_after;
-      end
-      read_first <= windows_waiting <= 5'(LOW_WINDOWS)
-                 && work_left > 16'(load_cycles) + 16'(LOAD_LATENCY);
+      read_first <= job_count != 2'd0 && windows_waiting <= 5'(LOW_WINDOWS)
+                 && work_left > 11'(load_cycles) + 11'(LOAD_LATENCY);
     end
   end
 
