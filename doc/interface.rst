@@ -601,9 +601,13 @@ Where requests meet
        The write wins, and the read is repeated in the next cycle, unless the
        reader asks for the port first. It does so while at most two windows
        wait for the tile (sent to it and not yet freed, or in the reader's
-       buffer) and the cycles of the current channel's windows that it has not
-       yet asked for exceed, by more than 16, the cycles that the decoder needs
-       to write the rest of its channel packet. The read then wins, and the decoder holds the write and
+       buffer) and its count of the current channel's cycles still to come
+       exceeds, by more than 16, the cycles that the decoder needs to write the
+       rest of its channel packet (two a payload beat). The reader counts, from
+       the windows that it has not yet asked for, the rest of the current group
+       and one more group of eight beats in a group before the last, and in the
+       last group the windows left times its beats rounded down to a power of
+       two, so the count never exceeds the cycles still to come. The read then wins, and the decoder holds the write and
        its beat for the cycle. A read is thus let ahead only while the packet
        can still be written before the current channel ends. With one-beat
        groups the port is busy in every cycle, and the bound in Cost model

@@ -645,7 +645,7 @@ The estimates above were replaced by the synthesized counts (run records in
 RTL freeze and outline
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The RTL is frozen at commit 5505262. It differs from the freeze at commit
+The RTL is frozen at commit f0bbee2. It differs from the freeze at commit
 312cb5c, after the reset chain, ``in_first``, the staged configuration and the
 requantizer's carry-save multiply, only in the top's weight-macro arbitration
 (decoder, weight readers and weight stores; section Cost model and throughput),

@@ -23,16 +23,16 @@ that build unless the row names another run. Release 1.0 (tag `v1.0`, top-r10) i
 runs/release-1.0.rst.
 
 Main has moved on from release 1.1 in two places. The top's RTL arbitrates each tile's weight
-macro between the decoder's writes and the weight reader's reads (commit 5505262; `doc/interface.rst`,
+macro between the decoder's writes and the weight reader's reads (commit f0bbee2; `doc/interface.rst`,
 Where requests meet), which takes groups of three to six beats in one heavy tile from 81.4-94.3% to
-94.6-99.9% of MaxI x MaxW in the bench. The top's tree stage adds useful skew on the settings
+94.5-99.9% of MaxI x MaxW in the bench. The top's tree stage adds useful skew on the settings
 pipeline's register copies and orders scan groups by clock arrival (`flow/top/leaf_trim.tcl`,
 `flow/top/scan_reorder.tcl`; `doc/plan.rst`, section Hold and useful skew), judged at global route
 on top-t11 (runs/top-t10.rst). The build of main from an empty folder, top-r13, is not yet signed
 off (runs/top-r13.rst); until it is, the table's layout figures are release 1.1's, and the bench
 figures are main's.
 
-The RTL is frozen at commit 5505262 (`doc/plan.rst`, section RTL freeze and outline). Register-file
+The RTL is frozen at commit f0bbee2 (`doc/plan.rst`, section RTL freeze and outline). Register-file
 and RAM timing and power rest on typical-only macro views, derated, and are estimates. Figures name
 the run in `runs/` (table `runs/runs.csv`) or the sign-off run that made them; `runs/signoff.csv`
 holds the figures that sign-off records and compares.
@@ -54,7 +54,7 @@ holds the figures that sign-off records and compares.
 | SLVT share | at most 28% | tile 13.2% of 23,335 cells, top 5.6% of 58,583 cells, on the final databases | `make vt-final` on tile-r11 and top-r11 |
 | Top channels | at most 12 um | 11.792 um at most (RAM columns), 11.718 um east of `u_tile3` | `build/top/reports/channels.rpt`, top-r11 |
 | Outline | 5:1 strip, die-area goals | top 594.0 x 118.8 um (70,567.2 um2), tile 96.282 x 114.480 um (11,022.4 um2) | top-so23, tile-so23 |
-| Throughput | `bench_throughput_pct` at least 90 | 102.51 on the workload run, the figure that the goal reads; each throughput case meets its own requirement: `k1` 98.69, `short_groups` 102.45, the four stripes of `heavy_groups` 94.60, 98.69, 99.94 and 99.94 (each at least 90), `loaded_tiles` 7,182 active cycles (at most 7,272, release 1.1's RTL), `single_groups` 99.86 (at least 95) and `one_beat_load` 5,170 active cycles (51.66%, at most its bound of 5,251) | `tb/run_bench.sh` and `signoff --only bench` on 5505262 |
+| Throughput | `bench_throughput_pct` at least 90 | 102.51 on the workload run, the figure that the goal reads; each throughput case meets its own requirement: `k1` 98.69, `short_groups` 102.45, the four stripes of `heavy_groups` 94.55, 98.69, 99.94 and 99.94 (each at least 90), `loaded_tiles` 7,212 active cycles (at most 7,272, release 1.1's RTL), `single_groups` 99.86 (at least 95) and `one_beat_load` 5,170 active cycles (51.66%, at most its bound of 5,251) | `tb/run_bench.sh` on f0bbee2 |
 | Cells per tile | about 24,000 (limit 72,000) | 17,502 at synthesis, 23,335 placed | tile-so23 |
 | Cells in the top | about 16,000 (limit 48,000 logic cells) | 45,756 logic cells (48,720 at synthesis), 58,583 placed | top-so23 |
 | Coverage | 90% lines and branches | tile 100% / 100%, top 99.4% / 99.1% | tile-so23, top-so23 |
@@ -111,13 +111,14 @@ holds the figures that sign-off records and compares.
   (`doc/design_review.rst` R12 and R13 for the two that held).
 - The bench checks that `out_valid` is 1 when the drain resets of the `resets` case strike
   (stimulus bit 49), and fails on a copy without the output stall.
-- RTL frozen at 5505262; the outline was derived at the earlier freeze, 312cb5c, in `doc/plan.rst`
+- RTL frozen at f0bbee2; the outline was derived at the earlier freeze, 312cb5c, in `doc/plan.rst`
   (section RTL freeze and outline). Coverage runs in CI.
 - Weight macro arbitration: a tile's read wins over the decoder's write while at most two windows
-  wait for the tile and the channel's unread work exceeds the decoder's remaining cycles by more
-  than 16. The bench's `heavy_groups` fails on release 1.1's RTL (81.39% for three-beat groups
-  against 90) and passes on 5505262; `loaded_tiles`, bound by the decoder, fell from 7,272 to 7,182
-  active cycles, and every other run's figure is unchanged. One-beat groups stay at the port's
+  wait for the tile and a lower bound on the channel's cycles still to come exceeds the decoder's
+  remaining cycles by more than 16. The bench's `heavy_groups` fails on release 1.1's RTL (81.39%
+  for three-beat groups against 90) and passes on f0bbee2 (94.55, 98.69, 99.94 and 99.94%);
+  `loaded_tiles`, bound by the decoder, fell from 7,272 to 7,212 active cycles, and every other
+  run's figure is unchanged. One-beat groups stay at the port's
   bound of the window count plus the next channel's window count (`one_beat_load`, 5,170 against
   5,251), which the interface's Cost model now states.
 - `make signoff` ran on top-r03 as its parts (`make top-signoff` beside
