@@ -28,9 +28,12 @@ Where requests meet), which takes groups of three to six beats in one heavy tile
 94.5-99.9% of MaxI x MaxW in the bench. The top's tree stage adds useful skew on the settings
 pipeline's register copies and orders scan groups by clock arrival (`flow/top/leaf_trim.tcl`,
 `flow/top/scan_reorder.tcl`; `doc/plan.rst`, section Hold and useful skew), judged at global route
-on top-t11 (runs/top-t10.rst). The build of main from an empty folder, top-r13, is not yet signed
-off (runs/top-r13.rst); until it is, the table's layout figures are release 1.1's, and the bench
-figures are main's.
+on top-t11 (runs/top-t10.rst). Main's layout is not signed off yet: top-r13, the build of the
+arbitration's first form (5505262), failed the top's size check (48,860 synthesized cells against
+48,000) and its clock slew at TT (runs/top-r13.rst); f0bbee2 bounds the work without a multiplier
+(46,529 cells at synthesis), and its build, top-r14, was not finished when this was written
+(runs/top-r14.rst). Until a build of main passes, the table's layout figures are release 1.1's, and
+the bench figures are main's.
 
 The RTL is frozen at commit f0bbee2 (`doc/plan.rst`, section RTL freeze and outline). Register-file
 and RAM timing and power rest on typical-only macro views, derated, and are estimates. Figures name
@@ -169,11 +172,16 @@ holds the figures that sign-off records and compares.
   of `u_pkt_decoder` and `u_sce_ctrl`. Trimming every leaf group to the median does not remove
   them (top-t10, 3,513); useful skew on the copies does: top-t11 sets the capture trees 10 ps early
   and inserts 2,082 at the tree stage, with setup at global route +84.7 ps against +65.5
-  (runs/top-t10.rst). That change is on main but not in release 1.1. Its build, top-r12, is not
-  finished: as routed, setup read +14.1 ps on `g_requant[2].u_requant.biased[32]` (+95.2 ps at
-  global route), a high-fanout net's wire and slew in the requantizer, and the ECO's repair took it
-  to +39.2 ps before the session ended (runs/top-r12.rst). Hold passes in both modes, so the
+  (runs/top-t10.rst). That change is on main but not in release 1.1. Its builds so far: top-r12
+  stopped in the ECO stage (runs/top-r12.rst); top-r13 routed with 1,899 hold buffers at the tree
+  stage and met setup (+36.1 ps) and hold (+8.2 ps) in the final reports, but failed sign-off on
+  the RTL's size and a clock slew (runs/top-r13.rst). The setup path of both is a requantizer
+  high-fanout net (`g_requant[*].u_requant.buffer_read[1]` through placement buffers), whose
+  routed wire and slew cost 40 to 80 ps against global route. Hold passes in both modes, so the
   buffers cost area and power only.
+- Main's layout (RTL f0bbee2 with the weight-macro arbitration, tree stage of a7762ed) is not
+  signed off: top-r14 is its build (runs/top-r14.rst). The issue's cases pass in the bench, so the
+  function is closed; the layout, both levels' SIGNOFF PASS on it and the own checks are open.
 - The tile's Liberty views are nominal, because `write_timing_model` leaves the OCV derates out.
   The top's SDCs add the tile's own OCV at the tiles' clock pins, derived from the views (hold
   8 + 13 ps, setup 30 + 24 ps), which closed flat hold (from -1.5 ps on top-r09 to +8.2 ps on
