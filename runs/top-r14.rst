@@ -11,3 +11,4 @@ stage is that of a7762ed.
   release 1.1 45,756), 10,923 flops.
 - Tree stage: 2,016 hold buffers, setup +73.2 ps, hold +8.8 ps. No leaf net of a weight reader's
   gated clock reaches more than 46 register pins (top-r13: 114 on one leaf of reader 2).
+- Global route: 429 hold buffers, setup +83.7 ps, hold +9.3 ps (top-r13: +79.5 and +9.9).
