@@ -12,3 +12,11 @@ stage is that of a7762ed.
 - Tree stage: 2,016 hold buffers, setup +73.2 ps, hold +8.8 ps. No leaf net of a weight reader's
   gated clock reaches more than 46 register pins (top-r13: 114 on one leaf of reader 2).
 - Global route: 429 hold buffers, setup +83.7 ps, hold +9.3 ps (top-r13: +79.5 and +9.9).
+- Detailed route: 0 violations (ended about 02:30).
+- ECO: on the routed database's extraction setup +31.1 ps and hold -4.6 ps; 55 buffers and 297
+  hold buffers, 688 nets changed, setup +44.2 ps and hold +10.0 ps on that extraction (top-r13:
+  +41.2 and +1.9 as routed, 374 hold buffers).
+
+The ECO's routing was running when this record was last written, at 02:40, so top-r14 has no final
+database, sign-off or own checks in this record. Its folder is not kept; ``make signoff`` from an
+empty folder at main rebuilds it.
