@@ -57,3 +57,5 @@ mutants:
 
 Commit f0bbee2 replaces the multiplier and the counter by a lower bound from the reader's own
 counters (205 generic gates a reader over 312cb5c, 5 more flops); top-r14 builds it.
+
+``runs/top-r13.png`` is top-r13's merged GDS drawn by ``flow/gds_image.py`` (1600 pixels wide).
