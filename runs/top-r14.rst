@@ -17,6 +17,6 @@ stage is that of a7762ed.
   hold buffers, 688 nets changed, setup +44.2 ps and hold +10.0 ps on that extraction (top-r13:
   +41.2 and +1.9 as routed, 374 hold buffers).
 
-The ECO's routing was running when this record was last written, at 02:40, so top-r14 has no final
+The ECO's routing stood at 2 violations in its later passes when this record was last written, at 03:10, so top-r14 has no final
 database, sign-off or own checks in this record. Its folder is not kept; ``make signoff`` from an
 empty folder at main rebuilds it.
