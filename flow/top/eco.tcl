@@ -26,6 +26,9 @@ global_route -start_incremental
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $top_dir/5_3_eco_extracted.spef
+# The estimator is set up from placement before the extraction is read over it; without that set-up,
+# estimating one net on its own (CLOCK LEAF SPLIT) crashes.
+estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $top_dir/5_3_eco_extracted.spef
 }
@@ -49,6 +52,73 @@ set places_before {}
 foreach inst [$block getInsts] {
   dict set places_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
+
+# CLOCK LEAF SPLIT
+# A leaf net of the tree is routed on M2 and M3, whose resistance sets the slew at its far registers.
+# On top-r14, 45 registers of g_wgt[3].u_wgt_reader's gated clock lay within 17 um of their leaf
+# buffer (BUFx16f), which the placer had left at the east end of the group: 21 ps of slew at the
+# buffer became 68.1 ps at the far registers at TT, against the limit of 60 (runs/top-r14.rst). Every
+# leaf net with a register clock pin over TOP_ECO_CLOCK_SLEW ps at either corner of the extraction
+# is split: the half of its registers farthest from its buffer moves to a new buffer of the same
+# master at their centre, fed by the net that feeds the leaf buffer, so that both halves keep the
+# leaf's place in the tree. The split nets are estimated from placement until they are routed, and
+# the hold repair below sees their new arrivals.
+set dbu [$block getDbUnitsPerMicron]
+set slew_limit $::env(TOP_ECO_CLOCK_SLEW)
+set leaf_slews {}
+foreach pin [all_registers -clock_pins] {
+  set slew [get_property $pin slew_max]
+  if {$slew <= $slew_limit} continue
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  set name [$net getName]
+  if {![dict exists $leaf_slews $name] || [dict get $leaf_slews $name] < $slew} {
+    dict set leaf_slews $name $slew
+  }
+}
+set split 0
+dict for {name slew} $leaf_slews {
+  set net [$block findNet $name]
+  set driver [[$net getFirstOutput] getInst]
+  set input [[$driver findITerm A] getNet]
+  lassign [[$driver findITerm Y] getAvgXY] -> driver_x driver_y
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] -> x y
+    lappend sinks [list $iterm [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y]
+  }
+  set far [lrange [lsort -real -index 1 $sinks] [expr {[llength $sinks] / 2}] end]
+  set sum_x 0
+  set sum_y 0
+  foreach entry $far {
+    lassign $entry iterm distance x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set master [$driver getMaster]
+  set x [expr {$sum_x / [llength $far] - [$master getWidth] / 2}]
+  set y [expr {$sum_y / [llength $far] - [$master getHeight] / 2}]
+  $net setDoNotTouch 0
+  $input setDoNotTouch 0
+  set output [buffer_loads clkbuf_eco_split_[incr split] [$master getName] $x $y $input \
+    [lmap entry $far {lindex $entry 0}]]
+  foreach changed_net [list $net $input $output] {
+    $changed_net setDoNotTouch 1
+    est::estimate_parasitic_net [get_nets -of_objects [sta::find_pin [[lindex [$changed_net getITerms] 0] getName /]]]
+  }
+  [$block findInst clkbuf_eco_split_$split] setDoNotTouch 1
+  puts [format "eco: %s, %d registers, %.1f ps of clock slew: %d of them moved to clkbuf_eco_split_%d at %.2f, %.2f um" \
+    $name [llength $sinks] $slew [llength $far] $split [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+puts "eco: $split clock leaf nets split"
+set after 0
+foreach pin [all_registers -clock_pins] {
+  set slew [get_property $pin slew_max]
+  if {$slew > $after} { set after $slew }
+}
+puts [format "eco: worst register clock slew %.1f ps after the split (estimated on the split nets)" $after]
 
 # ELECTRICAL REPAIR
 # test_mode is free here, so that its own net, which spans the die, is repaired as well.

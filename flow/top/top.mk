@@ -204,11 +204,15 @@ TOP_FINAL_FROM ?= 5_eco
 export TOP_ECO_SLEW_MARGIN ?= 25
 export TOP_ECO_SETUP_MARGIN ?= 10
 export TOP_ECO_HOLD_MARGIN ?= 10
+# Register clock slew above which a leaf net is split (flow/top/eco.tcl): sign-off allows 60 ps at TT,
+# which the extraction reads about 2 ps higher at SS, and the ECO routes the die again; 45 ps leaves a
+# quarter of the limit for that.
+export TOP_ECO_CLOCK_SLEW ?= 45
 
 top-eco: top-route
 	@$(STAGE) $(TOP_DIR)/eco.stamp \
 	  "$(TOP_DIR)/5_route.odb $(TOP_FLOW_DIR)/eco.tcl $(TOP_CLOCK) $(TOP_SDC) $(TOP_TECH) $(TILE_CORNER_FILES)" \
-	  "$(TOP_ROUTE_ADJUSTMENTS) $(TOP_ECO_SLEW_MARGIN) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN)" $(MAKE) --no-print-directory do-top-eco
+	  "$(TOP_ROUTE_ADJUSTMENTS) $(TOP_ECO_SLEW_MARGIN) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_CLOCK_SLEW)" $(MAKE) --no-print-directory do-top-eco
 
 do-top-eco:
 	TOP_SDC=$(TOP_SDC) TOP_CORNERS="slow fast" \
