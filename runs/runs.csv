@@ -154,4 +154,4 @@ tile-so24,tile,sign-off --release at b766765 (tag v1.1) on tile-r11 (SIGNOFF PAS
 top-so24,top,sign-off --release at b766765 (tag v1.1) on top-r11 (SIGNOFF PASS; 30 pass with record and levels),51.0,0.0,6.9,,0,9193.1,58583,b766765 (release build)
 top-r12,top,make signoff from an empty build folder in a new clone of 9d972ad (main's flow; tree stage and global route as top-t11; first detailed route killed by the out-of-memory killer and restarted; 0 router violations; ECO repair on its extraction from +14.1 to +39.2 ps setup; stopped in the ECO's routing when the session ended),14.1,0.0,-0.04,0,0,,,9d972ad (same stage inputs as a7762ed)
 top-r13,top,make from an empty build folder in a new clone of d5d67be (RTL 5505262: first weight-macro arbitration; tree stage of a7762ed); sign-off fails size (48860 synthesized cells without buffers and ties against 48000) and clock slew at TT (87.1 ps against 60),36.1,0.0,8.2,0,0,,,d5d67be
-top-r14,top,make signoff from a build folder holding tile-r13 in a new clone of f0bbee2 (RTL with the lower-bound arbitration; tree stage of a7762ed); 0 router violations; ECO repair on its extraction from +31.1 to +44.2 ps setup and -4.6 to +10.0 ps hold; in the ECO routing when recorded,31.1,0.0,-4.6,0,0,,,f0bbee2
+top-r14,top,make signoff from a build folder holding tile-r13 in a new clone of f0bbee2 (RTL with the lower-bound arbitration; tree stage of a7762ed); ECO run again on the same folder at eb9c592; 0 router violations; sign-off fails clocks (slew 68.1 ps at TT against 60 on one leaf of g_wgt[3].u_wgt_reader),16.1,0.0,8.5,0,0,,,f0bbee2
