@@ -38,7 +38,11 @@ Each stage writes a database and a stamp. ``flow/run_stage.sh`` hashes the input
 command of a stage, so make restarts from the first stage whose inputs changed. The top's ECO stage
 (``flow/top/eco.tcl``) follows detailed route. It repairs slew, setup and hold on the routed
 database's own extraction, legalizes only the new and resized cells, and lets global route give new
-guides to the changed nets alone. The detailed router has no incremental mode: in a session of its
+guides to the changed nets alone. Before the repair it splits each clock leaf net whose register
+clock pins read over ``TOP_ECO_CLOCK_SLEW`` (45 ps) on that extraction: the far half of the
+registers moves to a new buffer at their centre, fed as the leaf buffer is. A leaf's wire is on M2
+and M3, whose resistance sets the slew at its far registers (68.1 ps at TT against sign-off's 60 on
+top-r14, with 21 ps at the buffer). The detailed router has no incremental mode: in a session of its
 own on a routed database it routes every net again, over the old wires (top-e01) or against them
 (top-e02, top-e03), and a second call inside the routing session did the same on the flow's gcd example.
 The stage therefore removes every signal wire and routes the die again inside the kept guides
