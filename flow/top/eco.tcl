@@ -26,9 +26,6 @@ global_route -start_incremental
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $top_dir/5_3_eco_extracted.spef
-# The estimator is set up from placement before the extraction is read over it; without that set-up,
-# estimating one net on its own (CLOCK LEAF SPLIT) crashes.
-estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $top_dir/5_3_eco_extracted.spef
 }
@@ -61,8 +58,9 @@ foreach inst [$block getInsts] {
 # leaf net with a register clock pin over TOP_ECO_CLOCK_SLEW ps at either corner of the extraction
 # is split: the half of its registers farthest from its buffer moves to a new buffer of the same
 # master at their centre, fed by the net that feeds the leaf buffer, so that both halves keep the
-# leaf's place in the tree. The split nets are estimated from placement until they are routed, and
-# the hold repair below sees their new arrivals.
+# leaf's place in the tree. Until the router has finished them, the old leaf net keeps its extracted
+# wire and the new one has none: estimating single nets beside the extraction either crashed the
+# estimator or, once it was set up from placement first, stopped the repair (EST-0104).
 set dbu [$block getDbUnitsPerMicron]
 set slew_limit $::env(TOP_ECO_CLOCK_SLEW)
 set leaf_slews {}
@@ -106,7 +104,6 @@ dict for {name slew} $leaf_slews {
     [lmap entry $far {lindex $entry 0}]]
   foreach changed_net [list $net $input $output] {
     $changed_net setDoNotTouch 1
-    est::estimate_parasitic_net [get_nets -of_objects [sta::find_pin [[lindex [$changed_net getITerms] 0] getName /]]]
   }
   [$block findInst clkbuf_eco_split_$split] setDoNotTouch 1
   puts [format "eco: %s, %d registers, %.1f ps of clock slew: %d of them moved to clkbuf_eco_split_%d at %.2f, %.2f um" \
@@ -118,7 +115,7 @@ foreach pin [all_registers -clock_pins] {
   set slew [get_property $pin slew_max]
   if {$slew > $after} { set after $slew }
 }
-puts [format "eco: worst register clock slew %.1f ps after the split (estimated on the split nets)" $after]
+puts [format "eco: worst register clock slew %.1f ps after the split (the split nets without new wire)" $after]
 
 # ELECTRICAL REPAIR
 # test_mode is free here, so that its own net, which spans the die, is repaired as well.
