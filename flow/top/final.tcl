@@ -11,6 +11,12 @@ foreach vt $::env(TOP_VT) {
 }
 filler_placement $fillers
 check_placement -verbose
+# global_connect skips cells marked dont-touch, and the ECO stage marks its clock buffers so (the
+# first sign-off of top-r15 found the VDD and VSS pins of its two leaf-split buffers on no net). The
+# marks do no work after routing, so they are taken off first.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isDoNotTouch]} { $inst setDoNotTouch 0 }
+}
 global_connect
 
 # NET NAMES
