@@ -155,3 +155,7 @@ top-so24,top,sign-off --release at b766765 (tag v1.1) on top-r11 (SIGNOFF PASS; 
 top-r12,top,make signoff from an empty build folder in a new clone of 9d972ad (main's flow; tree stage and global route as top-t11; first detailed route killed by the out-of-memory killer and restarted; 0 router violations; ECO repair on its extraction from +14.1 to +39.2 ps setup; stopped in the ECO's routing when the session ended),14.1,0.0,-0.04,0,0,,,9d972ad (same stage inputs as a7762ed)
 top-r13,top,make from an empty build folder in a new clone of d5d67be (RTL 5505262: first weight-macro arbitration; tree stage of a7762ed); sign-off fails size (48860 synthesized cells without buffers and ties against 48000) and clock slew at TT (87.1 ps against 60),36.1,0.0,8.2,0,0,,,d5d67be
 top-r14,top,make signoff from a build folder holding tile-r13 in a new clone of f0bbee2 (RTL with the lower-bound arbitration; tree stage of a7762ed); ECO run again on the same folder at eb9c592; 0 router violations; sign-off fails clocks (slew 68.1 ps at TT against 60 on one leaf of g_wgt[3].u_wgt_reader),16.1,0.0,8.5,0,0,,,f0bbee2
+top-so25,top,sign-off (full with --record via make signoff on top-r14; FAIL clocks: slew 68.1 ps at TT against 60 on one leaf of g_wgt[3].u_wgt_reader; drc stopped unfinished; every other check passed),16.1,0.0,8.5,,,,57395,eb9c592
+top-r15,top,top-r14's build folder with the ECO stage and everything after it run again at 132d319 (clock leaf split) and the final stage and after at f73626c (dont-touch marks off before global_connect); 2 leaf nets split; 305 hold buffers in the ECO; 0 router violations,18.0,0.0,7.9,0,0,9164.2,57405,f73626c
+tile-so25,tile,sign-off (full with --record via make signoff in top-r15's build; SIGNOFF PASS; 28 pass),68.6,0.0,6.2,,0,3670.0,23335,f73626c
+top-so26,top,sign-off (full with --record via make signoff on top-r15; SIGNOFF PASS; 29 pass),18.0,0.0,7.9,,0,9164.2,57405,f73626c

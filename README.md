@@ -9,31 +9,35 @@ nonzero activation of an input channel with every nonzero weight of that channel
 second 128-bit stream. The specification is `doc/plan.rst` with `doc/interface.rst`; the
 review findings and the test or run that covers each are in `doc/design_review.rst`.
 
-![sce_top, 594.0 x 118.8 um, drawn from its merged GDS by flow/gds_image.py (run top-r11, release 1.1): the top's logic and RAM columns west, the four tiles east with their register files as blank columns; M2 to M5 filled, M6 and M7 as outlines, the M8/M9 grid left out](runs/top-r11.png)
+![sce_top, 594.0 x 118.8 um, drawn from its merged GDS by flow/gds_image.py (run top-r15, main's layout): the top's logic and RAM columns west, the four tiles east with their register files as blank columns; M2 to M5 filled, M6 and M7 as outlines, the M8/M9 grid left out](runs/top-r15.png)
 
 ## Status
 
-**Release 1.1** is the commit tagged `v1.1` (b766765). Its build is `make signoff` from an empty build folder
-in a new clone of commit 542cec3 (runs/release-1.1.rst), which gives **SIGNOFF PASS for `sce_tile`
-and `sce_top`** (tile-so23 on tile-r11, top-so23 on top-r11). The project's own checks on that build
-pass, except the top's RC table, which stays open in `signoff/pending` (see Open). The tagged commit
-adds the records, the documents and the recorded sign-off figures to 542cec3; no input of a stage
-changes, and the `--release` runs of both levels pass on it. Every figure in the table below is from
-that build unless the row names another run. Release 1.0 (tag `v1.0`, top-r10) is recorded in
-runs/release-1.0.rst.
+**Main's layout is signed off**: **SIGNOFF PASS for `sce_tile` and `sce_top`** (tile-so25 and
+top-so26 on top-r15, runs/top-r15.rst), on the RTL of commit f0bbee2 with the weight-macro
+arbitration and the flow of commit f73626c. The project's own checks on that build pass, except the
+top's RC table, which stays open in `signoff/pending` (see Open). Every figure in the table below is
+from that build unless the row names another run. The build is not one run from an empty folder:
+its stages up to detailed route are those of top-r14, which started from an empty folder but for
+the tile's stages (copied from tile-r13, whose inputs are tile-r11's), and make reran the ECO stage
+and what follows it when their inputs changed. No `--release` run or hand-off has been made on it.
 
-Main has moved on from release 1.1 in two places. The top's RTL arbitrates each tile's weight
-macro between the decoder's writes and the weight reader's reads (commit f0bbee2; `doc/interface.rst`,
+**Release 1.1** is the last tagged release: the commit tagged `v1.1` (b766765), whose build is
+`make signoff` from an empty build folder at commit 542cec3 with SIGNOFF PASS at both levels
+(tile-so23 on tile-r11, top-so23 on top-r11; runs/release-1.1.rst) and passing `--release` runs.
+Release 1.0 (tag `v1.0`, top-r10) is recorded in runs/release-1.0.rst.
+
+Main differs from release 1.1 in three places. The top's RTL arbitrates each tile's weight macro
+between the decoder's writes and the weight reader's reads (commit f0bbee2; `doc/interface.rst`,
 Where requests meet), which takes groups of three to six beats in one heavy tile from 81.4-94.3% to
 94.5-99.9% of MaxI x MaxW in the bench. The top's tree stage adds useful skew on the settings
 pipeline's register copies and orders scan groups by clock arrival (`flow/top/leaf_trim.tcl`,
-`flow/top/scan_reorder.tcl`; `doc/plan.rst`, section Hold and useful skew), judged at global route
-on top-t11 (runs/top-t10.rst). Main's layout is not signed off yet: top-r13, the build of the
-arbitration's first form (5505262), failed the top's size check (48,860 synthesized cells against
-48,000) and its clock slew at TT (runs/top-r13.rst); f0bbee2 bounds the work without a multiplier
-(46,529 cells at synthesis), and its build, top-r14, was not finished when this was written
-(runs/top-r14.rst). Until a build of main passes, the table's layout figures are release 1.1's, and
-the bench figures are main's.
+`flow/top/scan_reorder.tcl`; `doc/plan.rst`, section Hold and useful skew). The ECO stage splits a
+clock leaf net whose registers see more than 45 ps of clock slew on the routed extraction
+(`flow/top/eco.tcl`; `doc/flow.rst`): top-r14, the same build before it, failed sign-off on a clock
+slew of 68.1 ps at TT against 60 on one leaf of a weight reader's gated clock (its drc was stopped
+unfinished; runs/top-r14.rst), and top-r15 reads 30.4 ps. Against release 1.1 the top's setup margin fell from
++51.0 to +18.0 ps on the same requantizer path, and its synthesized cells rose from 48,720 to 49,555.
 
 The RTL is frozen at commit f0bbee2 (`doc/plan.rst`, section RTL freeze and outline). Register-file
 and RAM timing and power rest on typical-only macro views, derated, and are estimates. Figures name
@@ -42,31 +46,37 @@ holds the figures that sign-off records and compares.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, the die-area goal among them | tile-so23 on tile-r11 |
-| Tile setup / hold | 1.0 GHz at SS, hold at FF | setup +68.6 ps at SS, hold +6.2 ps at FF | tile-so23 |
-| Tile utilization | 52% | 52.0% of the core on the final database | tile-so23 |
-| Tile static IR drop | 1.0% of the 3% | 0.744% | tile-so23 |
-| Tile clock | part of the 100 ps across both levels | skew 29.1 ps, clock slew 18.9 ps, latency 288.7 ps at SS | tile-so23 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (levels, drc, lvs, ir, electrical, equivalence, crossings and the die-area goal among them), 0 router and 0 DRC violations | top-so23 on top-r11 |
-| Top setup / hold | 1.0 GHz at SS, hold at FF in both modes | setup +51.0 ps at SS, hold +6.9 ps at FF in func and in shift, no pin over the slew or capacitance limits (worst 0.304 ns at FF against 0.32) | top-so23 |
-| Top static IR drop | 2.0% of the 3% | 1.645% on VDD and 1.735% on VSS, both at `u_tile3` | top-so23 |
-| Power at the workload | estimate from the macros' typical views | tile 66.7 mW, top 311.2 mW (301.8 mW of it in the tiles and RAMs) | tile-so23, top-so23 |
-| Core clock skew across both levels | 100 ps | 58.6 ps at SS and 71.4 ps at FF, flat on both netlists and SPEFs; flat setup +51.0 ps at SS, flat hold +4.5 ps at FF | `make flat-timing` on top-r11 |
-| Stage margin | 0 endpoints that met the global-route margin fail after extraction | top 0 of 45,846 at 85 ps; tile 0 of 19,676 at 30 ps | `make stage-margin-top`, the tile's final stage, on top-r11 and tile-r11 |
-| RC table against OpenRCX | within 5% on M2-M7 at both levels | tile passes on M2-M5 (C 1.036, 1.011, 0.988, 1.047); top passes on M3 (0.992), M4 (1.044) and M6 (0.985), misses on M5 (1.063, 37 nets), and M2 (9 nets) and M7 (7 nets) have too few single-layer nets to be measured; R within 0.2% | `make rc-tile`, `make rc-top` on tile-r11 and top-r11 |
-| SLVT share | at most 28% | tile 13.2% of 23,335 cells, top 5.6% of 58,583 cells, on the final databases | `make vt-final` on tile-r11 and top-r11 |
-| Top channels | at most 12 um | 11.792 um at most (RAM columns), 11.718 um east of `u_tile3` | `build/top/reports/channels.rpt`, top-r11 |
-| Outline | 5:1 strip, die-area goals | top 594.0 x 118.8 um (70,567.2 um2), tile 96.282 x 114.480 um (11,022.4 um2) | top-so23, tile-so23 |
-| Throughput | `bench_throughput_pct` at least 90 | 102.51 on the workload run, the figure that the goal reads; each throughput case meets its own requirement: `k1` 98.69, `short_groups` 102.45, the four stripes of `heavy_groups` 94.55, 98.69, 99.94 and 99.94 (each at least 90), `loaded_tiles` 7,212 active cycles (at most 7,272, release 1.1's RTL), `single_groups` 99.86 (at least 95) and `one_beat_load` 5,170 active cycles (51.66%, at most its bound of 5,251) | `tb/run_bench.sh` on f0bbee2 |
-| Cells per tile | about 24,000 (limit 72,000) | 17,502 at synthesis, 23,335 placed | tile-so23 |
-| Cells in the top | about 16,000 (limit 48,000 logic cells) | 45,756 logic cells (48,720 at synthesis), 58,583 placed | top-so23 |
-| Coverage | 90% lines and branches | tile 100% / 100%, top 99.4% / 99.1% | tile-so23, top-so23 |
-| Mutants | 26 of 30, 14 of 20 in control | tile 100% and 85% in control, top 93.3% and 95.0% in control | tile-so23, top-so23 |
-| Scan | every register but the reset synchronizers | all 11 chains shift on the final netlist (4,646, 4,645 and 1,585 flops of the top's own and the tiles' 2,286 and 2,285 each); the self-tests fail the cut chains | `make scan-shift-top`, `make scan-shift-tile` on top-r11 and tile-r11 |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, the die-area goal among them | tile-so25 in top-r15's build (tile stages of tile-r11 by content) |
+| Tile setup / hold | 1.0 GHz at SS, hold at FF | setup +68.6 ps at SS, hold +6.2 ps at FF | tile-so25 |
+| Tile utilization | 52% | 52.0% of the core on the final database | tile-so25 |
+| Tile static IR drop | 1.0% of the 3% | 0.744% | tile-so25 |
+| Tile clock | part of the 100 ps across both levels | skew 29.1 ps, clock slew 18.9 ps, latency 288.7 ps at SS | tile-so25 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (levels, drc, lvs, ir, electrical, clocks, equivalence, crossings and the die-area goal among them), 0 router and 0 DRC violations | top-so26 on top-r15 |
+| Top setup / hold | 1.0 GHz at SS, hold at FF in both modes | setup +18.0 ps at SS, hold +7.9 ps at FF in func and in shift, no pin over the slew or capacitance limits (worst 0.261 ns at SS against 0.32); worst register clock slew 30.4 ps at TT against 60 | top-so26 |
+| Top static IR drop | 2.0% of the 3% | 1.645% on VDD and 1.735% on VSS, both at `u_tile3` | top-so26 |
+| Power at the workload | estimate from the macros' typical views | tile 66.7 mW, top 311.3 mW (301.8 mW of it in the tiles and RAMs) | tile-so25, top-so26 |
+| Core clock skew across both levels | 100 ps | 68.5 ps at SS and 51.9 ps at FF, flat on both netlists and SPEFs; flat setup +18.0 ps at SS, flat hold +5.3 ps at FF | `make flat-timing` on top-r15 |
+| Stage margin | 0 endpoints that met the global-route margin fail after extraction | top 0 of 45,959 at 85 ps; tile 0 of 19,676 at 30 ps | `make stage-margin-top`, the tile's final stage, on top-r15 and its tile |
+| RC table against OpenRCX | within 5% on M2-M7 at both levels | tile passes on M2-M5 (C 1.036, 1.011, 0.988, 1.047); top passes on M3 (1.024), M4 (1.021) and M6 (0.984), misses on M2 (1.148, 28 nets) and M5 (1.051, 25 nets), and M7 (4 nets) has too few single-layer nets to be measured; R within 0.2% | `make rc-tile`, `make rc-top` on top-r15 and its tile |
+| SLVT share | at most 28% | tile 13.2% of 23,335 cells, top 5.1% of 57,405 cells, on the final databases | `make vt-final` on top-r15 and its tile |
+| Top channels | at most 12 um | 11.792 um at most (RAM columns), 11.718 um east of `u_tile3` | `build/top/reports/channels.rpt`, top-r15 |
+| Outline | 5:1 strip, die-area goals | top 594.0 x 118.8 um (70,567.2 um2), tile 96.282 x 114.480 um (11,022.4 um2) | top-so26, tile-so25 |
+| Throughput | `bench_throughput_pct` at least 90 | 102.51 on the workload run, the figure that the goal reads; each throughput case meets its own requirement: `k1` 98.69, `short_groups` 102.45, the four stripes of `heavy_groups` 94.55, 98.69, 99.94 and 99.94 (each at least 90), `loaded_tiles` 7,212 active cycles (at most 7,272, release 1.1's RTL), `single_groups` 99.86 (at least 95) and `one_beat_load` 5,170 active cycles (51.66%, at most its bound of 5,251); the lowest run figure is `single_groups`' 88.56, which its `one_beat_load` stripe at the port's bound pulls down | `tb/run_bench.sh` on f0bbee2; the same figures in top-so26's bench |
+| Cells per tile | about 24,000 (limit 72,000) | 17,502 at synthesis, 23,335 placed | tile-so25 |
+| Cells in the top | about 16,000 (limit 48,000 logic cells) | 46,529 logic cells (49,555 at synthesis), 57,405 placed | top-so26 |
+| Coverage | 90% lines and branches | tile 100% / 100%, top 99.5% / 99.1% | tile-so25, top-so26 |
+| Mutants | 26 of 30, 14 of 20 in control | tile 100% and 85% in control, top 93.3% and 95.0% in control | tile-so25, top-so26 |
+| Scan | every register but the reset synchronizers | all 11 chains shift on the final netlist (4,660, 4,660 and 1,585 flops of the top's own and the tiles' 2,286 and 2,285 each); the self-tests fail the cut chains | `make scan-shift-top`, `make scan-shift-tile` on top-r15 and its tile |
 | Reset, four-state | no unknown control output after reset | none unknown over 14,536 samples | `scripts/fourstate.sh` in the same build |
 
 ### Closed
 
+- Main's layout: SIGNOFF PASS at both levels on top-r15 (top-so26, tile-so25), with the weight-macro
+  arbitration of f0bbee2. top-r14, the same build before the ECO stage's clock leaf split, passed
+  every finished check but `clocks`: 68.1 ps of register clock slew at TT against 60, on a leaf
+  net of 45 registers whose buffer stood at one end of them on M2 and M3 wire (runs/top-r14.rst).
+  The split moved the far half of that leaf and of a second one (49.9 ps) to new buffers, and the
+  worst register clock slew is now 30.4 ps. Setup is +18.0 ps at SS and hold +7.9 ps at FF.
 - Release 1.1: `make signoff` from an empty build folder at 542cec3 gives SIGNOFF PASS at both
   levels (tile-so23, top-so23), and every own check passes but the top's RC table. Against
   release 1.0 the top's setup rose from +36.6 to +51.0 ps, the skew across both levels fell from
@@ -162,7 +172,9 @@ holds the figures that sign-off records and compares.
   (rc-c04, top-r10 M2 1.227, M3 0.936, M5 0.922, M6 0.881). The top's long nets run on M6 with short
   vertical legs, so M2, M5 and M7 hold few nets that lie 90% on one layer, and their ratios follow
   whichever nets qualify on a route; each table was exact for the route it was fitted on
-  (runs/top-r11.rst). The tile's table passes.
+  (runs/top-r11.rst). On top-r15, on the same table, M3 (1.024), M4 (1.021) and M6 (0.984) pass,
+  M2 (1.148, 28 nets) and M5 (1.051, 25 nets) miss and M7 (4 nets) is not measured. The tile's
+  table passes.
 - Hold buffers: the top's tree stage inserts 3,580 (top-r11; 4,186 on top-r10, where the level
   balance read the top's trees on M5). Timed without derates, 162 of them come from nominal skew
   that a balanced tree can remove (runs/hold-buffers.rst; the earlier figure of 2,559 on top-r09
@@ -175,18 +187,22 @@ holds the figures that sign-off records and compares.
   (runs/top-t10.rst). That change is on main but not in release 1.1. Its builds so far: top-r12
   stopped in the ECO stage (runs/top-r12.rst); top-r13 routed with 1,899 hold buffers at the tree
   stage and met setup (+36.1 ps) and hold (+8.2 ps) in the final reports, but failed sign-off on
-  the RTL's size and a clock slew (runs/top-r13.rst). The setup path of both is a requantizer
+  the RTL's size and a clock slew (runs/top-r13.rst); top-r15 inserted 2,016 at the tree stage, 429
+  at global route and 305 in the ECO, and passes sign-off. The setup path of both is a requantizer
   high-fanout net (`g_requant[*].u_requant.buffer_read[1]` through placement buffers), whose
   routed wire and slew cost 40 to 80 ps against global route. Hold passes in both modes, so the
   buffers cost area and power only.
-- Main's layout (RTL f0bbee2 with the weight-macro arbitration, tree stage of a7762ed) is not
-  signed off: top-r14 is its build (runs/top-r14.rst). The issue's cases pass in the bench, so the
-  function is closed; the layout, both levels' SIGNOFF PASS on it and the own checks are open.
+- Main's build has not been made from an empty folder in one run (its stages up to detailed route
+  are top-r14's), and it has no `--release` run and no hand-off; release 1.1 stays the tagged
+  release. `make -k -j3 signoff SIGNOFF_ARGS=--record NUM_CORES=12` in a new clone with an empty
+  build folder takes about 3 h 10 min.
+- The top's setup margin on main is +18.0 ps at SS (release 1.1: +51.0 ps). The path is the
+  requantizer high-fanout net below; it met 83.7 ps at global route and lost 66 ps to extraction.
 - The tile's Liberty views are nominal, because `write_timing_model` leaves the OCV derates out.
   The top's SDCs add the tile's own OCV at the tiles' clock pins, derived from the views (hold
   8 + 13 ps, setup 30 + 24 ps), which closed flat hold (from -1.5 ps on top-r09 to +8.2 ps on
   top-r10). A user of the views at another level needs the same terms.
-- The ECO stage routes every net again (42 minutes on twelve threads on top-r10, 66 minutes on top-r11 beside another build), because the detailed
+- The ECO stage routes every net again (42 minutes on twelve threads on top-r10, 66 minutes on top-r11 beside another build, 59 minutes on top-r15), because the detailed
   router has no incremental mode. Only the changed nets get new guides (383 on top-r11, 453 on top-r10).
 - The clock-gate enable check runs in the project's Verilator bench (`tb/run_bench.sh`), whose
   ICG model carries it. Sign-off's bench uses its own cell models, where only the port checks in
@@ -198,7 +214,7 @@ holds the figures that sign-off records and compares.
   when the tile ignores it.
 - Four-state run: a removed reset on `tile_accum` `e3_valid` or the `tile_ctrl` busy counter
   is flushed by the 64-cycle clear before the check window and is not seen.
-- The top's own logic is 45,756 cells against the plan's estimate of 16,000, under the
+- The top's own logic is 46,529 cells (top-r15) against the plan's estimate of 16,000, under the
   limit of 48,000; `doc/plan.rst` states why.
 - The DRC deck draws only part of the top's die (see the integration notes, section Open
   items), and the memories' layouts are empty, so neither DRC nor LVS covers their contents.
@@ -209,7 +225,7 @@ holds the figures that sign-off records and compares.
 `build/handoff` and writes `SHA256SUMS` over them. Release 1.1's files come from the release
 build of commit 542cec3 (top-r11, tile-r11), and their checksums are in
 `runs/release-1.1/SHA256SUMS`, written by that target (release 1.0's in `runs/release-1.0/`). The integration notes (`doc/integration.rst`)
-describe each file.
+describe each file. Main's build (top-r15) has no hand-off yet.
 
 | Folder | Files |
 |---|---|
