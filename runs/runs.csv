@@ -159,3 +159,5 @@ top-so25,top,sign-off (full with --record via make signoff on top-r14; FAIL cloc
 top-r15,top,top-r14's build folder with the ECO stage and everything after it run again at 132d319 (clock leaf split) and the final stage and after at f73626c (dont-touch marks off before global_connect); 2 leaf nets split; 305 hold buffers in the ECO; 0 router violations,18.0,0.0,7.9,0,0,9164.2,57405,f73626c
 tile-so25,tile,sign-off (full with --record via make signoff in top-r15's build; SIGNOFF PASS; 28 pass),68.6,0.0,6.2,,0,3670.0,23335,f73626c
 top-so26,top,sign-off (full with --record via make signoff on top-r15; SIGNOFF PASS; 29 pass),18.0,0.0,7.9,,0,9164.2,57405,f73626c
+tile-so26,tile,sign-off --release at 36a1180 on top-r15's build (SIGNOFF PASS; 29 pass with record),68.6,0.0,6.2,,0,3670.0,23335,36a1180
+top-so27,top,sign-off --release at 36a1180 on top-r15 (SIGNOFF PASS; 30 pass with record and levels),18.0,0.0,7.9,,0,9164.2,57405,36a1180

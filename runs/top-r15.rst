@@ -93,4 +93,17 @@ Not done
 - No build of main from an empty folder in one run: the stages up to detailed route are top-r14's,
   which started from an empty folder but for the tile's copied stages. A rebuild takes about
   3 h 10 min.
-- No ``--release`` run and no hand-off on this build.
+- No hand-off on this build.
+
+Release runs
+------------
+
+In a new clone of 36a1180, the commit that adds this record, with this build folder linked in,
+``make tile-views top-views`` reported all 20 stages of both levels up to date. On that clone:
+
+- ``signoff run signoff/sce_tile.toml --release`` (tile-so26): **SIGNOFF PASS**, 29 checks passing,
+  ``record`` among them (15 figures compared with ``runs/signoff.csv``).
+- ``signoff run signoff/sce_top.toml --release`` (top-so27): **SIGNOFF PASS**, 30 checks passing,
+  ``record`` and ``levels`` among them (16 figures compared).
+- CI's test command (``.ci/run``) on a clean clone of 36a1180 with an empty HOME: 6 targets passed,
+  0 failed.

@@ -20,7 +20,8 @@ top's RC table, which stays open in `signoff/pending` (see Open). Every figure i
 from that build unless the row names another run. The build is not one run from an empty folder:
 its stages up to detailed route are those of top-r14, which started from an empty folder but for
 the tile's stages (copied from tile-r13, whose inputs are tile-r11's), and make reran the ECO stage
-and what follows it when their inputs changed. No `--release` run or hand-off has been made on it.
+and what follows it when their inputs changed. The `--release` runs of both levels pass on it
+(tile-so26, top-so27, at 36a1180); no hand-off has been made from it.
 
 **Release 1.1** is the last tagged release: the commit tagged `v1.1` (b766765), whose build is
 `make signoff` from an empty build folder at commit 542cec3 with SIGNOFF PASS at both levels
@@ -193,7 +194,7 @@ holds the figures that sign-off records and compares.
   routed wire and slew cost 40 to 80 ps against global route. Hold passes in both modes, so the
   buffers cost area and power only.
 - Main's build has not been made from an empty folder in one run (its stages up to detailed route
-  are top-r14's), and it has no `--release` run and no hand-off; release 1.1 stays the tagged
+  are top-r14's), and it has no hand-off; release 1.1 stays the tagged
   release. `make -k -j3 signoff SIGNOFF_ARGS=--record NUM_CORES=12` in a new clone with an empty
   build folder takes about 3 h 10 min.
 - The top's setup margin on main is +18.0 ps at SS (release 1.1: +51.0 ps). The path is the
