@@ -954,7 +954,22 @@ def heavy_stripe(case, rng, longest, channels):
     made = [heavy_channel(rng, kernel, width, longest, heavy, rng.randint(60, 127)) for _ in range(channels)]
     case.config(layer_settings(rng, kernel, width, [[dense for _, dense in made]]))
     case.stripe_of_lists(kernel, width, [lists for lists, _ in made], [dense for _, dense in made])
-    return [lists.window_counts()[heavy] for lists, _ in made]
+    return [lists for lists, _ in made]
+
+
+def port_bound(channels):
+    """Active cycles below which a stripe of these channels cannot run: each channel costs at least
+    MaxI x MaxW, the port cycles of the busiest weight macro (its window count once per group plus
+    the next channel's window count) and the decoder's words of the next channel packet."""
+    total = 0
+    for n, lists in enumerate(channels):
+        groups = (max(len(lane) for lane in lists.lanes) + 7) // 8
+        following = channels[n + 1] if n + 1 < len(channels) else None
+        port = max(groups * count + (following.window_counts()[t] if following else 0)
+                   for t, count in enumerate(lists.window_counts()))
+        words = 2 * (len(channel_packet(following)) - 1) if following else 0
+        total += max(lists.cost(), port, words)
+    return total
 
 
 def heavy_groups(case):
@@ -965,6 +980,19 @@ def heavy_groups(case):
     for longest in (3, 4, 5, 6):
         heavy_stripe(case, rng, longest, 30)
         case.require(90)
+
+
+def two_beat_groups(case):
+    """Groups of two beats in one heavy tile: each window is applied for two cycles, so the weight
+    macro has a free cycle beside every read, but the tile runs dry within a read's latency if only
+    two windows wait. The stripe must reach 90% of the bound of port_bound."""
+    rng = case.reseed(1022)
+    channels = heavy_stripe(case, rng, 2, 30)
+    bound = port_bound(channels)
+    cost = sum(lists.cost() for lists in channels)
+    case.comment("two_beat_groups: cost %d, bound %d active cycles, at most %d for 90%% of the bound"
+                 % (cost, bound, bound * 100 // 90))
+    case.bound(bound * 100 // 90)
 
 
 # Active cycles that the RTL of release 1.1 (commit 312cb5c) reports for the stripe of loaded_tiles
@@ -992,11 +1020,56 @@ def one_beat_load(case):
     window count plus the next channel's window count in that tile. The stripe may take at most that
     bound, summed over its channels with no next channel after the last."""
     rng = case.reseed(1021)
-    windows = heavy_stripe(case, rng, 1, 30)
+    channels = heavy_stripe(case, rng, 1, 30)
+    windows = [max(lists.window_counts()) for lists in channels]
     bound = sum(windows) + sum(windows[1:])
     case.comment("one_beat_load: bound of %d active cycles (%d reads, %d writes after the first channel)"
                  % (bound, sum(windows), sum(windows[1:])))
     case.bound(bound)
+
+
+# Active cycles that the RTL of release 1.1 (commit 312cb5c) reports for the two stripes of
+# last_group_load in this testbench at the rated clocks. Those stripes are bound by the decoder's
+# writes, so they must not get slower.
+LAST_GROUP_CYCLES = (21430, 13458)
+
+
+def padded_channel(rng, kernel, width, longest, windows):
+    """Lane 0 holds longest entries with zero counts of at most 15 and lane 1 none. Every tile holds
+    windows windows: below 49 each list has exactly that many random weights, and otherwise the
+    weights are 7 x 7 at 70% density with one list of each tile filled up with null entries."""
+    rows = [[0] * width for _ in range(kernel + 3)]
+    position = -1
+    for _ in range(longest):
+        position += 1 + rng.randint(0, 15)
+        y, column = divmod(position, lane_width(width, 0))
+        rows[y][2 * column] = nonzero(rng, 127)
+    if windows < kernel * kernel:
+        kernels = [make_kernel(rng, kernel, 0, 127, windows) for _ in range(OUTPUTS)]
+    else:
+        kernels = make_kernels(rng, kernel, 0.7, 127)
+    lists = channel_lists(rows, kernels, width)
+    for tile in lists.tiles:
+        filled = tile[rng.randrange(CHANNELS)]
+        filled.extend([(0, 0)] * (windows - len(filled)))
+    assert [len(lane) for lane in lists.lanes] == [longest, 0]
+    assert lists.window_counts() == [windows] * TILES
+    return lists, (rows, kernels)
+
+
+def last_group_load(case):
+    """Groups of eight beats ahead of a one-beat last group, in channels that alternate between few
+    and 127 windows in every tile. The decoder's writes of a heavy channel bound the light channel
+    before it, so a read let ahead of a write there delays the next channel. Each stripe may take at
+    most the active cycles of release 1.1's RTL."""
+    rng = case.reseed(1023)
+    kernel, width = 7, 64
+    for index, (longest, light) in enumerate(((17, 24), (9, 48))):
+        made = [padded_channel(rng, kernel, width, longest, light if n % 2 == 0 else 127) for n in range(16)]
+        case.config(layer_settings(rng, kernel, width, [[dense for _, dense in made]]))
+        case.stripe_of_lists(kernel, width, [lists for lists, _ in made], [dense for _, dense in made])
+        if LAST_GROUP_CYCLES is not None:
+            case.bound(LAST_GROUP_CYCLES[index])
 
 
 def random1(case):
@@ -1017,11 +1090,11 @@ CASES = {
     "settings": [reconfig, blank_stripe, config_queue],
     "k1": [k1],
     "parity": [parity],
-    "short_groups": [short_groups, heavy_groups, loaded_tiles],
+    "short_groups": [short_groups, heavy_groups, two_beat_groups, loaded_tiles],
     "backpressure": [backpressure],
     "random": [random2, random1],
     "empty_lists": [empty_lists],
-    "single_groups": [single_groups, one_beat_load],
+    "single_groups": [single_groups, one_beat_load, last_group_load],
 }
 
 

@@ -35,9 +35,10 @@ module wgt_reader (
 );
 
   localparam int DEPTH = 3;
-  // Windows waiting for the tile, in its queue and in the window buffer, at or below which the
-  // reader asks for the port ahead of the decoder
-  localparam int LOW_WINDOWS = 2;
+  // Cycles of work waiting for the tile at or below which the reader asks for the port ahead of the
+  // decoder. They cover the credit return and a read's way to the tile (read_first register, read,
+  // window buffer, decode stage and the tile's input register), with a few cycles in hand.
+  localparam int LOW_CYCLES = 12;
   // Cycles from the decoder's last write of a channel packet to the first window that the packet
   // can give the tile: descriptor, job issue, read request, read and window buffer
   localparam int LOAD_LATENCY = 16;
@@ -101,10 +102,14 @@ module wgt_reader (
   logic [3:0]  credit_count;
 
   // Port arbitration
+  logic [5:0]  last_group;
+  logic [1:0]  group_shift;     // beats of the group being read, rounded down to a power of two
+  logic [1:0]  next_shift;      // the same for the group after it
   logic [6:0]  windows;
   logic [6:0]  windows_left;
   logic [10:0] work_left;
   logic [4:0]  windows_waiting;
+  logic [7:0]  cycles_waiting;
 
   // CLOCK GATE
   assign clock_enable = !rst_n || job_valid || !idle || credit_return;
@@ -206,26 +211,32 @@ module wgt_reader (
   // PORT ARBITRATION
   // The weight macro has one port, which this reader's reads of the current channel share with the
   // decoder's writes of the next one. The decoder's write wins unless both of these hold:
-  // - the tile is about to run dry: at most LOW_WINDOWS windows wait in its queue and the buffer;
-  // - the decoder has time to spare: the current channel's work not yet read in this tile exceeds
-  //   the cycles that the decoder needs to finish its packet plus LOAD_LATENCY. The channel then
-  //   runs on after the packet is written, so a cycle lent to the read costs the next channel
-  //   nothing, since its windows could not start before this channel ends.
-  // work_left is a lower bound, without a multiplier, on the cycles of the head job's windows not
-  // yet requested. In a group before the last, whose windows last eight beats, it counts the group's
-  // windows left and one more group. In the last group it counts the windows left times the group's
-  // beats rounded down to a power of two.
+  // - the tile is about to run dry: the work waiting for it comes to at most LOW_CYCLES. Of the
+  //   windows waiting in its queue and the buffer, the one in the array may have a single cycle
+  //   left, and each other one lasts the beats of the group being read.
+  // - the decoder has time to spare: work_left exceeds the cycles that the decoder needs to finish
+  //   its packet plus LOAD_LATENCY. The channel then runs on after the packet is written, so a cycle
+  //   lent to the read costs the next channel nothing, since its windows could not start before
+  //   this channel ends.
+  // work_left counts the windows not yet requested in the current group and the windows of the next
+  // group, each for its group's beats, so it never exceeds the cycles still to come. Every group
+  // before the last has eight beats, and the last group's beats are rounded down to a power of two,
+  // so neither count needs a multiplier.
+  assign last_group = job_store_last_group[job_head];
+  assign group_shift = group == last_group ? job_store_last_shift[job_head] : 2'd3;
+  assign next_shift = group + 6'd1 == last_group ? job_store_last_shift[job_head] : 2'd3;
   assign windows = job_store_count[job_head] == 7'd0 ? 7'd1 : job_store_count[job_head];
   assign windows_left = windows - window;
-  assign work_left = group == job_store_last_group[job_head] ? 11'(windows_left) << job_store_last_shift[job_head]
-                   : (11'(windows_left) + 11'(windows)) << 3;
+  assign work_left = group == last_group ? 11'(windows_left) << group_shift
+                   : (11'(windows_left) << 3) + (11'(windows) << next_shift);
   assign windows_waiting = 5'(4'd8 - credit_count) + 5'(buffer_count);
+  assign cycles_waiting = windows_waiting == 5'd0 ? 8'd0 : (8'(windows_waiting - 5'd1) << group_shift) + 8'd1;
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       read_first <= 1'b0;
     end else begin
-      read_first <= job_count != 2'd0 && windows_waiting <= 5'(LOW_WINDOWS)
+      read_first <= job_count != 2'd0 && cycles_waiting <= 8'(LOW_CYCLES)
                  && work_left > 11'(load_cycles) + 11'(LOAD_LATENCY);
     end
   end
