@@ -372,9 +372,9 @@ active cycles.
 
 The cost model holds while the next channel loads in the time that the current
 one computes. A tile's weight macro has one port, which the reads of the current
-channel and the decoder's writes of the next one share, so a channel of
-one-beat groups costs at least its window count plus the next channel's window
-count in that tile. The decoder writes one 64-bit word a core cycle (two a
+channel and the decoder's writes of the next one share, so in each tile a
+channel costs at least the windows that it reads, its window count once per
+group, plus the next channel's window count. The decoder writes one 64-bit word a core cycle (two a
 beat), so a channel also lasts at least as long as the decoder takes to write
 the next channel's packet.
 
@@ -599,19 +599,26 @@ Where requests meet
      - The single-port weight macro of a tile is written by the decoder (the
        next channel's half) and read by the weight reader (the current half).
        The write wins, and the read is repeated in the next cycle, unless the
-       reader asks for the port first. It does so while at most two windows
-       wait for the tile (sent to it and not yet freed, or in the reader's
-       buffer) and its count of the current channel's cycles still to come
-       exceeds, by more than 16, the cycles that the decoder needs to write the
-       rest of its channel packet (two a payload beat). The reader counts, from
-       the windows that it has not yet asked for, the rest of the current group
-       and one more group of eight beats in a group before the last, and in the
-       last group the windows left times its beats rounded down to a power of
-       two, so the count never exceeds the cycles still to come. The read then wins, and the decoder holds the write and
-       its beat for the cycle. A read is thus let ahead only while the packet
-       can still be written before the current channel ends. With one-beat
-       groups the port is busy in every cycle, and the bound in Cost model
-       applies.
+       reader asks for the port first. It does so while both of these hold:
+
+       - The work that waits for the tile comes to at most 12 cycles. The
+         reader counts the windows sent to the tile and not yet freed, and
+         those in its buffer. The window in the array counts one cycle and
+         each other one the beats of the group being read, rounded down to a
+         power of two.
+       - Its count of the current channel's cycles still to come exceeds, by
+         more than 16, the cycles that the decoder needs to write the rest of
+         its channel packet (two a payload beat). The reader counts the windows
+         that it has not yet asked for in the current group and, in a group
+         before the last, every window of the next group, each for its group's
+         beats. Every group before the last has eight beats, and the last
+         group's beats are rounded down to a power of two, so the count never
+         exceeds the cycles still to come.
+
+       The read then wins, and the decoder holds the write and its beat for
+       the cycle. A read is thus let ahead only while the packet can still be
+       written before the current channel ends in this tile. Where the port
+       is busy in every cycle, the bound in Cost model applies.
    * - Activation memory read against write
      - The two activation macros are ping-pong by channel, so the decoder and
        the reader never use the same macro at once.

@@ -123,13 +123,16 @@ Two features keep the array busy at the short end of the model:
   the current channel and the writes of the next one, and the decoder's write
   wins unless the tile is about to run dry while the current channel has more
   work left than the decoder needs to finish its packet (interface, Where
-  requests meet). Groups of three or more beats then get their reads beside the
-  writes: the part ``heavy_groups`` of ``short_groups`` requires 90% for each of
-  3 to 6 beats a group with one tile of 60 to 127 windows, and the part
-  ``loaded_tiles``, bound by the decoder, no more active cycles than before
-  the arbitration. One-beat groups need a port cycle for every read and every
-  write, and the part ``one_beat_load`` of ``single_groups`` requires the bound
-  that the interface's Cost model states.
+  requests meet). Both are counted in cycles, so groups of two or more beats
+  get their reads beside the writes. The part ``heavy_groups`` of
+  ``short_groups`` requires 90% for each of 3 to 6 beats a group with one tile
+  of 60 to 127 windows. Its part ``two_beat_groups`` requires 90% of the bound
+  that the interface's Cost model states, raised to the decoder's words of the
+  next packet, and the part ``one_beat_load`` of ``single_groups`` requires
+  that bound itself, since one-beat groups need a port cycle for every read and
+  every write. The parts ``loaded_tiles`` and ``last_group_load``, bound by the
+  decoder, may take no more active cycles than release 1.1's RTL, which has no
+  arbitration.
 
 Flow control between the top and the tiles uses credits, and no ready signal
 crosses the strip combinationally. The broadcast of a group waits until every
@@ -645,7 +648,7 @@ The estimates above were replaced by the synthesized counts (run records in
 RTL freeze and outline
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The RTL is frozen at commit f0bbee2. It differs from the freeze at commit
+The RTL is frozen at commit d9d87b2. It differs from the freeze at commit
 312cb5c, after the reset chain, ``in_first``, the staged configuration and the
 requantizer's carry-save multiply, only in the top's weight-macro arbitration
 (decoder, weight readers and weight stores; section Cost model and throughput),
