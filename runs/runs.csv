@@ -161,3 +161,6 @@ tile-so25,tile,sign-off (full with --record via make signoff in top-r15's build;
 top-so26,top,sign-off (full with --record via make signoff on top-r15; SIGNOFF PASS; 29 pass),18.0,0.0,7.9,,0,9164.2,57405,f73626c
 tile-so26,tile,sign-off --release at 36a1180 on top-r15's build (SIGNOFF PASS; 29 pass with record),68.6,0.0,6.2,,0,3670.0,23335,36a1180
 top-so27,top,sign-off --release at 36a1180 on top-r15 (SIGNOFF PASS; 30 pass with record and levels),18.0,0.0,7.9,,0,9164.2,57405,36a1180
+top-r16,top,make signoff from 11:00 in a new clone of d9d87b2 (weight reader arbitration in cycles) with tile and tech stages copied from top-r15's build; 2905/501/117 hold buffers at tree/global route/ECO; 1 leaf net split; 0 router violations,15.1,0.0,-4.2,,0,9362.6,60181,d9d87b2
+tile-so27,tile,sign-off (full with --record via make signoff in top-r16's build; SIGNOFF PASS; 28 pass),68.6,0.0,6.2,,0,3670.0,23335,d9d87b2
+top-so28,top,sign-off (full with --record via make signoff on top-r16; FAIL slack: hold -4.2 ps at FF on 2 endpoints in g_wgt[2].u_wgt_reader.g_entry[2]; 28 pass),15.1,0.0,-4.2,,0,9362.6,60181,d9d87b2

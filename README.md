@@ -9,19 +9,23 @@ nonzero activation of an input channel with every nonzero weight of that channel
 second 128-bit stream. The specification is `doc/plan.rst` with `doc/interface.rst`; the
 review findings and the test or run that covers each are in `doc/design_review.rst`.
 
-![sce_top, 594.0 x 118.8 um, drawn from its merged GDS by flow/gds_image.py (run top-r15, main's layout): the top's logic and RAM columns west, the four tiles east with their register files as blank columns; M2 to M5 filled, M6 and M7 as outlines, the M8/M9 grid left out](runs/top-r15.png)
+![sce_top, 594.0 x 118.8 um, drawn from its merged GDS by flow/gds_image.py (run top-r16, main's layout): the top's logic and RAM columns west, the four tiles east with their register files as blank columns; M2 to M5 filled, M6 and M7 as outlines, the M8/M9 grid left out](runs/top-r16.png)
 
 ## Status
 
-**Main's layout is signed off**: **SIGNOFF PASS for `sce_tile` and `sce_top`** (tile-so25 and
-top-so26 on top-r15, runs/top-r15.rst), on the RTL of commit f0bbee2 with the weight-macro
-arbitration and the flow of commit f73626c. The project's own checks on that build pass, except the
-top's RC table, which stays open in `signoff/pending` (see Open). Every figure in the table below is
-from that build unless the row names another run. The build is not one run from an empty folder:
-its stages up to detailed route are those of top-r14, which started from an empty folder but for
-the tile's stages (copied from tile-r13, whose inputs are tile-r11's), and make reran the ECO stage
-and what follows it when their inputs changed. The `--release` runs of both levels pass on it
-(tile-so26, top-so27, at 36a1180); no hand-off has been made from it.
+**Main's layout is not signed off.** top-r16, the run of main's RTL (commit d9d87b2, with the weight
+reader's arbitration counted in cycles), has SIGNOFF PASS for `sce_tile` (tile-so27) and SIGNOFF FAIL
+for `sce_top` (top-so28) on `slack` alone: hold misses by 4.2 ps at FF in func and in shift on 2 of
+22,830 endpoints, both in `g_wgt[2].u_wgt_reader.g_entry[2]` (runs/top-r16.rst). The miss stands in
+`signoff/pending`, with `make flat-timing`, which fails on the same endpoints. Every other check of
+both levels passes, and so do the project's own checks but the top's RC table (see Open). top-r16
+is one `make signoff` from a build folder that held only the tile's and the technology's stages,
+which were up to date by content. Every figure in the table below is from top-r16 unless the row
+names another run.
+
+The last signed-off layout is top-r15 (tile-so25, top-so26 and the `--release` runs tile-so26 and
+top-so27; runs/top-r15.rst), on the RTL of commit f0bbee2, which counts the work waiting for a tile
+in windows. No hand-off has been made from either build.
 
 **Release 1.1** is the last tagged release: the commit tagged `v1.1` (b766765), whose build is
 `make signoff` from an empty build folder at commit 542cec3 with SIGNOFF PASS at both levels
@@ -29,50 +33,58 @@ and what follows it when their inputs changed. The `--release` runs of both leve
 Release 1.0 (tag `v1.0`, top-r10) is recorded in runs/release-1.0.rst.
 
 Main differs from release 1.1 in three places. The top's RTL arbitrates each tile's weight macro
-between the decoder's writes and the weight reader's reads (commit f0bbee2; `doc/interface.rst`,
-Where requests meet), which takes groups of three to six beats in one heavy tile from 81.4-94.3% to
-94.5-99.9% of MaxI x MaxW in the bench. The top's tree stage adds useful skew on the settings
+between the decoder's writes and the weight reader's reads (commits f0bbee2 and d9d87b2;
+`doc/interface.rst`, Where requests meet), which takes groups of two to six beats in one heavy tile
+from 81.4-94.3% of MaxI x MaxW to 99.8-99.9%, and two-beat groups to 99.2% of the weight macro's
+port bound, in the bench. The top's tree stage adds useful skew on the settings
 pipeline's register copies and orders scan groups by clock arrival (`flow/top/leaf_trim.tcl`,
 `flow/top/scan_reorder.tcl`; `doc/plan.rst`, section Hold and useful skew). The ECO stage splits a
 clock leaf net whose registers see more than 45 ps of clock slew on the routed extraction
 (`flow/top/eco.tcl`; `doc/flow.rst`): top-r14, the same build before it, failed sign-off on a clock
 slew of 68.1 ps at TT against 60 on one leaf of a weight reader's gated clock (its drc was stopped
 unfinished; runs/top-r14.rst), and top-r15 reads 30.4 ps. Against release 1.1 the top's setup margin fell from
-+51.0 to +18.0 ps on the same requantizer path, and its synthesized cells rose from 48,720 to 49,555.
++51.0 to +15.1 ps, and its synthesized cells rose from 48,720 to 49,807.
 
-The RTL is frozen at commit f0bbee2 (`doc/plan.rst`, section RTL freeze and outline). Register-file
+The RTL is frozen at commit d9d87b2 (`doc/plan.rst`, section RTL freeze and outline). Register-file
 and RAM timing and power rest on typical-only macro views, derated, and are estimates. Figures name
 the run in `runs/` (table `runs/runs.csv`) or the sign-off run that made them; `runs/signoff.csv`
 holds the figures that sign-off records and compares.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, the die-area goal among them | tile-so25 in top-r15's build (tile stages of tile-r11 by content) |
-| Tile setup / hold | 1.0 GHz at SS, hold at FF | setup +68.6 ps at SS, hold +6.2 ps at FF | tile-so25 |
-| Tile utilization | 52% | 52.0% of the core on the final database | tile-so25 |
-| Tile static IR drop | 1.0% of the 3% | 0.744% | tile-so25 |
-| Tile clock | part of the 100 ps across both levels | skew 29.1 ps, clock slew 18.9 ps, latency 288.7 ps at SS | tile-so25 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (levels, drc, lvs, ir, electrical, clocks, equivalence, crossings and the die-area goal among them), 0 router and 0 DRC violations | top-so26 on top-r15 |
-| Top setup / hold | 1.0 GHz at SS, hold at FF in both modes | setup +18.0 ps at SS, hold +7.9 ps at FF in func and in shift, no pin over the slew or capacitance limits (worst 0.261 ns at SS against 0.32); worst register clock slew 30.4 ps at TT against 60 | top-so26 |
-| Top static IR drop | 2.0% of the 3% | 1.645% on VDD and 1.735% on VSS, both at `u_tile3` | top-so26 |
-| Power at the workload | estimate from the macros' typical views | tile 66.7 mW, top 311.3 mW (301.8 mW of it in the tiles and RAMs) | tile-so25, top-so26 |
-| Core clock skew across both levels | 100 ps | 68.5 ps at SS and 51.9 ps at FF, flat on both netlists and SPEFs; flat setup +18.0 ps at SS, flat hold +5.3 ps at FF | `make flat-timing` on top-r15 |
-| Stage margin | 0 endpoints that met the global-route margin fail after extraction | top 0 of 45,959 at 85 ps; tile 0 of 19,676 at 30 ps | `make stage-margin-top`, the tile's final stage, on top-r15 and its tile |
-| RC table against OpenRCX | within 5% on M2-M7 at both levels | tile passes on M2-M5 (C 1.036, 1.011, 0.988, 1.047); top passes on M3 (1.024), M4 (1.021) and M6 (0.984), misses on M2 (1.148, 28 nets) and M5 (1.051, 25 nets), and M7 (4 nets) has too few single-layer nets to be measured; R within 0.2% | `make rc-tile`, `make rc-top` on top-r15 and its tile |
-| SLVT share | at most 28% | tile 13.2% of 23,335 cells, top 5.1% of 57,405 cells, on the final databases | `make vt-final` on top-r15 and its tile |
-| Top channels | at most 12 um | 11.792 um at most (RAM columns), 11.718 um east of `u_tile3` | `build/top/reports/channels.rpt`, top-r15 |
-| Outline | 5:1 strip, die-area goals | top 594.0 x 118.8 um (70,567.2 um2), tile 96.282 x 114.480 um (11,022.4 um2) | top-so26, tile-so25 |
-| Throughput | `bench_throughput_pct` at least 90 | 102.51 on the workload run, the figure that the goal reads; each throughput case meets its own requirement: `k1` 98.69, `short_groups` 102.45, the four stripes of `heavy_groups` 94.55, 98.69, 99.94 and 99.94 (each at least 90), `loaded_tiles` 7,212 active cycles (at most 7,272, release 1.1's RTL), `single_groups` 99.86 (at least 95) and `one_beat_load` 5,170 active cycles (51.66%, at most its bound of 5,251); the lowest run figure is `single_groups`' 88.56, which its `one_beat_load` stripe at the port's bound pulls down | `tb/run_bench.sh` on f0bbee2; the same figures in top-so26's bench |
-| Cells per tile | about 24,000 (limit 72,000) | 17,502 at synthesis, 23,335 placed | tile-so25 |
-| Cells in the top | about 16,000 (limit 48,000 logic cells) | 46,529 logic cells (49,555 at synthesis), 57,405 placed | top-so26 |
-| Coverage | 90% lines and branches | tile 100% / 100%, top 99.5% / 99.1% | tile-so25, top-so26 |
-| Mutants | 26 of 30, 14 of 20 in control | tile 100% and 85% in control, top 93.3% and 95.0% in control | tile-so25, top-so26 |
-| Scan | every register but the reset synchronizers | all 11 chains shift on the final netlist (4,660, 4,660 and 1,585 flops of the top's own and the tiles' 2,286 and 2,285 each); the self-tests fail the cut chains | `make scan-shift-top`, `make scan-shift-tile` on top-r15 and its tile |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, the die-area goal among them | tile-so27 in top-r16's build (tile stages of tile-r11 by content) |
+| Tile setup / hold | 1.0 GHz at SS, hold at FF | setup +68.6 ps at SS, hold +6.2 ps at FF | tile-so27 |
+| Tile utilization | 52% | 52.0% of the core on the final database | tile-so27 |
+| Tile static IR drop | 1.0% of the 3% | 0.744% | tile-so27 |
+| Tile clock | part of the 100 ps across both levels | skew 29.1 ps, clock slew 18.9 ps, latency 288.7 ps at SS | tile-so27 |
+| Top sign-off | SIGNOFF PASS | **SIGNOFF FAIL** on `slack` (hold); 28 checks pass (levels, drc, lvs, ir, electrical, clocks, equivalence, crossings and the die-area goal among them), 0 router and 0 DRC violations. top-r15, on f0bbee2's RTL: SIGNOFF PASS (top-so26) | top-so28 on top-r16 |
+| Top setup / hold | 1.0 GHz at SS, hold at FF in both modes | setup +15.1 ps at SS; hold **-4.2 ps** at FF in func and in shift (2 endpoints; top-r15: +7.9 ps); worst register clock slew 41.0 ps at TT against 60; no pin over the slew or capacitance limits | top-so28 |
+| Top static IR drop | 2.0% of the 3% | 1.735% at most | top-so28 |
+| Power at the workload | estimate from the macros' typical views | tile 66.7 mW, top 311.6 mW (301.8 mW of it in the tiles and RAMs) | tile-so27, top-so28 |
+| Core clock skew across both levels | 100 ps | 68.7 ps at SS and 53.8 ps at FF, flat on both netlists and SPEFs; flat setup +15.1 ps at SS; flat hold **-4.2 ps** at FF, so the check fails | `make flat-timing` on top-r16 |
+| Stage margin | 0 endpoints that met the global-route margin fail after extraction | top 0 of 45,960 at 85 ps; tile 0 of 19,676 at 30 ps | `make stage-margin-top`, the tile's final stage, on top-r16 and its tile |
+| RC table against OpenRCX | within 5% on M2-M7 at both levels | tile passes on M2-M5 (C 1.036, 1.011, 0.988, 1.047); top passes on M3 (0.996), M4 (0.988), M5 (1.001) and M6 (0.977), and M2 (9 nets) and M7 (3 nets) have too few single-layer nets to be measured; R within 0.2% | `make rc-tile`, `make rc-top` on top-r16 and its tile |
+| SLVT share | at most 28% | tile 13.2% of 23,335 cells, top 6.0% of 60,181 cells, on the final databases | `make vt-final` on top-r16 and its tile |
+| Top channels | at most 12 um | 11.792 um at most (RAM columns), 11.718 um east of `u_tile3` | `build/top/reports/channels.rpt`, top-r16 |
+| Outline | 5:1 strip, die-area goals | top 594.0 x 118.8 um (70,567.2 um2), tile 96.282 x 114.480 um (11,022.4 um2) | top-so28, tile-so27 |
+| Throughput | `bench_throughput_pct` at least 90 | 102.51 on the workload run, the figure that the goal reads; each throughput case meets its own requirement: `k1` 98.69, `short_groups` 102.45, the four stripes of `heavy_groups` 99.82, 99.93, 99.94 and 99.94% (each at least 90), `two_beat_groups` 6,070 active cycles (at most 6,693, 90% of its bound of 6,024), `loaded_tiles` 7,212 (at most 7,272, release 1.1's RTL), `single_groups` 99.86% (at least 95), `one_beat_load` 5,170 (at most its bound of 5,251) and `last_group_load` 21,430 and 13,452 (at most release 1.1's 21,430 and 13,458); the lowest run figure is `single_groups`' 92.46 | `tb/run_bench.sh` on d9d87b2; the same figures in top-so28's bench |
+| Cells per tile | about 24,000 (limit 72,000) | 17,502 at synthesis, 23,335 placed | tile-so27 |
+| Cells in the top | about 16,000 (limit 48,000 logic cells) | 46,753 logic cells (49,807 at synthesis), 60,181 placed | top-so28 |
+| Coverage | 90% lines and branches | tile 100% / 100%, top 99.5% / 99.1% | tile-so27, top-so28 |
+| Mutants | 26 of 30, 14 of 20 in control | tile 100% and 85% in control, top 93.3% and 95.0% in control | tile-so27, top-so28 |
+| Scan | every register but the reset synchronizers | all 11 chains shift on the final netlist (4,660, 4,660 and 1,585 flops of the top's own and the tiles' 2,286 and 2,285 each); the self-tests fail the cut chains | `make scan-shift-top`, `make scan-shift-tile` on top-r16 and its tile |
 | Reset, four-state | no unknown control output after reset | none unknown over 14,536 samples | `scripts/fourstate.sh` in the same build |
 
 ### Closed
 
-- Main's layout: SIGNOFF PASS at both levels on top-r15 (top-so26, tile-so25), with the weight-macro
+- Weight macro arbitration in cycles (RTL d9d87b2): the reader asks for the port ahead of the
+  decoder while at most 12 cycles of work wait for the tile, and counts the next group of a
+  channel at its own beats. The new bench parts fail on f0bbee2 and pass on d9d87b2:
+  `two_beat_groups` 6,855 and then 6,070 active cycles (at most 6,693), `last_group_load` 21,514
+  and 13,494 and then 21,430 and 13,452 (at most release 1.1's 21,430 and 13,458). No other stripe
+  of the bench takes more cycles (runs/top-r16.rst). The interface's Cost model states the weight
+  macro's port bound for every group length.
+- top-r15's layout, on f0bbee2's RTL: SIGNOFF PASS at both levels (top-so26, tile-so25), with the weight-macro
   arbitration of f0bbee2. top-r14, the same build before the ECO stage's clock leaf split, passed
   every finished check but `clocks`: 68.1 ps of register clock slew at TT against 60, on a leaf
   net of 45 registers whose buffer stood at one end of them on M2 and M3 wire (runs/top-r14.rst).
@@ -125,16 +137,12 @@ holds the figures that sign-off records and compares.
   (`doc/design_review.rst` R12 and R13 for the two that held).
 - The bench checks that `out_valid` is 1 when the drain resets of the `resets` case strike
   (stimulus bit 49), and fails on a copy without the output stall.
-- RTL frozen at f0bbee2; the outline was derived at the earlier freeze, 312cb5c, in `doc/plan.rst`
+- RTL frozen at d9d87b2; the outline was derived at the earlier freeze, 312cb5c, in `doc/plan.rst`
   (section RTL freeze and outline). Coverage runs in CI.
-- Weight macro arbitration: a tile's read wins over the decoder's write while at most two windows
-  wait for the tile and a lower bound on the channel's cycles still to come exceeds the decoder's
-  remaining cycles by more than 16. The bench's `heavy_groups` fails on release 1.1's RTL (81.39%
-  for three-beat groups against 90) and passes on f0bbee2 (94.55, 98.69, 99.94 and 99.94%);
-  `loaded_tiles`, bound by the decoder, fell from 7,272 to 7,212 active cycles, and every other
-  run's figure is unchanged. One-beat groups stay at the port's
-  bound of the window count plus the next channel's window count (`one_beat_load`, 5,170 against
-  5,251), which the interface's Cost model now states.
+- Weight macro arbitration, first form (f0bbee2): the bench's `heavy_groups` fails on release
+  1.1's RTL (81.39% for three-beat groups against 90), and `loaded_tiles`, bound by the decoder,
+  fell from 7,272 to 7,212 active cycles. One-beat groups stay at the port's bound
+  (`one_beat_load`, 5,170 against 5,251).
 - `make signoff` ran on top-r03 as its parts (`make top-signoff` beside
   `make tile-signoff own-checks`, since one make with both sign-off runs started the top's last):
   both levels' views up to date, the command on each, and every own check. Sign-off reads the
@@ -164,6 +172,16 @@ holds the figures that sign-off records and compares.
 
 ### Open
 
+- Top hold on main's layout: top-r16 misses hold by 4.2 ps at FF in func and in shift on 2
+  endpoints in `g_wgt[2].u_wgt_reader.g_entry[2]` (top-so28, `make flat-timing`; listed in
+  `signoff/pending`). The ECO stage had left them at +10 ps or more on its extraction, and they
+  lost 14 ps when every net was routed again; which wire moved has not been found. Both levels
+  need sign-off again after the repair.
+- Arbitration probe: on 165 stripes from a generator outside the repository (one to 17 beats a
+  group, one to four loaded tiles, decoder-bound stripes), 9 ran 1 to 3 cycles slower on d9d87b2
+  than on f0bbee2, most of them with all four tiles loaded, and 37 ran faster. Each reader judges
+  the decoder's spare time from its own tile's work, so reads let ahead in several tiles can add up
+  (runs/top-r16.rst).
 - The top's RC table (`rc_correlation` in `signoff/pending`), after four tables. On top-r11, built
   on the table fitted on top-r10's route (rc-c05), the table's C reads 0.992 of OpenRCX on M3,
   1.044 on M4 and 0.985 on M6, which pass, and 1.063 on M5 (37 nets, 1,061 um), which misses; M2
@@ -173,7 +191,8 @@ holds the figures that sign-off records and compares.
   (rc-c04, top-r10 M2 1.227, M3 0.936, M5 0.922, M6 0.881). The top's long nets run on M6 with short
   vertical legs, so M2, M5 and M7 hold few nets that lie 90% on one layer, and their ratios follow
   whichever nets qualify on a route; each table was exact for the route it was fitted on
-  (runs/top-r11.rst). On top-r15, on the same table, M3 (1.024), M4 (1.021) and M6 (0.984) pass,
+  (runs/top-r11.rst). On top-r16, on the same table, M3 (0.996), M4 (0.988), M5 (1.001) and M6
+  (0.977) pass, and M2 (9 nets) and M7 (3 nets) are not measured. On top-r15 M3 (1.024), M4 (1.021) and M6 (0.984) passed,
   M2 (1.148, 28 nets) and M5 (1.051, 25 nets) miss and M7 (4 nets) is not measured. The tile's
   table passes.
 - Hold buffers: the top's tree stage inserts 3,580 (top-r11; 4,186 on top-r10, where the level
@@ -189,21 +208,22 @@ holds the figures that sign-off records and compares.
   stopped in the ECO stage (runs/top-r12.rst); top-r13 routed with 1,899 hold buffers at the tree
   stage and met setup (+36.1 ps) and hold (+8.2 ps) in the final reports, but failed sign-off on
   the RTL's size and a clock slew (runs/top-r13.rst); top-r15 inserted 2,016 at the tree stage, 429
-  at global route and 305 in the ECO, and passes sign-off. The setup path of both is a requantizer
+  at global route and 305 in the ECO, and passes sign-off; top-r16 inserted 2,905, 501 and 117,
+  and misses hold on two endpoints (above). The setup path of these builds is a requantizer
   high-fanout net (`g_requant[*].u_requant.buffer_read[1]` through placement buffers), whose
-  routed wire and slew cost 40 to 80 ps against global route. Hold passes in both modes, so the
-  buffers cost area and power only.
-- Main's build has not been made from an empty folder in one run (its stages up to detailed route
-  are top-r14's), and it has no hand-off; release 1.1 stays the tagged
+  routed wire and slew cost 40 to 80 ps against global route.
+- Main's build has not been made from an empty folder in one run (top-r16's tile stages are
+  top-r15's, up to date by content), and it has no hand-off; release 1.1 stays the tagged
   release. `make -k -j3 signoff SIGNOFF_ARGS=--record NUM_CORES=12` in a new clone with an empty
   build folder takes about 3 h 10 min.
-- The top's setup margin on main is +18.0 ps at SS (release 1.1: +51.0 ps). The path is the
-  requantizer high-fanout net below; it met 83.7 ps at global route and lost 66 ps to extraction.
+- The top's setup margin on main is +15.1 ps at SS on top-r16 (top-r15 +18.0, release 1.1: +51.0 ps). The path is the
+  requantizer high-fanout net below (`g_requant[2]` on top-r16; on top-r15 it met 83.7 ps at global
+  route and lost 66 ps to extraction).
 - The tile's Liberty views are nominal, because `write_timing_model` leaves the OCV derates out.
   The top's SDCs add the tile's own OCV at the tiles' clock pins, derived from the views (hold
   8 + 13 ps, setup 30 + 24 ps), which closed flat hold (from -1.5 ps on top-r09 to +8.2 ps on
   top-r10). A user of the views at another level needs the same terms.
-- The ECO stage routes every net again (42 minutes on twelve threads on top-r10, 66 minutes on top-r11 beside another build, 59 minutes on top-r15), because the detailed
+- The ECO stage routes every net again (42 minutes on twelve threads on top-r10, 66 minutes on top-r11 beside another build, 59 minutes on top-r15, 48 minutes on top-r16), because the detailed
   router has no incremental mode. Only the changed nets get new guides (383 on top-r11, 453 on top-r10).
 - The clock-gate enable check runs in the project's Verilator bench (`tb/run_bench.sh`), whose
   ICG model carries it. Sign-off's bench uses its own cell models, where only the port checks in
@@ -215,7 +235,7 @@ holds the figures that sign-off records and compares.
   when the tile ignores it.
 - Four-state run: a removed reset on `tile_accum` `e3_valid` or the `tile_ctrl` busy counter
   is flushed by the 64-cycle clear before the check window and is not seen.
-- The top's own logic is 46,529 cells (top-r15) against the plan's estimate of 16,000, under the
+- The top's own logic is 46,753 cells (top-r16) against the plan's estimate of 16,000, under the
   limit of 48,000; `doc/plan.rst` states why.
 - The DRC deck draws only part of the top's die (see the integration notes, section Open
   items), and the memories' layouts are empty, so neither DRC nor LVS covers their contents.
@@ -226,7 +246,7 @@ holds the figures that sign-off records and compares.
 `build/handoff` and writes `SHA256SUMS` over them. Release 1.1's files come from the release
 build of commit 542cec3 (top-r11, tile-r11), and their checksums are in
 `runs/release-1.1/SHA256SUMS`, written by that target (release 1.0's in `runs/release-1.0/`). The integration notes (`doc/integration.rst`)
-describe each file. Main's build (top-r15) has no hand-off yet.
+describe each file. Main's build (top-r16) has no hand-off, and neither has top-r15.
 
 | Folder | Files |
 |---|---|
