@@ -164,3 +164,4 @@ top-so27,top,sign-off --release at 36a1180 on top-r15 (SIGNOFF PASS; 30 pass wit
 top-r16,top,make signoff from 11:00 in a new clone of d9d87b2 (weight reader arbitration in cycles) with tile and tech stages copied from top-r15's build; 2905/501/117 hold buffers at tree/global route/ECO; 1 leaf net split; 0 router violations,15.1,0.0,-4.2,,0,9362.6,60181,d9d87b2
 tile-so27,tile,sign-off (full with --record via make signoff in top-r16's build; SIGNOFF PASS; 28 pass),68.6,0.0,6.2,,0,3670.0,23335,d9d87b2
 top-so28,top,sign-off (full with --record via make signoff on top-r16; FAIL slack: hold -4.2 ps at FF on 2 endpoints in g_wgt[2].u_wgt_reader.g_entry[2]; 28 pass),15.1,0.0,-4.2,,0,9362.6,60181,d9d87b2
+top-r17,top,copy of top-r16's build with the ECO hold margin at 20 ps (uncommitted); 9900 endpoints below the margin on the routed extraction against 117 at 10 ps; stopped in the hold repair,34.4,0.0,3.2,,,,,uncommitted (after 1ba3930)

@@ -112,4 +112,8 @@ What is open
 ------------
 
 The two hold endpoints need a repair on this routed database, or a new ECO stage run, and both
-levels' sign-off again. ``runs/signoff.csv`` keeps top-so26's figures, since top-so28 failed.
+levels' sign-off again. One trial ran the ECO stage again on a copy of this build with its hold
+margin at 20 ps instead of 10. On the same extraction it found 9,900 endpoints below that margin,
+against 117 below 10 ps. It was stopped in the hold repair, because so many buffers would change
+most of the routing and the run could not have ended in the session. A raised margin repairs
+thousands of endpoints to catch two, so the repair should target the paths that the reroute moves. ``runs/signoff.csv`` keeps top-so26's figures, since top-so28 failed.
