@@ -76,7 +76,11 @@ The same miss is in shift. Both endpoints are in ``g_wgt[2].u_wgt_reader.g_entry
 leaf has two delay buffers, so the capture clock arrives at 338 ps against 281 ps at the launching
 register. The failing path is a scan link with no cell on it (53 ps of data path). The ECO stage
 had left every hold endpoint at +10 ps or more on the routed database's extraction, so these two
-lost 14 ps when every net was routed again. We have not yet found which of the wires moved.
+lost 14 ps when every net was routed again. The data net (``_10710_``) reads 11.19 fF on the ECO
+stage's extraction and 11.23 fF on the final one, so the data wire did not move. The leaf net
+``clknet_leaf_13_core_clk``, which drives the clock gate of ``g_entry[2]`` on the capture side,
+reads 16.8 fF on the ECO stage's extraction and 22.4 fF on the final one, so the capture clock
+arrives later after the reroute. Why that clock net gained a third of its wire is not yet known.
 
 ==============================  ======================  ======================
 Figure                          top-so26 (top-r15)      top-so28 (top-r16)

@@ -175,7 +175,9 @@ holds the figures that sign-off records and compares.
 - Top hold on main's layout: top-r16 misses hold by 4.2 ps at FF in func and in shift on 2
   endpoints in `g_wgt[2].u_wgt_reader.g_entry[2]` (top-so28, `make flat-timing`; listed in
   `signoff/pending`). The ECO stage had left them at +10 ps or more on its extraction, and they
-  lost 14 ps when every net was routed again; which wire moved has not been found. An ECO hold
+  lost 14 ps when every net was routed again. The data net is unchanged, and the capture side's
+  clock leaf net `clknet_leaf_13_core_clk` reads 22.4 fF on the final extraction against 16.8 fF
+  on the ECO stage's, for a reason not yet found. An ECO hold
   margin of 20 ps instead of 10 finds 9,900 endpoints to repair instead of 117, and that trial was
   stopped (runs/top-r16.rst). Both levels need sign-off again after the repair.
 - Arbitration probe: on 165 stripes from a generator outside the repository (one to 17 beats a
