@@ -5,8 +5,8 @@ export TOP_REPORTS := $(TOP_DIR)/reports
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
 .PHONY: top-synth top-floorplan top-place top top-standin top-image clean-top \
-        top-cts-tree top-cts top-global-route top-route top-eco top-final top-views \
-        do-top-cts-tree do-top-cts do-top-global-route do-top-route do-top-eco do-top-final do-top-views
+        top-cts-tree top-cts top-global-route top-route top-eco top-trim top-final top-views \
+        do-top-cts-tree do-top-cts do-top-global-route do-top-route do-top-eco do-top-trim do-top-final do-top-views
 
 # TILE VIEWS
 # The tile's abstract is used once the tile flow has written it. TILE_STANDIN=1 swaps in a stand-in
@@ -200,7 +200,7 @@ do-top-route:
 # The violations that extraction shows are repaired on the routed database. The detailed router has
 # no incremental mode, so the stage routes every net again inside the guides, which global route
 # keeps for every net that the repair leaves alone (flow/top/eco.tcl, runs/top-e04.rst).
-TOP_FINAL_FROM ?= 5_eco
+TOP_FINAL_FROM ?= 5_trim
 export TOP_ECO_SLEW_MARGIN ?= 25
 export TOP_ECO_SETUP_MARGIN ?= 10
 export TOP_ECO_HOLD_MARGIN ?= 10
@@ -218,6 +218,23 @@ do-top-eco:
 	TOP_SDC=$(TOP_SDC) TOP_CORNERS="slow fast" \
 	  $(TOP_OPENROAD) -log $(TOP_DIR)/logs/5_3_eco.log $(TOP_FLOW_DIR)/eco.tcl
 
+# HOLD TRIM
+# The ECO's second route moves the clock leaf wires, and with them hold by up to 14 ps (top-r16).
+# The stage reads the routed ECO database's extraction and mends the hold paths under the margin by
+# threshold voltage swaps, which change no wire (flow/top/hold_trim.tcl). On top-r16 the final
+# stage's report and sign-off read the same worst hold, -4.2 ps.
+export TOP_TRIM_HOLD_MARGIN ?= 5
+export TOP_TRIM_SETUP_FLOOR ?= 20
+
+top-trim: top-eco
+	@$(STAGE) $(TOP_DIR)/trim.stamp \
+	  "$(TOP_DIR)/5_eco.odb $(TOP_FLOW_DIR)/hold_trim.tcl $(TOP_CLOCK) $(TOP_SDC) $(TOP_TECH) $(TILE_CORNER_FILES)" \
+	  "$(TOP_TRIM_HOLD_MARGIN) $(TOP_TRIM_SETUP_FLOOR)" $(MAKE) --no-print-directory do-top-trim
+
+do-top-trim:
+	TOP_SDC=$(TOP_SDC) TOP_CORNERS="slow fast" \
+	  $(TOP_OPENROAD) -log $(TOP_DIR)/logs/5_4_trim.log $(TOP_FLOW_DIR)/hold_trim.tcl
+
 # FINAL LAYOUT
 # The stream keeps the cells as instances and takes the tile's own GDS. The kit has no layout of the
 # RAM, nor the tile of its register files.
@@ -228,7 +245,7 @@ TOP_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
             $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(abspath $(TILE_LEF))
 TOP_GDS_EMPTY := fake.*$(if $(TILE_GDS),,|sce_tile)
 
-top-final: $(if $(filter 5_eco,$(TOP_FINAL_FROM)),top-eco,top-route)
+top-final: $(if $(filter 5_trim,$(TOP_FINAL_FROM)),top-trim,$(if $(filter 5_eco,$(TOP_FINAL_FROM)),top-eco,top-route))
 	@$(STAGE) $(TOP_DIR)/final.stamp \
 	  "$(TOP_DIR)/$(TOP_FINAL_FROM).odb $(TOP_FLOW_DIR)/final.tcl $(TOP_FLOW_DIR)/final_report.tcl $(TOP_CLOCK) \
 	   constraints/sce_top_func.sdc constraints/sce_top_shift.sdc $(TOP_TECH) \
