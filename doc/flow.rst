@@ -46,7 +46,18 @@ top-r14, with 21 ps at the buffer). The detailed router has no incremental mode:
 own on a routed database it routes every net again, over the old wires (top-e01) or against them
 (top-e02, top-e03), and a second call inside the routing session did the same on the flow's gcd example.
 The stage therefore removes every signal wire and routes the die again inside the kept guides
-(top-e04). ``make own-checks`` runs the own
+(top-e04). That second route moves the clock leaf wires too: on top-r16 a leaf net grew from 16.8 to
+22.4 fF, and two scan links that the ECO had left at +10 ps or more missed hold by 4.2 ps at FF.
+The hold trim stage (``flow/top/hold_trim.tcl``) therefore follows the ECO. It extracts the routed
+database as the final stage does and, for each hold path under ``TOP_TRIM_HOLD_MARGIN`` (5 ps),
+swaps the launching register and then the data path's cells to the next slower flavour (SLVT to
+LVT, LVT to RVT). An ASAP7 cell's three flavours have the same size and pin shapes and differ only
+in their implant layers, so the swap changes no wire, and the final stage's extraction is the one
+that the trim read. Extraction drops the router's patches from a database, so the session that
+chooses the swaps writes only their list, and ``flow/top/hold_trim_apply.tcl`` applies it to the
+ECO's routed database in a session of its own. A swap stays only if every pin of the cell keeps its setup slack above
+``TOP_TRIM_SETUP_FLOOR`` (20 ps) or its value before, and its hold slack above the margin or its
+value before, and the die's worst setup slack does not fall. ``make own-checks`` runs the own
 checks on the final databases.
 
 Technology set-up

@@ -228,12 +228,13 @@ export TOP_TRIM_SETUP_FLOOR ?= 20
 
 top-trim: top-eco
 	@$(STAGE) $(TOP_DIR)/trim.stamp \
-	  "$(TOP_DIR)/5_eco.odb $(TOP_FLOW_DIR)/hold_trim.tcl $(TOP_CLOCK) $(TOP_SDC) $(TOP_TECH) $(TILE_CORNER_FILES)" \
+	  "$(TOP_DIR)/5_eco.odb $(TOP_FLOW_DIR)/hold_trim.tcl $(TOP_FLOW_DIR)/hold_trim_apply.tcl $(TOP_CLOCK) $(TOP_SDC) $(TOP_TECH) $(TILE_CORNER_FILES)" \
 	  "$(TOP_TRIM_HOLD_MARGIN) $(TOP_TRIM_SETUP_FLOOR)" $(MAKE) --no-print-directory do-top-trim
 
 do-top-trim:
 	TOP_SDC=$(TOP_SDC) TOP_CORNERS="slow fast" \
 	  $(TOP_OPENROAD) -log $(TOP_DIR)/logs/5_4_trim.log $(TOP_FLOW_DIR)/hold_trim.tcl
+	$(TOP_OPENROAD) -log $(TOP_DIR)/logs/5_4_trim_apply.log $(TOP_FLOW_DIR)/hold_trim_apply.tcl
 
 # FINAL LAYOUT
 # The stream keeps the cells as instances and takes the tile's own GDS. The kit has no layout of the
