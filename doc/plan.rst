@@ -426,6 +426,11 @@ trees:
 - The scan reorder orders each chain's leaf groups by clock arrival as well as
   distance (10 um a ps of capture after launch at FF), which took 219 buffers
   off on top-t09.
+- After the ECO, whose second route moves clock leaf wires as well (two scan
+  links of top-r16 lost 14 ps to it), the hold trim swaps the launching
+  register or data cells of each hold path under 5 ps to a slower flavour on
+  the routed extraction, which changes no wire (``flow/top/hold_trim.tcl``;
+  four registers on top-r18, hold from -4.2 to +5.2 ps at FF).
 
 Resets
 ------
@@ -765,8 +770,8 @@ Flow
   synthesized alone with its macros as black boxes, and the top uses the
   hardened tile through its abstract.
 - After synthesis our Tcl stages run in OpenROAD: floorplan, power grid,
-  placement with scan, clock tree, global and detailed routing, ECO, GDS and
-  views. Each stage saves a database, and make restarts from the stage whose
+  placement with scan, clock tree, global and detailed routing, ECO, hold trim
+  (the top), GDS and views. Each stage saves a database, and make restarts from the stage whose
   inputs changed.
 - The technology set-up is generated at build time from the installed kit and
   only restricts it: don't-use, clock-tree and hold-cell lists, the SLVT cap of

@@ -165,3 +165,9 @@ top-r16,top,make signoff from 11:00 in a new clone of d9d87b2 (weight reader arb
 tile-so27,tile,sign-off (full with --record via make signoff in top-r16's build; SIGNOFF PASS; 28 pass),68.6,0.0,6.2,,0,3670.0,23335,d9d87b2
 top-so28,top,sign-off (full with --record via make signoff on top-r16; FAIL slack: hold -4.2 ps at FF on 2 endpoints in g_wgt[2].u_wgt_reader.g_entry[2]; 28 pass),15.1,0.0,-4.2,,0,9362.6,60181,d9d87b2
 top-r17,top,copy of top-r16's build with the ECO hold margin at 20 ps (uncommitted); 9900 endpoints below the margin on the routed extraction against 117 at 10 ps; stopped in the hold repair,34.4,0.0,3.2,,,,,uncommitted (after 1ba3930)
+top-r18,top,top-r16's build (copy) through the new hold trim stage and final stage by make signoff at 646e4c4; 4 registers LVT to RVT; hold -4.2 to +5.2 ps; no wire changed,15.1,0.0,5.2,,0,9362.6,60181,646e4c4
+tile-so28,tile,sign-off (full with --record via make signoff in top-r18's build with the first form of the trim; SIGNOFF PASS; 28 pass),68.6,0.0,6.2,,0,3670.0,23335,5deb193
+top-so29,top,sign-off (full with --record via make signoff on top-r18's first form; FAIL routing (min-area and corner spacing on M2-M6) and lvs (14 wires missing from the GDS) since the trim wrote its database after extraction; slack failed only on the pending row),15.1,0.0,5.2,,,9362.6,60181,5deb193
+tile-so29,tile,sign-off (full with --record via make signoff in top-r18's build; SIGNOFF PASS; 28 pass),68.6,0.0,6.2,,0,3670.0,23335,646e4c4
+top-so30,top,sign-off (full with --record via make signoff on top-r18; slack failed only on the pending row sce_top:slack (nothing fails under it); 28 pass),15.1,0.0,5.2,,0,9362.6,60181,646e4c4
+top-so31,top,sign-off (full with --record by signoff run on top-r18's build after the pending rows sce_top:slack and flat_timing were removed; SIGNOFF PASS; 29 pass),15.1,0.0,5.2,,0,9362.6,60181,78b0391

@@ -9,23 +9,24 @@ nonzero activation of an input channel with every nonzero weight of that channel
 second 128-bit stream. The specification is `doc/plan.rst` with `doc/interface.rst`; the
 review findings and the test or run that covers each are in `doc/design_review.rst`.
 
-![sce_top, 594.0 x 118.8 um, drawn from its merged GDS by flow/gds_image.py (run top-r16, main's layout): the top's logic and RAM columns west, the four tiles east with their register files as blank columns; M2 to M5 filled, M6 and M7 as outlines, the M8/M9 grid left out](runs/top-r16.png)
+![sce_top, 594.0 x 118.8 um, drawn from its merged GDS by flow/gds_image.py (run top-r18, main's layout): the top's logic and RAM columns west, the four tiles east with their register files as blank columns; M2 to M5 filled, M6 and M7 as outlines, the M8/M9 grid left out](runs/top-r18.png)
 
 ## Status
 
-**Main's layout is not signed off.** top-r16, the run of main's RTL (commit d9d87b2, with the weight
-reader's arbitration counted in cycles), has SIGNOFF PASS for `sce_tile` (tile-so27) and SIGNOFF FAIL
-for `sce_top` (top-so28) on `slack` alone: hold misses by 4.2 ps at FF in func and in shift on 2 of
-22,830 endpoints, both in `g_wgt[2].u_wgt_reader.g_entry[2]` (runs/top-r16.rst). The miss stands in
-`signoff/pending`, with `make flat-timing`, which fails on the same endpoints. Every other check of
-both levels passes, and so do the project's own checks but the top's RC table (see Open). top-r16
-is one `make signoff` from a build folder that held only the tile's and the technology's stages,
-which were up to date by content. Every figure in the table below is from top-r16 unless the row
-names another run.
+**Main's layout is signed off.** top-r18, the run of main's RTL (commit d9d87b2, with the weight
+reader's arbitration counted in cycles), has SIGNOFF PASS for `sce_tile` (tile-so29) and for
+`sce_top` (top-so31), and every own check passes but the top's RC table (see Open). top-r18 is
+top-r16's build taken through the hold trim stage (`flow/top/hold_trim.tcl`, commit 646e4c4): on
+top-r16 the ECO's second route had moved a clock leaf wire, and two scan links missed hold by
+4.2 ps at FF (top-so28). The trim swapped four launching registers from LVT to RVT, which changes
+no wire, and hold is +5.2 ps at FF (runs/top-r18.rst). top-r16 was one `make signoff` from a build
+folder that held only the tile's and the technology's stages, up to date by content; top-r18's make
+ran from the trim on, in a copy of that build. Every figure in the table below is from top-r18
+unless the row names another run.
 
-The last signed-off layout is top-r15 (tile-so25, top-so26 and the `--release` runs tile-so26 and
-top-so27; runs/top-r15.rst), on the RTL of commit f0bbee2, which counts the work waiting for a tile
-in windows. No hand-off has been made from either build.
+The layout before it, top-r15 (tile-so25, top-so26 and the `--release` runs tile-so26 and
+top-so27; runs/top-r15.rst), is on the RTL of commit f0bbee2, which counts the work waiting for a
+tile in windows. No hand-off has been made from either build.
 
 **Release 1.1** is the last tagged release: the commit tagged `v1.1` (b766765), whose build is
 `make signoff` from an empty build folder at commit 542cec3 with SIGNOFF PASS at both levels
@@ -52,27 +53,27 @@ holds the figures that sign-off records and compares.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, the die-area goal among them | tile-so27 in top-r16's build (tile stages of tile-r11 by content) |
-| Tile setup / hold | 1.0 GHz at SS, hold at FF | setup +68.6 ps at SS, hold +6.2 ps at FF | tile-so27 |
-| Tile utilization | 52% | 52.0% of the core on the final database | tile-so27 |
-| Tile static IR drop | 1.0% of the 3% | 0.744% | tile-so27 |
-| Tile clock | part of the 100 ps across both levels | skew 29.1 ps, clock slew 18.9 ps, latency 288.7 ps at SS | tile-so27 |
-| Top sign-off | SIGNOFF PASS | **SIGNOFF FAIL** on `slack` (hold); 28 checks pass (levels, drc, lvs, ir, electrical, clocks, equivalence, crossings and the die-area goal among them), 0 router and 0 DRC violations. top-r15, on f0bbee2's RTL: SIGNOFF PASS (top-so26) | top-so28 on top-r16 |
-| Top setup / hold | 1.0 GHz at SS, hold at FF in both modes | setup +15.1 ps at SS; hold **-4.2 ps** at FF in func and in shift (2 endpoints; top-r15: +7.9 ps); worst register clock slew 41.0 ps at TT against 60; no pin over the slew or capacitance limits | top-so28 |
-| Top static IR drop | 2.0% of the 3% | 1.735% at most | top-so28 |
-| Power at the workload | estimate from the macros' typical views | tile 66.7 mW, top 311.6 mW (301.8 mW of it in the tiles and RAMs) | tile-so27, top-so28 |
-| Core clock skew across both levels | 100 ps | 68.7 ps at SS and 53.8 ps at FF, flat on both netlists and SPEFs; flat setup +15.1 ps at SS; flat hold **-4.2 ps** at FF, so the check fails | `make flat-timing` on top-r16 |
-| Stage margin | 0 endpoints that met the global-route margin fail after extraction | top 0 of 45,960 at 85 ps; tile 0 of 19,676 at 30 ps | `make stage-margin-top`, the tile's final stage, on top-r16 and its tile |
-| RC table against OpenRCX | within 5% on M2-M7 at both levels | tile passes on M2-M5 (C 1.036, 1.011, 0.988, 1.047); top passes on M3 (0.996), M4 (0.988), M5 (1.001) and M6 (0.977), and M2 (9 nets) and M7 (3 nets) have too few single-layer nets to be measured; R within 0.2% | `make rc-tile`, `make rc-top` on top-r16 and its tile |
-| SLVT share | at most 28% | tile 13.2% of 23,335 cells, top 6.0% of 60,181 cells, on the final databases | `make vt-final` on top-r16 and its tile |
-| Top channels | at most 12 um | 11.792 um at most (RAM columns), 11.718 um east of `u_tile3` | `build/top/reports/channels.rpt`, top-r16 |
-| Outline | 5:1 strip, die-area goals | top 594.0 x 118.8 um (70,567.2 um2), tile 96.282 x 114.480 um (11,022.4 um2) | top-so28, tile-so27 |
-| Throughput | `bench_throughput_pct` at least 90 | 102.51 on the workload run, the figure that the goal reads; each throughput case meets its own requirement: `k1` 98.69, `short_groups` 102.45, the four stripes of `heavy_groups` 99.82, 99.93, 99.94 and 99.94% (each at least 90), `two_beat_groups` 6,070 active cycles (at most 6,693, 90% of its bound of 6,024), `loaded_tiles` 7,212 (at most 7,272, release 1.1's RTL), `single_groups` 99.86% (at least 95), `one_beat_load` 5,170 (at most its bound of 5,251) and `last_group_load` 21,430 and 13,452 (at most release 1.1's 21,430 and 13,458); the lowest run figure is `single_groups`' 92.46 | `tb/run_bench.sh` on d9d87b2; the same figures in top-so28's bench |
-| Cells per tile | about 24,000 (limit 72,000) | 17,502 at synthesis, 23,335 placed | tile-so27 |
-| Cells in the top | about 16,000 (limit 48,000 logic cells) | 46,753 logic cells (49,807 at synthesis), 60,181 placed | top-so28 |
-| Coverage | 90% lines and branches | tile 100% / 100%, top 99.5% / 99.1% | tile-so27, top-so28 |
-| Mutants | 26 of 30, 14 of 20 in control | tile 100% and 85% in control, top 93.3% and 95.0% in control | tile-so27, top-so28 |
-| Scan | every register but the reset synchronizers | all 11 chains shift on the final netlist (4,660, 4,660 and 1,585 flops of the top's own and the tiles' 2,286 and 2,285 each); the self-tests fail the cut chains | `make scan-shift-top`, `make scan-shift-tile` on top-r16 and its tile |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, the die-area goal among them | tile-so29 in top-r18's build (tile stages of tile-r11 by content) |
+| Tile setup / hold | 1.0 GHz at SS, hold at FF | setup +68.6 ps at SS, hold +6.2 ps at FF | tile-so29 |
+| Tile utilization | 52% | 52.0% of the core on the final database | tile-so29 |
+| Tile static IR drop | 1.0% of the 3% | 0.744% | tile-so29 |
+| Tile clock | part of the 100 ps across both levels | skew 29.1 ps, clock slew 18.9 ps, latency 288.7 ps at SS | tile-so29 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (levels, drc, lvs, ir, electrical, clocks, equivalence, crossings and the die-area goal among them), 0 router and 0 DRC violations | top-so31 on top-r18 |
+| Top setup / hold | 1.0 GHz at SS, hold at FF in both modes | setup +15.1 ps at SS; hold +5.2 ps at FF in func and in shift (top-r16 before the trim: -4.2 ps on 2 endpoints); worst register clock slew 41.0 ps at TT against 60; no pin over the slew or capacitance limits | top-so31 |
+| Top static IR drop | 2.0% of the 3% | 1.735% at most | top-so31 |
+| Power at the workload | estimate from the macros' typical views | tile 66.7 mW, top 311.6 mW (301.8 mW of it in the tiles and RAMs) | tile-so29, top-so31 |
+| Core clock skew across both levels | 100 ps | 68.7 ps at SS and 53.8 ps at FF, flat on both netlists and SPEFs; flat setup +15.1 ps at SS; flat hold +5.2 ps at FF | `make flat-timing` on top-r18 |
+| Stage margin | 0 endpoints that met the global-route margin fail after extraction | top 0 of 45,960 at 85 ps; tile 0 of 19,676 at 30 ps | `make stage-margin-top`, the tile's final stage, on top-r18 and its tile |
+| RC table against OpenRCX | within 5% on M2-M7 at both levels | tile passes on M2-M5 (C 1.036, 1.011, 0.988, 1.047); top passes on M3 (0.996), M4 (0.988), M5 (1.001) and M6 (0.977), and M2 (9 nets) and M7 (3 nets) have too few single-layer nets to be measured; R within 0.2% | `make rc-tile`, `make rc-top` on top-r18 and its tile |
+| SLVT share | at most 28% | tile 13.2% of 23,335 cells, top 6.0% of 60,181 cells, on the final databases | `make vt-final` on top-r18 and its tile |
+| Top channels | at most 12 um | 11.792 um at most (RAM columns), 11.718 um east of `u_tile3` | `build/top/reports/channels.rpt`, top-r18 (top-r16's placement) |
+| Outline | 5:1 strip, die-area goals | top 594.0 x 118.8 um (70,567.2 um2), tile 96.282 x 114.480 um (11,022.4 um2) | top-so31, tile-so29 |
+| Throughput | `bench_throughput_pct` at least 90 | 102.51 on the workload run, the figure that the goal reads; each throughput case meets its own requirement: `k1` 98.69, `short_groups` 102.45, the four stripes of `heavy_groups` 99.82, 99.93, 99.94 and 99.94% (each at least 90), `two_beat_groups` 6,070 active cycles (at most 6,693, 90% of its bound of 6,024), `loaded_tiles` 7,212 (at most 7,272, release 1.1's RTL), `single_groups` 99.86% (at least 95), `one_beat_load` 5,170 (at most its bound of 5,251) and `last_group_load` 21,430 and 13,452 (at most release 1.1's 21,430 and 13,458); the lowest run figure is `single_groups`' 92.46 | `tb/run_bench.sh` on d9d87b2; the same figures in top-so31's bench |
+| Cells per tile | about 24,000 (limit 72,000) | 17,502 at synthesis, 23,335 placed | tile-so29 |
+| Cells in the top | about 16,000 (limit 48,000 logic cells) | 46,753 logic cells (49,807 at synthesis), 60,181 placed | top-so31 |
+| Coverage | 90% lines and branches | tile 100% / 100%, top 99.5% / 99.1% | tile-so29, top-so31 |
+| Mutants | 26 of 30, 14 of 20 in control | tile 100% and 85% in control, top 93.3% and 95.0% in control | tile-so29, top-so31 |
+| Scan | every register but the reset synchronizers | all 11 chains shift on the final netlist (4,660, 4,660 and 1,585 flops of the top's own and the tiles' 2,286 and 2,285 each); the self-tests fail the cut chains | `make scan-shift-top`, `make scan-shift-tile` on top-r18 and its tile |
 | Reset, four-state | no unknown control output after reset | none unknown over 14,536 samples | `scripts/fourstate.sh` in the same build |
 
 ### Closed
@@ -84,6 +85,16 @@ holds the figures that sign-off records and compares.
   and 13,494 and then 21,430 and 13,452 (at most release 1.1's 21,430 and 13,458). No other stripe
   of the bench takes more cycles (runs/top-r16.rst). The interface's Cost model states the weight
   macro's port bound for every group length.
+- Main's layout, top-r18 on d9d87b2's RTL: SIGNOFF PASS at both levels (top-so31, tile-so29). The
+  top's hold miss of top-r16 (-4.2 ps at FF on two scan links in
+  `g_wgt[2].u_wgt_reader.g_entry[2]`, top-so28) came from the ECO's second route, which had moved
+  the capture side's clock leaf wire (16.8 fF on the ECO's extraction, 22.4 fF on the final one).
+  The hold trim stage after the ECO (`flow/top/hold_trim.tcl`, `flow/top/hold_trim_apply.tcl`)
+  reads the routed database's extraction and swaps the launching cells of each hold path under
+  5 ps to a slower flavour, which changes no wire: four registers went from LVT to RVT, hold is
+  +5.2 ps and setup stays +15.1 ps (runs/top-r18.rst). Its first form wrote the database after
+  extraction, which drops the router's patches, and failed `routing` and `lvs` (top-so29); the
+  swaps are now applied in a session of their own.
 - top-r15's layout, on f0bbee2's RTL: SIGNOFF PASS at both levels (top-so26, tile-so25), with the weight-macro
   arbitration of f0bbee2. top-r14, the same build before the ECO stage's clock leaf split, passed
   every finished check but `clocks`: 68.1 ps of register clock slew at TT against 60, on a leaf
@@ -172,19 +183,14 @@ holds the figures that sign-off records and compares.
 
 ### Open
 
-- Top hold on main's layout: top-r16 misses hold by 4.2 ps at FF in func and in shift on 2
-  endpoints in `g_wgt[2].u_wgt_reader.g_entry[2]` (top-so28, `make flat-timing`; listed in
-  `signoff/pending`). The ECO stage had left them at +10 ps or more on its extraction, and they
-  lost 14 ps when every net was routed again. The data net is unchanged, and the capture side's
-  clock leaf net `clknet_leaf_13_core_clk` reads 22.4 fF on the final extraction against 16.8 fF
-  on the ECO stage's, for a reason not yet found. An ECO hold
-  margin of 20 ps instead of 10 finds 9,900 endpoints to repair instead of 117, and that trial was
-  stopped (runs/top-r16.rst). Both levels need sign-off again after the repair.
 - Arbitration probe: on 165 stripes from a generator outside the repository (one to 17 beats a
   group, one to four loaded tiles, decoder-bound stripes), 9 ran 1 to 3 cycles slower on d9d87b2
   than on f0bbee2, most of them with all four tiles loaded, and 37 ran faster. Each reader judges
   the decoder's spare time from its own tile's work, so reads let ahead in several tiles can add up
-  (runs/top-r16.rst).
+  (runs/top-r16.rst). This misses the arbitration's requirement that no input get slower. A trial
+  that let a read go ahead only while every busy tile had work to spare made 63 of the 165 stripes
+  slower, by up to 320 cycles, and mended 2 of the 9 (runs/top-r18.rst), so the per-tile rule
+  stays.
 - The top's RC table (`rc_correlation` in `signoff/pending`), after four tables. On top-r11, built
   on the table fitted on top-r10's route (rc-c05), the table's C reads 0.992 of OpenRCX on M3,
   1.044 on M4 and 0.985 on M6, which pass, and 1.063 on M5 (37 nets, 1,061 um), which misses; M2
@@ -194,7 +200,7 @@ holds the figures that sign-off records and compares.
   (rc-c04, top-r10 M2 1.227, M3 0.936, M5 0.922, M6 0.881). The top's long nets run on M6 with short
   vertical legs, so M2, M5 and M7 hold few nets that lie 90% on one layer, and their ratios follow
   whichever nets qualify on a route; each table was exact for the route it was fitted on
-  (runs/top-r11.rst). On top-r16, on the same table, M3 (0.996), M4 (0.988), M5 (1.001) and M6
+  (runs/top-r11.rst). On top-r16 and top-r18 (the same routes), on the same table, M3 (0.996), M4 (0.988), M5 (1.001) and M6
   (0.977) pass, and M2 (9 nets) and M7 (3 nets) are not measured. On top-r15 M3 (1.024), M4 (1.021) and M6 (0.984) passed,
   M2 (1.148, 28 nets) and M5 (1.051, 25 nets) miss and M7 (4 nets) is not measured. The tile's
   table passes.
@@ -212,14 +218,15 @@ holds the figures that sign-off records and compares.
   stage and met setup (+36.1 ps) and hold (+8.2 ps) in the final reports, but failed sign-off on
   the RTL's size and a clock slew (runs/top-r13.rst); top-r15 inserted 2,016 at the tree stage, 429
   at global route and 305 in the ECO, and passes sign-off; top-r16 inserted 2,905, 501 and 117,
-  and misses hold on two endpoints (above). The setup path of these builds is a requantizer
+  and missed hold on two endpoints, which top-r18's trim mended by four threshold voltage swaps. The setup path of these builds is a requantizer
   high-fanout net (`g_requant[*].u_requant.buffer_read[1]` through placement buffers), whose
   routed wire and slew cost 40 to 80 ps against global route.
-- Main's build has not been made from an empty folder in one run (top-r16's tile stages are
-  top-r15's, up to date by content), and it has no hand-off; release 1.1 stays the tagged
+- Main's build has not been made from an empty folder in one run (top-r18's tile stages are
+  top-r15's and its stages up to the ECO top-r16's, each up to date by content), and it has no
+  hand-off; release 1.1 stays the tagged
   release. `make -k -j3 signoff SIGNOFF_ARGS=--record NUM_CORES=12` in a new clone with an empty
   build folder takes about 3 h 10 min.
-- The top's setup margin on main is +15.1 ps at SS on top-r16 (top-r15 +18.0, release 1.1: +51.0 ps). The path is the
+- The top's setup margin on main is +15.1 ps at SS on top-r18 (top-r15 +18.0, release 1.1: +51.0 ps). The path is the
   requantizer high-fanout net below (`g_requant[2]` on top-r16; on top-r15 it met 83.7 ps at global
   route and lost 66 ps to extraction).
 - The tile's Liberty views are nominal, because `write_timing_model` leaves the OCV derates out.
@@ -249,7 +256,7 @@ holds the figures that sign-off records and compares.
 `build/handoff` and writes `SHA256SUMS` over them. Release 1.1's files come from the release
 build of commit 542cec3 (top-r11, tile-r11), and their checksums are in
 `runs/release-1.1/SHA256SUMS`, written by that target (release 1.0's in `runs/release-1.0/`). The integration notes (`doc/integration.rst`)
-describe each file. Main's build (top-r16) has no hand-off, and neither has top-r15.
+describe each file. Main's build (top-r18) has no hand-off, and neither has top-r15.
 
 | Folder | Files |
 |---|---|
