@@ -171,3 +171,6 @@ top-so29,top,sign-off (full with --record via make signoff on top-r18's first fo
 tile-so29,tile,sign-off (full with --record via make signoff in top-r18's build; SIGNOFF PASS; 28 pass),68.6,0.0,6.2,,0,3670.0,23335,646e4c4
 top-so30,top,sign-off (full with --record via make signoff on top-r18; slack failed only on the pending row sce_top:slack (nothing fails under it); 28 pass),15.1,0.0,5.2,,0,9362.6,60181,646e4c4
 top-so31,top,sign-off (full with --record by signoff run on top-r18's build after the pending rows sce_top:slack and flat_timing were removed; SIGNOFF PASS; 29 pass),15.1,0.0,5.2,,0,9362.6,60181,78b0391
+top-r19,top,make signoff from an empty build folder at 6a89a41 from 17:20; every database through final byte for byte as top-r16/top-r18; views at 20:35; own checks stopped unfinished after top-so32,15.1,0.0,5.2,,0,9362.6,60181,6a89a41
+tile-so30,tile,sign-off (full with --record via make signoff in top-r19's build; SIGNOFF PASS; 28 pass),68.6,0.0,6.2,,0,3670.0,23335,6a89a41
+top-so32,top,sign-off (full with --record via make signoff on top-r19; SIGNOFF PASS; 29 pass),15.1,0.0,5.2,,0,9362.6,60181,6a89a41

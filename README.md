@@ -21,8 +21,9 @@ top-r16 the ECO's second route had moved a clock leaf wire, and two scan links m
 4.2 ps at FF (top-so28). The trim swapped four launching registers from LVT to RVT, which changes
 no wire, and hold is +5.2 ps at FF (runs/top-r18.rst). top-r16 was one `make signoff` from a build
 folder that held only the tile's and the technology's stages, up to date by content; top-r18's make
-ran from the trim on, in a copy of that build. Every figure in the table below is from top-r18
-unless the row names another run.
+ran from the trim on, in a copy of that build. `make signoff` from an empty build folder at
+6a89a41 (top-r19) gave the same databases byte for byte and SIGNOFF PASS at both levels (tile-so30,
+top-so32). Every figure in the table below is from top-r18 unless the row names another run.
 
 The layout before it, top-r15 (tile-so25, top-so26 and the `--release` runs tile-so26 and
 top-so27; runs/top-r15.rst), is on the RTL of commit f0bbee2, which counts the work waiting for a
@@ -78,6 +79,10 @@ holds the figures that sign-off records and compares.
 
 ### Closed
 
+- Main's build from an empty build folder (top-r19, `make -k -j3 signoff SIGNOFF_ARGS=--record
+  NUM_CORES=12` at 6a89a41): the tile's views and netlist, and the top's routed, ECO, trimmed and
+  final databases, came out byte for byte as top-r18's and top-r16's; the tile signs off
+  (tile-so30), and so does the top (top-so32, SIGNOFF PASS, 29 checks) (runs/top-r19.rst). The stages took 3 h 15 min to the top's views.
 - Weight macro arbitration in cycles (RTL d9d87b2): the reader asks for the port ahead of the
   decoder while at most 12 cycles of work wait for the tile, and counts the next group of a
   channel at its own beats. The new bench parts fail on f0bbee2 and pass on d9d87b2:
@@ -221,11 +226,7 @@ holds the figures that sign-off records and compares.
   and missed hold on two endpoints, which top-r18's trim mended by four threshold voltage swaps. The setup path of these builds is a requantizer
   high-fanout net (`g_requant[*].u_requant.buffer_read[1]` through placement buffers), whose
   routed wire and slew cost 40 to 80 ps against global route.
-- Main's build has not been made from an empty folder in one run (top-r18's tile stages are
-  top-r15's and its stages up to the ECO top-r16's, each up to date by content), and it has no
-  hand-off; release 1.1 stays the tagged
-  release. `make -k -j3 signoff SIGNOFF_ARGS=--record NUM_CORES=12` in a new clone with an empty
-  build folder takes about 3 h 10 min.
+- Main has no hand-off, and release 1.1 stays the tagged release.
 - The top's setup margin on main is +15.1 ps at SS on top-r18 (top-r15 +18.0, release 1.1: +51.0 ps). The path is the
   requantizer high-fanout net below (`g_requant[2]` on top-r16; on top-r15 it met 83.7 ps at global
   route and lost 66 ps to extraction).
