@@ -188,14 +188,6 @@ holds the figures that sign-off records and compares.
 
 ### Open
 
-- Arbitration probe: on 165 stripes from a generator outside the repository (one to 17 beats a
-  group, one to four loaded tiles, decoder-bound stripes), 9 ran 1 to 3 cycles slower on d9d87b2
-  than on f0bbee2, most of them with all four tiles loaded, and 37 ran faster. Each reader judges
-  the decoder's spare time from its own tile's work, so reads let ahead in several tiles can add up
-  (runs/top-r16.rst). This misses the arbitration's requirement that no input get slower. A trial
-  that let a read go ahead only while every busy tile had work to spare made 63 of the 165 stripes
-  slower, by up to 320 cycles, and mended 2 of the 9 (runs/top-r18.rst), so the per-tile rule
-  stays.
 - The top's RC table (`rc_correlation` in `signoff/pending`), after four tables. On top-r11, built
   on the table fitted on top-r10's route (rc-c05), the table's C reads 0.992 of OpenRCX on M3,
   1.044 on M4 and 0.985 on M6, which pass, and 1.063 on M5 (37 nets, 1,061 um), which misses; M2
